@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it and who read only the requirements and the plan. Each finding below was shown with a worked failing case. R1 to R11 come from the first round. S1 to S4 come from a second reading of the plan against the requirements, in which nothing was run. The table gives the fix that the design carries and the test or run that would fail if the fault came back. Bench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+   * - R1
+     - Running the odd Horner chain with H^2 throughout and then multiplying by H gives c1 H^9 + c3 H^7 + ..., so a clean line with c1 = 1 and all else zero hashes to H^9 instead of H^7 and poisons its domain.
+     - serious
+     - The odd chain's last multiply is by H, eight multiplies in all.
+     - The reference model's self-test compares the split with plain Horner on random and single-word lines. Bench run ``workload`` checks clean lines with random words in every position.
+   * - R2
+     - With one lane running two candidates of a line and a line split across lanes, two and three lanes both need two rounds, so the third lane buys nothing and the admission table was wrong.
+     - serious
+     - Each candidate runs as two interleaved chains on one lane, and lanes take candidates from a queue that spans lines. F_max is 6, 8 and 8 for 2, 3 and 4 lanes.
+     - Bench run ``dead_device`` keeps F_max lines in flight with every line failing and asserts each release within 256 cycles of the last beat. The trial pipeline model in Murphi checks the release deadline.
+   * - R3
+     - A key load for key ID 5 lands between a line's pad and its hash, so a clean line fails with S = 0 and poisons key ID 5. The trial unit also had no source for H.
+     - serious
+     - A key load for k waits until no line of k is in flight, and reads of k stop meanwhile. The check unit reads key map B once per line and hands H to the trial unit in the trial context.
+     - Bench run ``key_load``. Murphi message model property that no key changes under a line in flight.
+   * - R4
+     - After a reset the tag rotation restarts at 0, so a stale return of tag 0 is taken as the new line, fails, and poisons a domain.
+     - serious
+     - rst_n is the channel reset shared with the scheduler and the data path. Credits are granted afresh. A return whose tag is not awaiting data is dropped and reported.
+     - Bench run ``reset`` with a transfer offered on every input in the first cycle after reset and a stray return.
+   * - R5
+     - A write-back started 247 cycles after the last beat, with s_wb_ready low for 10 cycles, ends after the 256-cycle lock timeout and can overwrite a host write.
+     - serious
+     - The deadline is on the release. s_wb_ready stays high once a line's first beat is taken, n_rel_ready is low for at most 8 cycles, and a write-back not offered by cycle 226 is abandoned (see S1 for the limit).
+     - Bench runs ``backpressure`` and ``abandon``. Murphi pipeline model.
+   * - R6
+     - With 4 to 5 reads always outstanding a region packet that waits for none waits for ever, and one applied at once lets lines in flight update a reused region row.
+     - serious
+     - A pending region packet stops all read issue, waits until no line is in flight, is applied, and issue resumes. The wait is bounded by the read latency plus 256 cycles.
+     - Bench run ``regions``, including remove then add of one row. Murphi message model property that no region changes with a line in flight.
+   * - R7
+     - scan_en held at 0 in func and at 1 in shift leaves its paths to every scan enable and clock gate untimed in both modes.
+     - serious
+     - In mode shift scan_en is a timed input against clk at 10 ns. It is held at 0 only in func.
+     - Sign-off timing in mode shift, and the scan flush simulation.
+   * - R8
+     - A line holds its admission slot from request to release, so at a read latency of 144 cycles with F_max = 6 the block reads one line every 27 to 29 cycles, not 24.
+     - serious
+     - The rate needs a read latency of at most 24 F_max - 28 cycles (164 at F_max = 8). The workload runs at that bound.
+     - Bench run ``workload``, which prints FIGURE cycles_per_line.
+   * - R9
+     - A schoolbook multiplier puts three lanes near 57,000 cells, and about 2,200 SRAM inputs that need hold buffers appeared nowhere.
+     - serious
+     - One-level Karatsuba multipliers. TRIAL_LANES is set from the first synthesis. Hold buffer area is budgeted in the floorplan.
+     - Cell count per unit at first synthesis in the specification. Utilization check after placement.
+   * - R10
+     - Turned R270, the key maps and region table put their pins against the north core edge, and their M4 supply bars run parallel to M5, so the straps reach them only by chance.
+     - serious
+     - Superseded by S2. No macro is turned. The key maps and the region table are memories of the same capacity drawn wide and low in R0, with horizontal M4 bars that the M5 straps cross.
+     - Floorplan check (macro orientation). Sign-off grid and macros checks.
+   * - R11
+     - Every north-edge macro stands over a share's column, which the plan did not reconcile with the rule that the strip cannot stack macros two high.
+     - minor
+     - The shares form one row and a north macro may stand over a share's column only with at least 12 um of rows between them.
+     - Floorplan check (band between macros in one column).
+   * - S1
+     - A failing line offers write-back beat 0 while s_wb_ready stays low with no limit. At cycle 242 the block abandons the line and withdraws the beat, which valid/ready forbids. If ready rises in that cycle, the data path takes beat 0 of line A and then beats of line B as one line, and later write-backs stay misaligned.
+     - serious
+     - An offered write-back is never withdrawn. s_wb_ready may be low for at most W = 8 cycles while a first beat is offered, which the admission bound counts. The abandon decision is taken before the offer, at cycle 226, leaving room for W, the four beats and two stalled releases.
+     - Bench runs ``backpressure`` and ``abandon`` assert that s_wb_valid never falls and data never changes without a transfer. Murphi pipeline model property.
+   * - S2
+     - The key maps and the region table are placed R90. In a FinFET process fins and gates run one way across the die, so a memory turned by 90 degrees cannot be built, although DRC and LVS on the abstracts pass.
+     - serious
+     - Only R0, R180, MX and MY are used. The key maps and the region table use memories of the same capacity with a wide, low outline in R0, keeping 16 macros, the 5:1 outline and 54% starting utilization.
+     - Floorplan check (macro orientation) fails on any R90 or R270 instance.
+   * - S3
+     - A dead device fills the event queue while the RAS agent holds w_evt_ready low. A line then fails all its trials, and its poison report can either stall the trial unit past the lock timeout or be dropped, and no port could read the poison bits.
+     - serious
+     - Each key ID has a report pending bit, set when it is poisoned and cleared when its report enters the queue. Trials never wait for the queue. Only other events are dropped, and their number is reported. A configuration packet reads a key's valid, poison and pending bits.
+     - Bench run ``event_overflow``.
+   * - S4
+     - A line with a stuck bit is corrected on every pass and looks the same as a soft error, since nothing looked up earlier corrections and no packet could read the records.
+     - serious
+     - Correction records are indexed by address bits [7:0] and hold address, key ID, device and a count. A correction that matches the record's address and device is reported as a repeat. A configuration packet reads a record.
+     - Bench run ``repeat``.
+
+Proposals not adopted
+---------------------
+
+Deriving every data candidate from the syndrome with one multiplier was proposed and not adopted, because the requirements define the trial as a rehash of each rebuilt line on 2 to 4 lanes. A reset-done transfer on the north port was not adopted, because the block shares one reset with its channel.

@@ -1,0 +1,166 @@
+Coloane-SCRB specification
+==========================
+
+Coloane-SCRB is the patrol scrubber of one DDR5 channel. It walks the protected regions of the channel against their revisit deadlines, reads each line through the scheduler, checks the line's MAC without decrypting it, rebuilds a single bad device share from parity, and reports corrections and poisoned key domains to the RAS agent. One instance serves each channel, in a strip between the channel's scheduler and its data path that is pitch-matched to the PHY. The block is flat, on ASAP7, with one functional clock of 943 ps (1.06 GHz) at the slow corner.
+
+The ports, packets, events and the rules the partners keep are in the interface document, *Coloane-SCRB interface*. This document describes how the block meets them: the units and their pipeline, the latency budgets, the memories, the floorplan, clocking, reset and test, and the sizes.
+
+Line and MAC
+------------
+
+A line is 640 bits in ten 64-bit device shares. Devices 0 to 7 carry the ciphertext words c0 to c7, device 8 the MAC m, and device 9 the parity p, the XOR of the other nine. The MAC is a GF(2^64) polynomial hash of the eight ciphertext words under the domain's hash key H, XORed with a pad, the low 64 bits of AES-128 of the line address and key ID under the domain's MAC key K. The interface document gives the exact bit order.
+
+The hash is defined by Horner's rule from c0, hash = c0 H^8 + c1 H^7 + ... + c7 H. The hardware evaluates it as two chains that share one two-stage multiplier:
+
+   E = (((c0 H^2 + c2) H^2 + c4) H^2 + c6) H^2
+
+   O = (((c1 H^2 + c3) H^2 + c5) H^2 + c7) H
+
+with hash = E + O. The odd chain ends with a multiply by H, so the split takes eight multiplies and equals the plain rule term by term. The reference model checks the split against plain Horner.
+
+A line is clean when hash ^ pad = m and the syndrome S, the XOR of all ten shares, is zero. The outcomes and their actions are listed in the interface document. A candidate j replaces share j by share j ^ S. Candidate 8 needs no rehash, since it matches when m ^ S = hash ^ pad, and the check unit decides it with the verdict. The eight data candidates are rehashed in full on the trial lanes. A MAC mismatch with S = 0 is poisoned at the verdict, because every candidate would equal the line as read.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Unit
+     - Function
+     - Storage
+   * - patrol sequencer
+     - Earliest-due-first region choice from a background scan of the region table, cursor and revisit bookkeeping, tick counter, credits, admission, tag rotation, read issue, the in-flight table of 8 lines (tag, address, key ID, pad) and the lock release port.
+     - region table, in-flight flip-flops
+   * - pad engine
+     - AES-128, one round per cycle with round keys made on the fly, started when the read request is issued. The pad is written into the line's in-flight entry.
+     - key map A
+   * - line buffer
+     - Ten device slices along the south edge. Beats are written through the 16-bit write mask at slot = tag. Lines are read whole for trials and write-backs.
+     - ten shares
+   * - check unit
+     - Beat assembly into two 640-bit buffers, H and H^2 from key map B (one read per line), the two Horner chains on one two-stage Karatsuba multiplier, the syndrome per beat, candidate 8, the verdict, and the trial context of a failing line.
+     - key map B
+   * - trial unit
+     - ``TRIAL_LANES`` lanes, each a two-stage Karatsuba multiplier running one candidate's two chains interleaved, fed from a candidate queue that spans lines. Decision, rebuilt share, write-back, abandon rule, release and outcome report.
+     - trial state
+   * - domain and event unit
+     - Configuration packets, key load with the H^2 squarer, key valid, poison and report pending bits, correction records, event queue to the west.
+     - correction records
+
+A failing line's trial context holds its H, in-flight index, slot, rank, candidate-8 result, first candidate and candidate results. Key map B is thus read once per line, and a key load cannot change a line's keys in mid-trial, which the key load rule also prevents. The trial state is indexed by the in-flight index, so two lines never share a row. The line buffer is indexed by the slot, which equals the tag, and a tag is not reused while its line is in flight.
+
+Admission
+~~~~~~~~~
+
+A read is issued when the patrol is enabled, a credit is held, fewer than F_max lines are in flight, the pad engine is idle, no region packet is waiting, the working region is eligible and the request register is free. Lines stay in flight from the request to the lock release, and F_max is chosen so that every one of them can fail and still be released before the lock timeout:
+
+   25 + (F_max - 1) T + 40 + R + W <= 256
+
+Here T = ceil(64 / TRIAL_LANES) + 1 is the number of cycles a line occupies the lanes, 25 is the verdict of a failing line after its last beat, 40 covers its own trial, rebuild, write-back and release, R = 8 is the longest release stall and W = 8 the longest write-back stall before a first beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TRIAL_LANES``
+     - T (cycles)
+     - F_max from the bound
+     - F_max used
+     - Worst release (cycles after last beat)
+     - Longest read latency at one line per 24 cycles
+   * - 2
+     - 33
+     - 6
+     - 6
+     - 25 + 5 x 33 + 56 = 246
+     - 116
+   * - 3
+     - 23
+     - 8
+     - 8
+     - 25 + 7 x 23 + 56 = 242
+     - 164
+   * - 4
+     - 17
+     - 11
+     - 8 (in-flight table)
+     - 25 + 7 x 17 + 56 = 200
+     - 164
+
+The sustained clean rate of one line per 24 cycles needs a read latency of at most 24 F_max - 28 cycles, because a line holds its admission slot for the read latency plus up to 28 cycles of checking and release.
+
+Latency budgets
+---------------
+
+A clean verdict, counted from the transfer of the first read beat, takes 4 cycles of beats, 1 to complete the words, at most 10 waiting for the previous line's hash, 10 for the hash, and 3 for the pad XOR, compare and release, so 28 of the 32 allowed. s_rd_ready falls only between lines, when both assembly buffers are taken, so a line's count starts only when the block can take it. The data path returns no data earlier than 16 cycles after the request, and the pad takes about 13 cycles, so the pad is always ready. An early return is reported, and the verdict waits for the pad.
+
+A failing line, counted from its last read beat, takes 25 cycles to its verdict, waits for at most F_max - 1 lines ahead at T cycles each, and takes 40 for its own trial, rebuild, write-back and release. With the stalls R and W this is 242 of 256 cycles at three lanes. A write-back that has not been offered 226 cycles after the last beat is abandoned rather than started, since 226 + W + 4 beats + two releases each stalled R cycles, 226 + 8 + 4 + 2 x 9 = 256, is the latest that still meets the lock timeout. An offered write-back is never withdrawn.
+
+Memories
+--------
+
+Every memory is a kit SRAM abstract instantiated through a wrapper with the project's own simulation model, and every SRAM output is registered next to the macro. The kit's SRAM Liberty is typical only, so figures that rest on it are estimates, and sign-off derates those instances by 10%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 8 18 26
+
+   * - Memory
+     - Macro
+     - Count
+     - Size (um)
+     - Placement
+   * - line buffer shares
+     - fakeregfile_64x64, 1R1W
+     - 10
+     - 8.36 x 28.0
+     - south edge, device order west to east
+   * - key maps A and B
+     - fakeram_256x128_wide
+     - 2
+     - 84.0 x 16.72
+     - north edge over the middle
+   * - region table
+     - fakeram7_64x256_wide
+     - 1
+     - 46.8 x 33.25
+     - north edge, west part
+   * - trial state
+     - fakeregfile_32x46, 1R1W
+     - 2
+     - 6.08 x 16.8
+     - south edge between shares 6 and 7
+   * - correction records
+     - fakeram_256x64
+     - 1
+     - 16.72 x 42.0
+     - south edge by share 0, mirrored
+
+The macros cover 7,612 um2 in all. No macro is turned. A memory turned by 90 degrees cannot be built in a FinFET process, where fins and gates run one way across the die. The kit's 256x128 memory is 84 um tall when upright and does not fit a core about 73.5 um tall, and its upright 64x256 memory is 46.8 um tall and cannot stand over a share with a 12 um band between them. The key maps and the region table therefore use memories of the same capacity and timing with a wide, low outline, drawn in R0 with their pins on the south edge. Their views are made at build time from the kit's views by a script in the flow.
+
+Floorplan
+---------
+
+The outline is a 5:1 rectangle with its long edges north and south, sized at the first synthesis so that the standard-cell area plus the macros fill 54% of the core. The physical design chapter, *Coloane-SCRB physical design*, derives the figures and gives the power grid and flow settings.
+
+The shares stand in one row on the south edge, one in each tenth of the length, with the device's south pins below. The trial state stands between shares 6 and 7 and the correction records by share 0. The key maps lie on the north edge over the middle with the pad engine and the check unit in the band between them and the shares. The region table lies on the north edge in the west part with the sequencer, the domain and event unit and the north pins for requests and configuration. The trial lanes fill the east band above shares 5 to 9. A macro on the north edge stands over a share's column only with at least 12 um of rows between them, which is how this design reads the rule that the strip cannot stack macros two high.
+
+Clocking, reset and test
+------------------------
+
+There is one clock, clk, entering at the middle of the north edge. The SRAM clock pins are taken off the macro tree and hung on the register tree. Clock gates, through a wrapper around the kit's ICG cell with its test enable driven by scan_en, stop the trial lanes, the pad engine, the assembly buffers and the in-flight pad registers when they are idle. In mode func scan_en is held at 0. In mode shift clk runs at 10 ns and scan_en is a timed input, so the paths to every scan enable and clock gate are timed and get hold repair.
+
+rst_n is the channel reset, shared with the scheduler and the data path, since the block has one clock domain. It is registered twice and then distributed. SRAM contents survive reset, so region valid, key valid, poison, report pending and record valid bits are flip-flops cleared by reset.
+
+Every flip-flop becomes a scan flip-flop after floorplanning, and eight chains are stitched by location from scan_in on the west edge to scan_out on the east edge, balanced within one flip-flop. No chain ends on the first stage of the reset pipeline.
+
+Late change
+-----------
+
+The block is built for one planned change, in which a device position corrected 16 times in one rank is rebuilt first for that rank's lines and reported as failing. Every failing line carries its rank and slot into its trial context. The candidate queue takes a first candidate for each line, which is tied to the natural order in this version. The event format reserves code 0xC for a failing device. The trial unit's area keeps room for about 200 counter flip-flops and their logic.
+
+Verification
+------------
+
+The reference model in Python (AES checked against the FIPS-197 example vector, the hash and its split, line construction, verdicts, candidate trials, admission and the sequencer at transaction level) generates the testbench's cases. The self-checking testbench, written from the interface document by another author than the RTL, has models of the scheduler (credits, latency, lock timeout), the data path (a line store with injected faults) and the RAS agent. The design review table lists the run that covers each finding. Two Murphi models, one of the messages between scheduler and scrubber and one of the in-flight table and trial pipeline, run under ``make model``.

@@ -1,0 +1,505 @@
+import argparse
+import filecmp
+import os
+import random
+import shutil
+import sys
+import tempfile
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import channel
+import line
+import mac
+import sequencer
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+NO_WORD = 0xFFFF_FFFF
+ALL_ONES = mac.WORD_MASK
+
+
+def nonzero(rng, bits=64):
+    return rng.randrange(1, 1 << bits)
+
+
+def random_words(rng):
+    return [rng.getrandbits(64) for _ in range(8)]
+
+
+def fault_error(rng, kind, share):
+    if kind == "word":
+        return nonzero(rng)
+    if kind == "bit":
+        return 1 << rng.randrange(64)
+    if kind == "burst":
+        return nonzero(rng, 16) << (16 * rng.randrange(line.BEATS))
+    if kind == "invert":
+        return ALL_ONES
+    return share
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.seed = seed
+        self.rng = random.Random(seed)
+        self.words = []
+        self.after = []
+        self.keys = []
+        self.lines = []
+        self.after_lines = {}
+        self.switch_word = NO_WORD
+        self.dead_devices = ()
+        self.credits = 0
+        self.miss_regions = 0
+        self.quiet_regions = 0
+        self.events_exact = True
+
+    def send(self, words, after=0):
+        self.words += words
+        self.after += [after] * len(words)
+
+    # Bit 1 keeps H off 0 and 1, where every data candidate hashes alike and a
+    # single fault would poison instead of being corrected.
+    def new_key(self):
+        hash_key = self.rng.getrandbits(64) | 2
+        return self.rng.getrandbits(128), hash_key
+
+    def load_key(self, key_id, key=None, after=0):
+        mac_key, hash_key = key or self.new_key()
+        self.send(sequencer.key_words(mac_key, hash_key), after)
+        self.send([sequencer.configuration_word(sequencer.KEY_LOAD, key_id)], after)
+        self.keys.append((key_id, mac_key, hash_key))
+        return mac_key, hash_key
+
+    def add_region(self, index, key_id, base, blocks, period, after=0):
+        self.send(sequencer.region_words(index, key_id, base, blocks, period), after)
+
+    def control(self, enable, tick_shift, after=0):
+        payload = (tick_shift << 1) | int(enable)
+        self.send([sequencer.configuration_word(sequencer.CONTROL, payload)], after)
+
+    def request(self, code, payload, after):
+        self.send([sequencer.configuration_word(code, payload)], after)
+
+    def make_line(self, key_id, key, address, words, fault=None):
+        mac_key, hash_key = key
+        line_pad = mac.pad(mac_key, key_id, address)
+        clean = line.build(words, hash_key, line_pad)
+        read = list(clean)
+        if fault is not None:
+            fault(read)
+        verdict = line.judge(read, hash_key, line_pad)
+        written = verdict.written if verdict.written is not None else list(read)
+        return channel.StoredLine(address, key_id, read, written, verdict), clean
+
+    def fill(self, key_id, key, base, count, content):
+        for offset in range(count):
+            words, fault, expected = content(offset)
+            stored, clean = self.make_line(key_id, key, base + offset, words, fault)
+            self.check(stored, clean, expected)
+            self.lines.append(stored)
+
+    def fill_after(self, key_id, key, base, count):
+        for offset in range(count):
+            stored, _ = self.make_line(key_id, key, base + offset, random_words(self.rng))
+            self.after_lines[base + offset] = stored
+
+    def check(self, stored, clean, expected):
+        status, device = expected
+        verdict = stored.verdict
+        if verdict.status != status or verdict.device != device:
+            raise AssertionError(
+                f"{self.name}: line {stored.address:#x} judged {verdict.status} {verdict.device}, "
+                f"meant {status} {device}"
+            )
+        if status in (line.CORRECTED, line.PARITY_REPAIR) and verdict.written != clean:
+            raise AssertionError(f"{self.name}: line {stored.address:#x} rebuilt wrongly")
+
+
+def clean_content(rng):
+    return lambda offset: (random_words(rng), None, (line.CLEAN, None))
+
+
+def single_fault(rng, device, kind):
+    def inject(shares):
+        error = fault_error(rng, kind, shares[device])
+        shares[device] ^= error
+    status = line.PARITY_REPAIR if device == line.PARITY_DEVICE else line.CORRECTED
+    return inject, (status, device)
+
+
+def double_fault(rng, first, second, same_error=False):
+    def inject(shares):
+        error = nonzero(rng)
+        shares[first] ^= error
+        shares[second] ^= error if same_error else nonzero(rng)
+    return inject, (line.POISONED, None)
+
+
+# a line written under another domain's keys fails its MAC with a zero syndrome
+def foreign_line(key, key_id, address):
+    def inject(shares):
+        shares[:] = line.build(shares[:8], key[1], mac.pad(key[0], key_id, address))
+    return inject
+
+
+# cases
+
+
+def workload():
+    case = Case("workload", 1)
+    rng = case.rng
+    first = case.load_key(0x00)
+    second = case.load_key(0xFF)
+    first_base = 0x0_0012_3400
+    second_base = 0x3_0ABC_DE80
+    case.add_region(0, 0x00, first_base, 2, 0x10000)
+    case.add_region(1, 0xFF, second_base, 2, 0x10000)
+    case.control(True, 4)
+
+    # line 16 stays all zero
+    def content(offset):
+        words = [0] * 8
+        if offset < 8:
+            words[offset] = 1
+        elif offset < 16:
+            words[offset - 8] = rng.getrandbits(64)
+        elif offset == 17:
+            words = [ALL_ONES] * 8
+        elif offset > 17:
+            words = random_words(rng)
+        return words, None, (line.CLEAN, None)
+
+    case.fill(0x00, first, first_base, 128, content)
+    case.fill(0xFF, second, second_base, 128, clean_content(rng))
+    case.credits = 512
+    case.quiet_regions = 0b11
+    return case
+
+
+def single():
+    case = Case("single", 2)
+    rng = case.rng
+    key = case.load_key(0x21)
+    base = 0x1_0004_0000
+    case.add_region(0, 0x21, base, 2, 0x10000)
+    case.control(True, 4)
+    kinds = ("word", "bit", "burst", "invert", "zero")
+
+    def content(offset):
+        if offset >= 100:
+            return random_words(rng), None, (line.CLEAN, None)
+        fault, expected = single_fault(rng, offset % line.DEVICES, kinds[(offset // line.DEVICES) % len(kinds)])
+        return random_words(rng), fault, expected
+
+    case.fill(0x21, key, base, 128, content)
+    case.credits = 256
+    case.quiet_regions = 0b1
+    return case
+
+
+def double():
+    case = Case("double", 3)
+    rng = case.rng
+    poisoned_key = case.load_key(0x32)
+    other_key = case.load_key(0x33)
+    poisoned_base = 0x2_0008_0000
+    other_base = 0x2_0008_0040
+    case.add_region(0, 0x32, poisoned_base, 1, 0x10000)
+    case.add_region(1, 0x33, other_base, 1, 0x10000)
+    case.control(True, 4)
+
+    first_fault = 4
+    pairs = [(a, b) for a in range(line.DEVICES) for b in range(a + 1, line.DEVICES)]
+    faults = [double_fault(rng, a, b) for a, b in pairs]
+    faults += [double_fault(rng, a, b, same_error=True) for a, b in ((2, 5), (0, 7), (3, 8), (8, 9))]
+    foreign_address = poisoned_base + first_fault + len(faults)
+    faults.append((foreign_line(other_key, 0x33, foreign_address), (line.POISONED, None)))
+    faults += [single_fault(rng, device, "word") for device in (1, 8, 9, 4)]
+
+    def content(offset):
+        words = random_words(rng)
+        if first_fault <= offset < first_fault + len(faults):
+            fault, expected = faults[offset - first_fault]
+            return words, fault, expected
+        return words, None, (line.CLEAN, None)
+
+    case.fill(0x32, poisoned_key, poisoned_base, 64, content)
+
+    def other_content(offset):
+        if offset in (10, 20):
+            fault, expected = single_fault(rng, offset % 7, "burst")
+            return random_words(rng), fault, expected
+        return random_words(rng), None, (line.CLEAN, None)
+
+    case.fill(0x33, other_key, other_base, 64, other_content)
+    case.credits = 256
+
+    case.request(sequencer.READ_KEY_STATUS, 0x32, case.credits)
+    case.request(sequencer.READ_KEY_STATUS, 0x33, case.credits)
+    case.load_key(0x32, poisoned_key, case.credits)
+    case.request(sequencer.READ_KEY_STATUS, 0x32, case.credits)
+    case.request(sequencer.READ_RECORD, (poisoned_base + 54) & 0xFF, case.credits)
+    case.request(sequencer.READ_RECORD, (other_base + 10) & 0xFF, case.credits)
+    case.quiet_regions = 0b11
+    return case
+
+
+def dead():
+    case = Case("dead", 4)
+    rng = case.rng
+    key = case.load_key(0x44)
+    base = 0x3_000C_0000
+    dead_device = 6
+    case.add_region(0, 0x44, base, 1, 0x10000)
+    case.control(True, 4)
+
+    def stuck(shares):
+        shares[dead_device] = 0
+
+    def content(offset):
+        return random_words(rng), stuck, (line.CORRECTED, dead_device)
+
+    case.fill(0x44, key, base, 64, content)
+    case.dead_devices = (dead_device,)
+    case.credits = 192
+    case.quiet_regions = 0b1
+    return case
+
+
+def keyload():
+    case = Case("keyload", 5)
+    rng = case.rng
+    reloaded = case.load_key(0x10)
+    removed = case.load_key(0x20)
+    reloaded_base = 0x0_0020_0000
+    removed_base = 0x1_0020_0040
+    case.add_region(0, 0x10, reloaded_base, 1, 0x10000)
+    case.add_region(1, 0x20, removed_base, 1, 0x10000)
+    case.control(True, 4)
+    case.fill(0x10, reloaded, reloaded_base, 64, clean_content(rng))
+    case.fill(0x20, removed, removed_base, 64, clean_content(rng))
+
+    replacement = case.load_key(0x10, after=40)
+    case.switch_word = len(case.words) - 1
+    case.request(sequencer.KEY_REMOVE, 0x20, 40)
+    case.request(sequencer.READ_KEY_STATUS, 0x10, 40)
+    case.request(sequencer.READ_KEY_STATUS, 0x20, 40)
+    case.fill_after(0x10, replacement, reloaded_base, 64)
+    case.credits = 256
+    case.quiet_regions = 0b11
+    return case
+
+
+def regions():
+    case = Case("regions", 6)
+    rng = case.rng
+    key = case.load_key(0x66)
+    bases = {
+        "first": 0x0_0030_0000,
+        "second": 0x1_0030_0040,
+        "moved": 0x2_0030_0080,
+        "added": 0x3_0030_00C0,
+    }
+    case.add_region(0, 0x66, bases["first"], 1, 0x10000)
+    case.add_region(1, 0x66, bases["second"], 1, 0x10000)
+    case.control(True, 4)
+    for base in bases.values():
+        case.fill(0x66, key, base, 64, clean_content(rng))
+
+    # region 1 is being walked when its row is removed and reused
+    case.request(sequencer.REGION_REMOVE, 1, 150)
+    case.add_region(1, 0x66, bases["moved"], 1, 0x10000, 150)
+    case.add_region(5, 0x66, bases["added"], 1, 0x10000, 150)
+    case.request(sequencer.REGION_REMOVE, 0, 150)
+    case.add_region(5, 0x66, bases["added"], 1, 0x8000, 300)
+    case.credits = 384
+    case.quiet_regions = (1 << 0) | (1 << 1) | (1 << 5)
+    return case
+
+
+def deadlines():
+    case = Case("deadlines", 7)
+    rng = case.rng
+    key = case.load_key(0x77)
+    missed_base = 0x1_0040_0000
+    relaxed_base = 0x2_0040_0040
+    case.add_region(0, 0x77, missed_base, 1, 16)
+    case.add_region(1, 0x77, relaxed_base, 1, 0x00FF_FFFF)
+    case.control(True, 2)
+    case.fill(0x77, key, missed_base, 64, clean_content(rng))
+    case.fill(0x77, key, relaxed_base, 64, clean_content(rng))
+    case.credits = 384
+
+    case.request(sequencer.REGION_REMOVE, 0, 192)
+    case.request(sequencer.READ_REGION, 0, case.credits)
+    case.request(sequencer.READ_REGION, 1, case.credits)
+    case.miss_regions = 0b01
+    case.quiet_regions = 0b10
+    case.events_exact = False
+    return case
+
+
+CASES = (workload, single, double, dead, keyload, regions, deadlines)
+
+
+# model run and checks
+
+
+def simulate(case):
+    store = channel.LineStore(case.dead_devices)
+    for stored in case.lines:
+        store.add(channel.StoredLine(stored.address, stored.key_id, list(stored.read), stored.written, stored.verdict))
+    for stored in case.after_lines.values():
+        store.add_after(channel.StoredLine(stored.address, stored.key_id, list(stored.read), stored.written, stored.verdict))
+    switch_word = None if case.switch_word == NO_WORD else case.switch_word
+    return channel.simulate(sequencer.Scrubber(), store, case.words, case.after, case.credits, switch_word)
+
+
+def totals(run):
+    counts = {status: 0 for status in range(4)}
+    for outcome in run.outcomes:
+        counts[outcome.status] += 1
+    return counts
+
+
+# A line reads as stored until it is written back, and clean after that
+# unless a dead device keeps its bad share.
+def check_run(case, run):
+    if len(run.outcomes) != case.credits:
+        raise AssertionError(f"{case.name}: {len(run.outcomes)} releases for {case.credits} credits")
+    expected = {s.address: expect_code(s) for s in case.lines}
+    written = set()
+    for outcome in run.outcomes:
+        code = 0x0F if outcome.address in written else expected[outcome.address]
+        device = 0xF if outcome.device is None else outcome.device
+        if (outcome.status << 4) | device != code:
+            raise AssertionError(f"{case.name}: line {outcome.address:#x} released {outcome.status}, expected {code:#04x}")
+        if outcome.written is not None and not case.dead_devices:
+            written.add(outcome.address)
+    corrected = {o.address for o in run.outcomes if o.status == sequencer.STATUS_CORRECTED}
+    if len({address & 0xFF for address in corrected}) != len(corrected):
+        raise AssertionError(f"{case.name}: two corrected lines share a record index")
+
+    missed = 0
+    for word in run.events:
+        if word >> 60 == sequencer.EVENT_DEADLINE_MISS:
+            missed |= 1 << ((word >> 32) & 0x3F)
+    if missed & case.quiet_regions or (missed & case.miss_regions) != case.miss_regions:
+        raise AssertionError(f"{case.name}: deadline misses in regions {missed:#x}")
+
+
+# files
+
+
+def hex_line(value, digits):
+    return f"{value:0{digits}x}\n"
+
+
+def line_bits(shares):
+    beats = line.to_beats(shares)
+    return sum(beat << (line.BEAT_BITS * b) for b, beat in enumerate(beats))
+
+
+def expect_code(stored):
+    status = sequencer.STATUS_OF[stored.verdict.status]
+    device = 0xF if stored.verdict.device is None else stored.verdict.device
+    return (status << 4) | device
+
+
+def write_table(folder, name, values, digits):
+    values = list(values) or [0]
+    with open(os.path.join(folder, name), "w") as handle:
+        for value in values:
+            handle.write(hex_line(value, digits))
+
+
+def write_lines(folder, suffix, lines):
+    write_table(folder, f"lines_read{suffix}.hex", (line_bits(s.read) for s in lines), 160)
+    write_table(folder, f"lines_written{suffix}.hex", (line_bits(s.written) for s in lines), 160)
+    write_table(folder, f"lines_expect{suffix}.hex", (expect_code(s) for s in lines), 2)
+
+
+def write_case(case, run, folder):
+    os.makedirs(folder, exist_ok=True)
+    counts = totals(run)
+    dead_mask = sum(1 << d for d in case.dead_devices)
+    params = [
+        len(case.lines),
+        len(case.words),
+        len(case.keys),
+        case.credits,
+        dead_mask,
+        case.switch_word,
+        len(run.events),
+        int(case.events_exact),
+        counts[sequencer.STATUS_CLEAN],
+        counts[sequencer.STATUS_CORRECTED],
+        counts[sequencer.STATUS_POISONED],
+        case.miss_regions,
+        case.quiet_regions,
+        run.cycles,
+        case.seed,
+    ]
+    write_table(folder, "params.hex", params, 8)
+    write_table(folder, "config.hex", case.words, 8)
+    write_table(folder, "config_after.hex", case.after, 8)
+    write_table(folder, "keys.hex", ((k << 192) | (h << 128) | m for k, m, h in case.keys), 50)
+    write_table(folder, "events.hex", run.events, 16)
+    write_table(folder, "lines_address.hex", (s.address for s in case.lines), 9)
+    write_lines(folder, "", case.lines)
+    if case.switch_word != NO_WORD:
+        after = [case.after_lines.get(s.address, s) for s in case.lines]
+        write_lines(folder, "_after", after)
+
+
+def generate(output):
+    summary = []
+    for build in CASES:
+        case = build()
+        run = simulate(case)
+        check_run(case, run)
+        write_case(case, run, os.path.join(output, case.name))
+        counts = totals(run)
+        summary.append(
+            f"{case.name:10} lines {len(case.lines):4} credits {case.credits:4} "
+            f"clean {counts[0]:4} corrected {counts[1]:4} poisoned {counts[2]:4} "
+            f"events {len(run.events):4} cycles {run.cycles}"
+        )
+    return summary
+
+
+def same_tree(first, second):
+    comparison = filecmp.dircmp(first, second)
+    if comparison.left_only or comparison.right_only or comparison.diff_files or comparison.funny_files:
+        return False
+    _, mismatch, errors = filecmp.cmpfiles(first, second, comparison.common_files, shallow=False)
+    if mismatch or errors:
+        return False
+    return all(same_tree(os.path.join(first, d), os.path.join(second, d)) for d in comparison.common_dirs)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
+    parser.add_argument("--output", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--check", action="store_true", help="fail when the committed cases differ from a fresh run")
+    arguments = parser.parse_args()
+
+    if arguments.check:
+        with tempfile.TemporaryDirectory() as scratch:
+            generate(scratch)
+            shutil.copy(os.path.join(arguments.output, "README.rst"), scratch)
+            if not same_tree(scratch, arguments.output):
+                print(f"cases in {arguments.output} differ from the model's")
+                return 1
+        print("cases up to date")
+        return 0
+
+    for text in generate(arguments.output):
+        print(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
