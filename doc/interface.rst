@@ -177,7 +177,7 @@ Read requests
    * - [33:0]
      - Line address. Bits [33:32] are the rank.
 
-Each request uses one credit. Tags are allotted in rotation through all 64 values, skipping any tag that is still in flight, so a tag is reused only after it has been released. At most F_max lines are in flight, from the request to the lock release:
+Each request uses one credit. A line is in flight from the cycle its request is first offered until its lock release transfers, and it awaits data from the transfer of its request until its first beat transfers. A line that is in flight is never requested again: when a region's next line is in flight, because regions overlap or because a read is slow to return, the region waits until that line is released. Tags are allotted in rotation through all 64 values, skipping any tag that is still in flight, so a tag is reused only after it has been released. At most F_max lines are in flight, from the request to the lock release:
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +342,7 @@ A free-running 32-bit tick counter counts time for the regions, and all comparis
 * a deadline miss event is sent when the revisit time is greater than the region's period;
 * the start of the previous pass takes the start of the current one, the current pass starts at the present time, and the due time becomes the start of the previous pass plus the period.
 
-After the first pass the due time is unchanged, since both passes count from the region add, so a newly added region is walked twice before the others when the periods are equal. A region with a deadline that the read rate cannot meet is still walked, and each pass that misses is reported. Region remove keeps the worst revisit time, which a read region packet still returns, with the valid bit clear. Read issue goes on between two region packets, once the first has been applied.
+After the first pass the due time is unchanged, since both passes count from the region add, so a newly added region is walked twice before the others when the periods are equal. A region with a deadline that the read rate cannot meet is still walked, and each pass that misses is reported. Region remove keeps the worst revisit time, which a read region packet still returns, with the valid bit clear. A region index that has never been added since power-up returns undefined fields with the valid bit clear. Read issue goes on between two region packets, once the first has been applied.
 
 Keys and poison
 ---------------
@@ -427,6 +427,8 @@ Where requests meet
      - The old region is replaced once no line is in flight, with fresh pass starts and worst revisit zero.
    * - Return for a tag that is not awaiting data
      - Accepted, dropped, reported as a stray return.
+   * - A region's next line is already in flight
+     - The region waits until the line is released, so a line never holds two locks.
    * - A tag that is still in flight when its turn comes again
      - Skipped. The next free tag is used.
    * - Two corrections at one record index
@@ -441,7 +443,7 @@ Where requests meet
 Reset
 -----
 
-``rst_n`` is the channel reset, shared with the scheduler and the data path. It is registered twice inside the block before it takes effect. It must be held low for at least 8 cycles. All valid and ready outputs are low from the third rising edge after ``rst_n`` is sampled low, and stay low until at least the third rising edge after it is sampled high, so no port accepts a transfer while the logic behind it is in reset. Reset clears the credit count, the in-flight table, the tag rotation, the valid bits of regions, keys and records, the poison and report pending bits, the event queue and the control register. Lines in flight at the reset are forgotten. The scheduler's own reset drops their locks.
+``rst_n`` is the channel reset, shared with the scheduler and the data path. It is registered twice inside the block before it takes effect. It must be held low for at least 8 cycles. Counting the rising edge at which ``rst_n`` is first sampled low as edge 1, every valid and ready output is low from edge 3. Counting the edge at which it is first sampled high again as edge 1, they stay low through edge 4. No port therefore accepts a transfer while the logic behind it is in reset, and a partner that offers a transfer in the first cycle after reset sees it taken no earlier than the cycle after edge 4. Reset clears the credit count, the in-flight table, the tag rotation, the valid bits of regions, keys and records, the poison and report pending bits, the event queue and the control register. Lines in flight at the reset are forgotten. The scheduler's own reset drops their locks.
 
 Scan
 ----
