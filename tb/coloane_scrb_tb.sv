@@ -1,0 +1,507 @@
+module coloane_scrb_tb;
+
+  import scoreboard::*;
+
+  logic         clk;
+  logic         rst_n;
+  logic         s_rd_valid;
+  logic         s_rd_ready;
+  logic [5:0]   s_rd_tag;
+  logic [159:0] s_rd_data;
+  logic         s_wb_valid;
+  logic         s_wb_ready;
+  logic [5:0]   s_wb_tag;
+  logic [159:0] s_wb_data;
+  logic         n_req_valid;
+  logic         n_req_ready;
+  logic [63:0]  n_req_data;
+  logic         n_rel_valid;
+  logic         n_rel_ready;
+  logic [5:0]   n_rel_tag;
+  logic [1:0]   n_rel_status;
+  logic         n_crd_valid;
+  logic         n_crd_ready;
+  logic [3:0]   n_crd_count;
+  logic         n_cfg_valid;
+  logic         n_cfg_ready;
+  logic [31:0]  n_cfg_data;
+  logic         w_evt_valid;
+  logic         w_evt_ready;
+  logic [63:0]  w_evt_data;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  coloane_scrb dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .s_rd_valid   (s_rd_valid),
+    .s_rd_ready   (s_rd_ready),
+    .s_rd_tag     (s_rd_tag),
+    .s_rd_data    (s_rd_data),
+    .s_wb_valid   (s_wb_valid),
+    .s_wb_ready   (s_wb_ready),
+    .s_wb_tag     (s_wb_tag),
+    .s_wb_data    (s_wb_data),
+    .n_req_valid  (n_req_valid),
+    .n_req_ready  (n_req_ready),
+    .n_req_data   (n_req_data),
+    .n_rel_valid  (n_rel_valid),
+    .n_rel_ready  (n_rel_ready),
+    .n_rel_tag    (n_rel_tag),
+    .n_rel_status (n_rel_status),
+    .n_crd_valid  (n_crd_valid),
+    .n_crd_ready  (n_crd_ready),
+    .n_crd_count  (n_crd_count),
+    .n_cfg_valid  (n_cfg_valid),
+    .n_cfg_ready  (n_cfg_ready),
+    .n_cfg_data   (n_cfg_data),
+    .w_evt_valid  (w_evt_valid),
+    .w_evt_ready  (w_evt_ready),
+    .w_evt_data   (w_evt_data),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  scheduler_model u_scheduler (
+    .clk          (clk),
+    .n_req_valid  (n_req_valid),
+    .n_req_ready  (n_req_ready),
+    .n_req_data   (n_req_data),
+    .n_rel_valid  (n_rel_valid),
+    .n_rel_ready  (n_rel_ready),
+    .n_rel_tag    (n_rel_tag),
+    .n_rel_status (n_rel_status),
+    .n_crd_valid  (n_crd_valid),
+    .n_crd_ready  (n_crd_ready),
+    .n_crd_count  (n_crd_count),
+    .n_cfg_valid  (n_cfg_valid),
+    .n_cfg_ready  (n_cfg_ready),
+    .n_cfg_data   (n_cfg_data)
+  );
+
+  data_path_model u_data_path (
+    .clk          (clk),
+    .s_rd_valid   (s_rd_valid),
+    .s_rd_ready   (s_rd_ready),
+    .s_rd_tag     (s_rd_tag),
+    .s_rd_data    (s_rd_data),
+    .s_wb_valid   (s_wb_valid),
+    .s_wb_ready   (s_wb_ready),
+    .s_wb_tag     (s_wb_tag),
+    .s_wb_data    (s_wb_data)
+  );
+
+  ras_agent_model u_ras_agent (
+    .clk          (clk),
+    .w_evt_valid  (w_evt_valid),
+    .w_evt_ready  (w_evt_ready),
+    .w_evt_data   (w_evt_data)
+  );
+
+  assign scan_en = 1'b0;
+  assign scan_in = 8'd0;
+
+  // clock at the period that the run is given
+  real period_ns;
+  real high_ns;
+  real low_ns;
+  real quarter_ns;
+
+  initial begin
+    int period_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.943;
+    end
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ns = real'(period_ps / 2) / 1000.0;
+    low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    quarter_ns = real'(period_ps / 4) / 1000.0;
+    clk = 1'b0;
+    forever begin
+      #(low_ns);
+      cycle++;
+      clk = 1'b1;
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  // counting the edge that first samples rst_n low or high as edge 1, handshake outputs sample low from edge 4 of
+  // the assertion through edge 4 of the release
+  longint reset_low_edge;
+  longint reset_high_edge;
+  bit     reset_seen_low;
+  bit     reset_released;
+
+  wire [6:0] handshake_outputs = {n_req_valid, n_rel_valid, s_wb_valid, w_evt_valid, s_rd_ready, n_crd_ready, n_cfg_ready};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (!reset_seen_low) begin
+        reset_seen_low = 1;
+        reset_low_edge = cycle;
+        in_reset = 1;
+      end
+      if (cycle == reset_low_edge + 3) begin
+        forget_all();
+        reset_count++;
+        outputs_judged = 1;
+      end
+    end else if (reset_seen_low) begin
+      reset_seen_low = 0;
+      reset_released = 1;
+      reset_high_edge = cycle;
+      if (cycle < reset_low_edge + 8) begin
+        fail("bench held rst_n low for fewer than 8 cycles");
+      end
+    end
+    if (in_reset && cycle >= reset_low_edge + 3 && handshake_outputs != 0) begin
+      fail($sformatf("handshake outputs %07b high while the block is in reset", handshake_outputs));
+    end
+    if (in_reset && reset_released && cycle >= reset_high_edge + 3) begin
+      in_reset = 0;
+      reset_released = 0;
+    end
+  end
+
+  // every output comes from a flip-flop, so none moves when the inputs change at the falling edge
+  wire [316:0] block_outputs = {s_rd_ready, s_wb_valid, s_wb_tag, s_wb_data, n_req_valid, n_req_data, n_rel_valid,
+                                n_rel_tag, n_rel_status, n_crd_ready, n_cfg_ready, w_evt_valid, w_evt_data, scan_out};
+  logic [316:0] outputs_after_rise;
+
+  always @(posedge clk) begin
+    #(quarter_ns);
+    outputs_after_rise = block_outputs;
+  end
+
+  always @(negedge clk) begin
+    #(quarter_ns);
+    if (cycle > 20 && block_outputs != outputs_after_rise) begin
+      fail("an output changed between clock edges, after the inputs changed at the falling edge");
+    end
+  end
+
+  // run control
+  string  case_names [$];
+  bit     drops_allowed;
+  bit     mid_run_done;
+  longint hold_release_cycle;
+  int     words_at_end;
+
+  task automatic finish_run();
+    if (clean_lines > 0) begin
+      $display("FIGURE clean_verdict_cycles %0d", worst_clean_verdict);
+    end
+    if (failing_lines > 0) begin
+      $display("FIGURE repair_cycles %0d", worst_repair);
+    end
+    $display("FIGURE cycles %0d", cycle);
+    $display("bench %s: %0d requests, %0d releases (clean %0d, corrected %0d, poisoned %0d, abandoned %0d), %0d events, %0d lost",
+             test_name, requests, releases, release_counts[0], release_counts[1], release_counts[2], release_counts[3],
+             events_received, events_lost);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  function automatic bit case_done();
+    return releases >= credit_total && requests >= credit_total && in_flight == 0 && config_queue.size() == 0
+           && !config_waiting && expected_responses.size() == 0;
+  endfunction
+
+  // cycles between requests over the middle three quarters of the run
+  function automatic real cycles_per_request();
+    int first;
+    int last;
+    first = request_cycles.size() / 8;
+    last = request_cycles.size() - 1 - request_cycles.size() / 8;
+    if (last <= first) begin
+      return 0.0;
+    end
+    return real'(request_cycles[last] - request_cycles[first]) / real'(last - first);
+  endfunction
+
+  function automatic void bench_word(bit [31:0] word, int after_releases);
+    config_queue.push_back('{word, after_releases, 1'b0});
+  endfunction
+
+  // partners and cases of each run
+  function automatic void choose_run(string test);
+    case_names.delete();
+    drops_allowed = 0;
+    case (test)
+      "workload": case_names.push_back("workload");
+      "single": begin
+        latency_low = MinimumLatency;
+        case_names.push_back("single");
+      end
+      "double": begin
+        latency_low = 40;
+        case_names.push_back("double");
+      end
+      "back_to_back": begin
+        latency_low = MinimumLatency;
+        latency_high = MinimumLatency;
+        case_names.push_back("workload");
+      end
+      "dead": case_names.push_back("dead");
+      "keyload": case_names.push_back("keyload");
+      "reset": case_names.push_back("workload");
+      "backpressure": begin
+        latency_low = MinimumLatency;
+        request_stall_percent = 10;
+        release_stall_percent = 25;
+        writeback_stall_percent = 40;
+        event_stall_percent = 10;
+        credit_low_mark = 12;
+        credit_chunk = 5;
+        abandon_allowed = 1;
+        drops_allowed = 1;
+        case_names.push_back("single");
+      end
+      "abandon": begin
+        latency_low = 40;
+        latency_high = 40;
+        abandon_allowed = 1;
+        writeback_hold = 1;
+        hold_cycles = 500;
+        case_names.push_back("single");
+      end
+      "regions": begin
+        case_names.push_back("regions");
+        case_names.push_back("deadlines");
+      end
+      "overflow": begin
+        event_hold = 1;
+        drops_allowed = 1;
+        case_names.push_back("double");
+      end
+      "repeat": begin
+        early_every = 11;
+        case_names.push_back("dead");
+      end
+      default: fail($sformatf("no run named %s", test));
+    endcase
+  endfunction
+
+  function automatic void prepare_case(string test);
+    mid_run_done = 0;
+    case (test)
+      "back_to_back", "reset": begin
+        credit_total = 256;
+        counts_fixed = 0;
+      end
+      "abandon": begin
+        counts_fixed = 0;
+        multiset_active = 0;
+      end
+      "regions": begin
+        if (case_name == "regions") begin
+          for (int index = 0; index < 8; index++) begin
+            bench_word(32'hB000_0000 | index, credit_total);
+          end
+        end
+      end
+      "overflow": begin
+
+        // reserved words fill the event queue with configuration errors before the first line is poisoned
+        for (int i = 0; i < 12; i++) begin
+          config_queue.push_front('{32'hD000_0000 | i, 0, 1'b0});
+        end
+      end
+      "repeat": begin
+        stray_duplicate = 1;
+        stray_pending = 1;
+        bench_word(32'hA000_0000, credit_total);
+        bench_word(32'hA000_0017, credit_total);
+        bench_word(32'hA000_003F, credit_total);
+        bench_word(32'hA000_0080, credit_total);
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // actions in the middle of a case, looked at on every cycle
+  task automatic step_run(string test);
+    int resets;
+    case (test)
+      "back_to_back": begin
+        if (!mid_run_done && releases >= 96) begin
+          mid_run_done = 1;
+          note("returns now held back and sent in bursts, back to back");
+          burst_returns = 1;
+          burst_size = 6;
+          latency_high = 60;
+        end
+      end
+      "reset": begin
+        if (!mid_run_done && releases >= 120) begin
+          mid_run_done = 1;
+          credit_total = credits_granted;
+          note($sformatf("reset with %0d lines in flight", in_flight));
+          resets = reset_count;
+          @(negedge clk);
+          rst_n = 1'b0;
+          while (reset_count == resets) begin
+            @(posedge clk);
+          end
+
+          // offers made while the block is in reset, which it may take only after the reset
+          @(negedge clk);
+          counts_fixed = 0;
+          multiset_active = 0;
+          start_case();
+
+          // grants back to back, so the count passes 240 and n_crd_ready must fall
+          credit_total = 300;
+          credit_saturate = 1;
+          bench_word(32'hC000_0000, 0);
+          bench_word(32'hE000_0ACE, 0);
+          for (int i = 0; i < config_count; i++) begin
+            config_queue.push_back('{config_words[i], 0, 1'b1});
+          end
+          case_key_loads = 0;
+          repeat (8) @(negedge clk);
+          rst_n = 1'b1;
+          @(posedge clk);
+          while (in_reset) begin
+            @(posedge clk);
+          end
+        end
+      end
+      "overflow": begin
+        if (!mid_run_done && releases >= credit_total) begin
+          mid_run_done = 1;
+          words_at_end = config_words_taken;
+          hold_release_cycle = cycle + 400;
+          if (expected_events.size() <= 8) begin
+            fail($sformatf("only %0d events were raised while w_evt_ready was low, too few to fill the queue", expected_events.size()));
+          end
+        end
+
+        // the first read may be taken and wait inside, every later word waits at the port
+        if (mid_run_done && event_hold && cycle >= hold_release_cycle) begin
+          if (config_words_taken > words_at_end + 1) begin
+            fail($sformatf("%0d configuration words were taken after the reads began while the event queue was full",
+                           config_words_taken - words_at_end));
+          end
+          note("w_evt_ready released");
+          event_hold = 0;
+        end
+      end
+      default: begin
+      end
+    endcase
+  endtask
+
+  function automatic void check_run(string test);
+    int strays;
+
+    // each reset leaves the data path offering a stale return, and the repeat run adds one duplicate
+    strays = reset_count + (test == "repeat" ? 1 : 0);
+    if (stray_expected != strays) begin
+      fail($sformatf("%0d stray returns were taken, expected %0d", stray_expected, strays));
+    end
+    case (test)
+      "back_to_back": begin
+        if (empty_buffer_stalls == 0) begin
+          fail("s_rd_ready never held a first beat back, so both assembly buffers were never taken");
+        end
+        $display("bench: s_rd_ready held a first beat back for %0d cycles", empty_buffer_stalls);
+      end
+      "dead": begin
+        if (most_in_flight != FlightLimit) begin
+          fail($sformatf("at most %0d lines were in flight, the run needs F_max = %0d", most_in_flight, FlightLimit));
+        end
+        $display("FIGURE failing_cycles_per_line %0.2f", cycles_per_request());
+      end
+      "workload": $display("FIGURE cycles_per_line %0.2f", cycles_per_request());
+      "abandon": begin
+        if (release_counts[StatusAbandoned] == 0) begin
+          fail("no line was abandoned while s_wb_ready was held low");
+        end
+      end
+      "regions": begin
+        for (int index = 0; index < 32; index++) begin
+          if (params[11][index] && misses_seen[index] == 0) begin
+            fail($sformatf("region %0d reported no deadline miss", index));
+          end
+          if (params[12][index] && misses_seen[index] != 0) begin
+            fail($sformatf("region %0d reported %0d deadline misses, it must report none", index, misses_seen[index]));
+          end
+        end
+      end
+      "overflow": begin
+        if (events_lost == 0) begin
+          fail("no events were reported lost with w_evt_ready held low");
+        end
+      end
+      "repeat": begin
+        if (early_expected == 0) begin
+          fail("no early return was made");
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  initial begin
+    string test;
+    longint deadline;
+    bit stalled;
+    rst_n = 1'b0;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    start_run();
+    test_name = test;
+    verbose = $test$plusargs("verbose");
+    reset_seen_low = 0;
+    reset_released = 0;
+    reset_low_edge = 0;
+    reset_high_edge = 0;
+    outputs_after_rise = '0;
+    choose_run(test);
+
+    stalled = 0;
+    for (int part = 0; part < case_names.size() && errors == 0; part++) begin
+
+      // reset, held for ten cycles
+      repeat (10) @(negedge clk);
+      rst_n = 1'b0;
+      repeat (10) @(negedge clk);
+      rst_n = 1'b1;
+      @(posedge clk);
+      while (in_reset) begin
+        @(posedge clk);
+      end
+
+      load_case(case_names[part]);
+      start_case();
+      prepare_case(test);
+      deadline = cycle + 4 * longint'(params[13]) + 20000;
+      while (!case_done() && !stalled && errors <= 40) begin
+        @(posedge clk);
+        step_run(test);
+        if (cycle > deadline) begin
+          fail($sformatf("watchdog: case %s stalled with %0d of %0d releases, %0d lines in flight, %0d words queued, %0d credits granted, %0d held, patrol %0d",
+                         case_name, releases, credit_total, in_flight, config_queue.size(), credits_granted, credit_count,
+                         patrol_enabled));
+          stalled = 1;
+        end
+      end
+      repeat (300) @(posedge clk);
+      check_case_end(drops_allowed);
+      check_run(test);
+    end
+    finish_run();
+  end
+
+endmodule
