@@ -103,7 +103,7 @@ module coloane_scrb_tb;
   assign scan_en = 1'b0;
   assign scan_in = 8'd0;
 
-  // clock at the period that the run is given
+  // clock
   real period_ns;
   real high_ns;
   real low_ns;
@@ -128,8 +128,8 @@ module coloane_scrb_tb;
     end
   end
 
-  // counting the edge that first samples rst_n low or high as edge 1, handshake outputs sample low from edge 4 of
-  // the assertion through edge 4 of the release
+  // Counting the edge that first samples rst_n low, or high, as edge 1, the handshake outputs must sample low from
+  // edge 4 of the assertion through edge 4 of the release. The bench forgets its lines at edge 4 of the assertion.
   longint reset_low_edge;
   longint reset_high_edge;
   bit     reset_seen_low;
@@ -166,7 +166,8 @@ module coloane_scrb_tb;
     end
   end
 
-  // every output comes from a flip-flop, so none moves when the inputs change at the falling edge
+  // The partners change the inputs at the falling edge. Every output comes from a flip-flop, so none may move
+  // between the edges.
   wire [316:0] block_outputs = {s_rd_ready, s_wb_valid, s_wb_tag, s_wb_data, n_req_valid, n_req_data, n_rel_valid,
                                 n_rel_tag, n_rel_status, n_crd_ready, n_cfg_ready, w_evt_valid, w_evt_data, scan_out};
   logic [316:0] outputs_after_rise;
@@ -214,7 +215,7 @@ module coloane_scrb_tb;
            && !config_waiting && expected_responses.size() == 0;
   endfunction
 
-  // cycles between requests over the middle three quarters of the run
+  // steady request spacing
   function automatic real cycles_per_request();
     int first;
     int last;
@@ -230,7 +231,7 @@ module coloane_scrb_tb;
     config_queue.push_back('{word, after_releases, 1'b0});
   endfunction
 
-  // partners and cases of each run
+  // partners and cases
   function automatic void choose_run(string test);
     case_names.delete();
     drops_allowed = 0;
@@ -309,13 +310,12 @@ module coloane_scrb_tb;
       end
       "overflow": begin
 
-        // reserved words fill the event queue with configuration errors before the first line is poisoned
+        // Reserved words fill the event queue with configuration errors before the first line is poisoned.
         for (int i = 0; i < 12; i++) begin
           config_queue.push_front('{32'hD000_0000 | i, 0, 1'b0});
         end
       end
       "repeat": begin
-        stray_duplicate = 1;
         stray_pending = 1;
         bench_word(32'hA000_0000, credit_total);
         bench_word(32'hA000_0017, credit_total);
@@ -327,7 +327,7 @@ module coloane_scrb_tb;
     endcase
   endfunction
 
-  // actions in the middle of a case, looked at on every cycle
+  // mid-case actions
   task automatic step_run(string test);
     int resets;
     case (test)
@@ -352,13 +352,13 @@ module coloane_scrb_tb;
             @(posedge clk);
           end
 
-          // offers made while the block is in reset, which it may take only after the reset
+          // These offers are made while the block is in reset, which may take them only after edge 4 of the release.
           @(negedge clk);
           counts_fixed = 0;
           multiset_active = 0;
           start_case();
 
-          // grants back to back, so the count passes 240 and n_crd_ready must fall
+          // Grants come back to back, so the count passes 240 and n_crd_ready must fall.
           credit_total = 300;
           credit_saturate = 1;
           bench_word(32'hC000_0000, 0);
@@ -385,7 +385,7 @@ module coloane_scrb_tb;
           end
         end
 
-        // the first read may be taken and wait inside, every later word waits at the port
+        // The first read may be taken and wait inside the block. Every later word must wait at the port.
         if (mid_run_done && event_hold && cycle >= hold_release_cycle) begin
           if (config_words_taken > words_at_end + 1) begin
             fail($sformatf("%0d configuration words were taken after the reads began while the event queue was full",
@@ -403,7 +403,7 @@ module coloane_scrb_tb;
   function automatic void check_run(string test);
     int strays;
 
-    // each reset leaves the data path offering a stale return, and the repeat run adds one duplicate
+    // Each reset leaves the data path offering a stale return, and the repeat run adds one duplicate.
     strays = reset_count + (test == "repeat" ? 1 : 0);
     if (stray_expected != strays) begin
       fail($sformatf("%0d stray returns were taken, expected %0d", stray_expected, strays));
@@ -473,7 +473,7 @@ module coloane_scrb_tb;
     stalled = 0;
     for (int part = 0; part < case_names.size() && errors == 0; part++) begin
 
-      // reset, held for ten cycles
+      // reset
       repeat (10) @(negedge clk);
       rst_n = 1'b0;
       repeat (10) @(negedge clk);

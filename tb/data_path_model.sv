@@ -12,7 +12,6 @@ module data_path_model (
 
   import scoreboard::*;
 
-  bit [63:0] random_state;
   int        resets_seen;
 
   bit         return_active;
@@ -29,7 +28,6 @@ module data_path_model (
   bit         writeback_stalled;
   bit [165:0] writeback_held;
   int         writeback_low_run;
-  int         writeback_stall_left;
   longint     hold_until;
   bit         holding;
 
@@ -38,7 +36,7 @@ module data_path_model (
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    random_state = 64'(seed) ^ 64'hDA7A_0002_C2B2_AE35;
+    seed_source(SourceDataPath, 64'(seed) ^ 64'hDA7A_0002_C2B2_AE35);
     return_active = 0;
     return_stray = 0;
     return_beat = 0;
@@ -50,7 +48,6 @@ module data_path_model (
     writeback_beat = 0;
     writeback_stalled = 0;
     writeback_low_run = 0;
-    writeback_stall_left = 0;
     holding = 0;
     hold_until = 0;
     resets_seen = 0;
@@ -59,12 +56,12 @@ module data_path_model (
   function automatic bit [639:0] random_line();
     bit [639:0] line;
     for (int i = 0; i < 10; i++) begin
-      line[64 * i +: 64] = random_next(random_state);
+      line[64 * i +: 64] = random_next(SourceDataPath);
     end
     return line;
   endfunction
 
-  // after a reset the line being returned is stale, so it becomes a stray return of its tag
+  // After a reset the line being returned is stale, so it is offered again from beat 0 as a stray return.
   function automatic void reset_partner();
     for (int tag = 0; tag < tag_count; tag++) begin
       returning[tag] = 0;
@@ -164,23 +161,32 @@ module data_path_model (
     end
   end
 
-  function automatic int ready_lines(output int chosen);
+  function automatic bit line_ready(int tag);
+    return flight[tag].active && flight[tag].beats == 0 && !returning[tag] && flight[tag].return_cycle <= cycle + 1;
+  endfunction
+
+  function automatic int lines_ready();
     int count;
-    longint earliest;
     count = 0;
-    chosen = -1;
-    earliest = 0;
     for (int tag = 0; tag < tag_count; tag++) begin
-      if (flight[tag].active && flight[tag].beats == 0 && !returning[tag] && flight[tag].return_cycle <= cycle + 1) begin
+      if (line_ready(tag)) begin
         count++;
-        if (chosen < 0 || flight[tag].return_cycle < earliest
-            || (latency_high > latency_low && random_percent(random_state, 40))) begin
-          chosen = tag;
-          earliest = flight[tag].return_cycle;
-        end
       end
     end
     return count;
+  endfunction
+
+  // With random latencies a later line is taken now and then, so that returns come out of order.
+  function automatic int next_line();
+    int chosen;
+    chosen = -1;
+    for (int tag = 0; tag < tag_count; tag++) begin
+      if (line_ready(tag) && (chosen < 0 || flight[tag].return_cycle < flight[chosen].return_cycle
+                              || (latency_high > latency_low && random_percent(SourceDataPath, 40)))) begin
+        chosen = tag;
+      end
+    end
+    return chosen;
   endfunction
 
   function automatic longint oldest_wait();
@@ -194,18 +200,16 @@ module data_path_model (
     return oldest;
   endfunction
 
+  // duplicate return
   function automatic int stray_choice();
     int tag;
-    if (stray_duplicate) begin
-      for (int step = 0; step < tag_count; step++) begin
-        tag = (last_tag + 64 - step) % 64;
-        if (flight[tag].active && flight[tag].beats == 4) begin
-          return tag;
-        end
+    for (int step = 0; step < tag_count; step++) begin
+      tag = (last_tag + 64 - step) % 64;
+      if (flight[tag].active && flight[tag].beats == 4) begin
+        return tag;
       end
-      return -1;
     end
-    return stray_tag;
+    return -1;
   endfunction
 
   always @(negedge clk) begin
@@ -213,17 +217,19 @@ module data_path_model (
     int count;
     bit ready;
 
-    // choose the next line to return
+    // next return
     if (outputs_judged && !return_active) begin
-      if (stray_pending && stray_choice() >= 0 && !awaiting_data(stray_choice())) begin
+      chosen = stray_pending ? stray_choice() : -1;
+      if (chosen >= 0) begin
         return_active = 1;
         return_stray = 1;
-        return_tag = stray_choice();
+        return_tag = chosen;
         return_beat = 0;
         return_line = random_line();
         stray_pending = 0;
       end else begin
-        count = ready_lines(chosen);
+        count = lines_ready();
+        chosen = next_line();
         if (burst_returns && !bursting) begin
           bursting = count >= burst_size || (count > 0 && oldest_wait() > 200);
         end
@@ -243,7 +249,7 @@ module data_path_model (
     s_rd_tag <= return_active ? 6'(return_tag) : 6'd0;
     s_rd_data <= return_active ? beat_of(return_line, return_beat) : 160'd0;
 
-    // write-back readiness, with a long hold on the first write-back when asked
+    // write-back readiness
     if (writeback_hold && !holding && s_wb_valid && writeback_beat == 0) begin
       holding = 1;
       hold_until = cycle + hold_cycles;
@@ -258,10 +264,10 @@ module data_path_model (
     end else if (holding) begin
       ready = 1'b0;
     end else if (s_wb_valid && writeback_low_run >= StallLimit) begin
-      writeback_stall_left = 0;
+      stall_left[StallWriteback] = 0;
       ready = 1'b1;
     end else begin
-      ready = stall_step(random_state, writeback_stall_left, writeback_stall_percent, StallLimit);
+      ready = stall_step(SourceDataPath, StallWriteback, writeback_stall_percent, StallLimit);
     end
     s_wb_ready <= ready;
   end

@@ -7,19 +7,16 @@ module ras_agent_model (
 
   import scoreboard::*;
 
-  bit [63:0] random_state;
   bit        stalled;
   bit [63:0] held;
-  int        stall_left;
 
   initial begin
     int seed;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    random_state = 64'(seed) ^ 64'h0E7E_0003_1656_67B1;
+    seed_source(SourceRasAgent, 64'(seed) ^ 64'h0E7E_0003_1656_67B1);
     stalled = 0;
-    stall_left = 0;
   end
 
   always @(posedge clk) begin
@@ -43,7 +40,7 @@ module ras_agent_model (
     bit ready;
     ready = 1'b0;
     if (!event_hold) begin
-      ready = stall_step(random_state, stall_left, event_stall_percent, 24);
+      ready = stall_step(SourceRasAgent, StallEvent, event_stall_percent, 24);
     end
     w_evt_ready <= ready;
   end

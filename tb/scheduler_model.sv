@@ -17,7 +17,6 @@ module scheduler_model (
 
   import scoreboard::*;
 
-  bit [63:0] random_state;
   int        resets_seen;
 
   bit          request_offering;
@@ -25,8 +24,6 @@ module scheduler_model (
   bit          request_stalled;
   bit [63:0]   request_held;
 
-  int          request_stall_left;
-  int          release_stall_left;
   bit          release_offering;
   bit          release_stalled;
   bit [7:0]    release_held;
@@ -46,14 +43,12 @@ module scheduler_model (
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    random_state = 64'(seed) ^ 64'h5CED_0001_9E37_79B9;
+    seed_source(SourceScheduler, 64'(seed) ^ 64'h5CED_0001_9E37_79B9);
     request_offering = 0;
     request_stalled = 0;
     release_offering = 0;
     release_stalled = 0;
     release_low_run = 0;
-    request_stall_left = 0;
-    release_stall_left = 0;
     credit_offering = 0;
     credit_stalled = 0;
     config_offering = 0;
@@ -61,7 +56,7 @@ module scheduler_model (
     resets_seen = 0;
   end
 
-  // forget the transfers that a reset cut off
+  // transfers cut off by reset
   function automatic void reset_partner();
     request_offering = 0;
     request_stalled = 0;
@@ -156,7 +151,7 @@ module scheduler_model (
     if (latency_high <= latency_low) begin
       return latency_low;
     end
-    return latency_low + random_below(random_state, latency_high - latency_low + 1);
+    return latency_low + random_below(SourceScheduler, latency_high - latency_low + 1);
   endfunction
 
   always @(negedge clk) begin
@@ -164,13 +159,13 @@ module scheduler_model (
     bit ready;
 
     // request and release readiness
-    ready = stall_step(random_state, request_stall_left, request_stall_percent, 24);
+    ready = stall_step(SourceScheduler, StallRequest, request_stall_percent, 24);
     n_req_ready <= ready;
     if (release_low_run >= StallLimit) begin
-      release_stall_left = 0;
+      stall_left[StallRelease] = 0;
       ready = 1'b1;
     end else begin
-      ready = stall_step(random_state, release_stall_left, release_stall_percent, StallLimit);
+      ready = stall_step(SourceScheduler, StallRelease, release_stall_percent, StallLimit);
     end
     n_rel_ready <= ready;
 
@@ -188,7 +183,7 @@ module scheduler_model (
     n_crd_valid <= credit_offering;
     n_crd_count <= credit_offering ? credit_offer_count : 4'd0;
 
-    // configuration words, each after its number of releases
+    // configuration words
     if (!config_offering && outputs_judged && config_queue.size() != 0) begin
       if (releases >= config_queue[0].after_releases) begin
         config_offering = 1;

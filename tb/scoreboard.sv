@@ -1,6 +1,6 @@
 package scoreboard;
 
-  // F_max and the workload's read latency at TRIAL_LANES = 3, the planned lane count
+  // F_max and the workload's read latency are those of TRIAL_LANES = 3, the planned lane count.
   localparam int FlightLimit = 8;
   localparam int WorkloadLatency = 24 * FlightLimit - 28;
   localparam int MinimumLatency = 16;
@@ -41,8 +41,6 @@ package scoreboard;
     bit [33:0] address;
     bit [7:0] key_id;
     int slot;
-    int region;
-    longint offer_cycle;
     longint request_cycle;
     longint return_cycle;
     bit early;
@@ -55,7 +53,6 @@ package scoreboard;
     longint first_beat_cycle;
     longint last_beat_cycle;
     bit writeback_offered;
-    longint writeback_offer_cycle;
     int writeback_beats;
     longint writeback_done_cycle;
     bit release_offered;
@@ -119,10 +116,12 @@ package scoreboard;
     bit from_case;
   } config_entry_t;
 
-  // run state
-  // loops over tags and regions run to these variables, not constants, so that Verilator keeps them rolled
+  // Loops over tags and regions run to these variables rather than to constants, so that Verilator keeps them
+  // rolled and the bench compiles in seconds.
   int tag_count;
   int region_count;
+
+  // run state
   longint cycle;
   int errors;
   bit verbose;
@@ -132,7 +131,7 @@ package scoreboard;
   string test_name;
   string case_name;
 
-  // knobs set by each test
+  // run knobs
   int latency_low;
   int latency_high;
   int early_every;
@@ -151,9 +150,7 @@ package scoreboard;
   int credit_low_mark;
   int credit_chunk;
   bit credit_saturate;
-  int stray_tag;
   bit stray_pending;
-  bit stray_duplicate;
 
   // case tables
   bit [31:0] params [ParamCount];
@@ -183,14 +180,13 @@ package scoreboard;
   bit slot_written [StoreSize];
   bit slot_after [StoreSize];
 
-  // configuration as the block should hold it
+  // expected configuration
   region_t regions [64];
   bit [27:0] staged_base;
   bit [27:0] staged_size;
   bit [27:0] staged_period;
   bit [191:0] staged_key;
   bit key_valid [256];
-  bit [191:0] key_value [256];
   bit poison [256];
   int reports_outstanding [256];
   bit report_optional [256];
@@ -233,7 +229,6 @@ package scoreboard;
   bit multiset_active;
   int events_lost;
   int events_received;
-  int lost_events_seen;
   int abandoned_seen;
   int early_expected;
   int stray_expected;
@@ -258,30 +253,50 @@ package scoreboard;
     $display("bench cycle %0d: %s", cycle, message);
   endfunction
 
-  // random numbers
-  function automatic bit [63:0] random_next(inout bit [63:0] state);
+  // random sources and stalls
+  localparam int SourceScheduler = 0;
+  localparam int SourceDataPath = 1;
+  localparam int SourceRasAgent = 2;
+  localparam int StallRequest = 0;
+  localparam int StallRelease = 1;
+  localparam int StallWriteback = 2;
+  localparam int StallEvent = 3;
+
+  // The state is kept here because a module variable passed to an inout argument loses its update in Verilator
+  // builds that split functions.
+  bit [63:0] random_states [3];
+  int stall_left [4];
+
+  function automatic void seed_source(int source, bit [63:0] value);
+    random_states[source] = value == 0 ? 64'h9E37_79B9_7F4A_7C15 : value;
+  endfunction
+
+  function automatic bit [63:0] random_next(int source);
+    bit [63:0] state;
+    state = random_states[source];
     state ^= state << 13;
     state ^= state >> 7;
     state ^= state << 17;
+    random_states[source] = state;
     return state;
   endfunction
 
-  function automatic int random_below(inout bit [63:0] state, input int limit);
+  function automatic int random_below(int source, int limit);
     bit [63:0] value;
-    value = random_next(state);
+    value = random_next(source);
     return int'(value[47:16] % limit);
   endfunction
 
-  function automatic bit random_percent(inout bit [63:0] state, input int percent);
-    return random_below(state, 100) < percent;
+  function automatic bit random_percent(int source, int percent);
+    return random_below(source, 100) < percent;
   endfunction
 
-  // a ready that is low for runs of 1 to longest cycles, each run started with the given chance per cycle
-  function automatic bit stall_step(inout bit [63:0] state, inout int left, input int percent, input int longest);
-    if (left > 0) begin
-      left--;
-    end else if (percent > 0 && random_percent(state, percent)) begin
-      left = random_below(state, longest);
+  // A ready is held low for runs of 1 to longest cycles, each started with the given chance per cycle.
+  function automatic bit stall_step(int source, int stall, int percent, int longest);
+    if (stall_left[stall] > 0) begin
+      stall_left[stall]--;
+    end else if (percent > 0 && random_percent(source, percent)) begin
+      stall_left[stall] = random_below(source, longest);
     end else begin
       return 1;
     end
@@ -291,36 +306,6 @@ package scoreboard;
   // line layout
   function automatic bit [159:0] beat_of(bit [639:0] line, int beat);
     return line[160 * beat +: 160];
-  endfunction
-
-  function automatic bit [63:0] share_of(bit [639:0] line, int device);
-    bit [63:0] share;
-    for (int beat = 0; beat < 4; beat++) begin
-      share[16 * beat +: 16] = line[160 * beat + 16 * device +: 16];
-    end
-    return share;
-  endfunction
-
-  function automatic bit [63:0] syndrome_of(bit [639:0] line);
-    bit [63:0] syndrome;
-    syndrome = '0;
-    for (int device = 0; device < 10; device++) begin
-      syndrome ^= share_of(line, device);
-    end
-    return syndrome;
-  endfunction
-
-  function automatic bit [639:0] keep_dead_shares(bit [639:0] written, bit [639:0] read);
-    bit [639:0] merged;
-    merged = written;
-    for (int device = 0; device < 10; device++) begin
-      if (dead_devices[device]) begin
-        for (int beat = 0; beat < 4; beat++) begin
-          merged[160 * beat + 16 * device +: 16] = read[160 * beat + 16 * device +: 16];
-        end
-      end
-    end
-    return merged;
   endfunction
 
   // case files
@@ -428,7 +413,7 @@ package scoreboard;
     note($sformatf("case %s: %0d lines, %0d configuration words, %0d credits", name, line_count, config_count, credit_total));
   endfunction
 
-  // reset of the block and its partners
+  // channel reset
   function automatic void forget_all();
     for (int tag = 0; tag < tag_count; tag++) begin
       flight[tag].active = 0;
@@ -463,6 +448,9 @@ package scoreboard;
   endfunction
 
   function automatic void start_run();
+    for (int stall = 0; stall < 4; stall++) begin
+      stall_left[stall] = 0;
+    end
     tag_count = 64;
     region_count = 64;
     cycle = 0;
@@ -481,7 +469,6 @@ package scoreboard;
     config_words_taken = 0;
     events_lost = 0;
     events_received = 0;
-    lost_events_seen = 0;
     abandoned_seen = 0;
     early_expected = 0;
     stray_expected = 0;
@@ -497,8 +484,6 @@ package scoreboard;
     staged_period = '0;
     staged_key = '0;
     stray_pending = 0;
-    stray_duplicate = 0;
-    stray_tag = 0;
     reset_count = 0;
     in_reset = 0;
     outputs_judged = 0;
@@ -531,7 +516,7 @@ package scoreboard;
     credit_saturate = 0;
   endfunction
 
-  // a new case on a block that has just been reset
+  // case start
   function automatic void start_case();
     abandoned_seen = 0;
     requests = 0;
@@ -544,7 +529,7 @@ package scoreboard;
     config_words_taken = 0;
   endfunction
 
-  // time in ticks, as the block's tick counter runs
+  // tick time
   function automatic real ticks_at(longint at);
     return tick_time + real'(at - tick_cycle) / real'(longint'(1) << tick_shift);
   endfunction
@@ -713,7 +698,6 @@ package scoreboard;
           case_key_loads++;
         end
         key_valid[key_id] = 1;
-        key_value[key_id] = staged_key;
         poison[key_id] = 0;
         if (reports_outstanding[key_id] > 0) begin
           report_optional[key_id] = 1;
@@ -763,7 +747,7 @@ package scoreboard;
       end
     end
 
-    // the block may send the deadline miss before the last line's request transfers
+    // The block may send a deadline miss before the last line's request transfers, so the pass ends at the offer.
     index = region_of(address);
     if (index >= 0 && address == regions[index].last) begin
       pass_ended(index, at);
@@ -878,6 +862,11 @@ package scoreboard;
     if (in_flight + 1 > FlightLimit) begin
       fail($sformatf("read request makes %0d lines in flight, F_max is %0d", in_flight + 1, FlightLimit));
     end
+    for (int other = 0; other < tag_count; other++) begin
+      if (flight[other].active && flight[other].address == address) begin
+        fail($sformatf("read of 0x%09h, which is still in flight under tag %0d", address, other));
+      end
+    end
     if (!slot_of.exists(address)) begin
       fail($sformatf("read of 0x%09h, which is not in the line store", address));
       return;
@@ -898,8 +887,6 @@ package scoreboard;
     flight[tag].address = address;
     flight[tag].key_id = key_id;
     flight[tag].slot = slot_of[address];
-    flight[tag].region = index;
-    flight[tag].offer_cycle = offered_at;
     flight[tag].request_cycle = cycle;
     flight[tag].early = early;
     flight[tag].exempt = early;
@@ -977,7 +964,6 @@ package scoreboard;
       fail($sformatf("write-back of tag %0d first offered %0d cycles after its last read beat", tag, cycle - flight[tag].last_beat_cycle));
     end
     flight[tag].writeback_offered = 1;
-    flight[tag].writeback_offer_cycle = cycle;
   endfunction
 
   function automatic void writeback_beat_taken(int tag, int beat, bit [159:0] data);
@@ -995,7 +981,7 @@ package scoreboard;
     end
   endfunction
 
-  // a data path that breaks the W rule on purpose exempts the lines it delays
+  // The write-back held against the W rule is exempt from the deadlines. Lines queued behind it are not.
   function automatic void hold_started(int tag);
     note($sformatf("data path holds s_wb_ready low for %0d cycles on the write-back of tag %0d", hold_cycles, tag));
     flight[tag].exempt = 1;
@@ -1292,7 +1278,7 @@ package scoreboard;
     return found;
   endfunction
 
-  // an event taken on the same edge as the transfer it reports is matched one edge later
+  // An event taken on the same edge as the transfer that it reports is matched one edge later.
   function automatic void retry_events();
     bit [63:0] data;
     while (unmatched_events.size() != 0 && unmatched_cycles[0] < cycle) begin
@@ -1310,7 +1296,7 @@ package scoreboard;
     end
   endfunction
 
-  // the abandoned event may come before the line's release
+  // The line abandoned event may come before the line's release.
   function automatic bit abandon_ahead(bit [63:0] data);
     for (int tag = 0; tag < tag_count; tag++) begin
       if (flight[tag].active && flight[tag].beats == 4 && flight[tag].address == data[33:0] && flight[tag].key_id == data[54:47]
@@ -1340,7 +1326,6 @@ package scoreboard;
         take_from_multiset(data);
       end
       EventsLost: begin
-        lost_events_seen++;
         events_lost += int'(data[15:0]);
         records_certain = 0;
         if (data[15:0] == 0) begin
@@ -1362,12 +1347,11 @@ package scoreboard;
     endcase
   endfunction
 
-  // end of a case
+  // case end
   function automatic void check_case_end(bit events_dropped_allowed);
     int mandatory;
     int optional;
     int left;
-    int left_entries;
     int bench_missing;
     for (int tag = 0; tag < tag_count; tag++) begin
       if (flight[tag].active) begin
@@ -1420,11 +1404,9 @@ package scoreboard;
     end
     if (multiset_active && abandoned_seen == 0) begin
       left = 0;
-      left_entries = 0;
       foreach (case_event_left[word]) begin
         if (case_event_left[word] > 0) begin
           left += case_event_left[word];
-          left_entries++;
           if (word[63:60] == EventPoisonReport || word[63:60] == EventRecord || word[63:60] == EventRegion
               || word[63:60] == EventKeyStatus) begin
             fail($sformatf("model event 0x%016h, which is never dropped, did not arrive", word));
