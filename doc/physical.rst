@@ -1,0 +1,361 @@
+Coloane-SCRB physical design
+============================
+
+Coloane-SCRB is built flat on ASAP7 with OpenROAD-flow-scripts and the project's own hooks for the floorplan, the macros, the pins, the power grid, the taps and scan. This chapter gives the floorplan and its derivation, the power grid, the clocking plan and the flow settings, and the results of the flow through detailed placement. The units, the memories and the floorplan rules themselves are in the specification, *Coloane-SCRB specification*.
+
+Floorplan
+---------
+
+The outline is a 5:1 rectangle with its long edges north and south. The core is sized by the flow from the synthesized netlist, so that the standard cells and the macros fill 54% of it:
+
+   core area = (standard-cell area + macro area) / 0.54, core width = 5 x core height
+
+The core height is rounded to a whole number of rows (0.27 um) and the width to the site width (0.054 um). The die adds 2.16 um to the north and south of the core, the smallest margin that is a multiple of both the row height and the M4 pitch (0.048 um), so that macros standing on the core edges have their pins on track. The east and west margins are five times that, 10.8 um, so that the die keeps the core's ratio.
+
+.. list-table:: First floorplan of the synthesized netlist
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - standard cells at synthesis
+     - 92,900 cells, 11,958.5 um2
+   * - macro area (16 macros)
+     - 7,612.4 um2
+   * - core
+     - 425.25 x 85.05 um (315 rows)
+   * - die
+     - 446.85 x 89.37 um, ratio 5.000
+   * - starting utilization
+     - 54.11%
+   * - narrowest band between a north and a south macro
+     - 23.80 um (region table over share 1)
+
+Macros
+~~~~~~
+
+Every macro stands on a core edge, in R0 or MY, and is found by its master and the index in its instance path, not by a typed list of names. The rows beside a macro are cut 1.08 um from its sides, which is its halo. No halo is kept above or below a macro, since no macro has pins there, and the 12 um band between the north and south rows is then rows in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 14 12 36
+
+   * - Memory
+     - Master
+     - Size (um)
+     - Orientation
+     - Place
+   * - line buffer share d (10)
+     - fakeregfile_64x64
+     - 8.36 x 28
+     - MY for d < 5, R0 else
+     - south edge, centred in tenth d of the core width, pins toward the middle of the block
+   * - correction records
+     - fakeram_256x64
+     - 16.72 x 42
+     - MY
+     - south edge, centred between shares 0 and 1
+   * - trial state (2)
+     - fakeregfile_32x46
+     - 6.08 x 16.8
+     - R0
+     - south edge between shares 6 and 7, with three equal channels
+   * - region table
+     - fakeram7_64x256_wide
+     - 46.8 x 33.25
+     - R0
+     - north edge, 1.08 um east of the correction records' column
+   * - key map A and B
+     - fakeram_256x128_wide
+     - 84 x 16.72
+     - R0
+     - north edge over the middle, A west and B east, 4.32 um apart for the clock
+
+A macro on the north edge stands over a south macro's column only with a band of at least 12 um between them. The tallest pairs set the core height that the floorplan needs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Column
+     - Macros (um)
+     - Core height for a 12 um band
+   * - region table over a share
+     - 33.25 + 28
+     - 73.25 um
+   * - region table over the correction records
+     - 33.25 + 42
+     - 87.25 um, not used
+   * - key map over a share
+     - 16.72 + 28
+     - 56.72 um
+   * - key map over the trial state
+     - 16.72 + 16.8
+     - 45.52 um
+
+The region table is therefore kept out of the correction records' column and stands east of it, over share 1 in the present floorplan. At 54% utilization the core is at least 73.25 um tall only while the standard cells cover at least 6,875 um2 (0.54 x 5 x 73.25^2 - 7,612), so the floorplan check repeats the band test on every run.
+
+The key maps and the region table use wide views of the kit's fakeram_256x128 and fakeram7_64x256. A FinFET process cannot build a memory turned by 90 degrees, because its fins and gates run one way across the die, so only R0, R180, MX and MY are used. The kit's fakeram_256x128 is 84 um tall upright and does not fit the core, and its fakeram7_64x256 upright (46.8 um tall) cannot stand over any share with a 12 um band. The script ``flow/macros/make_wide_views.py`` reads the kit's LEF and Liberty at build time and writes the views under ``build/macros``. Each view keeps the capacity, pin names and directions of the kit's memory and transposes its outline. Its signal pins lie along the south edge on M5 at the kit's pitch, and its supply bars run across the full width on M4 at the kit's pitch, with the lowest bar left out so that the M5 straps over the macro end 0.3 um clear of the pin row. It obstructs M1 to M4 as the kit's memory does and allows no R90. Its Liberty is the kit's, with the cell renamed. No kit file is copied into the repository.
+
+Pins
+~~~~
+
+Pins are placed by interface, each on a routing track at the die edge, M5 on the north and south edges and M4 on the east and west edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Ports
+     - Edge
+     - Place
+   * - s_rd_data and s_wb_data of device d
+     - south
+     - in tenth d, beside the macros that stand there, read and write-back bits alternating
+   * - s_rd_valid, s_rd_ready, s_rd_tag, s_wb_valid, s_wb_ready, s_wb_tag
+     - south
+     - in the middle, 0.384 um apart
+   * - clk, rst_n
+     - north
+     - clk at the middle, in the gap between the key maps, rst_n 1.44 um west of it
+   * - n_req, n_cfg, n_rel, n_crd
+     - north
+     - west of the region table, by the sequencer
+   * - w_evt, scan_en
+     - west
+     - spread along the edge
+   * - scan_in[c]
+     - west
+     - at the height of the middle of chain c's band
+   * - scan_out[c]
+     - east
+     - at the same height as scan_in[c]
+
+Power grid
+----------
+
+The block's supply pins are M7 straps. M8 and M9 belong to the chip, and routing uses M2 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 16 16 34
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+     - Note
+   * - M1, M2
+     - rails
+     - 0.018
+     - 0.54
+     - on every row boundary
+   * - M5
+     - straps
+     - 0.12
+     - 5.4
+     - VDD and VSS 0.072 um apart, offset 0.3
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+     - VDD and VSS 0.096 um apart, offset 0.513
+   * - M7
+     - straps, block pins
+     - 0.544
+     - 10.8
+     - VDD and VSS 0.544 um apart, offset 2.7
+   * - M5 over SRAMs
+     - macro grid
+     - 0.12
+     - 2.16
+     - across the macros' M4 bars, connected to M4 and M6
+
+The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um, since the stock arrays stand 34 nm apart and the kit's deck wants 45. Every SRAM has its own grid, so each of them is joined to the M6 straps through its own M5 straps. ``make flow-check`` runs the supply check on VDD and VSS of the placed design, where every cell stands in its row, and checks that every macro's supply pins are on their nets.
+
+Taps are placed every 25 um in each row, which keeps every cell within 12.5 um of a tap, inside the kit's 30 um.
+
+Clocking plan
+-------------
+
+clk enters at the middle of the north edge and goes down between the two key maps to the middle of the block. The clock gates are the RTL's own ICG cells and are kept through synthesis. The macros' clock pins are to be taken off the tree builder's macro tree and hung on the register tree, and the tree is to be built with the M5 wire model, since the platform's estimate for clock wires is nearly three times the resistance of M5. The tree, its repair and routing are later stages of the flow and are not described here.
+
+Scan
+----
+
+After floorplanning, every DFFHQN flip-flop is made again as its scan twin SDFH of the same drive and flavour, with D, CLK and QN kept and SE on scan_en. OpenROAD's own scan replacement crashes on this kit. Until the chains are stitched each scan input hangs on its own flip-flop's output, so that the placer sees no tie net across the block. After a placement without the ports, the flip-flops are split into eight bands by height, equal within one flip-flop, and each band is chained west to east from scan_in[c] to a buffer that drives scan_out[c]. SDFHx1 has only QN, so each chain inverts at every stage. If a chain would end on the first stage of the reset pipeline, its last two flip-flops are swapped.
+
+Flow settings
+-------------
+
+The flow runs from ``flow/flow.mk``, one make target for each stage. Each target keeps its database in ``build/flow/results``, and a later target starts from the last database that is up to date. ``FORCE=1`` runs a stage again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Target
+     - Database
+     - Work
+   * - ``flow-views``
+     - ``build/macros``
+     - wide views of the two memories
+   * - ``flow-synth``
+     - ``1_synth.odb``
+     - synthesis
+   * - ``flow-floorplan``
+     - ``2_1_floorplan.odb``
+     - core size, pins, scan flip-flops
+   * - ``flow-macros``
+     - ``2_2_floorplan_macro.odb``
+     - macro placement
+   * - ``flow-taps``
+     - ``2_3_floorplan_tapcell.odb``
+     - taps and row ends
+   * - ``flow-pdn``
+     - ``2_4_floorplan_pdn.odb``
+     - power grid
+   * - ``flow-scan``
+     - ``3_1_place_gp_skip_io.odb``
+     - first placement, chain stitching
+   * - ``flow-global-place``
+     - ``3_3_place_gp.odb``
+     - timing-driven global placement
+   * - ``flow-resize``
+     - ``3_4_place_resized.odb``
+     - port buffers, slew and load repair
+   * - ``flow-detail-place``
+     - ``3_place.odb``
+     - detailed placement
+   * - ``flow-check``
+     -
+     - floorplan and scan targets on the placed design
+   * - ``flow-timing``
+     -
+     - worst paths by unit at the slow corner
+
+.. list-table:: Settings
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - Stage
+     - Setting
+     - Reason
+   * - synthesis
+     - CORNER = WC, SYNTH_HIERARCHICAL = 1, SYNTH_MINIMUM_KEEP_SIZE = 0
+     - maps at the slow corner and keeps every unit's name on its cells
+   * - synthesis
+     - ADDER_MAP_FILE empty, SYNTH_ARGS = -noabc
+     - faster arithmetic at this size
+   * - synthesis
+     - DFFHQx4 and SLVT cells not used
+     - DFFHQx4 has no scan twin, and SLVT comes in only through timing repair, which holds its share of the cells under 35%
+   * - all
+     - ASAP7_USE_VT = LVT SLVT, CORNERS = slow fast
+     - LVT gives the flip-flops and clock buffers, and repair sees both corners with the macros' typical views in each
+   * - floorplan
+     - 54% utilization, 5:1, margins 2.16 and 10.8 um
+     - as derived above
+   * - routing layers
+     - M2 to M7
+     - M8 and M9 belong to the chip
+   * - placement
+     - PLACE_DENSITY = 0.60
+     - leaves room for the hold buffers at the SRAM inputs
+   * - timing
+     - flow SDC with scan_en free
+     - the shift paths get hold repair, and sign-off's modes then hold scan_en by case analysis
+
+The constraints are ``constraints/func.sdc`` (clk at 943 ps, scan_en held at 0) and ``constraints/shift.sdc`` (clk at 10 ns, scan_en timed). The flow reads ``func.sdc`` with scan_en left free.
+
+Results
+-------
+
+The flow was run through detailed placement on the RTL as listed in ``design.json``, with eight of the machine's cores. The figures below rest on the SRAMs' typical-only views and on placement parasitics with ideal clocks, so they are estimates, and hold is not judged before the clock tree is built.
+
+.. list-table:: Run times
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Stage
+     - Database
+     - Time (min:s)
+   * - synthesis (Yosys)
+     - ``1_2_yosys.v``
+     - 6:16
+   * - netlist to database
+     - ``1_synth.odb``
+     - 0:25
+   * - floorplan, pins, scan flip-flops
+     - ``2_1_floorplan.odb``
+     - 0:38
+   * - macros, taps, power grid
+     - ``2_4_floorplan_pdn.odb``
+     - 1:04
+   * - first placement and chain stitching
+     - ``3_1_place_gp_skip_io.odb``
+     - 2:04
+   * - timing-driven global placement
+     - ``3_3_place_gp.odb``
+     - 17:11
+   * - port buffers and repair
+     - ``3_4_place_resized.odb``
+     - 1:33
+   * - detailed placement
+     - ``3_place.odb``
+     - 2:20
+
+.. list-table:: Placed design
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - cell and macro area after placement
+     - 20,591 um2, 57% of the core
+   * - SLVT cells
+     - 21,066 of 90,141 (23.4%), limit 35%
+   * - scan flip-flops
+     - 11,675 in 8 chains of 1,459 or 1,460
+   * - largest legalization move
+     - 18.4 um, 0.2 um on average
+   * - setup WNS, slow corner, mode func
+     - +73.8 ps, no failing endpoint
+   * - setup WNS, fast corner, mode func
+     - +238.3 ps
+   * - supply nets
+     - VDD and VSS each in one piece, every macro connected
+
+The worst setup paths between units at the slow corner are listed below, from ``make flow-timing``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - From, to
+     - Slack (ps)
+     - Path
+   * - trial unit, line buffer
+     - 73.8
+     - write-back queue to the read_pending flip-flop of slice 1, with about 220 ps of buffered wire across the block
+   * - north ports, domain and event unit
+     - 88.1
+     - n_cfg_valid to the command register
+   * - check unit, trial unit
+     - 92.6
+     - failing-line queue to the write-back queue
+   * - south ports, trial unit
+     - 93.9
+     - s_wb_ready to the write-back beat select
+   * - trial unit, trial unit
+     - 111.6
+     - round step to a lane's word register
+   * - domain and event unit, pad engine
+     - 128.9
+     - command register to the AES state
+
+The wide views were tried in OpenROAD on the placed design with ``make flow-view-trial``. Pin access found an access point for every macro pin, a global route on M2 to M7 had no overflow (23% of the resources used, 41% on M2), and every loaded pin of the two wide views lies in a route guide of its net. Two outputs of the region table, rd_out[254] and rd_out[255], drive nothing.
+
+The early sign-off run (``signoff run --early`` on ``3_place.odb``) passed lock, placement (taps), exceptions, constrained and sdc, once the clock port, rst_n, the test ports and mode shift were given port entries in the sign-off configuration. The floorplan check passes on the placed design, and its negative test (``make flow-check-negative``) fails it as intended on a copy of the settings with M9 as the top layer and 60% utilization, and on a copy of the design with the key maps turned R90 and the region table lowered off the core edge.
+
+Clock tree synthesis, routing, extraction and the remaining sign-off checks were not run.

@@ -1,0 +1,68 @@
+export PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(PROJECT_ROOT)/flow
+export FLOW_SCRIPTS = $(FLOW_DIR)/scripts
+export FLOW_VIEWS ?= $(PROJECT_ROOT)/build/macros
+
+export PLATFORM = asap7
+export DESIGN_NAME = coloane_scrb
+export DESIGN_NICKNAME = coloane_scrb
+
+# design
+FLOW_DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
+FLOW_RTL_FILES ?= $(shell $(PYTHON_EXE) -c "import json,sys; print(' '.join('$(PROJECT_ROOT)/' + f for f in json.load(open(sys.argv[1]))['files']))" $(FLOW_DESIGN_JSON))
+export VERILOG_FILES = $(FLOW_RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export FLOW_LEAVE_SCAN_FREE = 1
+
+# macros
+FLOW_KIT_MACROS = fakeregfile_64x64 fakeregfile_32x46 fakeram_256x64
+FLOW_WIDE_MACROS = fakeram_256x128_wide fakeram7_64x256_wide
+export ADDITIONAL_LEFS = $(foreach m,$(FLOW_KIT_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) \
+                         $(foreach m,$(FLOW_WIDE_MACROS),$(FLOW_VIEWS)/$(m).lef)
+FLOW_MACRO_LIBS = $(foreach m,$(FLOW_KIT_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) \
+                  $(foreach m,$(FLOW_WIDE_MACROS),$(FLOW_VIEWS)/$(m).lib)
+export ADDITIONAL_LIBS = $(FLOW_MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# libraries and corners
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FLOW_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FLOW_MACRO_LIBS)
+
+# synthesis
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 0
+
+# floorplan
+export FLOW_UTILIZATION = 0.54
+export FLOW_ASPECT = 5
+export FLOW_CORE_MARGIN_Y = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/core_size.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export FLOW_KEY_MAP_A = *key_map_a*
+export FLOW_MACRO_CLEARANCE = 1.08
+export FLOW_CLOCK_GAP = 4.32
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export FLOW_SCAN_CHAINS = 8
+export FLOW_SYNCHRONIZER_FIRST = *u_reset_pipeline*
+export FLOW_SCAN_BUFFER = BUFx2_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,122 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+FLOW_WORK ?= $(FLOW_ROOT)/build/flow
+FLOW_CORES ?= 8
+FLOW_VIEWS ?= $(FLOW_ROOT)/build/macros
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/coloane_scrb/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/coloane_scrb/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/coloane_scrb/base
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has
+# no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+FLOW_ORFS_DONT_USE = $(FLOW_DONT_USE)
+
+FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	PROJECT_ROOT=$(FLOW_ROOT) \
+	WORK_HOME=$(FLOW_WORK) \
+	FLOW_VIEWS=$(FLOW_VIEWS) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS="$(FLOW_ORFS_DONT_USE)" \
+	$(if $(FLOW_RTL_FILES),FLOW_RTL_FILES="$(abspath $(FLOW_RTL_FILES))")
+
+# run one stage: the result if out of date, or again with FORCE=1
+flow_stage = $(FLOW_ORFS) $(if $(FORCE),do-$(1),$(FLOW_RESULTS)/$(1).odb)
+
+.PHONY: flow-views flow-synth flow-floorplan flow-macros flow-taps flow-pdn flow-scan \
+	flow-global-place flow-resize flow-detail-place flow-place flow-check flow-check-negative flow-timing flow-view-trial \
+	flow-picture flow-clean
+
+flow-views: $(FLOW_VIEWS)/fakeram_256x128_wide.lef
+
+$(FLOW_VIEWS)/fakeram_256x128_wide.lef: $(FLOW_ROOT)/flow/macros/make_wide_views.py
+	$(PYTHON_EXE) $< --platform $(FLOW_HOME)/platforms/asap7 --out $(FLOW_VIEWS)
+
+# Synthesis maps to LVT alone, so that SLVT comes in only where timing repair swaps it in.
+# That holds the SLVT share far below the specification's 35%.
+flow-synth: FLOW_ORFS_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
+flow-synth: flow-views
+	$(FLOW_ORFS) $(if $(FORCE),clean_synth) $(FLOW_RESULTS)/1_synth.odb
+
+flow-floorplan: flow-synth
+	$(call flow_stage,2_1_floorplan)
+
+flow-macros: flow-floorplan
+	$(call flow_stage,2_2_floorplan_macro)
+
+flow-taps: flow-macros
+	$(call flow_stage,2_3_floorplan_tapcell)
+
+flow-pdn: flow-taps
+	$(call flow_stage,2_4_floorplan_pdn)
+	$(FLOW_ORFS) $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc
+
+flow-scan: flow-pdn
+	$(call flow_stage,3_1_place_gp_skip_io)
+
+flow-global-place: flow-scan
+	$(FLOW_ORFS) $(FLOW_RESULTS)/3_2_place_iop.odb
+	$(call flow_stage,3_3_place_gp)
+
+flow-resize: flow-global-place
+	$(call flow_stage,3_4_place_resized)
+
+flow-detail-place: flow-resize
+	$(call flow_stage,3_5_place_dp)
+	$(FLOW_ORFS) $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc
+
+flow-place: flow-detail-place
+
+flow-check:
+	$(PYTHON_EXE) $(FLOW_ROOT)/scripts/floorplan_check.py --odb $(FLOW_RESULTS)/3_place.odb \
+		--config $(FLOW_ROOT)/flow/config.mk --flow-makefile $(FLOW_ROOT)/flow/flow.mk \
+		--reports $(FLOW_REPORTS)
+	FLOW_GRID_DB=$(FLOW_RESULTS)/3_place.odb openroad -exit -no_splash $(FLOW_ROOT)/flow/scripts/grid_check.tcl
+
+flow-timing:
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/unit_paths.tcl RUN_LOG_NAME_STEM=unit_paths \
+		FLOW_UNIT_PATHS_DB=$(or $(FLOW_TIMING_DB),3_place.odb)
+
+# pin access and a global route to the wide views' pins
+flow-view-trial:
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/view_trial.tcl RUN_LOG_NAME_STEM=view_trial \
+		FLOW_TRIAL_DB=$(or $(FLOW_TRIAL_DB),3_place.odb)
+
+# a picture of the placed block
+FLOW_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_*.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	$(FLOW_VIEWS)/*.lef
+
+flow-picture:
+	echo 'read_db $(FLOW_RESULTS)/3_place.odb; write_def $(FLOW_RESULTS)/3_place.def' > $(FLOW_WORK)/write_def.tcl
+	openroad -exit -no_splash $(FLOW_WORK)/write_def.tcl > $(FLOW_LOGS)/write_def.log
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/scripts/layout_picture.py --def $(FLOW_RESULTS)/3_place.def \
+		--lef $(foreach lef,$(FLOW_PICTURE_LEFS),"$(lef)") --out $(FLOW_REPORTS)/3_place.png
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports
+
+# The check must fail on a broken copy of the settings (a top layer of M9, 60% utilization)
+# and on a broken copy of the design (key maps turned R90, region table lowered by 8 um).
+FLOW_BROKEN = $(FLOW_WORK)/broken
+
+flow-check-negative:
+	mkdir -p $(FLOW_BROKEN)
+	sed -e 's/^export MAX_ROUTING_LAYER = M7$$/export MAX_ROUTING_LAYER = M9/' \
+		-e 's/^export FLOW_UTILIZATION = 0.54$$/export FLOW_UTILIZATION = 0.60/' \
+		$(FLOW_ROOT)/flow/config.mk > $(FLOW_BROKEN)/config.mk
+	FLOW_BROKEN_INPUT=$(FLOW_RESULTS)/3_place.odb FLOW_BROKEN_OUTPUT=$(FLOW_BROKEN)/3_place.odb \
+		openroad -exit -no_splash $(FLOW_ROOT)/flow/scripts/break_floorplan.tcl > $(FLOW_BROKEN)/break.log
+	! $(PYTHON_EXE) $(FLOW_ROOT)/scripts/floorplan_check.py --odb $(FLOW_RESULTS)/3_place.odb \
+		--config $(FLOW_BROKEN)/config.mk --flow-makefile $(FLOW_ROOT)/flow/flow.mk \
+		--reports $(FLOW_REPORTS) > $(FLOW_BROKEN)/settings.log
+	grep 'FAIL settings: top routing layer' $(FLOW_BROKEN)/settings.log
+	grep 'FAIL settings: utilization' $(FLOW_BROKEN)/settings.log
+	! $(PYTHON_EXE) $(FLOW_ROOT)/scripts/floorplan_check.py --odb $(FLOW_BROKEN)/3_place.odb \
+		--config $(FLOW_ROOT)/flow/config.mk --flow-makefile $(FLOW_ROOT)/flow/flow.mk \
+		--reports $(FLOW_REPORTS) > $(FLOW_BROKEN)/design.log
+	grep 'FAIL orientation fakeram_256x128_wide' $(FLOW_BROKEN)/design.log
+	grep 'FAIL macro on a core edge' $(FLOW_BROKEN)/design.log
