@@ -11,7 +11,7 @@ module assembly_buffer (
   output logic [127:0] key
 );
 
-  // one gated group per beat; parity is not kept, since it only enters the syndrome
+  // one gated group per beat, without parity, which only enters the syndrome
   for (genvar b = 0; b < 4; b++) begin : g_beat
     logic         beat_clk;
     logic [143:0] shares;

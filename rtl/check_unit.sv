@@ -53,7 +53,7 @@ module check_unit (
 
   localparam int CleanDepth = 4;
   localparam int FailingDepth = 2;
-  localparam int FailingWidth = 86;
+  localparam int FailingWidth = 87;
 
   localparam logic [1:0] KindTrials = 2'd0;
   localparam logic [1:0] KindParity = 2'd1;
@@ -128,7 +128,7 @@ module check_unit (
     end
   end
 
-  // reports and line buffer write, one cycle after the input register
+  // reports and line buffer write
   logic       key_read;
   logic [7:0] key_read_id;
   logic [5:0] report_tag;
@@ -161,7 +161,7 @@ module check_unit (
   assign stray_tag = report_tag;
   assign early_tag = report_tag;
 
-  // key map b, read once per line; a write waits for a cycle without a read
+  // key map b, reads first
   logic         key_write_taken;
   logic [127:0] key_read_data;
   logic         key_capture;
@@ -239,14 +239,14 @@ module check_unit (
   logic [2:0] buffer_index [2];
   logic [5:0] buffer_slot [2];
   logic [1:0] buffer_rank [2];
-  logic [7:0] buffer_stamp [2];
-  logic [7:0] cycle_count;
+  logic [8:0] buffer_stamp [2];
+  logic [8:0] cycle_count;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       cycle_count <= '0;
     end else begin
-      cycle_count <= cycle_count + 8'd1;
+      cycle_count <= cycle_count + 9'd1;
     end
   end
 
@@ -299,7 +299,7 @@ module check_unit (
     );
   end
 
-  // chain start: a complete line whose pad is ready, with room for its verdict
+  // A line starts only when its pad is valid and both result queues have room for every line in the chain.
   logic [1:0] chain_ready;
   logic       chain_pick;
   logic       chain_start;
@@ -346,13 +346,20 @@ module check_unit (
     end
   end
 
-  // operand registers, one word ahead of the issue; the word select is one-hot over buffer and word
+  // operand registers, one word ahead
   logic [15:0] word_select;
   logic [7:0]  pad_select;
   logic [63:0] load_word;
   logic [63:0] load_key;
   logic [63:0] word_register;
   logic [63:0] key_register;
+  logic [63:0] buffer_hash_key [2];
+  logic [63:0] buffer_hash_key_square [2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_key_words
+    assign buffer_hash_key[b] = buffer_key[b][63:0];
+    assign buffer_hash_key_square[b] = buffer_key[b][127:64];
+  end
 
   always_ff @(posedge clk) begin
     if (chain_start) begin
@@ -373,10 +380,10 @@ module check_unit (
         end
       end
       if (word_select[8 * b + 7]) begin
-        load_key = load_key | buffer_key[b][63:0];
+        load_key = load_key | buffer_hash_key[b];
       end
       if (word_select[8 * b +: 7] != '0) begin
-        load_key = load_key | buffer_key[b][127:64];
+        load_key = load_key | buffer_hash_key_square[b];
       end
     end
   end
@@ -386,7 +393,7 @@ module check_unit (
     key_register <= load_key;
   end
 
-  // the two Horner chains share one multiplier: even words take even issues, odd words odd ones
+  // The two Horner chains share the multiplier, even words on even issues and odd words on odd ones.
   logic        issue_active;
   logic [2:0]  issue_step;
   logic        multiply_active;
@@ -423,7 +430,7 @@ module check_unit (
     .product   (product)
   );
 
-  // targets for the verdict, taken on the last load step
+  // verdict targets
   logic [63:0] line_pad;
   logic [63:0] target_mac;
   logic [63:0] target_candidate8;
@@ -510,13 +517,14 @@ module check_unit (
   // failing lines to the trial unit
   logic [FailingWidth-1:0] failing_entry;
   logic [FailingWidth-1:0] failing_head;
-  logic [7:0]              failing_stamp;
+  logic [8:0]              failing_stamp;
+  logic [8:0]              failing_age;
 
   assign failing_entry = {
     buffer_index[verdict_buffer],
     buffer_slot[verdict_buffer],
     buffer_rank[verdict_buffer],
-    buffer_key[verdict_buffer][63:0],
+    buffer_hash_key[verdict_buffer],
     verdict_kind,
     verdict_candidate8,
     buffer_stamp[verdict_buffer]
@@ -538,7 +546,9 @@ module check_unit (
 
   assign {failing_index, failing_slot, failing_rank, failing_hash_key, failing_kind, failing_candidate8, failing_stamp} = failing_head;
 
-  // the stamp was taken in the cycle after the last beat's edge, and the handover edge is one after this cycle
-  assign failing_elapsed = cycle_count - failing_stamp + 8'd1;
+  // The stamp was taken in the cycle after the last beat's edge and the handover edge follows this cycle, hence the added one.
+  // The count saturates, so that a line held past a lock timeout still reads as late.
+  assign failing_age = cycle_count - failing_stamp + 9'd1;
+  assign failing_elapsed = failing_age[8] ? 8'hff : failing_age[7:0];
 
 endmodule

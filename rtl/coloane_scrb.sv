@@ -1,5 +1,5 @@
 module coloane_scrb #(
-  parameter int TRIAL_LANES = 3
+  parameter int TRIAL_LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -11,13 +11,11 @@ module line_buffer_slice (
   output logic [63:0] read_data
 );
 
-  // beat b lands in bits [16b+15:16b] of the share
+  // Beat b lands in bits [16b+15:16b] of the share. The mask is a shift, because Yosys writes a variable
+  // part-select here as a select with a negative base, which Verilator reads as base zero.
   logic [63:0] write_mask;
 
-  always_comb begin
-    write_mask = '0;
-    write_mask[16 * write_beat +: 16] = '1;
-  end
+  assign write_mask = 64'hffff << {write_beat, 4'd0};
 
   logic [63:0] macro_read_data;
 
@@ -32,7 +30,7 @@ module line_buffer_slice (
     .read_data     (macro_read_data)
   );
 
-  // output register at the macro, loaded only by a read so that it holds for the write-back
+  // The output register loads only after a read, so that it holds the line through a write-back.
   logic read_pending;
   logic read_clk;
 

@@ -38,7 +38,7 @@ module trial_lane (
     .product   (product)
   );
 
-  // the even chain ends a cycle before the odd one; fold the target into it then
+  // The even chain ends a cycle before the odd one, so the target is folded into it then.
   logic [63:0] even_target;
 
   always_ff @(posedge lane_clk) begin

@@ -52,11 +52,10 @@ module trial_unit #(
 
   localparam logic [3:0] ParityDevice = 4'd9;
 
-  // s_wb_valid rises four cycles after the line buffer read; later than 226 cycles after the last beat the line is abandoned
+  // s_wb_valid rises four cycles after the line buffer read, and a line that would be offered later than 226 cycles after its last beat is abandoned
   localparam logic [8:0] OfferDelay = 9'd4;
   localparam logic [8:0] OfferLimit = 9'd226;
 
-  // time base for the abandon rule; one bit wider than a lock timeout so that a line held past it still reads as late
   logic [8:0] time_count;
 
   always_ff @(posedge clk) begin
@@ -67,7 +66,7 @@ module trial_unit #(
     end
   end
 
-  // intake; the decision has the queues in its cycle
+  // A handover waits in a decision cycle, so that the poison queue takes one push per cycle.
   logic       decision_valid;
   logic       handover;
   logic [8:0] handover_stamp;
@@ -76,7 +75,18 @@ module trial_unit #(
   assign handover = failing_valid && failing_ready;
   assign handover_stamp = time_count + 9'd1 - {1'b0, failing_elapsed};
 
-  // trial context, one row per in-flight index
+  // A line stays open from its handover until its write-back is read, it is poisoned or it is abandoned.
+  // The generation tells a line from a later one of the same index, so that work on an abandoned line is dropped.
+  logic [8:0] line_stamp [8];
+  logic [7:0] line_open;
+  logic [7:0] line_generation;
+  logic [7:0] load_waiting;
+  logic [7:0] wb_waiting;
+  logic [5:0] wb_slot [8];
+  logic [3:0] wb_device [8];
+  logic [7:0] abandon_waiting;
+
+  // trial context by in-flight index
   logic [2:0]  first_candidate;
   logic [45:0] context_low_write;
   logic [45:0] context_high_write;
@@ -84,14 +94,14 @@ module trial_unit #(
   logic [45:0] context_high_read;
   logic        context_write;
   logic        context_read;
-  logic [2:0]  line_head;
+  logic [2:0]  load_pick;
 
-  // candidates run in natural order; the input is kept per line for a later first-candidate rule
+  // the first candidate is kept per line and tied to 0, the natural order
   assign first_candidate = 3'd0;
 
   assign context_write = handover && failing_kind == KindTrials;
   assign context_low_write = failing_hash_key[45:0];
-  assign context_high_write = {7'd0, handover_stamp, first_candidate, failing_candidate8, failing_rank, failing_slot, failing_hash_key[63:46]};
+  assign context_high_write = {16'd0, first_candidate, failing_candidate8, failing_rank, failing_slot, failing_hash_key[63:46]};
 
   trial_state_ram u_trial_state_low (
     .clk           (clk),
@@ -99,7 +109,7 @@ module trial_unit #(
     .write_address ({2'b00, failing_index}),
     .write_data    (context_low_write),
     .read_enable   (context_read),
-    .read_address  ({2'b00, line_head}),
+    .read_address  ({2'b00, load_pick}),
     .read_data     (context_low_read)
   );
 
@@ -109,28 +119,33 @@ module trial_unit #(
     .write_address ({2'b00, failing_index}),
     .write_data    (context_high_write),
     .read_enable   (context_read),
-    .read_address  ({2'b00, line_head}),
+    .read_address  ({2'b00, load_pick}),
     .read_data     (context_high_read)
   );
 
-  // lines waiting for trials
-  logic line_waiting;
+  // Lines are taken oldest first. Row i of the age matrix marks the lines handed over before line i.
+  logic [7:0] line_older [8];
 
-  line_queue #(
-    .WIDTH (3),
-    .DEPTH (8)
-  ) u_line_queue (
-    .clk        (clk),
-    .reset_n    (reset_n),
-    .push       (context_write),
-    .push_data  (failing_index),
-    .pop        (context_read),
-    .head_valid (line_waiting),
-    .head_data  (line_head),
-    .count      ()
-  );
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (handover && failing_index == 3'(i)) begin
+        line_older[i] <= ~(8'd1 << i);
+      end else if (handover) begin
+        line_older[i][failing_index] <= 1'b0;
+      end
+    end
+  end
 
-  // line load: context row, then the line buffer, into the next free line set
+  always_comb begin
+    load_pick = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (load_waiting[i] && (load_waiting & line_older[i]) == '0) begin
+        load_pick = 3'(i);
+      end
+    end
+  end
+
+  // line load into the next free set
   typedef enum logic [2:0] {
     LoadIdle,
     LoadContext,
@@ -142,13 +157,18 @@ module trial_unit #(
   load_state_t load_state;
   logic        load_set;
   logic [2:0]  load_index;
+  logic        load_generation;
   logic        load_read;
   logic        load_wants_port;
   logic        wb_busy;
   logic [1:0]  set_loaded;
 
-  assign context_read = load_state == LoadIdle && line_waiting && !set_loaded[load_set];
-  assign load_read = load_state == LoadPort && !wb_busy;
+  // A load held at the read port gives up once its line is abandoned, so that no line outlives two uses of its index.
+  logic load_live;
+
+  assign context_read = load_state == LoadIdle && load_waiting != '0 && !set_loaded[load_set];
+  assign load_live = line_open[load_index] && line_generation[load_index] == load_generation;
+  assign load_read = load_state == LoadPort && load_live && !wb_busy;
   assign load_wants_port = context_read || load_state == LoadContext || load_state == LoadPort;
 
   always_ff @(posedge clk) begin
@@ -166,7 +186,9 @@ module trial_unit #(
           load_state <= LoadPort;
         end
         LoadPort: begin
-          if (load_read) begin
+          if (!load_live) begin
+            load_state <= LoadIdle;
+          end else if (load_read) begin
             load_state <= LoadWait;
           end
         end
@@ -185,22 +207,21 @@ module trial_unit #(
   logic [5:0]  context_slot;
   logic        context_candidate8;
   logic [2:0]  context_first;
-  logic [8:0]  context_stamp;
 
   always_ff @(posedge clk) begin
     if (context_read) begin
-      load_index <= line_head;
+      load_index <= load_pick;
+      load_generation <= line_generation[load_pick];
     end
     if (load_state == LoadContext) begin
       context_key <= {context_high_read[17:0], context_low_read};
       context_slot <= context_high_read[23:18];
       context_candidate8 <= context_high_read[26];
       context_first <= context_high_read[29:27];
-      context_stamp <= context_high_read[38:30];
     end
   end
 
-  // syndrome of the line in the slice registers, for line sets and write-back
+  // syndrome of the read line
   logic [63:0] read_syndrome;
 
   always_comb begin
@@ -227,7 +248,7 @@ module trial_unit #(
     .square (load_key_square)
   );
 
-  // two line sets, so that a round can take candidates from two lines
+  // two line sets, since a round can span two lines
   logic [511:0] set_words [2];
   logic [63:0]  set_syndrome [2];
   logic [63:0]  set_target [2];
@@ -237,7 +258,7 @@ module trial_unit #(
   logic [5:0]   set_slot [2];
   logic         set_candidate8 [2];
   logic [2:0]   set_first [2];
-  logic [8:0]   set_stamp [2];
+  logic         set_generation [2];
 
   for (genvar s = 0; s < 2; s++) begin : g_set
     logic         set_clk;
@@ -250,7 +271,7 @@ module trial_unit #(
     logic [5:0]   slot;
     logic         candidate8;
     logic [2:0]   first;
-    logic [8:0]   stamp;
+    logic         generation;
 
     clock_gate u_set_clock_gate (
       .clk       (clk),
@@ -269,7 +290,7 @@ module trial_unit #(
       slot <= context_slot;
       candidate8 <= context_candidate8;
       first <= context_first;
-      stamp <= context_stamp;
+      generation <= load_generation;
     end
 
     assign set_words[s] = words;
@@ -281,23 +302,23 @@ module trial_unit #(
     assign set_slot[s] = slot;
     assign set_candidate8[s] = candidate8;
     assign set_first[s] = first;
-    assign set_stamp[s] = stamp;
+    assign set_generation[s] = generation;
   end
 
-  // rounds: every lane issues words 0 to 7 of its candidate on the same steps
+  // Every lane issues words 0 to 7 of its candidate on the same steps of a round.
   logic             round_running;
   logic [2:0]       round_step;
   logic             issue_set;
   logic [3:0]       set_issued [2];
   logic [Lanes-1:0] current_active;
   logic [Lanes-1:0] current_set;
-  logic [2:0]       current_candidate [Lanes];
+  logic [Lanes-1:0][2:0] current_candidate;
   logic [Lanes-1:0] pending_active;
   logic [Lanes-1:0] pending_set;
-  logic [2:0]       pending_candidate [Lanes];
+  logic [Lanes-1:0][2:0] pending_candidate;
   logic [Lanes-1:0] assign_active;
   logic [Lanes-1:0] assign_set;
-  logic [2:0]       assign_candidate [Lanes];
+  logic [Lanes-1:0][2:0] assign_candidate;
   logic [3:0]       remaining_first;
   logic             other_loaded;
   logic [3:0]       taken_first;
@@ -305,16 +326,19 @@ module trial_unit #(
   logic             assign_cycle;
   logic             assign_round;
 
-  assign remaining_first = set_loaded[issue_set] ? 4'd8 - set_issued[issue_set] : 4'd0;
+  logic [3:0] issued_first;
+
+  assign issued_first = set_issued[issue_set];
+  assign remaining_first = set_loaded[issue_set] ? 4'd8 - issued_first : 4'd0;
   assign other_loaded = set_loaded[!issue_set];
 
-  // the lanes take the next candidates in line order, running over into the next line
+  // candidates in line order
   always_comb begin
     for (int l = 0; l < Lanes; l++) begin
       if (4'(l) < remaining_first) begin
         assign_active[l] = 1'b1;
         assign_set[l] = issue_set;
-        assign_candidate[l] = set_first[issue_set] + set_issued[issue_set][2:0] + 3'(l);
+        assign_candidate[l] = set_first[issue_set] + 3'(issued_first) + 3'(l);
       end else if (other_loaded) begin
         assign_active[l] = 1'b1;
         assign_set[l] = !issue_set;
@@ -335,7 +359,7 @@ module trial_unit #(
   logic [Lanes-1:0] finish_first;
   logic [Lanes-1:0] finish_second;
   logic [Lanes-1:0] compare_set;
-  logic [2:0]       compare_candidate [Lanes];
+  logic [Lanes-1:0][2:0] compare_candidate;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -386,7 +410,7 @@ module trial_unit #(
     end
   end
 
-  // operand words of the next step for each set, plain and rebuilt
+  // next operand words per set
   logic [7:0]  word_select;
   logic [2:0]  word_index;
   logic        use_pending;
@@ -508,14 +532,15 @@ module trial_unit #(
     end
   end
 
-  // decision: exactly one of the nine candidates must match
+  // exactly one of nine candidates
   logic [1:0] set_single;
   logic [3:0] set_device [2];
   logic       decision_corrected;
   logic [3:0] decision_device;
   logic [2:0] decision_index;
   logic [5:0] decision_slot;
-  logic [8:0] decision_stamp;
+  logic       decision_generation;
+  logic       decision_live;
 
   for (genvar s = 0; s < 2; s++) begin : g_set_decide
     logic [8:0] candidate_matches;
@@ -546,32 +571,11 @@ module trial_unit #(
     decision_device <= set_device[decide_set];
     decision_index <= set_index[decide_set];
     decision_slot <= set_slot[decide_set];
-    decision_stamp <= set_stamp[decide_set];
+    decision_generation <= set_generation[decide_set];
   end
 
-  // lines to write back: corrected after trials, or parity repairs straight from the check unit
-  logic        wb_push;
-  logic [21:0] wb_push_data;
-  logic        wb_waiting;
-  logic [21:0] wb_head;
-  logic        wb_start;
-
-  assign wb_push = (decision_valid && decision_corrected) || (handover && failing_kind == KindParity);
-  assign wb_push_data = decision_valid ? {decision_index, decision_slot, decision_device, decision_stamp} : {failing_index, failing_slot, ParityDevice, handover_stamp};
-
-  line_queue #(
-    .WIDTH (22),
-    .DEPTH (8)
-  ) u_writeback_queue (
-    .clk        (clk),
-    .reset_n    (reset_n),
-    .push       (wb_push),
-    .push_data  (wb_push_data),
-    .pop        (wb_start),
-    .head_valid (wb_waiting),
-    .head_data  (wb_head),
-    .count      ()
-  );
+  // a decision on a line abandoned meanwhile is dropped
+  assign decision_live = decision_valid && line_open[decision_index] && line_generation[decision_index] == decision_generation;
 
   // lines to release as poisoned
   logic       poison_push;
@@ -580,7 +584,7 @@ module trial_unit #(
   logic [2:0] poison_head;
   logic       load_poison;
 
-  assign poison_push = (decision_valid && !decision_corrected) || (handover && failing_kind == KindPoison);
+  assign poison_push = (decision_live && !decision_corrected) || (handover && failing_kind == KindPoison);
   assign poison_push_data = decision_valid ? decision_index : failing_index;
 
   line_queue #(
@@ -597,50 +601,131 @@ module trial_unit #(
     .count      ()
   );
 
+  // write-back choice, oldest first, registered with its age test a cycle ahead
+  logic [2:0] wb_pick;
+  logic       wb_choice_valid;
+  logic [2:0] wb_choice;
+  logic       wb_late;
+  logic       wb_consider;
+  logic       wb_take;
+  logic       wb_drop;
+  logic       urgent_valid;
+
+  always_comb begin
+    wb_pick = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (wb_waiting[i] && (wb_waiting & line_older[i]) == '0) begin
+        wb_pick = 3'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      wb_choice_valid <= 1'b0;
+    end else begin
+      wb_choice_valid <= wb_waiting != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wb_choice <= wb_pick;
+    wb_late <= time_count + OfferDelay + 9'd1 - line_stamp[wb_pick] > OfferLimit;
+  end
+
+  // A write-back starts only while no poisoned line waits and the line load does not need the read port, so that neither starves.
+  assign wb_consider = !wb_busy && wb_choice_valid && wb_waiting[wb_choice];
+  assign wb_drop = wb_consider && wb_late;
+  assign wb_take = wb_consider && !wb_late && !urgent_valid && !poison_waiting && !load_wants_port;
+
+  // A scan abandons an open line once its write-back can no longer be offered by 226 cycles after its last beat.
+  logic [2:0] scan_index;
+  logic       scan_abandon;
+
+  assign scan_abandon = line_open[scan_index] && time_count - line_stamp[scan_index] > OfferLimit - OfferDelay && !(decision_valid && decision_index == scan_index);
+
+  // per-line state
+  logic [2:0] abandon_pick;
+  logic       abandon_take;
+
+  always_ff @(posedge clk) begin
+    if (handover) begin
+      line_stamp[failing_index] <= handover_stamp;
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (handover && failing_index == 3'(i) && failing_kind == KindParity) begin
+        wb_slot[i] <= failing_slot;
+        wb_device[i] <= ParityDevice;
+      end else if (decision_live && decision_corrected && decision_index == 3'(i)) begin
+        wb_slot[i] <= decision_slot;
+        wb_device[i] <= decision_device;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      line_open <= '0;
+      line_generation <= '0;
+      load_waiting <= '0;
+      wb_waiting <= '0;
+      abandon_waiting <= '0;
+      scan_index <= '0;
+    end else begin
+      scan_index <= scan_index + 3'd1;
+      for (int i = 0; i < 8; i++) begin
+        if (handover && failing_index == 3'(i)) begin
+          line_open[i] <= failing_kind != KindPoison;
+          line_generation[i] <= !line_generation[i];
+          load_waiting[i] <= failing_kind == KindTrials;
+          wb_waiting[i] <= failing_kind == KindParity;
+        end else begin
+          if (context_read && load_pick == 3'(i)) begin
+            load_waiting[i] <= 1'b0;
+          end
+          if (decision_live && decision_index == 3'(i)) begin
+            if (decision_corrected) begin
+              wb_waiting[i] <= 1'b1;
+            end else begin
+              line_open[i] <= 1'b0;
+            end
+          end
+          if (wb_take && wb_choice == 3'(i)) begin
+            wb_waiting[i] <= 1'b0;
+            line_open[i] <= 1'b0;
+          end
+          if ((wb_drop && wb_choice == 3'(i)) || (scan_abandon && scan_index == 3'(i))) begin
+            line_open[i] <= 1'b0;
+            load_waiting[i] <= 1'b0;
+            wb_waiting[i] <= 1'b0;
+            abandon_waiting[i] <= 1'b1;
+          end
+          if (abandon_take && abandon_pick == 3'(i)) begin
+            abandon_waiting[i] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
   // write-back
-  logic [2:0]  wb_head_index;
-  logic [5:0]  wb_head_slot;
-  logic [3:0]  wb_head_device;
-  logic [8:0]  wb_head_stamp;
-  logic        wb_abandon;
   logic        wb_read;
   logic [1:0]  wb_phase;
   logic [2:0]  wb_index;
-  logic [3:0]  wb_device;
+  logic [3:0]  wb_line_device;
   logic [9:0]  wb_device_select;
   logic [3:0]  wb_beat_select;
   logic [1:0]  wb_beat;
   logic [63:0] wb_syndrome;
   logic        wb_load;
   logic        wb_taken;
-  logic        urgent_valid;
 
-  assign {wb_head_index, wb_head_slot, wb_head_device, wb_head_stamp} = wb_head;
-
-  // the age test is taken a cycle ahead, on a head that has been in place for that cycle
-  logic wb_settled;
-  logic wb_late;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      wb_settled <= 1'b0;
-    end else begin
-      wb_settled <= wb_waiting && !wb_start;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    wb_late <= time_count + OfferDelay + 9'd1 - wb_head_stamp > OfferLimit;
-  end
-
-  assign wb_start = !wb_busy && wb_settled && !urgent_valid && !poison_waiting && !load_wants_port;
-  assign wb_abandon = wb_late;
-  assign wb_read = wb_start && !wb_abandon;
+  assign wb_read = wb_take;
   assign wb_taken = s_wb_valid && s_wb_ready;
   assign wb_load = wb_phase == 2'd3 || (wb_taken && wb_beat != 2'd3);
 
   assign buffer_read_enable = load_read || wb_read;
-  assign buffer_read_slot = load_read ? context_slot : wb_head_slot;
+  assign buffer_read_slot = load_read ? context_slot : wb_slot[wb_choice];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -665,11 +750,11 @@ module trial_unit #(
 
   always_ff @(posedge clk) begin
     if (wb_read) begin
-      wb_index <= wb_head_index;
-      s_wb_tag <= wb_head_slot;
-      wb_device <= wb_head_device;
+      wb_index <= wb_choice;
+      s_wb_tag <= wb_slot[wb_choice];
+      wb_line_device <= wb_device[wb_choice];
       for (int d = 0; d < 10; d++) begin
-        wb_device_select[d] <= wb_head_device == 4'(d);
+        wb_device_select[d] <= wb_device[wb_choice] == 4'(d);
       end
       wb_beat_select <= 4'b0001;
       wb_beat <= 2'd0;
@@ -684,7 +769,7 @@ module trial_unit #(
     end
   end
 
-  // beat b of device d, with the rebuilt share in place of the bad one
+  // beat data with the rebuilt share
   logic [15:0]  wb_syndrome_beat;
   logic [159:0] wb_beat_data;
 
@@ -721,9 +806,8 @@ module trial_unit #(
     s_wb_data <= wb_beat_data;
   end
 
-  // release that must not wait: a finished write-back or an abandoned line
+  // A finished write-back goes ahead of other releases, to keep its release within the lock timeout.
   logic [2:0] urgent_index;
-  logic [1:0] urgent_status;
   logic [3:0] urgent_device;
   logic       load_urgent;
 
@@ -731,8 +815,6 @@ module trial_unit #(
     if (!reset_n) begin
       urgent_valid <= 1'b0;
     end else if (wb_taken && wb_beat == 2'd3) begin
-      urgent_valid <= 1'b1;
-    end else if (wb_start && wb_abandon) begin
       urgent_valid <= 1'b1;
     end else if (load_urgent) begin
       urgent_valid <= 1'b0;
@@ -742,28 +824,49 @@ module trial_unit #(
   always_ff @(posedge clk) begin
     if (wb_taken && wb_beat == 2'd3) begin
       urgent_index <= wb_index;
-      urgent_status <= StatusCorrected;
-      urgent_device <= wb_device;
-    end else if (wb_start && wb_abandon) begin
-      urgent_index <= wb_head_index;
-      urgent_status <= StatusAbandoned;
-      urgent_device <= wb_head_device;
+      urgent_device <= wb_line_device;
     end
   end
 
-  // release and outcome, at most one every four cycles
+  // abandoned lines, lowest index first
+  always_comb begin
+    abandon_pick = '0;
+    for (int i = 7; i >= 0; i--) begin
+      if (abandon_waiting[i]) begin
+        abandon_pick = 3'(i);
+      end
+    end
+  end
+
+  // Poisoned lines may be released while a write-back is offered but not while its beats run, so that a finished write-back finds the register free.
   logic       release_free;
+  logic       poison_allowed;
   logic [1:0] outcome_gap;
   logic       release_load;
   logic [2:0] release_index;
+  logic [1:0] release_status;
   logic [7:0] release_key_id;
   logic [33:0] release_address;
 
   assign release_free = (!trial_release_valid || trial_release_ready) && outcome_gap == 2'd0;
+  assign poison_allowed = wb_phase == 2'd0 && !(s_wb_valid && wb_beat != 2'd0);
   assign load_urgent = release_free && urgent_valid;
-  assign load_poison = release_free && !urgent_valid && poison_waiting && !wb_busy;
-  assign release_load = load_urgent || load_poison;
-  assign release_index = urgent_valid ? urgent_index : poison_head;
+  assign abandon_take = release_free && !urgent_valid && abandon_waiting != '0;
+  assign load_poison = release_free && !urgent_valid && abandon_waiting == '0 && poison_waiting && poison_allowed;
+  assign release_load = load_urgent || abandon_take || load_poison;
+
+  always_comb begin
+    if (urgent_valid) begin
+      release_index = urgent_index;
+      release_status = StatusCorrected;
+    end else if (abandon_waiting != '0) begin
+      release_index = abandon_pick;
+      release_status = StatusAbandoned;
+    end else begin
+      release_index = poison_head;
+      release_status = StatusPoisoned;
+    end
+  end
 
   always_comb begin
     release_key_id = '0;
@@ -776,6 +879,7 @@ module trial_unit #(
     end
   end
 
+  // release and outcome register
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       trial_release_valid <= 1'b0;
@@ -800,8 +904,8 @@ module trial_unit #(
   always_ff @(posedge clk) begin
     if (release_load) begin
       trial_release_index <= release_index;
-      trial_release_status <= load_urgent ? urgent_status : StatusPoisoned;
-      outcome_kind <= load_urgent ? urgent_status - 2'd1 : StatusPoisoned - 2'd1;
+      trial_release_status <= release_status;
+      outcome_kind <= release_status - 2'd1;
       outcome_device <= load_urgent ? urgent_device : 4'd0;
       outcome_key_id <= release_key_id;
       outcome_address <= release_address;

@@ -1,7 +1,8 @@
 package scoreboard;
 
-  // F_max and the workload's read latency are those of TRIAL_LANES = 3, the planned lane count.
-  localparam int FlightLimit = 8;
+  // F_max and the workload's read latency follow the design's default of TRIAL_LANES = 2.
+  localparam int TrialLanes = 2;
+  localparam int FlightLimit = (TrialLanes == 2) ? 6 : 8;
   localparam int WorkloadLatency = 24 * FlightLimit - 28;
   localparam int MinimumLatency = 16;
   localparam int CleanDeadline = 32;
@@ -1055,9 +1056,10 @@ package scoreboard;
       if (!flight[tag].abandon_reported) begin
         expected_events.push_back('{EventLineAbandoned, address, flight[tag].key_id, 0, '0, 0.0, 0.0, 1'b0});
       end
-      for (int i = 0; i < expected_events.size(); i++) begin
+      // an abandoned line sends no correction, and its next pass expects one of its own
+      for (int i = expected_events.size() - 1; i >= 0; i--) begin
         if (expected_events[i].code == EventCorrection && expected_events[i].address == address) begin
-          expected_events[i].optional = 1;
+          expected_events.delete(i);
         end
       end
       records_certain = 0;
