@@ -20,10 +20,10 @@ model-test:
 	$(PYTHON) -m unittest discover -s model
 
 # sign-off groups used while working
-bench:
+bench: flow-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
 
-function:
+function: flow-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
 early: flow-place

@@ -21,12 +21,12 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - With one lane running two candidates of a line and a line split across lanes, two and three lanes both need two rounds, so the third lane buys nothing and the admission table was wrong.
      - serious
      - Each candidate runs as two interleaved chains on one lane, and lanes take candidates from a queue that spans lines. F_max is 6, 8 and 8 for 2, 3 and 4 lanes.
-     - Bench run ``dead_device`` keeps F_max lines in flight with every line failing and asserts each release within 256 cycles of the last beat. The trial pipeline model in Murphi checks the release deadline.
+     - Bench run ``dead`` keeps F_max lines in flight with every line failing and asserts each release within 256 cycles of the last beat. The trial pipeline model in Murphi checks the release deadline.
    * - R3
      - A key load for key ID 5 lands between a line's pad and its hash, so a clean line fails with S = 0 and poisons key ID 5. The trial unit also had no source for H.
      - serious
      - A key load for k waits until no line of k is in flight, and reads of k stop meanwhile. The check unit reads key map B once per line and hands H to the trial unit in the trial context.
-     - Bench run ``key_load``. Murphi message model property that no key changes under a line in flight.
+     - Bench run ``keyload``. Murphi message model property that no key changes under a line in flight.
    * - R4
      - After a reset the tag rotation restarts at 0, so a stale return of tag 0 is taken as the new line, fails, and poisons a domain.
      - serious
@@ -81,7 +81,7 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - A dead device fills the event queue while the RAS agent holds w_evt_ready low. A line then fails all its trials, and its poison report can either stall the trial unit past the lock timeout or be dropped, and no port could read the poison bits.
      - serious
      - Each key ID has a report pending bit, set when it is poisoned and cleared when its report enters the queue. Trials never wait for the queue. Only other events are dropped, and their number is reported. A configuration packet reads a key's valid, poison and pending bits.
-     - Bench run ``event_overflow``.
+     - Bench run ``overflow``.
    * - S4
      - A line with a stuck bit is corrected on every pass and looks the same as a soft error, since nothing looked up earlier corrections and no packet could read the records.
      - serious

@@ -266,7 +266,7 @@ The scheduler's lock timeout is 256 cycles from the transfer of a line's last re
 
 * The release of a clean line is offered within 32 cycles of the transfer of its first read beat, not counting the cycles in between at which ``n_rel_valid`` is high and ``n_rel_ready`` is low.
 * Every other release transfers within 256 cycles of the transfer of the line's last read beat.
-* A failing line whose write-back has not been offered 226 cycles after its last read beat is abandoned. That leaves 8 cycles of ``s_wb_ready`` stall, 4 beats, and two releases each stalled for 8 cycles before the lock timeout.
+* A failing line whose write-back has not been offered 226 cycles after its last read beat is abandoned. A failing line whose trials have not finished by then is also abandoned, not poisoned. That leaves 8 cycles of ``s_wb_ready`` stall, 4 beats, and two releases each stalled for 8 cycles before the lock timeout.
 
 Credits
 -------

@@ -12,24 +12,24 @@ The outline is a 5:1 rectangle with its long edges north and south. The core is 
 
 The core height is rounded to a whole number of rows (0.27 um) and the width to the site width (0.054 um). The die adds 2.16 um to the north and south of the core, the smallest margin that is a multiple of both the row height and the M4 pitch (0.048 um), so that macros standing on the core edges have their pins on track. The east and west margins are five times that, 10.8 um, so that the die keeps the core's ratio.
 
-.. list-table:: First floorplan of the synthesized netlist
+.. list-table:: Floorplan of run place_2 (two lanes)
    :header-rows: 1
    :widths: 50 50
 
    * - Item
      - Value
    * - standard cells at synthesis
-     - 92,900 cells, 11,958.5 um2
+     - 81,770 cells, 10,664.0 um2
    * - macro area (16 macros)
      - 7,612.4 um2
    * - core
-     - 425.25 x 85.05 um (315 rows)
+     - 411.75 x 82.35 um (305 rows)
    * - die
-     - 446.85 x 89.37 um, ratio 5.000
+     - 433.35 x 86.67 um, ratio 5.000
    * - starting utilization
-     - 54.11%
+     - 53.90%
    * - narrowest band between a north and a south macro
-     - 23.80 um (region table over share 1)
+     - 21.10 um (region table over share 1)
 
 Macros
 ~~~~~~
@@ -271,7 +271,7 @@ The constraints are ``constraints/func.sdc`` (clk at 943 ps, scan_en held at 0) 
 Results
 -------
 
-The flow was run through detailed placement on the RTL as listed in ``design.json``, with eight of the machine's cores. The figures below rest on the SRAMs' typical-only views and on placement parasitics with ideal clocks, so they are estimates, and hold is not judged before the clock tree is built.
+The flow was run through detailed placement on the RTL as listed in ``design.json``, with eight of the machine's cores. The figures below are those of the first run, place_1, at three lanes. The run at two lanes that the design now uses, place_2, is recorded with its figures and its comparison with place_1 in the runs folder. The figures rest on the SRAMs' typical-only views and on placement parasitics with ideal clocks, so they are estimates, and hold is not judged before the clock tree is built.
 
 .. list-table:: Run times
    :header-rows: 1

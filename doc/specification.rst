@@ -155,6 +155,63 @@ rst_n is the channel reset, shared with the scheduler and the data path, since t
 
 Every flip-flop becomes a scan flip-flop after floorplanning, and eight chains are stitched by location from scan_in on the west edge to scan_out on the east edge, balanced within one flip-flop. No chain ends on the first stage of the reset pipeline.
 
+Size
+----
+
+The requirements plan about 47,000 standard cells and three trial lanes, with two to four accepted. The first synthesis of the full RTL gave 92,900 cells at three lanes, so ``TRIAL_LANES`` is 2, the count nearest the plan, which gives F_max = 6. The table gives the cells of each unit at two lanes, from the flow's synthesis of the committed RTL (hierarchical Yosys with the ASAP7 LVT libraries at the slow corner, before scan replacement and buffering).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - Planned cells
+     - Cells
+     - Flip-flops
+     - Area (um2)
+   * - trial unit (two lanes)
+     - 16,000
+     - 26,809
+     - 3,259
+     - 3,689
+   * - check unit
+     - 9,000
+     - 16,075
+     - 2,788
+     - 2,230
+   * - pad engine
+     - 7,000
+     - 14,039
+     - 393
+     - 1,517
+   * - domain and event unit
+     - 8,000 with the sequencer and slices
+     - 12,694
+     - 2,266
+     - 1,611
+   * - patrol sequencer
+     -
+     - 10,768
+     - 2,081
+     - 1,389
+   * - line buffer slices
+     -
+     - 1,370
+     - 650
+     - 226
+   * - reset pipeline and top
+     -
+     - 15
+     - 3
+     - 2
+   * - total
+     - 40,000
+     - 81,770
+     - 11,440
+     - 10,664
+
+The count is 1.74 times the 47,000 of the requirements and twice the plan's estimate at two lanes. Each Karatsuba multiplier maps to 7,268 cells rather than about 6,500, each of the twenty table S-boxes of the pad engine to about 560, and the 11,440 flip-flops, most of them with a load enable, cost about 3 cells each. The flow's synthesis maps for delay rather than area, which adds buffers and inverters. The miss is listed among the open items.
+
 Late change
 -----------
 
