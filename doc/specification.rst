@@ -221,3 +221,26 @@ Verification
 ------------
 
 The reference model in Python (AES checked against the FIPS-197 example vector, the hash and its split, line construction, verdicts, candidate trials, admission and the sequencer at transaction level) generates the testbench's cases. The self-checking testbench, written from the interface document by another author than the RTL, has models of the scheduler (credits, latency, lock timeout), the data path (a line store with injected faults) and the RAS agent. The design review table lists the run that covers each finding. Two Murphi models, one of the messages between scheduler and scrubber and one of the in-flight table and trial pipeline, run under ``make model``.
+
+The testbench's twelve runs pass on the RTL and on the RTL as Yosys reads it. Of the mutants that sign-off draws, the bench catches 27 of 30 over all modules and 15 of 20 in control logic. The survivors are listed here, since each is a weakness of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Survivor
+     - Why the bench does not catch it
+   * - reset of the pad-ready flag of in-flight entry 6
+     - With two lanes F_max is 6, so entries 6 and 7 are never allocated.
+   * - reset of a line-buffer slice's read-pending flag
+     - The flag only loads the slice's output register, which holds until the next read, so a stray load at power-up is never seen.
+   * - high nibble 13 of the poison-report key decoder stuck at 1
+     - No run has a report for a key ID of 0xD0 to 0xDF cleared while another report with the same low nibble is pending, in the cycle that shows it.
+   * - the correction records' lookup state reset to the wrong state
+     - No run starts a lookup in the first cycles after reset.
+   * - the deadline-miss region register loaded on every pass update
+     - Every pass update in the runs is of the region that missed, so the index is the same.
+   * - a propagate term and a sign term of the 32-bit time comparators
+     - The due and worst-revisit times in the runs never reach the bit patterns that select those terms.
+   * - the trial unit's release-free flag stuck at 1
+     - The release register is never offered a second trial release while one waits in the runs.

@@ -202,12 +202,12 @@ def single():
 def double():
     case = Case("double", 3)
     rng = case.rng
-    poisoned_key = case.load_key(0x32)
-    other_key = case.load_key(0x33)
+    poisoned_key = case.load_key(0x05)
+    other_key = case.load_key(0xD5)
     poisoned_base = 0x2_0008_0000
     other_base = 0x2_0008_0040
-    case.add_region(0, 0x32, poisoned_base, 1, 0x10000)
-    case.add_region(1, 0x33, other_base, 1, 0x10000)
+    case.add_region(0, 0x05, poisoned_base, 1, 0x10000)
+    case.add_region(1, 0xD5, other_base, 1, 0x10000)
     case.control(True, 4)
 
     first_fault = 4
@@ -215,7 +215,7 @@ def double():
     faults = [double_fault(rng, a, b) for a, b in pairs]
     faults += [double_fault(rng, a, b, same_error=True) for a, b in ((2, 5), (0, 7), (3, 8), (8, 9))]
     foreign_address = poisoned_base + first_fault + len(faults)
-    faults.append((foreign_line(other_key, 0x33, foreign_address), (line.POISONED, None)))
+    faults.append((foreign_line(other_key, 0xD5, foreign_address), (line.POISONED, None)))
     faults += [single_fault(rng, device, "word") for device in (1, 8, 9, 4)]
 
     def content(offset):
@@ -225,21 +225,25 @@ def double():
             return words, fault, expected
         return words, None, (line.CLEAN, None)
 
-    case.fill(0x32, poisoned_key, poisoned_base, 64, content)
+    case.fill(0x05, poisoned_key, poisoned_base, 64, content)
 
+    # the poisoned line makes both key IDs report while w_evt_ready is held
     def other_content(offset):
         if offset in (10, 20):
             fault, expected = single_fault(rng, offset % 7, "burst")
             return random_words(rng), fault, expected
+        if offset == 30:
+            fault, expected = double_fault(rng, 3, 6)
+            return random_words(rng), fault, expected
         return random_words(rng), None, (line.CLEAN, None)
 
-    case.fill(0x33, other_key, other_base, 64, other_content)
+    case.fill(0xD5, other_key, other_base, 64, other_content)
     case.credits = 256
 
-    case.request(sequencer.READ_KEY_STATUS, 0x32, case.credits)
-    case.request(sequencer.READ_KEY_STATUS, 0x33, case.credits)
-    case.load_key(0x32, poisoned_key, case.credits)
-    case.request(sequencer.READ_KEY_STATUS, 0x32, case.credits)
+    case.request(sequencer.READ_KEY_STATUS, 0x05, case.credits)
+    case.request(sequencer.READ_KEY_STATUS, 0xD5, case.credits)
+    case.load_key(0x05, poisoned_key, case.credits)
+    case.request(sequencer.READ_KEY_STATUS, 0x05, case.credits)
     case.request(sequencer.READ_RECORD, (poisoned_base + 54) & 0xFF, case.credits)
     case.request(sequencer.READ_RECORD, (other_base + 10) & 0xFF, case.credits)
     case.quiet_regions = 0b11
@@ -319,29 +323,98 @@ def regions():
     return case
 
 
+# Region 0's period sets every bit from 12 to 27 and region 2's is 256 ticks
+# shorter, so region 0 looks due first as soon as one of those bits of its due
+# time is lost.
 def deadlines():
     case = Case("deadlines", 7)
     rng = case.rng
     key = case.load_key(0x77)
-    missed_base = 0x1_0040_0000
     relaxed_base = 0x2_0040_0040
-    case.add_region(0, 0x77, missed_base, 1, 16)
-    case.add_region(1, 0x77, relaxed_base, 1, 0x00FF_FFFF)
+    missed_base = 0x1_0040_0000
+    earlier_base = 0x3_0040_0080
+    case.add_region(0, 0x77, relaxed_base, 1, 0x0FFF_F000)
+    case.add_region(1, 0x77, missed_base, 1, 16)
+    case.add_region(2, 0x77, earlier_base, 1, 0x0FFF_EF00)
     case.control(True, 2)
-    case.fill(0x77, key, missed_base, 64, clean_content(rng))
     case.fill(0x77, key, relaxed_base, 64, clean_content(rng))
+    case.fill(0x77, key, missed_base, 64, clean_content(rng))
+    case.fill(0x77, key, earlier_base, 64, clean_content(rng))
     case.credits = 384
 
-    case.request(sequencer.REGION_REMOVE, 0, 192)
-    case.request(sequencer.READ_REGION, 0, case.credits)
-    case.request(sequencer.READ_REGION, 1, case.credits)
-    case.miss_regions = 0b01
-    case.quiet_regions = 0b10
+    case.request(sequencer.REGION_REMOVE, 1, 192)
+    for index in range(3):
+        case.request(sequencer.READ_REGION, index, case.credits)
+    case.miss_regions = 0b010
+    case.quiet_regions = 0b101
     case.events_exact = False
     return case
 
 
-CASES = (workload, single, double, dead, keyload, regions, deadlines)
+# Periods 0x800 ticks apart put the highest differing bit of two due times at
+# bits 11 to 13, with the earlier region at the higher index in some pairs and
+# at the lower index in others.
+def order():
+    case = Case("order", 8)
+    rng = case.rng
+    key = case.load_key(0x88)
+    periods = {2: 0x13000, 3: 0x12000, 4: 0x12800, 5: 0x13800}
+    bases = {2: 0x0_0050_0000, 3: 0x1_0050_0040, 4: 0x2_0050_0080, 5: 0x3_0050_00C0}
+    for index, period in periods.items():
+        case.add_region(index, 0x88, bases[index], 1, period)
+    case.control(True, 0)
+    for base in bases.values():
+        case.fill(0x88, key, base, 64, clean_content(rng))
+    case.credits = 384
+    case.quiet_regions = 0b11_1100
+    return case
+
+
+# Region 1 covers the lines of region 0, and the bench holds back the return
+# of the base line until both cursors have come round to it. The region is the
+# last of the address space, so every address bit above the line offset is set
+# when the held line is compared with the cursors.
+def wrapped():
+    case = Case("wrapped", 9)
+    rng = case.rng
+    key = case.load_key(0x01)
+    base = 0x3_FFFF_FFC0
+    case.add_region(0, 0x01, base, 1, 0x10000)
+    case.control(True, 4)
+    case.fill(0x01, key, base, 64, clean_content(rng))
+    case.add_region(1, 0x01, base, 1, 0x10000, 128)
+    case.credits = 320
+    case.quiet_regions = 0b11
+    return case
+
+
+# Each fourth line is clean and the rest fail. Lines 1, 5, 9 and so on have
+# one data share and the parity share flipped alike, so the MAC fails with
+# S = 0 and they are poisoned at once. The others have one bad device.
+def mixed():
+    case = Case("mixed", 10)
+    rng = case.rng
+    key = case.load_key(0x5A)
+    base = 0x1_0070_0000
+    case.add_region(0, 0x5A, base, 2, 0x10000)
+    case.control(True, 4)
+
+    def content(offset):
+        if offset % 4 == 3:
+            return random_words(rng), None, (line.CLEAN, None)
+        if offset % 4 == 1:
+            fault, expected = double_fault(rng, offset % 8, line.PARITY_DEVICE, same_error=True)
+        else:
+            fault, expected = single_fault(rng, offset % line.DEVICES, "word")
+        return random_words(rng), fault, expected
+
+    case.fill(0x5A, key, base, 128, content)
+    case.credits = 256
+    case.quiet_regions = 0b1
+    return case
+
+
+CASES = (workload, single, double, dead, keyload, regions, deadlines, order, wrapped, mixed)
 
 
 # model run and checks

@@ -573,7 +573,9 @@ module domain_event_unit (
     end
   end
 
-  // Poison reports go first, then read responses, the lost count and the sources in order.
+  // Poison reports go first, then read responses, the lost count and the sources in order. Nothing
+  // is pushed in the cycle after a report, while the search registers still hold it, so that no
+  // other event slips between two pending reports.
   logic        push;
   logic [63:0] push_data;
 
@@ -583,10 +585,10 @@ module domain_event_unit (
     lost_taken = 1'b0;
     granted = '0;
     push_data = {EventPoisonReport, 52'd0, report_key_id};
-    if (!queue_full) begin
-      if (report_group_found && !report_cooldown) begin
+    if (!queue_full && !report_cooldown) begin
+      if (report_group_found) begin
         report_taken = 1'b1;
-      end else if (response_valid && !report_cooldown) begin
+      end else if (response_valid) begin
         response_taken = 1'b1;
         push_data = response;
       end else if (lost_count != 16'd0) begin

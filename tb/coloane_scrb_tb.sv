@@ -190,6 +190,12 @@ module coloane_scrb_tb;
   bit     mid_run_done;
   longint hold_release_cycle;
   int     words_at_end;
+  longint ceiling_cycle;
+  bit     ceiling_reached;
+  longint rearm_cycle;
+  longint wrap_quiet_since;
+  int     wrapped_holds;
+  bit     wrap_rearmed;
 
   task automatic finish_run();
     if (clean_lines > 0) begin
@@ -272,10 +278,13 @@ module coloane_scrb_tb;
         writeback_hold = 1;
         hold_cycles = 500;
         case_names.push_back("single");
+        case_names.push_back("mixed");
       end
       "regions": begin
         case_names.push_back("regions");
         case_names.push_back("deadlines");
+        case_names.push_back("order");
+        case_names.push_back("wrapped");
       end
       "overflow": begin
         event_hold = 1;
@@ -293,19 +302,48 @@ module coloane_scrb_tb;
   function automatic void prepare_case(string test);
     mid_run_done = 0;
     case (test)
-      "back_to_back", "reset": begin
+      "back_to_back": begin
+
+        // Grants come back to back before the patrol is enabled, so that the count stops at 255.
+        credit_total = 17 * 15 + 15;
+        credit_saturate = 1;
+        enable_held = 1;
+        ceiling_reached = 0;
+        ceiling_cycle = 0;
+        counts_fixed = 0;
+      end
+      "reset": begin
         credit_total = 256;
         counts_fixed = 0;
       end
       "abandon": begin
         counts_fixed = 0;
         multiset_active = 0;
+
+        // Lines queue behind the held write-back, so that some reach the abandon age with both ready inputs
+        // at their longest stalls.
+        if (case_name == "mixed") begin
+          writeback_hold = 1;
+          hold_to_age = HoldFirstAge;
+          hold_episodes = 0;
+          rearm_cycle = -1;
+          longest_stalls = 1;
+        end
       end
       "regions": begin
         if (case_name == "regions") begin
           for (int index = 0; index < 8; index++) begin
             bench_word(32'hB000_0000 | index, credit_total);
           end
+        end
+        if (case_name == "wrapped") begin
+          latency_low = 20;
+          latency_high = 20;
+          hold_base = 1;
+          hold_address = store_address[0][33:0];
+          wrap_quiet_since = -1;
+          wrapped_holds = 0;
+          wrap_rearmed = 0;
         end
       end
       "overflow": begin
@@ -327,11 +365,73 @@ module coloane_scrb_tb;
     endcase
   endfunction
 
+  // The held line is returned once no read has been offered for 256 cycles with every region on it waiting.
+  function automatic void step_wrapped();
+    bit waiting;
+    if (!wrap_rearmed && regions[1].valid) begin
+      wrap_rearmed = 1;
+      hold_base = 1;
+    end
+    if (held_tag < 0 || !flight[held_tag].held) begin
+      return;
+    end
+    waiting = in_flight == 1;
+    for (int index = 0; index < region_count; index++) begin
+      if (regions[index].valid && regions[index].cursor != hold_address) begin
+        waiting = 0;
+      end
+    end
+    if (!waiting) begin
+      wrap_quiet_since = -1;
+      if (cycle > flight[held_tag].request_cycle + 8000) begin
+        fail($sformatf("the regions never came round to the held line 0x%09h", hold_address));
+        flight[held_tag].held = 0;
+        flight[held_tag].return_cycle = cycle + 1;
+      end
+      return;
+    end
+    if (wrap_quiet_since < 0) begin
+      wrap_quiet_since = cycle;
+    end
+    if (cycle >= wrap_quiet_since + 256) begin
+      note($sformatf("every region waits on the held line 0x%09h, which is now returned", hold_address));
+      flight[held_tag].held = 0;
+      flight[held_tag].return_cycle = cycle + 1;
+      wrapped_holds++;
+    end
+  endfunction
+
+  // The held write-back ends once the oldest line behind it has waited this long, which with its four beats and
+  // the next offer brings that line's offer close to the abandon age. Each later hold waits two cycles more.
+  localparam int HoldFirstAge = AbandonAfter - 14;
+  localparam int HoldEpisodes = 4;
+
+  function automatic void step_mixed();
+    if (writeback_hold || hold_episodes >= HoldEpisodes) begin
+      return;
+    end
+    if (rearm_cycle < 0) begin
+      rearm_cycle = cycle + 300;
+    end else if (cycle >= rearm_cycle) begin
+      writeback_hold = 1;
+      hold_to_age = HoldFirstAge + 2 * hold_episodes;
+      rearm_cycle = -1;
+    end
+  endfunction
+
   // mid-case actions
   task automatic step_run(string test);
     int resets;
     case (test)
       "back_to_back": begin
+        if (enable_held && credits_granted == 17 * 15 && ceiling_cycle == 0) begin
+          ceiling_cycle = cycle;
+        end
+        if (enable_held && ceiling_cycle != 0 && cycle >= ceiling_cycle + 64) begin
+          note($sformatf("credit count at %0d with the patrol disabled, patrol now enabled", credit_count));
+          ceiling_reached = credit_count == CreditMaximum && credits_granted == 17 * 15;
+          enable_held = 0;
+        end
         if (!mid_run_done && releases >= 96) begin
           mid_run_done = 1;
           note("returns now held back and sent in bursts, back to back");
@@ -392,7 +492,18 @@ module coloane_scrb_tb;
                            config_words_taken - words_at_end));
           end
           note("w_evt_ready released");
+          reports_released();
           event_hold = 0;
+        end
+      end
+      "abandon": begin
+        if (case_name == "mixed") begin
+          step_mixed();
+        end
+      end
+      "regions": begin
+        if (case_name == "wrapped") begin
+          step_wrapped();
         end
       end
       default: begin
@@ -410,6 +521,9 @@ module coloane_scrb_tb;
     end
     case (test)
       "back_to_back": begin
+        if (!ceiling_reached) begin
+          fail("the credit count never stood at 255 with the patrol disabled");
+        end
         if (empty_buffer_stalls == 0) begin
           fail("s_rd_ready never held a first beat back, so both assembly buffers were never taken");
         end
@@ -423,8 +537,15 @@ module coloane_scrb_tb;
       end
       "workload": $display("FIGURE cycles_per_line %0.2f", cycles_per_request());
       "abandon": begin
-        if (release_counts[StatusAbandoned] == 0) begin
+        if (case_name == "single" && release_counts[StatusAbandoned] == 0) begin
           fail("no line was abandoned while s_wb_ready was held low");
+        end
+        if (case_name == "mixed") begin
+          $display("bench: %0d corrected lines offered their write-back at 218 cycles or later, %0d failing releases transferred at 247 or later",
+                   late_offers, late_releases);
+          if (late_offers == 0) begin
+            fail("no corrected line had its write-back offered within 8 cycles of the abandon age");
+          end
         end
       end
       "regions": begin
@@ -436,10 +557,16 @@ module coloane_scrb_tb;
             fail($sformatf("region %0d reported %0d deadline misses, it must report none", index, misses_seen[index]));
           end
         end
+        if (case_name == "wrapped" && wrapped_holds != 2) begin
+          fail($sformatf("the regions waited on a held line %0d times, the case needs 2", wrapped_holds));
+        end
       end
       "overflow": begin
         if (events_lost == 0) begin
           fail("no events were reported lost with w_evt_ready held low");
+        end
+        if (held_report_count < 2) begin
+          fail($sformatf("%0d poison reports were pending when w_evt_ready rose, the run needs two", held_report_count));
         end
       end
       "repeat": begin

@@ -162,7 +162,8 @@ module data_path_model (
   end
 
   function automatic bit line_ready(int tag);
-    return flight[tag].active && flight[tag].beats == 0 && !returning[tag] && flight[tag].return_cycle <= cycle + 1;
+    return flight[tag].active && flight[tag].beats == 0 && !returning[tag] && !flight[tag].held
+           && flight[tag].return_cycle <= cycle + 1;
   endfunction
 
   function automatic int lines_ready();
@@ -193,8 +194,24 @@ module data_path_model (
     longint oldest;
     oldest = 0;
     for (int tag = 0; tag < tag_count; tag++) begin
-      if (flight[tag].active && flight[tag].beats == 0 && !returning[tag] && cycle + 1 - flight[tag].return_cycle > oldest) begin
+      if (flight[tag].active && flight[tag].beats == 0 && !returning[tag] && !flight[tag].held
+          && cycle + 1 - flight[tag].return_cycle > oldest) begin
         oldest = cycle + 1 - flight[tag].return_cycle;
+      end
+    end
+    return oldest;
+  endfunction
+
+  // age of the oldest corrected line that waits for its write-back
+  function automatic longint oldest_repair();
+    longint oldest;
+    longint age;
+    oldest = 0;
+    for (int tag = 0; tag < tag_count; tag++) begin
+      age = cycle - flight[tag].last_beat_cycle;
+      if (flight[tag].active && flight[tag].beats == 4 && flight[tag].expected == StatusCorrected && !flight[tag].exempt
+          && !flight[tag].writeback_offered && age <= AbandonAfter && age > oldest) begin
+        oldest = age;
       end
     end
     return oldest;
@@ -255,7 +272,7 @@ module data_path_model (
       hold_until = cycle + hold_cycles;
       hold_started(int'(s_wb_tag));
     end
-    if (holding && cycle >= hold_until) begin
+    if (holding && (cycle >= hold_until || (hold_to_age > 0 && oldest_repair() >= hold_to_age))) begin
       holding = 0;
       writeback_hold = 0;
     end
@@ -266,6 +283,8 @@ module data_path_model (
     end else if (s_wb_valid && writeback_low_run >= StallLimit) begin
       stall_left[StallWriteback] = 0;
       ready = 1'b1;
+    end else if (longest_stalls) begin
+      ready = !s_wb_valid;
     end else begin
       ready = stall_step(SourceDataPath, StallWriteback, writeback_stall_percent, StallLimit);
     end

@@ -32,6 +32,7 @@ module scheduler_model (
   bit          credit_offering;
   bit [3:0]    credit_offer_count;
   bit          credit_stalled;
+  int          credit_refused;
 
   bit          config_offering;
   bit          config_from_case;
@@ -51,6 +52,7 @@ module scheduler_model (
     release_low_run = 0;
     credit_offering = 0;
     credit_stalled = 0;
+    credit_refused = 0;
     config_offering = 0;
     config_stalled = 0;
     resets_seen = 0;
@@ -63,6 +65,7 @@ module scheduler_model (
     release_offering = 0;
     release_stalled = 0;
     credit_stalled = 0;
+    credit_refused = 0;
     config_stalled = 0;
   endfunction
 
@@ -72,6 +75,10 @@ module scheduler_model (
       if (resets_seen != reset_count) begin
         resets_seen = reset_count;
         reset_partner();
+      end
+
+      if (patrol_enabled && !in_reset) begin
+        update_choice();
       end
 
       // read requests
@@ -121,6 +128,13 @@ module scheduler_model (
       if (credit_stalled && !in_reset && (!n_crd_valid || n_crd_count != credit_offer_count)) begin
         fail("scheduler model withdrew or changed a credit grant");
       end
+
+      // n_crd_ready follows the count through a register, so a grant may be refused on the edge after the count
+      // falls to 240.
+      credit_refused = n_crd_valid && !n_crd_ready && credit_count <= CreditHold && !in_reset ? credit_refused + 1 : 0;
+      if (credit_refused > 2) begin
+        fail($sformatf("credit grant refused for %0d cycles with the count at %0d, not above 240", credit_refused, credit_count));
+      end
       if (n_crd_valid && n_crd_ready) begin
         if (credit_count > CreditHold) begin
           fail($sformatf("credit grant taken with the count at %0d, above 240", credit_count));
@@ -141,6 +155,7 @@ module scheduler_model (
       if (n_cfg_valid && n_cfg_ready) begin
         config_taken(n_cfg_data, config_from_case);
         config_offering = 0;
+        config_offered = 0;
       end
       config_step(n_req_valid, n_req_data);
       config_stalled = n_cfg_valid && !n_cfg_ready;
@@ -157,6 +172,7 @@ module scheduler_model (
   always @(negedge clk) begin
     int grant;
     bit ready;
+    bit enabling;
 
     // request and release readiness
     ready = stall_step(SourceScheduler, StallRequest, request_stall_percent, 24);
@@ -164,6 +180,8 @@ module scheduler_model (
     if (release_low_run >= StallLimit) begin
       stall_left[StallRelease] = 0;
       ready = 1'b1;
+    end else if (longest_stalls) begin
+      ready = !n_rel_valid;
     end else begin
       ready = stall_step(SourceScheduler, StallRelease, release_stall_percent, StallLimit);
     end
@@ -185,10 +203,13 @@ module scheduler_model (
 
     // configuration words
     if (!config_offering && outputs_judged && config_queue.size() != 0) begin
-      if (releases >= config_queue[0].after_releases) begin
+      enabling = config_queue[0].word[31:28] == 4'h9 && config_queue[0].word[0];
+      if (releases >= config_queue[0].after_releases && !(enable_held && enabling)) begin
         config_offering = 1;
         config_offer_word = config_queue[0].word;
         config_from_case = config_queue[0].from_case;
+        config_offered = 1;
+        config_offered_word = config_offer_word;
         void'(config_queue.pop_front());
       end
     end

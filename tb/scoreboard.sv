@@ -12,6 +12,12 @@ package scoreboard;
   localparam int CreditHold = 240;
   localparam int CreditMaximum = 255;
 
+  // A read may follow a choice of region made up to 128 cycles before its offer, and the offer itself comes some
+  // cycles after the choice, so a region stays acceptable for a while after it stops being the earliest due.
+  localparam int ChoiceWindow = 128 + 64;
+  localparam longint NeverChosen = -(longint'(1) << 40);
+  localparam real DueUnknown = 1.0e30;
+
   localparam int StoreSize = 512;
   localparam int ConfigSize = 128;
   localparam int KeySize = 16;
@@ -59,6 +65,8 @@ package scoreboard;
     bit release_offered;
     longint release_offer_cycle;
     bit abandon_reported;
+    bit held;
+    longint writeback_offer_age;
   } flight_t;
 
   typedef struct {
@@ -76,6 +84,10 @@ package scoreboard;
     real start_slack;
     bit slack_open;
     int passes;
+    real due_low;
+    real due_high;
+    bit earliest;
+    longint earliest_until;
   } region_t;
 
   typedef struct {
@@ -146,12 +158,18 @@ package scoreboard;
   bit event_hold;
   bit writeback_hold;
   int hold_cycles;
+  int hold_to_age;
+  int hold_episodes;
   bit abandon_allowed;
   bit counts_fixed;
   int credit_low_mark;
   int credit_chunk;
   bit credit_saturate;
   bit stray_pending;
+  bit enable_held;
+  bit longest_stalls;
+  bit hold_base;
+  bit [33:0] hold_address;
 
   // case tables
   bit [31:0] params [ParamCount];
@@ -198,6 +216,8 @@ package scoreboard;
   longint config_quiet_from;
   config_entry_t config_queue [$];
   int config_words_taken;
+  bit config_offered;
+  bit [31:0] config_offered_word;
   bit config_waiting;
   bit [31:0] config_waiting_word;
   longint config_waiting_since;
@@ -210,6 +230,13 @@ package scoreboard;
   flight_t flight [64];
   int in_flight;
   int last_tag;
+
+  // The rotation may skip a tag that is in flight when its turn comes, at the previous request, although it is
+  // released before the next request.
+  int turn_tag;
+  int held_tag;
+  int in_flight_lines [bit [33:0]];
+  int offered_region;
   int requests;
   int releases;
   int release_counts [4];
@@ -234,6 +261,10 @@ package scoreboard;
   int early_expected;
   int stray_expected;
   int misses_seen [64];
+  bit report_certain [256];
+  bit [7:0] held_reports [$];
+  bit held_reports_started;
+  int held_report_count;
   bit [63:0] unmatched_events [$];
   longint unmatched_cycles [$];
 
@@ -244,6 +275,8 @@ package scoreboard;
   int failing_lines;
   int most_in_flight;
   int empty_buffer_stalls;
+  int late_offers;
+  int late_releases;
 
   function automatic void fail(string message);
     errors++;
@@ -419,15 +452,21 @@ package scoreboard;
     for (int tag = 0; tag < tag_count; tag++) begin
       flight[tag].active = 0;
     end
+    in_flight_lines.delete();
     for (int index = 0; index < region_count; index++) begin
       regions[index].valid = 0;
+      regions[index].earliest = 0;
+      regions[index].earliest_until = NeverChosen;
     end
     for (int key = 0; key < 256; key++) begin
       key_valid[key] = 0;
       poison[key] = 0;
       reports_outstanding[key] = 0;
       report_optional[key] = 0;
+      report_certain[key] = 0;
     end
+    held_reports.delete();
+    held_reports_started = 0;
     for (int index = 0; index < 256; index++) begin
       records[index].valid = 0;
       records[index].known = 1;
@@ -439,6 +478,9 @@ package scoreboard;
     tick_cycle = cycle;
     in_flight = 0;
     last_tag = -1;
+    turn_tag = -1;
+    held_tag = -1;
+    offered_region = -1;
     credit_count = 0;
     expected_events.delete();
     expected_responses.delete();
@@ -479,6 +521,11 @@ package scoreboard;
     failing_lines = 0;
     most_in_flight = 0;
     empty_buffer_stalls = 0;
+    late_offers = 0;
+    late_releases = 0;
+    held_report_count = 0;
+    config_offered = 0;
+    config_offered_word = '0;
     max_latency = 0;
     staged_base = '0;
     staged_size = '0;
@@ -510,16 +557,25 @@ package scoreboard;
     event_hold = 0;
     writeback_hold = 0;
     hold_cycles = 0;
+    hold_to_age = 0;
+    hold_episodes = 0;
     abandon_allowed = 0;
     counts_fixed = 1;
     credit_low_mark = 24;
     credit_chunk = 15;
     credit_saturate = 0;
+    enable_held = 0;
+    longest_stalls = 0;
+    hold_base = 0;
+    hold_address = '0;
   endfunction
 
   // case start
   function automatic void start_case();
     abandoned_seen = 0;
+    for (int index = 0; index < region_count; index++) begin
+      misses_seen[index] = 0;
+    end
     requests = 0;
     releases = 0;
     for (int status = 0; status < 4; status++) begin
@@ -553,6 +609,75 @@ package scoreboard;
     bit [3:0] code;
     code = config_waiting_word[31:28];
     return config_waiting && (code == 4'h7 || code == 4'h8) && config_waiting_word[7:0] == key_id;
+  endfunction
+
+  // A key word that is offered may already hold back reads of its key ID, before the block takes it.
+  function automatic bit key_blocked(bit [7:0] key_id);
+    bit [3:0] code;
+    code = config_offered_word[31:28];
+    return key_waiting(key_id) || (config_offered && (code == 4'h7 || code == 4'h8) && config_offered_word[7:0] == key_id);
+  endfunction
+
+  function automatic bit region_ready(int index);
+    return regions[index].valid && key_valid[regions[index].key_id] && !in_flight_lines.exists(regions[index].cursor);
+  endfunction
+
+  // earliest due time
+  function automatic real earliest_due();
+    real earliest;
+    earliest = DueUnknown;
+    for (int index = 0; index < region_count; index++) begin
+      if (region_ready(index) && !key_blocked(regions[index].key_id) && regions[index].due_high < earliest) begin
+        earliest = regions[index].due_high;
+      end
+    end
+    return earliest;
+  endfunction
+
+  // A region may be chosen while no region that is surely eligible is surely due before it. Regions of a key ID
+  // whose key word is offered or waiting may be passed over.
+  function automatic void update_choice();
+    real earliest;
+    earliest = earliest_due();
+    for (int index = 0; index < region_count; index++) begin
+      regions[index].earliest = region_ready(index) && regions[index].due_low <= earliest;
+      if (regions[index].earliest) begin
+        regions[index].earliest_until = cycle;
+      end
+    end
+  endfunction
+
+  function automatic int earliest_region();
+    int chosen;
+    chosen = -1;
+    for (int index = 0; index < region_count; index++) begin
+      if (region_ready(index) && !key_blocked(regions[index].key_id)
+          && (chosen < 0 || regions[index].due_high < regions[chosen].due_high)) begin
+        chosen = index;
+      end
+    end
+    return chosen;
+  endfunction
+
+  // Regions may overlap, so a read belongs to a region that holds its line with the cursor on it, preferably one
+  // that may be chosen.
+  function automatic int region_for(bit [33:0] address, bit [7:0] key_id);
+    int chosen;
+    int score;
+    int best_score;
+    chosen = -1;
+    best_score = -1;
+    for (int index = 0; index < region_count; index++) begin
+      if (regions[index].valid && address >= regions[index].first && address <= regions[index].last) begin
+        score = (regions[index].cursor == address ? 4 : 0) + (regions[index].key_id == key_id ? 2 : 0)
+                + (regions[index].earliest ? 1 : 0);
+        if (score > best_score) begin
+          chosen = index;
+          best_score = score;
+        end
+      end
+    end
+    return chosen;
   endfunction
 
   function automatic bit region_waiting();
@@ -679,14 +804,15 @@ package scoreboard;
         regions[index].worst_high = 0.0;
         regions[index].worst_known = 1;
         regions[index].passes = 0;
-        for (int other = 0; other < region_count; other++) begin
-          if (other != index && regions[other].valid
-              && regions[other].first <= regions[index].last && regions[index].first <= regions[other].last) begin
-            fail($sformatf("region %0d overlaps region %0d", index, other));
-          end
-        end
+        regions[index].due_low = regions[index].start_current + real'(staged_period) - tick_slack();
+        regions[index].due_high = DueUnknown;
+        regions[index].earliest = 0;
+        regions[index].earliest_until = NeverChosen;
       end
-      4'h5: regions[int'(word[5:0])].valid = 0;
+      4'h5: begin
+        regions[int'(word[5:0])].valid = 0;
+        regions[int'(word[5:0])].earliest = 0;
+      end
       4'h6: staged_key[24 * int'(word[26:24]) +: 24] = word[23:0];
       4'h7: begin
         key_id = word[7:0];
@@ -732,6 +858,7 @@ package scoreboard;
     bit [33:0] address;
     bit [7:0] key_id;
     int index;
+    int earlier;
     address = data[33:0];
     key_id = data[55:48];
     if (key_waiting(key_id) && at > config_waiting_since + 4) begin
@@ -741,15 +868,26 @@ package scoreboard;
       fail($sformatf("read of 0x%09h offered while a region word waits", address));
     end
 
+    // earliest due first
+    index = region_for(address, key_id);
+    offered_region = index;
+    if (index >= 0 && !regions[index].earliest && regions[index].earliest_until + ChoiceWindow < at) begin
+      earlier = earliest_region();
+      fail($sformatf("region %0d read 0x%09h, due from %0.1f ticks, while region %0d is due by %0.1f ticks (now %0.1f)",
+                     index, address, regions[index].due_low, earlier, earlier >= 0 ? regions[earlier].due_high : 0.0,
+                     ticks_at(at)));
+    end
+
     for (int region = 0; region < region_count; region++) begin
       if (regions[region].slack_open) begin
         regions[region].start_slack = ticks_at(at) - regions[region].start_current;
         regions[region].slack_open = 0;
+        regions[region].due_high = regions[region].start_current + regions[region].start_slack
+                                   + real'(regions[region].period) + tick_slack();
       end
     end
 
     // The block may send a deadline miss before the last line's request transfers, so the pass ends at the offer.
-    index = region_of(address);
     if (index >= 0 && address == regions[index].last) begin
       pass_ended(index, at);
     end
@@ -802,6 +940,9 @@ package scoreboard;
     end
     regions[index].start_previous = regions[index].start_current;
     regions[index].start_current = ticks_at(at);
+    regions[index].due_low = regions[index].start_previous + real'(period) - slack;
+    regions[index].due_high = regions[index].start_previous + real'(period) + slack
+                              + (regions[index].passes == 0 ? regions[index].start_slack : 0.0);
     regions[index].passes++;
   endfunction
 
@@ -855,8 +996,9 @@ package scoreboard;
     end
     if (last_tag >= 0) begin
       expected_tag = next_free_tag(last_tag);
-      if (tag != expected_tag) begin
-        fail($sformatf("read request has tag %0d where the rotation gives %0d", tag, expected_tag));
+      if (tag != expected_tag && (tag - last_tag + 63) % 64 > (turn_tag - last_tag + 63) % 64) begin
+        fail($sformatf("read request has tag %0d where the rotation gives %0d, or %0d when the previous tag was sent",
+                       tag, expected_tag, turn_tag));
       end
     end
     last_tag = tag;
@@ -872,8 +1014,8 @@ package scoreboard;
       fail($sformatf("read of 0x%09h, which is not in the line store", address));
       return;
     end
-    index = region_of(address);
-    if (index >= 0) begin
+    index = offered_region;
+    if (index >= 0 && regions[index].valid) begin
       if (address != regions[index].cursor) begin
         fail($sformatf("region %0d read 0x%09h where its cursor is at 0x%09h", index, address, regions[index].cursor));
       end
@@ -885,6 +1027,13 @@ package scoreboard;
     end
     flight[tag] = '{default: '0};
     flight[tag].active = 1;
+    in_flight_lines[address] = tag;
+    if (hold_base && address == hold_address) begin
+      flight[tag].held = 1;
+      held_tag = tag;
+      hold_base = 0;
+      note($sformatf("data path holds back the return of 0x%09h, tag %0d", address, tag));
+    end
     flight[tag].address = address;
     flight[tag].key_id = key_id;
     flight[tag].slot = slot_of[address];
@@ -895,6 +1044,7 @@ package scoreboard;
     in_flight++;
     requests++;
     request_cycles.push_back(cycle);
+    turn_tag = next_free_tag(tag);
     if (in_flight > most_in_flight) begin
       most_in_flight = in_flight;
     end
@@ -965,6 +1115,7 @@ package scoreboard;
       fail($sformatf("write-back of tag %0d first offered %0d cycles after its last read beat", tag, cycle - flight[tag].last_beat_cycle));
     end
     flight[tag].writeback_offered = 1;
+    flight[tag].writeback_offer_age = cycle - flight[tag].last_beat_cycle;
   endfunction
 
   function automatic void writeback_beat_taken(int tag, int beat, bit [159:0] data);
@@ -984,8 +1135,9 @@ package scoreboard;
 
   // The write-back held against the W rule is exempt from the deadlines. Lines queued behind it are not.
   function automatic void hold_started(int tag);
-    note($sformatf("data path holds s_wb_ready low for %0d cycles on the write-back of tag %0d", hold_cycles, tag));
+    note($sformatf("data path holds s_wb_ready low for up to %0d cycles on the write-back of tag %0d", hold_cycles, tag));
     flight[tag].exempt = 1;
+    hold_episodes++;
   endfunction
 
   // releases
@@ -1088,7 +1240,17 @@ package scoreboard;
     if (status == StatusCorrected && repair <= LockTimeout && dead_devices == 0) begin
       slot_written[flight[tag].slot] = 1;
     end
+    if (status == StatusPoisoned && reports_outstanding[flight[tag].key_id] > 0) begin
+      report_certain[flight[tag].key_id] = 1;
+    end
+    if (!flight[tag].exempt && status != StatusClean && repair >= LockTimeout - StallLimit - 1) begin
+      late_releases++;
+    end
+    if (!flight[tag].exempt && status == StatusCorrected && flight[tag].writeback_offer_age >= AbandonAfter - StallLimit) begin
+      late_offers++;
+    end
     flight[tag].active = 0;
+    in_flight_lines.delete(address);
     in_flight--;
     releases++;
     release_counts[status]++;
@@ -1310,20 +1472,64 @@ package scoreboard;
     return 0;
   endfunction
 
+  // Reports that are pending together leave the queue lowest key ID first, and once the first of them is placed no
+  // other event comes between them. The bench knows them to be pending together when their poisoned lines were
+  // released while w_evt_ready was held low and the queue was full.
+  function automatic void reports_released();
+    held_reports.delete();
+    held_reports_started = 0;
+    for (int key = 0; key < 256; key++) begin
+      if (reports_outstanding[key] > 0 && report_certain[key]) begin
+        held_reports.push_back(8'(key));
+      end
+    end
+    held_report_count = held_reports.size();
+  endfunction
+
+  function automatic void report_in_order(bit [7:0] key_id);
+    int position;
+    position = -1;
+    foreach (held_reports[i]) begin
+      if (held_reports[i] == key_id) begin
+        position = i;
+      end
+    end
+    if (position > 0) begin
+      fail($sformatf("poison report for key ID 0x%02h sent before the pending report for key ID 0x%02h", key_id,
+                     held_reports[0]));
+    end
+    if (position >= 0) begin
+      held_reports.delete(position);
+      held_reports_started = 1;
+    end
+  endfunction
+
+  function automatic void report_not_overtaken(bit [63:0] data);
+    if (held_reports_started && held_reports.size() != 0 && data[63:60] != EventPoisonReport) begin
+      fail($sformatf("event 0x%016h sent between poison reports, with the report for key ID 0x%02h still pending", data,
+                     held_reports[0]));
+    end
+  endfunction
+
   function automatic void event_taken(bit [63:0] data);
     bit [3:0] code;
     bit found;
     code = data[63:60];
     events_received++;
+    report_not_overtaken(data);
     if ((data & ~used_bits(code)) != 0) begin
       fail($sformatf("event 0x%016h has bits set outside its fields", data));
     end
     case (code)
       EventPoisonReport: begin
+        report_in_order(data[7:0]);
         if (reports_outstanding[data[7:0]] > 0) begin
           reports_outstanding[data[7:0]]--;
         end else begin
           fail($sformatf("poison report for key ID 0x%02h, which has no new poisoned line", data[7:0]));
+        end
+        if (reports_outstanding[data[7:0]] == 0) begin
+          report_certain[data[7:0]] = 0;
         end
         take_from_multiset(data);
       end
