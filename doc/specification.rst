@@ -222,14 +222,14 @@ Verification
 
 The reference model in Python (AES checked against the FIPS-197 example vector, the hash and its split, line construction, verdicts, candidate trials, admission and the sequencer at transaction level) generates the testbench's cases. The self-checking testbench, written from the interface document by another author than the RTL, has models of the scheduler (credits, latency, lock timeout), the data path (a line store with injected faults) and the RAS agent. The design review table lists the run that covers each finding. Two Murphi models, one of the messages between scheduler and scrubber and one of the in-flight table and trial pipeline, run under ``make model``.
 
-The testbench's twelve runs pass on the RTL and on the RTL as Yosys reads it. Of the mutants that sign-off draws, the bench catches 27 of 30 over all modules and 15 of 20 in control logic. The survivors are listed here, since each is a weakness of the bench.
+The testbench's twelve runs pass on the RTL and on the RTL as Yosys reads it. Of the mutants that sign-off draws, the bench catches 27 of 30 over all modules and 15 of 20 in control logic. The survivors are listed here, since each is a weakness of the bench. The reasons come from reading each mutant's place in the RTL and were not confirmed by a run.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Survivor
-     - Why the bench does not catch it
+     - Likely reason
    * - reset of the pad-ready flag of in-flight entry 6
      - With two lanes F_max is 6, so entries 6 and 7 are never allocated.
    * - reset of a line-buffer slice's read-pending flag

@@ -10,7 +10,7 @@ The placed block, 433.35 x 86.67 um: the ten line-buffer shares, the correction 
 
 ## Targets and results
 
-Figures come from commit FIGURE_COMMIT. Bench figures are from `make function`, layout figures from the flow run recorded in `runs/place_2.rst`.
+Bench and mutant figures come from `make function` on commit c9b57b0. Layout figures come from the flow run recorded in `runs/place_2.rst`, made on the RTL of commit 033aedc, before the last change to the event unit's report order.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
