@@ -27,7 +27,7 @@ Bench and mutant figures come from `make function` on commit c9b57b0. Layout fig
 | Routing layers | M1 to M7 | M7 set as top layer | floorplan check |
 | Static IR drop | at most 2% per rail | not run | needs routing |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 15 of 20 in control (75%) | `make function` |
-| Coverage | 90% of lines and branches | not run | joins CI at RTL freeze |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | `signoff run --only coverage` on commit 36f7f00, joins CI at RTL freeze |
 
 ## Open items
 
@@ -35,7 +35,7 @@ Every miss stands as a row in `signoff/pending`, with its figure:
 
 - The synthesized netlist has 81,770 cells against the specification's about 47,000. The locked planned size of 94,000 cells is twice the specification's figure, so the sign-off size check would pass where the specification is missed.
 - Eight mutants survive the bench (3 of the 30, 5 of the 20 in control), as listed in the specification's Verification section. Two of them sit in in-flight entries and read registers that two lanes never use or that no output reads.
-- Clock tree, routing, GDS, IR drop, hold at the fast corner, scan flush simulation on the final netlist, four-state simulation, coverage and the whole sign-off run have not been run.
+- Clock tree, routing, GDS, IR drop, hold at the fast corner, the scan flush simulation on the final netlist, the four-state simulation and the whole sign-off run have not been run.
 
 ## Using the repository
 
