@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it and who read only the requirements and the plan. Each finding below was shown with a worked failing case. R1 to R11 come from the first round. S1 to S4 come from a second reading of the plan against the requirements, in which nothing was run. The table gives the fix that the design carries and the test or run that would fail if the fault came back. Bench runs are named by their ``+test=`` argument.
+The plan was reviewed before design work against the requirements alone. Each finding below was shown with a worked failing case. R1 to R11 come from the first round. S1 to S4 come from a second reading of the plan against the requirements, in which nothing was run. The table gives the fix that the design carries and the test or run that would fail if the fault came back. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
