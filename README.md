@@ -10,7 +10,7 @@ The placed block, 433.35 x 86.67 um: the ten line-buffer shares, the correction 
 
 ## Targets and results
 
-Bench and mutant figures come from `make function` on commit c9b57b0. Layout figures come from the flow run recorded in `runs/place_2.rst`, made on the RTL of commit 033aedc, before the last change to the event unit's report order.
+Bench and mutant figures come from `make function` on commit c9b57b0. Layout figures come from the flow run `runs/place_3.rst`, the flow part of `make test` on a clean checkout of commit 36f7f00. The picture is from `runs/place_2.rst`, whose floorplan is the same.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -18,12 +18,12 @@ Bench and mutant figures come from `make function` on commit c9b57b0. Layout fig
 | Clean verdict | within 32 cycles of the first beat | 22 worst over all runs | bench, all runs |
 | Failing line written back or poisoned | within 256 cycles of the last beat | 234 worst over all runs | bench, all runs (`abandon`) |
 | Failing-line rate, every line failing | follows from the lanes | 32 cycles per line | bench `dead` |
-| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps | +19.9 ps slack after placement, ideal clock (estimate) | `runs/place_2.rst` |
+| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps | +5.7 ps slack after placement, ideal clock (estimate) | `runs/place_3.rst` |
 | Hold at FF | met | not run | needs the clock tree |
 | Standard cells | about 47,000 | 81,770 at synthesis | `runs/place_2.rst` |
-| Outline | 5:1, long edges north and south | die 433.35 x 86.67 um, core 411.75 x 82.35 um | `runs/place_2.rst` |
-| Starting utilization | 54% | 53.90% (57% after placement) | `runs/place_2.rst` |
-| SLVT share | at most 35% of cells | 0.0% after placement | `runs/place_2.rst` |
+| Outline | 5:1, long edges north and south | die 433.35 x 86.67 um, core 411.75 x 82.35 um | `runs/place_3.rst` |
+| Starting utilization | 54% | 53.90% (57% after placement) | `runs/place_3.rst` |
+| SLVT share | at most 35% of cells | 0.0% after placement | `runs/place_3.rst` |
 | Routing layers | M1 to M7 | M7 set as top layer | floorplan check |
 | Static IR drop | at most 2% per rail | not run | needs routing |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 15 of 20 in control (75%) | `make function` |
@@ -41,7 +41,7 @@ Every miss stands as a row in `signoff/pending`, with its figure:
 
 The tools the project needs are the sign-off command `signoff` (the project's sign-off, of which only SIGNOFF PASS counts), OpenROAD-flow-scripts with OpenROAD and Yosys (with its built-in read_slang), Verilator, Icarus Verilog, KLayout and Python 3. `make model` also needs the Murphi model checker rumur (`apt-get install rumur`).
 
-The test command is `make test`, which CI runs through `.ci/run`. It runs the reference model's self-tests, checks that the generated bench cases are up to date, runs `signoff run signoff/coloane_scrb.toml --only lock,design,bench,mutants`, takes the flow from synthesis through detailed placement, runs the floorplan and scan target check and its negative test, and runs `signoff run --early` on the placed database. It takes about 45 minutes on 8 threads.
+The test command is `make test`, which CI runs through `.ci/run`. It runs the reference model's self-tests, checks that the generated bench cases are up to date, runs `signoff run signoff/coloane_scrb.toml --only lock,design,bench,mutants`, takes the flow from synthesis through detailed placement, runs the floorplan and scan target check and its negative test, and runs `signoff run --early` on the placed database. It took 29 minutes on 8 threads from a clean checkout (`runs/place_3.rst`).
 
 | Command | What it does |
 |---|---|
