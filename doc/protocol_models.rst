@@ -242,6 +242,45 @@ Each counterexample is written here at full size as a scenario for the testbench
 7. **Release exactly at the timeout.** X's write-back is offered at 226, ``s_wb_ready`` is low for 8 cycles and the beats transfer at 235 to 238. A clean release is offered at 238 and transfers at 247 after 8 low cycles. X's release is offered at 247 and transfers at 256 after 8 low cycles, which is within the limit. An abandon age of 227 would give 257.
 8. **Write-back held across the abandon age.** A corrected line's write-back is offered at 225 or 226, and ``s_wb_ready`` is held low for 8 cycles. ``s_wb_valid`` stays high with the same tag and data throughout, the four beats follow, and the line is released as corrected, not abandoned.
 
+Scenarios in the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every scenario above is reached by a run of the testbench, which counts the case it needs and fails when the count is zero. 
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Scenario
+     - Run
+     - How the run reaches it
+   * - 1
+     - regions
+     - The wrapped case holds back the return of the base line twice, the second time after region 1 is added over the same lines, until every region has waited on it for 256 cycles. The scheduler model fails on a read of a line it holds locked.
+   * - 2
+     - keyload
+     - n_req_ready is held low on a request of key ID 0x10 until 8 cycles after the key load for 0x10 is offered. Later the return of a line of 0x10 is held back until 8 cycles after the key load that brings back its first key is offered. Every line is released clean, no later word is taken while the key load waits, and no read of 0x10 is offered meanwhile.
+   * - 3
+     - regions
+     - In the regions case a request is held at the port until the region remove after 150 releases is offered, and a return is held back until the region add after 300 releases is offered. No read is offered and no later word is taken while the region word waits.
+   * - 4
+     - single
+     - Once 20 corrected lines are released, n_rel_ready is held low on the next corrected release until 8 cycles past its lock timeout, and the host writes fresh data over the line one cycle after the timeout. The block sends one release, with status corrected, and no second write-back, the scheduler model discards the write-back, and the next read of the line returns the host's data and is released clean. Lines in flight during the hold are exempt from the deadlines.
+   * - 5
+     - back_to_back
+     - Seventeen grants of 15 credits with the patrol disabled bring the count to 255, n_crd_ready falls above 240, and the next grant waits for reads.
+   * - 6
+     - abandon
+     - The mixed case holds eight write-backs against the W rule with both ready inputs at their longest stalls, so that the next corrected line offers its write-back at the abandon age or next to it. The run counts corrected releases, of write-backs offered at 218 or later, that go out while a poisoned-at-once line whose data came in before their fourth write-back beat is still unreleased. The run fails if the count is zero. The check unit's verdicts are at least 10 cycles apart, so a clean release and the poisoned verdict one cycle apart, as in the scenario, do not occur in the block.
+   * - 7
+     - abandon
+     - A clean line kept back during each hold returns five cycles after it ends, so that its release is offered just before the corrected release and holds the port for 8 cycles. The run counts corrected releases whose write-back was offered at 226 and that transfer at 256, and fails if the count is zero.
+   * - 8
+     - abandon
+     - The same holds offer write-backs at 218 to 226 with s_wb_ready low for 8 cycles. s_wb_valid stays high with the same tag and data, and the lines are released as corrected.
+
+The holds of scenarios 6 to 8 showed the abandon decision one cycle late on the first version of the check unit, which offered some write-backs at 227 and released one of them at 257, as the abandon age of 227 in the findings predicts. The correction is described in *Coloane-SCRB specification*, Verification.
+
 What the models do not show
 ---------------------------
 

@@ -222,25 +222,31 @@ Verification
 
 The reference model in Python (AES checked against the FIPS-197 example vector, the hash and its split, line construction, verdicts, candidate trials, admission and the sequencer at transaction level) generates the testbench's cases. The self-checking testbench, written from the interface document by another author than the RTL, has models of the scheduler (credits, latency, lock timeout), the data path (a line store with injected faults) and the RAS agent. The design review table lists the run that covers each finding. Two Murphi models, one of the messages between scheduler and scrubber and one of the in-flight table and trial pipeline, run under ``make model``.
 
-The testbench's twelve runs pass on the RTL and on the RTL as Yosys reads it. Of the mutants that sign-off draws, the bench catches 27 of 30 over all modules and 15 of 20 in control logic. The survivors are listed here, since each is a weakness of the bench. The reasons come from reading each mutant's place in the RTL and were not confirmed by a run.
+The twelve runs pass on the RTL and on the RTL as Yosys reads it, and simulate for about 6 seconds in all. The mixed case of the abandon run ends each held write-back when the oldest corrected line behind it has waited 215 to 219 cycles, so that the line's write-back comes up for its offer at the abandon age or next to it. On the first version of the check unit this run failed. Several write-backs were offered 227 cycles after their line's last read beat, where the line must be abandoned, and the corrected release of one of them transferred 257 cycles after its last beat, one cycle past the lock timeout. This is the abandon age of 227 that the pipeline model shows to miss the timeout (*Coloane-SCRB protocol models*, Findings). The line's age, handed from the check unit to the trial unit, counted one cycle short, because the check unit stamps a line one cycle after its last beat is accepted. The check unit now adds that cycle, and the longest time from a failing line's last beat to its release is 256 cycles over all runs.
+
+Of the mutants that sign-off draws, the bench catches 28 of 30 over all modules and 19 of 20 in control logic, where the earlier bench caught 27 and 15 (``make function`` on the corrected RTL). Coverage is 99.7% of lines and 99.0% of branches.
+
+Each survivor of the earlier bench is answered in the table, either by the run that now catches it, confirmed by running the mutant, or by the reason why no port can show it. The three that still survive are the three argued there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 26 74
 
-   * - Survivor
-     - Likely reason
-   * - reset of the pad-ready flag of in-flight entry 6
-     - With two lanes F_max is 6, so entries 6 and 7 are never allocated.
-   * - reset of a line-buffer slice's read-pending flag
-     - The flag only loads the slice's output register, which holds until the next read, so a stray load at power-up is never seen.
-   * - high nibble 13 of the poison-report key decoder stuck at 1
-     - No run has a report for a key ID of 0xD0 to 0xDF cleared while another report with the same low nibble is pending, in the cycle that shows it.
-   * - the correction records' lookup state reset to the wrong state
-     - No run starts a lookup in the first cycles after reset.
+   * - Mutant
+     - Answer
+   * - reset of the pad-ready flag of in-flight entry 6 held on
+     - Equivalent. Reads are admitted while fewer than F_max = 6 lines are in flight, the in-flight count rises and falls on the same edges as the entries' valid bits, and entries are taken lowest free first, so only entries 0 to 5 are ever valid. Entry 6 is never allocated, and its pad-ready flag reaches only the logic of a line in that entry.
+   * - reset of a line-buffer slice's read-pending flag lost
+     - Equivalent. Without its reset the flag follows the read enable while reset is active, so the slice's output register may load once during reset. Every use of that register, for a trial context or a write-back, follows a read of its own two cycles earlier, which loads it again.
+   * - high nibble 13 of the poison-report key decoder stuck at 1 in the select of key ID 0xD7
+     - Caught by the reports case of the overflow run. A line of every key ID is poisoned while w_evt_ready is low, so all 256 reports are pending together when it rises, and the bench requires them lowest key ID first with nothing in between. With the mutant the pending bit of 0xD7 clears while the report of 0x07 is placed, and the report of 0xD8 comes first.
+   * - the correction records' lookup state reset to its data step
+     - Equivalent. The state then passes through its finish step to idle on the first two edges after the internal reset ends, and its one-cycle lookup done is read only while a record read waits for it. No configuration word transfers before the fifth edge after rst_n is sampled high, and a record read reaches the lookup two edges after its transfer, when the state is idle.
    * - the deadline-miss region register loaded on every pass update
-     - Every pass update in the runs is of the region that missed, so the index is the same.
-   * - a propagate term and a sign term of the 32-bit time comparators
-     - The due and worst-revisit times in the runs never reach the bit patterns that select those terms.
+     - Caught by the reports case. Region 0 ends its second pass under key ID 0xFF, misses its deadline and moves the block to region 1, which covers the same lines, while the 256 reports still hold the queue, so the miss event waits until the block has moved. With the mutant it names region 1.
+   * - a propagate term of the region scanner's due-time comparator inverted
+     - Caught by the ties case of the regions run. A tick shift of 31 stops the tick counter, so due times are exact and only the earliest region may be read, the lower index of equal due times. The periods tie or differ by one tick, and with the mutant the scanner takes a tie for earlier and misses a lead of one tick, so region 2 is read before region 3.
+   * - the sign term of the worst-revisit comparator stuck at 1
+     - Caught by the deadlines case. Regions 1 and 3 miss every deadline and take turns of two passes, which makes region 1's revisit four passes long, and once region 3 is removed it revisits in two. With the mutant the worst revisit follows the latest, and the read region event returns 745 ticks where about 1,470 are due.
    * - the trial unit's release-free flag stuck at 1
-     - The release register is never offered a second trial release while one waits in the runs.
+     - Caught by the single run, which holds n_rel_ready low past the lock timeout of one corrected line, scenario 4 of the protocol models. Failing releases queue behind it, and with the mutant a queued release is overwritten, two lines are never released and the run stops at its watchdog.

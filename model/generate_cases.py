@@ -49,6 +49,8 @@ class Case:
         self.lines = []
         self.after_lines = {}
         self.switch_word = NO_WORD
+        self.restore_word = NO_WORD
+        self.host_lines = False
         self.dead_devices = ()
         self.credits = 0
         self.miss_regions = 0
@@ -194,6 +196,10 @@ def single():
         return random_words(rng), fault, expected
 
     case.fill(0x21, key, base, 128, content)
+
+    # what the host writes over a line whose lock has timed out
+    case.fill_after(0x21, key, base, 128)
+    case.host_lines = True
     case.credits = 256
     case.quiet_regions = 0b1
     return case
@@ -291,6 +297,10 @@ def keyload():
     case.request(sequencer.READ_KEY_STATUS, 0x10, 40)
     case.request(sequencer.READ_KEY_STATUS, 0x20, 40)
     case.fill_after(0x10, replacement, reloaded_base, 64)
+
+    # the first key comes back, and with it the first tables
+    case.load_key(0x10, reloaded, after=120)
+    case.restore_word = len(case.words) - 1
     case.credits = 256
     case.quiet_regions = 0b11
     return case
@@ -325,7 +335,9 @@ def regions():
 
 # Region 0's period sets every bit from 12 to 27 and region 2's is 256 ticks
 # shorter, so region 0 looks due first as soon as one of those bits of its due
-# time is lost.
+# time is lost. Regions 1 and 3 take turns of two passes while both are valid,
+# which makes their revisit time four passes long. Region 1 alone afterwards
+# revisits in two passes, so its worst revisit time stays above its latest.
 def deadlines():
     case = Case("deadlines", 7)
     rng = case.rng
@@ -333,20 +345,24 @@ def deadlines():
     relaxed_base = 0x2_0040_0040
     missed_base = 0x1_0040_0000
     earlier_base = 0x3_0040_0080
+    turn_base = 0x0_0040_00C0
     case.add_region(0, 0x77, relaxed_base, 1, 0x0FFF_F000)
     case.add_region(1, 0x77, missed_base, 1, 16)
     case.add_region(2, 0x77, earlier_base, 1, 0x0FFF_EF00)
+    case.add_region(3, 0x77, turn_base, 1, 16)
     case.control(True, 2)
     case.fill(0x77, key, relaxed_base, 64, clean_content(rng))
     case.fill(0x77, key, missed_base, 64, clean_content(rng))
     case.fill(0x77, key, earlier_base, 64, clean_content(rng))
-    case.credits = 384
+    case.fill(0x77, key, turn_base, 64, clean_content(rng))
+    case.credits = 640
 
-    case.request(sequencer.REGION_REMOVE, 1, 192)
-    for index in range(3):
+    case.request(sequencer.REGION_REMOVE, 3, 330)
+    case.request(sequencer.REGION_REMOVE, 1, 450)
+    for index in range(4):
         case.request(sequencer.READ_REGION, index, case.credits)
-    case.miss_regions = 0b010
-    case.quiet_regions = 0b101
+    case.miss_regions = 0b1010
+    case.quiet_regions = 0b0101
     case.events_exact = False
     return case
 
@@ -414,10 +430,94 @@ def mixed():
     return case
 
 
-CASES = (workload, single, double, dead, keyload, regions, deadlines, order, wrapped, mixed)
+# A tick shift of 31 stops the tick counter for the whole run, so every
+# region added after the control word has the due time of its period. Region
+# 3 is due first, regions 1 and 2 tie and region 4 comes last. Each region
+# is removed once it has been read, and region 3 comes back tied with region
+# 4 while region 4 is walked, which the lower index must win.
+def ties():
+    case = Case("ties", 11)
+    rng = case.rng
+    key = case.load_key(0x99)
+    case.control(False, 31)
+    periods = {0: 0x1_0010, 1: 0x1_0004, 2: 0x1_0004, 3: 0x1_0003, 4: 0x1_0005}
+    bases = {index: 0x1_0090_0000 + 0x40 * index for index in periods}
+    for index, period in periods.items():
+        case.add_region(index, 0x99, bases[index], 1, period)
+    case.control(True, 31)
+    for base in bases.values():
+        case.fill(0x99, key, base, 64, clean_content(rng))
+
+    case.request(sequencer.REGION_REMOVE, 3, 12)
+    case.request(sequencer.REGION_REMOVE, 1, 24)
+    case.request(sequencer.REGION_REMOVE, 2, 36)
+    case.add_region(3, 0x99, bases[3], 1, 0x1_0005, 48)
+    case.request(sequencer.REGION_REMOVE, 3, 60)
+    case.request(sequencer.REGION_REMOVE, 4, 72)
+    case.credits = 96
+    case.quiet_regions = 0b1_1111
+    return case
+
+
+# Every key ID holds the same keys. A line of all zeros has a zero syndrome
+# and a zero MAC share, so it is poisoned at once under any key whose pad is
+# not zero, which the case checks for the first lines under every key ID. The
+# bench moves region 0 through the key IDs itself and reads the first lines
+# only, then walks the whole region under key ID 0xFF.
+REPORT_LINES = 8
+
+
+def reports():
+    case = Case("reports", 12)
+    key = case.new_key()
+    case.send(sequencer.key_words(*key))
+    for key_id in range(sequencer.KEY_IDS):
+        case.send([sequencer.configuration_word(sequencer.KEY_LOAD, key_id)])
+        case.keys.append((key_id, *key))
+    base = 0x2_00A0_0000
+    case.add_region(0, 0x00, base, 1, 16)
+    case.control(True, 0)
+
+    def zeros(shares):
+        shares[:] = [0] * line.DEVICES
+
+    def zero_content(offset):
+        return [0] * 8, zeros, (line.POISONED, None)
+
+    case.fill(0xFF, key, base, 64, zero_content)
+    for key_id in range(sequencer.KEY_IDS):
+        for stored in case.lines[:REPORT_LINES]:
+            verdict = line.judge(stored.read, key[1], mac.pad(key[0], key_id, stored.address))
+            if verdict.status != line.POISONED:
+                raise AssertionError(f"reports: line {stored.address:#x} is not poisoned under key ID {key_id:#04x}")
+    case.credits = 128
+    case.miss_regions = 0b1
+    case.events_exact = False
+    return case
+
+
+CASES = (workload, single, double, dead, keyload, regions, deadlines, order, wrapped, mixed, ties, reports)
 
 
 # model run and checks
+
+
+# The channel model switches the store to the after tables at one key load.
+# A second key load that brings back the first key switches it back.
+class RestoringScrubber(sequencer.Scrubber):
+    def __init__(self, store, restore_word):
+        super().__init__()
+        self.store = store
+        self.restore_word = restore_word
+        self.applied = 0
+
+    def configure(self, word):
+        if not super().configure(word):
+            return False
+        if self.applied == self.restore_word:
+            self.store.switched = False
+        self.applied += 1
+        return True
 
 
 def simulate(case):
@@ -427,7 +527,8 @@ def simulate(case):
     for stored in case.after_lines.values():
         store.add_after(channel.StoredLine(stored.address, stored.key_id, list(stored.read), stored.written, stored.verdict))
     switch_word = None if case.switch_word == NO_WORD else case.switch_word
-    return channel.simulate(sequencer.Scrubber(), store, case.words, case.after, case.credits, switch_word)
+    scrubber = RestoringScrubber(store, case.restore_word)
+    return channel.simulate(scrubber, store, case.words, case.after, case.credits, switch_word)
 
 
 def totals(run):
@@ -514,6 +615,8 @@ def write_case(case, run, folder):
         case.quiet_regions,
         run.cycles,
         case.seed,
+        case.restore_word,
+        int(case.host_lines),
     ]
     write_table(folder, "params.hex", params, 8)
     write_table(folder, "config.hex", case.words, 8)
@@ -522,7 +625,7 @@ def write_case(case, run, folder):
     write_table(folder, "events.hex", run.events, 16)
     write_table(folder, "lines_address.hex", (s.address for s in case.lines), 9)
     write_lines(folder, "", case.lines)
-    if case.switch_word != NO_WORD:
+    if case.switch_word != NO_WORD or case.host_lines:
         after = [case.after_lines.get(s.address, s) for s in case.lines]
         write_lines(folder, "_after", after)
 

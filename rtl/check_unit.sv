@@ -546,9 +546,9 @@ module check_unit (
 
   assign {failing_index, failing_slot, failing_rank, failing_hash_key, failing_kind, failing_candidate8, failing_stamp} = failing_head;
 
-  // The stamp was taken in the cycle after the last beat's edge and the handover edge follows this cycle, hence the added one.
+  // The stamp is taken one cycle after the last beat is accepted, and the handover edge follows this cycle, hence the added two.
   // The count saturates, so that a line held past a lock timeout still reads as late.
-  assign failing_age = cycle_count - failing_stamp + 9'd1;
+  assign failing_age = cycle_count - failing_stamp + 9'd2;
   assign failing_elapsed = failing_age[8] ? 8'hff : failing_age[7:0];
 
 endmodule

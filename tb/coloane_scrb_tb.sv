@@ -196,6 +196,13 @@ module coloane_scrb_tb;
   longint wrap_quiet_since;
   int     wrapped_holds;
   bit     wrap_rearmed;
+  bit     request_hold_set;
+  bit     return_hold_set;
+  int     reports_key;
+  bit     reports_ended;
+  int     offers_seen;
+  longint miss_pass_end;
+  longint switch_read;
 
   task automatic finish_run();
     if (clean_lines > 0) begin
@@ -285,11 +292,13 @@ module coloane_scrb_tb;
         case_names.push_back("deadlines");
         case_names.push_back("order");
         case_names.push_back("wrapped");
+        case_names.push_back("ties");
       end
       "overflow": begin
         event_hold = 1;
         drops_allowed = 1;
         case_names.push_back("double");
+        case_names.push_back("reports");
       end
       "repeat": begin
         early_every = 11;
@@ -301,6 +310,8 @@ module coloane_scrb_tb;
 
   function automatic void prepare_case(string test);
     mid_run_done = 0;
+    request_hold_set = 0;
+    return_hold_set = 0;
     case (test)
       "back_to_back": begin
 
@@ -323,8 +334,10 @@ module coloane_scrb_tb;
         // Lines queue behind the held write-back, so that some reach the abandon age with both ready inputs
         // at their longest stalls.
         if (case_name == "mixed") begin
+          timed_returns = 1;
+          timed_clean_offset = CleanReturnDelay;
           writeback_hold = 1;
-          hold_to_age = HoldFirstAge;
+          hold_to_age = hold_age(0);
           hold_episodes = 0;
           rearm_cycle = -1;
           longest_stalls = 1;
@@ -351,6 +364,16 @@ module coloane_scrb_tb;
         // Reserved words fill the event queue with configuration errors before the first line is poisoned.
         for (int i = 0; i < 12; i++) begin
           config_queue.push_front('{32'hD000_0000 | i, 0, 1'b0});
+        end
+        if (case_name == "reports") begin
+          event_hold = 1;
+          counts_fixed = 0;
+          credit_total = 4096;
+          reports_key = 0;
+          reports_ended = 0;
+          offers_seen = 0;
+          miss_pass_end = -1;
+          switch_read = -1;
         end
       end
       "repeat": begin
@@ -401,21 +424,97 @@ module coloane_scrb_tb;
     end
   endfunction
 
-  // The held write-back ends once the oldest line behind it has waited this long, which with its four beats and
-  // the next offer brings that line's offer close to the abandon age. Each later hold waits two cycles more.
-  localparam int HoldFirstAge = AbandonAfter - 14;
-  localparam int HoldEpisodes = 4;
+  // The held write-back ends once the oldest line behind it has waited this long. That line's write-back is offered
+  // ten cycles later, after the held line's four beats, so the holds put it at the abandon age and on either side of
+  // it. A clean line kept back meanwhile returns five cycles after the hold ends, so that its release is offered just
+  // before the corrected release and holds it for R cycles, which brings a write-back offered at 226 to its lock
+  // timeout.
+  localparam int HoldEpisodes = 8;
+  localparam int HoldRearm = 200;
+  localparam int OfferDelay = 10;
+  localparam int CleanReturnDelay = 5;
+
+  function automatic int hold_age(int episode);
+    int steps [HoldEpisodes];
+    steps = '{0, 1, 0, 2, 0, -1, 0, 3};
+    return AbandonAfter - OfferDelay + steps[episode];
+  endfunction
 
   function automatic void step_mixed();
     if (writeback_hold || hold_episodes >= HoldEpisodes) begin
       return;
     end
     if (rearm_cycle < 0) begin
-      rearm_cycle = cycle + 300;
+      rearm_cycle = cycle + HoldRearm;
     end else if (cycle >= rearm_cycle) begin
       writeback_hold = 1;
-      hold_to_age = HoldFirstAge + 2 * hold_episodes;
+      hold_to_age = hold_age(hold_episodes);
       rearm_cycle = -1;
+    end
+  endfunction
+
+  // A request held at the port, or a read whose return is held back, while a key word or a region word arrives.
+  // Each is armed a few releases before the words, so that the lines in flight bring the releases up to them.
+  function automatic void arm_request_hold(int key_id, bit [15:0] codes);
+    request_hold_armed = 1;
+    request_hold_key = key_id;
+    request_hold_codes = codes;
+    request_hold_set = 1;
+  endfunction
+
+  function automatic void arm_return_hold(int key_id, bit [15:0] codes);
+    return_hold_armed = 1;
+    return_hold_key = key_id;
+    return_hold_codes = codes;
+    return_hold_set = 1;
+  endfunction
+
+  localparam bit [15:0] KeyWords = 16'h0180;
+  localparam bit [15:0] RegionWords = 16'h0030;
+
+  // Region 0 moves to the next key ID once a read of the present one has been offered, so that every key ID has a
+  // poisoned line while w_evt_ready is low. Region 1 joins under the last key ID, and w_evt_ready rises eight lines
+  // before region 0 ends its second pass, which misses its deadline and moves the block to region 1 while the
+  // reports still hold the queue.
+  localparam int ReportLines = 8;
+  localparam int LastKey = 255;
+
+  function automatic void step_reports();
+    bit [7:0] key_id;
+    int offset;
+    if (offers != offers_seen) begin
+      offers_seen = offers;
+      key_id = last_offer[55:48];
+      offset = int'(last_offer[5:0]);
+      if (key_id != LastKey && offset >= ReportLines) begin
+        fail($sformatf("read of 0x%09h under key ID 0x%02h, beyond the lines checked for every key ID", last_offer[33:0], key_id));
+      end
+      if (int'(key_id) == reports_key && reports_key < LastKey) begin
+        reports_key++;
+        bench_word(32'h4000_0000 | (reports_key << 6), 0);
+      end else if (key_id == LastKey && !reports_ended) begin
+        reports_ended = 1;
+        bench_word(32'h4000_0001 | (LastKey << 6), 0);
+      end
+      if (offered_region == 1 && switch_read < 0) begin
+        switch_read = cycle;
+      end
+    end
+    if (miss_pass_end < 0 && reports_ended && regions[0].passes == 2) begin
+      miss_pass_end = cycle;
+    end
+    offset = int'(regions[0].cursor - regions[0].first);
+    if (event_hold && reports_ended && regions[0].passes == 1 && offset >= 64 - ReportLines) begin
+      note($sformatf("w_evt_ready released with %0d lines of the second pass left", 64 - offset));
+      event_hold = 0;
+      reports_released();
+      credit_total = requests + (64 - offset) + 3 * ReportLines;
+      if (credit_total < credits_granted) begin
+        credit_total = credits_granted;
+      end
+      for (int key = 0; key <= LastKey; key++) begin
+        bench_word(32'hC000_0000 | key, credit_total);
+      end
     end
   endfunction
 
@@ -475,8 +574,25 @@ module coloane_scrb_tb;
           end
         end
       end
+      "single": begin
+        if (!mid_run_done && release_counts[StatusCorrected] >= 20) begin
+          mid_run_done = 1;
+          late_release_armed = 1;
+        end
+      end
+      "keyload": begin
+        if (!request_hold_set && releases >= 36) begin
+          arm_request_hold(8'h10, KeyWords);
+        end
+        if (!return_hold_set && releases >= 116) begin
+          arm_return_hold(8'h10, KeyWords);
+        end
+      end
       "overflow": begin
-        if (!mid_run_done && releases >= credit_total) begin
+        if (case_name == "reports") begin
+          step_reports();
+        end
+        if (case_name == "double" && !mid_run_done && releases >= credit_total) begin
           mid_run_done = 1;
           words_at_end = config_words_taken;
           hold_release_cycle = cycle + 400;
@@ -486,7 +602,7 @@ module coloane_scrb_tb;
         end
 
         // The first read may be taken and wait inside the block. Every later word must wait at the port.
-        if (mid_run_done && event_hold && cycle >= hold_release_cycle) begin
+        if (case_name == "double" && mid_run_done && event_hold && cycle >= hold_release_cycle) begin
           if (config_words_taken > words_at_end + 1) begin
             fail($sformatf("%0d configuration words were taken after the reads began while the event queue was full",
                            config_words_taken - words_at_end));
@@ -504,6 +620,12 @@ module coloane_scrb_tb;
       "regions": begin
         if (case_name == "wrapped") begin
           step_wrapped();
+        end
+        if (case_name == "regions" && !request_hold_set && releases >= 148) begin
+          arm_request_hold(-1, RegionWords);
+        end
+        if (case_name == "regions" && !return_hold_set && releases >= 296) begin
+          arm_return_hold(-1, RegionWords);
         end
       end
       default: begin
@@ -536,6 +658,20 @@ module coloane_scrb_tb;
         $display("FIGURE failing_cycles_per_line %0.2f", cycles_per_request());
       end
       "workload": $display("FIGURE cycles_per_line %0.2f", cycles_per_request());
+      "single": begin
+        if (late_releases_seen != 1) begin
+          fail("no corrected line was released after its lock timeout with the host's data written over it");
+        end
+        if (host_reads_clean == 0) begin
+          fail("the line written by the host after its lock timeout was never read back clean");
+        end
+      end
+      "keyload": begin
+        if (request_holds_done != 1 || return_holds_done != 1) begin
+          fail($sformatf("%0d requests held at the port and %0d returns held back across a key load, the run needs one of each",
+                         request_holds_done, return_holds_done));
+        end
+      end
       "abandon": begin
         if (case_name == "single" && release_counts[StatusAbandoned] == 0) begin
           fail("no line was abandoned while s_wb_ready was held low");
@@ -543,8 +679,16 @@ module coloane_scrb_tb;
         if (case_name == "mixed") begin
           $display("bench: %0d corrected lines offered their write-back at 218 cycles or later, %0d failing releases transferred at 247 or later",
                    late_offers, late_releases);
+          $display("bench: %0d late corrected releases went ahead of an earlier poisoned line, %0d transferred at the lock timeout",
+                   order_releases, timeout_releases);
           if (late_offers == 0) begin
             fail("no corrected line had its write-back offered within 8 cycles of the abandon age");
+          end
+          if (order_releases == 0) begin
+            fail("no late corrected release went ahead of a poisoned line whose data came in before its write-back ended");
+          end
+          if (timeout_releases == 0) begin
+            fail("no corrected line offered its write-back at the abandon age and transferred its release at the lock timeout");
           end
         end
       end
@@ -560,13 +704,26 @@ module coloane_scrb_tb;
         if (case_name == "wrapped" && wrapped_holds != 2) begin
           fail($sformatf("the regions waited on a held line %0d times, the case needs 2", wrapped_holds));
         end
+        if (case_name == "regions" && (request_holds_done != 1 || return_holds_done != 1)) begin
+          fail($sformatf("%0d requests held at the port and %0d returns held back across a region word, the case needs one of each",
+                         request_holds_done, return_holds_done));
+        end
       end
       "overflow": begin
         if (events_lost == 0) begin
           fail("no events were reported lost with w_evt_ready held low");
         end
-        if (held_report_count < 2) begin
+        if (case_name == "double" && held_report_count < 2) begin
           fail($sformatf("%0d poison reports were pending when w_evt_ready rose, the run needs two", held_report_count));
+        end
+        if (case_name == "reports") begin
+          if (held_report_count != LastKey + 1) begin
+            fail($sformatf("%0d poison reports were pending when w_evt_ready rose, the case needs one for every key ID",
+                           held_report_count));
+          end
+          if (miss_pass_end < 0 || switch_read < 0 || miss_cycles[0] < switch_read) begin
+            fail("the deadline miss of region 0 did not wait behind the poison reports until the block had moved to region 1");
+          end
         end
       end
       "repeat": begin
@@ -613,7 +770,7 @@ module coloane_scrb_tb;
       load_case(case_names[part]);
       start_case();
       prepare_case(test);
-      deadline = cycle + 4 * longint'(params[13]) + 20000;
+      deadline = cycle + 4 * longint'(params[13]) + 20000 + (case_name == "reports" ? 60000 : 0);
       while (!case_done() && !stalled && errors <= 40) begin
         @(posedge clk);
         step_run(test);

@@ -90,6 +90,8 @@ module data_path_model (
         resets_seen = reset_count;
         reset_partner();
       end
+      step_return_hold();
+      step_timed_return();
 
       // read returns
       if (return_active && s_rd_valid && s_rd_ready) begin
@@ -274,6 +276,7 @@ module data_path_model (
     end
     if (holding && (cycle >= hold_until || (hold_to_age > 0 && oldest_repair() >= hold_to_age))) begin
       holding = 0;
+      hold_ended();
       writeback_hold = 0;
     end
     if (writeback_beat > 0) begin

@@ -80,6 +80,7 @@ module scheduler_model (
       if (patrol_enabled && !in_reset) begin
         update_choice();
       end
+      step_late_release();
 
       // read requests
       if (request_stalled && !in_reset && (!n_req_valid || n_req_data != request_held)) begin
@@ -108,6 +109,7 @@ module scheduler_model (
       if (n_rel_valid && !release_offering) begin
         release_offering = 1;
         release_offered(int'(n_rel_tag), n_rel_status);
+        late_release_offered(int'(n_rel_tag), n_rel_ready);
       end
       if (n_rel_valid && n_rel_ready) begin
         release_taken(int'(n_rel_tag), n_rel_status);
@@ -120,7 +122,7 @@ module scheduler_model (
       release_stalled = n_rel_valid && !n_rel_ready;
       release_held = {n_rel_tag, n_rel_status};
       release_low_run = n_rel_ready ? 0 : release_low_run + 1;
-      if (release_low_run > StallLimit && !in_reset) begin
+      if (release_low_run > StallLimit && !in_reset && late_release_tag < 0) begin
         fail("scheduler model held n_rel_ready low for more than R = 8 cycles");
       end
 
@@ -176,10 +178,17 @@ module scheduler_model (
 
     // request and release readiness
     ready = stall_step(SourceScheduler, StallRequest, request_stall_percent, 24);
+    if (request_held_back(n_req_valid, n_req_data)) begin
+      ready = 1'b0;
+    end
     n_req_ready <= ready;
-    if (release_low_run >= StallLimit) begin
+    if (late_release_holding()) begin
+      ready = 1'b0;
+    end else if (release_low_run >= StallLimit) begin
       stall_left[StallRelease] = 0;
       ready = 1'b1;
+    end else if (late_release_armed) begin
+      ready = 1'b0;
     end else if (longest_stalls) begin
       ready = !n_rel_valid;
     end else begin
@@ -210,6 +219,7 @@ module scheduler_model (
         config_from_case = config_queue[0].from_case;
         config_offered = 1;
         config_offered_word = config_offer_word;
+        code_offered_cycle[config_offer_word[31:28]] = cycle;
         void'(config_queue.pop_front());
       end
     end

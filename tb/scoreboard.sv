@@ -19,10 +19,10 @@ package scoreboard;
   localparam real DueUnknown = 1.0e30;
 
   localparam int StoreSize = 512;
-  localparam int ConfigSize = 128;
-  localparam int KeySize = 16;
+  localparam int ConfigSize = 512;
+  localparam int KeySize = 256;
   localparam int EventSize = 512;
-  localparam int ParamCount = 15;
+  localparam int ParamCount = 17;
   localparam int HistorySize = 1024;
 
   localparam bit [1:0] StatusClean = 2'd0;
@@ -171,6 +171,37 @@ package scoreboard;
   bit hold_base;
   bit [33:0] hold_address;
 
+  // A request held at the port, or a read held back after its transfer, until a configuration word of one of the
+  // codes in the mask has been offered.
+  bit request_hold_armed;
+  int request_hold_key;
+  bit [15:0] request_hold_codes;
+  longint request_hold_since;
+  bit request_holding;
+  bit return_hold_armed;
+  int return_hold_key;
+  bit [15:0] return_hold_codes;
+  longint return_hold_since;
+  int return_held_tag;
+  int request_holds_done;
+  int return_holds_done;
+  longint code_offered_cycle [16];
+
+  // one release held past its lock timeout, against the R rule
+  bit late_release_armed;
+  int late_release_tag;
+  bit late_host_written;
+  int late_release_slot;
+  int late_releases_seen;
+  int host_reads_clean;
+
+  // A clean line kept back during a held write-back and returned a set number of cycles after the hold ends, so that
+  // its release meets the release of the first line written back after the hold.
+  bit timed_returns;
+  int timed_clean_tag;
+  int timed_clean_offset;
+  longint timed_clean_since;
+
   // case tables
   bit [31:0] params [ParamCount];
   bit [31:0] config_words [ConfigSize];
@@ -191,6 +222,8 @@ package scoreboard;
   int credit_total;
   bit [9:0] dead_devices;
   int after_word;
+  int restore_word;
+  bit host_lines;
   bit events_exact;
   int case_key_loads;
 
@@ -261,6 +294,9 @@ package scoreboard;
   int early_expected;
   int stray_expected;
   int misses_seen [64];
+  longint miss_cycles [64];
+  int offers;
+  bit [63:0] last_offer;
   bit report_certain [256];
   bit [7:0] held_reports [$];
   bit held_reports_started;
@@ -277,6 +313,8 @@ package scoreboard;
   int empty_buffer_stalls;
   int late_offers;
   int late_releases;
+  int timeout_releases;
+  int order_releases;
 
   function automatic void fail(string message);
     errors++;
@@ -385,7 +423,7 @@ package scoreboard;
       params[i] = '1;
     end
     void'(read_case_file("params.hex", "params"));
-    if (params[14] == '1) begin
+    if (params[ParamCount - 1] == '1) begin
       fail($sformatf("case %s has no complete parameter table", name));
       return;
     end
@@ -395,6 +433,8 @@ package scoreboard;
     credit_total = int'(params[3]);
     dead_devices = params[4][9:0];
     after_word = params[5] == '1 ? -1 : int'(params[5]);
+    restore_word = params[15] == '1 ? -1 : int'(params[15]);
+    host_lines = params[16][0];
     event_count = int'(params[6]);
     events_exact = params[7][0];
     if (line_count > StoreSize || config_count > ConfigSize || key_count > KeySize || event_count > EventSize) begin
@@ -409,7 +449,7 @@ package scoreboard;
     void'(read_case_file("lines_written.hex", "written"));
     void'(read_case_file("lines_expect.hex", "expect"));
     void'(read_case_file("events.hex", "events"));
-    if (after_word >= 0) begin
+    if (after_word >= 0 || host_lines) begin
       void'(read_case_file("lines_read_after.hex", "after_read"));
       void'(read_case_file("lines_written_after.hex", "after_written"));
       void'(read_case_file("lines_expect_after.hex", "after_expect"));
@@ -522,8 +562,17 @@ package scoreboard;
     most_in_flight = 0;
     empty_buffer_stalls = 0;
     late_offers = 0;
+    timeout_releases = 0;
+    order_releases = 0;
     late_releases = 0;
     held_report_count = 0;
+    request_holds_done = 0;
+    return_holds_done = 0;
+    late_releases_seen = 0;
+    host_reads_clean = 0;
+    for (int code = 0; code < 16; code++) begin
+      code_offered_cycle[code] = -1;
+    end
     config_offered = 0;
     config_offered_word = '0;
     max_latency = 0;
@@ -568,13 +617,26 @@ package scoreboard;
     longest_stalls = 0;
     hold_base = 0;
     hold_address = '0;
+    request_hold_armed = 0;
+    request_holding = 0;
+    return_hold_armed = 0;
+    return_held_tag = -1;
+    late_release_armed = 0;
+    late_release_tag = -1;
+    late_host_written = 0;
+    late_release_slot = -1;
+    timed_returns = 0;
+    timed_clean_tag = -1;
   endfunction
 
   // case start
   function automatic void start_case();
     abandoned_seen = 0;
+    offers = 0;
+    events_lost = 0;
     for (int index = 0; index < region_count; index++) begin
       misses_seen[index] = 0;
+      miss_cycles[index] = -1;
     end
     requests = 0;
     releases = 0;
@@ -591,7 +653,18 @@ package scoreboard;
     return tick_time + real'(at - tick_cycle) / real'(longint'(1) << tick_shift);
   endfunction
 
+  // With a tick shift this large no tick passes within a case, so every region added after the control word starts
+  // in the same tick and due times are exact.
+  localparam int FrozenShift = 24;
+
+  function automatic bit ticks_frozen();
+    return tick_shift >= FrozenShift;
+  endfunction
+
   function automatic real tick_slack();
+    if (ticks_frozen()) begin
+      return 0.0;
+    end
     return 16.0 / real'(longint'(1) << tick_shift) + 1.0;
   endfunction
 
@@ -638,6 +711,10 @@ package scoreboard;
   // whose key word is offered or waiting may be passed over.
   function automatic void update_choice();
     real earliest;
+    if (ticks_frozen()) begin
+      update_exact_choice();
+      return;
+    end
     earliest = earliest_due();
     for (int index = 0; index < region_count; index++) begin
       regions[index].earliest = region_ready(index) && regions[index].due_low <= earliest;
@@ -647,10 +724,36 @@ package scoreboard;
     end
   endfunction
 
+  // With exact due times only one region may be chosen, the earliest due, and of equal due times the lower index.
+  function automatic void update_exact_choice();
+    int chosen;
+    longint due;
+    longint best;
+    chosen = -1;
+    best = 0;
+    for (int index = 0; index < region_count; index++) begin
+      regions[index].earliest = 0;
+      if (region_ready(index) && !key_blocked(regions[index].key_id)) begin
+        due = longint'($floor(regions[index].due_low + 0.5));
+        if (chosen < 0 || due < best) begin
+          chosen = index;
+          best = due;
+        end
+      end
+    end
+    if (chosen >= 0) begin
+      regions[chosen].earliest = 1;
+      regions[chosen].earliest_until = cycle;
+    end
+  endfunction
+
   function automatic int earliest_region();
     int chosen;
     chosen = -1;
     for (int index = 0; index < region_count; index++) begin
+      if (ticks_frozen() && regions[index].earliest) begin
+        return index;
+      end
       if (region_ready(index) && !key_blocked(regions[index].key_id)
           && (chosen < 0 || regions[index].due_high < regions[chosen].due_high)) begin
         chosen = index;
@@ -829,11 +932,11 @@ package scoreboard;
         if (reports_outstanding[key_id] > 0) begin
           report_optional[key_id] = 1;
         end
-        if (from_case && after_word >= 0 && word_index == after_word) begin
+        if (from_case && after_word >= 0 && (word_index == after_word || word_index == restore_word)) begin
           for (int slot = 0; slot < line_count; slot++) begin
             index = region_of(store_address[slot][33:0]);
             if (index >= 0 && regions[index].key_id == key_id) begin
-              slot_after[slot] = 1;
+              slot_after[slot] = word_index == after_word;
               slot_written[slot] = 0;
             end
           end
@@ -861,6 +964,8 @@ package scoreboard;
     int earlier;
     address = data[33:0];
     key_id = data[55:48];
+    offers++;
+    last_offer = data;
     if (key_waiting(key_id) && at > config_waiting_since + 4) begin
       fail($sformatf("read of key ID 0x%02h offered while a key word for it waits", key_id));
     end
@@ -874,8 +979,8 @@ package scoreboard;
     if (index >= 0 && !regions[index].earliest && regions[index].earliest_until + ChoiceWindow < at) begin
       earlier = earliest_region();
       fail($sformatf("region %0d read 0x%09h, due from %0.1f ticks, while region %0d is due by %0.1f ticks (now %0.1f)",
-                     index, address, regions[index].due_low, earlier, earlier >= 0 ? regions[earlier].due_high : 0.0,
-                     ticks_at(at)));
+                     index, address, regions[index].due_low, earlier,
+                     earlier < 0 ? 0.0 : ticks_frozen() ? regions[earlier].due_low : regions[earlier].due_high, ticks_at(at)));
     end
 
     for (int region = 0; region < region_count; region++) begin
@@ -1028,6 +1133,9 @@ package scoreboard;
     flight[tag] = '{default: '0};
     flight[tag].active = 1;
     in_flight_lines[address] = tag;
+    if (return_hold_armed && (return_hold_key < 0 || int'(key_id) == return_hold_key)) begin
+      hold_return(tag, address);
+    end
     if (hold_base && address == hold_address) begin
       flight[tag].held = 1;
       held_tag = tag;
@@ -1041,6 +1149,9 @@ package scoreboard;
     flight[tag].early = early;
     flight[tag].exempt = early;
     plan_line(tag, latency);
+    if (timed_returns && writeback_hold) begin
+      keep_timed_return(tag);
+    end
     in_flight++;
     requests++;
     request_cycles.push_back(cycle);
@@ -1133,11 +1244,162 @@ package scoreboard;
     end
   endfunction
 
+  function automatic void keep_timed_return(int tag);
+    if (timed_clean_tag < 0 && flight[tag].expected == StatusClean) begin
+      timed_clean_tag = tag;
+      timed_clean_since = cycle;
+      flight[tag].held = 1;
+    end
+  endfunction
+
+  // a line kept back for a hold that never came is returned
+  function automatic void step_timed_return();
+    if (timed_clean_tag >= 0 && cycle > timed_clean_since + 1500) begin
+      flight[timed_clean_tag].held = 0;
+      flight[timed_clean_tag].return_cycle = cycle + 1;
+      timed_clean_tag = -1;
+    end
+  endfunction
+
+  function automatic void hold_ended();
+    if (timed_clean_tag >= 0) begin
+      flight[timed_clean_tag].held = 0;
+      flight[timed_clean_tag].return_cycle = cycle + timed_clean_offset;
+    end
+    timed_clean_tag = -1;
+  endfunction
+
   // The write-back held against the W rule is exempt from the deadlines. Lines queued behind it are not.
   function automatic void hold_started(int tag);
     note($sformatf("data path holds s_wb_ready low for up to %0d cycles on the write-back of tag %0d", hold_cycles, tag));
     flight[tag].exempt = 1;
     hold_episodes++;
+  endfunction
+
+  // configuration holds
+  function automatic longint hold_word_cycle(bit [15:0] codes, longint since);
+    longint offered;
+    offered = -1;
+    for (int code = 0; code < 16; code++) begin
+      if (codes[code] && code_offered_cycle[code] >= since && (offered < 0 || code_offered_cycle[code] < offered)) begin
+        offered = code_offered_cycle[code];
+      end
+    end
+    return offered;
+  endfunction
+
+  function automatic bit request_held_back(bit valid, bit [63:0] data);
+    longint offered;
+    if (request_hold_armed && valid && (request_hold_key < 0 || int'(data[55:48]) == request_hold_key)) begin
+      request_hold_armed = 0;
+      request_holding = 1;
+      request_hold_since = cycle;
+      note($sformatf("n_req_ready held low on the request of 0x%09h until a configuration word arrives", data[33:0]));
+    end
+    if (!request_holding) begin
+      return 0;
+    end
+    offered = hold_word_cycle(request_hold_codes, request_hold_since);
+    if (offered >= 0 && cycle >= offered + 8) begin
+      request_holding = 0;
+      request_holds_done++;
+      return 0;
+    end
+    if (cycle > request_hold_since + 4000) begin
+      fail("no configuration word was offered while a request was held at the port");
+      request_holding = 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void hold_return(int tag, bit [33:0] address);
+    flight[tag].held = 1;
+    return_held_tag = tag;
+    return_hold_armed = 0;
+    return_hold_since = cycle;
+    note($sformatf("data path holds back the return of 0x%09h until a configuration word arrives", address));
+  endfunction
+
+  function automatic void step_return_hold();
+    longint offered;
+    if (return_held_tag < 0) begin
+      return;
+    end
+    offered = hold_word_cycle(return_hold_codes, return_hold_since);
+    if (offered >= 0 && cycle >= offered + 8) begin
+      flight[return_held_tag].held = 0;
+      flight[return_held_tag].return_cycle = cycle + 1;
+      return_held_tag = -1;
+      return_holds_done++;
+    end else if (cycle > return_hold_since + 4000) begin
+      fail("no configuration word was offered while a read was held back");
+      flight[return_held_tag].held = 0;
+      return_held_tag = -1;
+    end
+  endfunction
+
+  // The host writes the line once its lock has timed out, and the scheduler then discards the block's write-back.
+  function automatic bit late_release_holding();
+    return late_release_tag >= 0 && flight[late_release_tag].active
+           && cycle < flight[late_release_tag].last_beat_cycle + LockTimeout + 8;
+  endfunction
+
+  // The release is held only when it was not taken at the edge of its offer.
+  function automatic void late_release_offered(int tag, bit taken);
+    if (tag != late_release_tag) begin
+      return;
+    end
+    if (taken) begin
+      late_release_tag = -1;
+      late_release_armed = 1;
+    end else begin
+      abandon_allowed = 1;
+      note($sformatf("n_rel_ready held low past the lock timeout of 0x%09h", flight[tag].address));
+    end
+  endfunction
+
+  function automatic void step_late_release();
+    if (!late_release_holding()) begin
+      return;
+    end
+    for (int tag = 0; tag < tag_count; tag++) begin
+      if (flight[tag].active) begin
+        flight[tag].exempt = 1;
+      end
+    end
+    if (!late_host_written && cycle > flight[late_release_tag].last_beat_cycle + LockTimeout) begin
+      late_host_written = 1;
+      slot_after[late_release_slot] = 1;
+      note($sformatf("lock of 0x%09h timed out and the host writes the line", flight[late_release_tag].address));
+    end
+  endfunction
+
+  function automatic bit [63:0] line_syndrome(bit [639:0] data);
+    bit [63:0] shares [10];
+    bit [63:0] syndrome;
+    for (int b = 0; b < 4; b++) begin
+      for (int d = 0; d < 10; d++) begin
+        shares[d][16 * b +: 16] = data[160 * b + 16 * d +: 16];
+      end
+    end
+    syndrome = '0;
+    for (int d = 0; d < 10; d++) begin
+      syndrome ^= shares[d];
+    end
+    return syndrome;
+  endfunction
+
+  // A poisoned-at-once line whose data came in before the fourth write-back beat of a late corrected line, and which is
+  // still unreleased when that line's release goes out.
+  function automatic bit passed_by_failing(int tag);
+    for (int other = 0; other < tag_count; other++) begin
+      if (other != tag && flight[other].active && flight[other].beats == 4 && flight[other].expected == StatusPoisoned
+          && !flight[other].release_offered && line_syndrome(flight[other].data) == 0
+          && flight[other].last_beat_cycle < flight[tag].writeback_done_cycle) begin
+        return 1;
+      end
+    end
+    return 0;
   endfunction
 
   // releases
@@ -1167,6 +1429,11 @@ package scoreboard;
     end
     flight[tag].release_offered = 1;
     flight[tag].release_offer_cycle = cycle;
+    if (late_release_armed && status == StatusCorrected && !flight[tag].exempt) begin
+      late_release_armed = 0;
+      late_release_tag = tag;
+      late_release_slot = flight[tag].slot;
+    end
     if (status == StatusClean && !flight[tag].exempt) begin
       verdict = cycle - flight[tag].first_beat_cycle - stalls_between(flight[tag].first_beat_cycle, cycle);
       if (verdict > worst_clean_verdict) begin
@@ -1248,6 +1515,24 @@ package scoreboard;
     end
     if (!flight[tag].exempt && status == StatusCorrected && flight[tag].writeback_offer_age >= AbandonAfter - StallLimit) begin
       late_offers++;
+    end
+    if (!flight[tag].exempt && status == StatusCorrected && flight[tag].writeback_offer_age == AbandonAfter
+        && repair == LockTimeout) begin
+      timeout_releases++;
+    end
+    if (!flight[tag].exempt && status == StatusCorrected && flight[tag].writeback_offer_age >= AbandonAfter - StallLimit
+        && passed_by_failing(tag)) begin
+      order_releases++;
+    end
+    if (tag == late_release_tag) begin
+      late_release_tag = -1;
+      if (repair > LockTimeout && late_host_written) begin
+        late_releases_seen++;
+      end
+    end
+    if (host_lines && late_host_written && flight[tag].slot == late_release_slot && slot_after[late_release_slot]
+        && status == StatusClean) begin
+      host_reads_clean++;
     end
     flight[tag].active = 0;
     in_flight_lines.delete(address);
@@ -1428,6 +1713,7 @@ package scoreboard;
         end
         if (code == EventDeadlineMiss) begin
           misses_seen[int'(data[37:32])]++;
+          miss_cycles[int'(data[37:32])] = cycle;
         end
         expected_events.delete(i);
         found = 1;
