@@ -2,11 +2,13 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/coloane_scrb.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all test cases cases-check model-test bench function coverage early signoff clean
+.PHONY: all test cases cases-check model-test bench function coverage early feed-points signoff clean
 
 all: flow-place
 
 include flow/flow.mk
+include tests/four_state/four_state.mk
+include tests/scan/scan.mk
 -include murphi/model.mk
 
 # reference model and generated cases
@@ -24,13 +26,24 @@ bench: flow-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
 
 function: flow-views
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/function
 
 early: flow-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # the test command of the project, run by CI
-test: model-test cases-check function flow-place flow-check flow-check-negative early
+test: model-test cases-check function four-state four-state-negative flow-place flow-check flow-check-negative early
+
+# feed points where the chip's M8 grid crosses the block's M7 straps
+feed-points:
+	FEED_DB=$(FLOW_RESULTS)/6_final.odb FEED_OUT=signoff/coloane_scrb.feed.toml \
+		openroad -exit -no_splash scripts/feed_points.tcl
+
+# the whole sign-off from a clean checkout, with the project's own checks
+signoff: flow-final flow-handoff feed-points
+	$(MAKE) four-state four-state-negative scan-flush scan-flush-negative flow-check-final \
+		flow-clock-check flow-clock-check-negative
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record
 
 clean: flow-clean
 	rm -rf build/signoff

@@ -60,3 +60,10 @@ set_input_delay {*}$outside -max 500 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max 500 $test_outputs
 set_output_delay {*}$outside -min 0 $test_outputs
+
+# flow only
+if {[info exists ::env(FLOW_LEAVE_SCAN_FREE)]} {
+  # The flow keeps scan_en's hold checks but drops its setup checks at the functional period.
+  # The enable changes only in scan shift, whose mode times it at 10 ns.
+  set_false_path -setup -from [get_ports scan_en]
+}

@@ -175,10 +175,27 @@ The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um, since the stock a
 
 Taps are placed every 25 um in each row, which keeps every cell within 12.5 um of a tap, inside the kit's 30 um.
 
-Clocking plan
--------------
+Clock tree
+----------
 
-clk enters at the middle of the north edge and goes down between the two key maps to the middle of the block. The clock gates are the RTL's own ICG cells and are kept through synthesis. The macros' clock pins are to be taken off the tree builder's macro tree and hung on the register tree, and the tree is to be built with the M5 wire model, since the platform's estimate for clock wires is nearly three times the resistance of M5. The tree, its repair and routing are later stages of the flow and are not described here.
+clk enters at the middle of the north edge and goes down between the two key maps to the middle of the block. The clock gates are the RTL's own ICG cells and are kept through synthesis. The tree is built by OpenROAD's tree builder from BUFx12 buffers with the M5 wire model, since the platform's estimate for clock wires is nearly three times the resistance of M5. The project's hooks then change the built tree in four steps before timing repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Step
+     - Work
+   * - SRAM clock pins
+     - Before the tree is built, the 26 clock pins of the 16 macros are taken off clk, so that the tree builder does not give them a macro tree of their own. After it, each pin joins the net that feeds the nearest free leaf buffer. The SRAMs then clock one buffer, about 40 ps, ahead of the registers around them. That covers most of their 50 ps hold time on every input, at the cost of as much setup time on those inputs.
+   * - clock gates
+     - The tree builder leaves the branches behind clock gates up to 110 ps ahead of the free branches, which costs hold buffers on every path between them and moves port registers away from the mean arrival. Each gate gets BUFx4 buffers ahead of its clock pin, one for every 20 ps by which its flip-flops' mean arrival lies ahead of the free flip-flops' mean, in up to three rounds. The later clock at the gate also lengthens the window for its enable.
+   * - port registers
+     - Port budgets count from the mean clock arrival, so a register on a port path must lie near it (within 5% of the period in sign-off). A port register more than 20 ps late moves up to the net that feeds its leaf buffer, and one more than 20 ps early gets a BUFx4 ahead of its clock pin.
+   * - scan order
+     - Chains stitched by location alone step between flip-flops of different leaf nets almost every time, and each such step needs hold buffers. Each chain keeps its flip-flops but visits them leaf by leaf, west to east by each leaf's mean position, so that most steps join two flip-flops of one leaf. Buffers that fed only the old scan inputs are removed.
+
+The constraints are then read again with the tree built, so that the port budgets count from the tree's mean arrival, and setup and hold are repaired at both corners before a detailed placement. In the flow, and only there, scan_en keeps its hold checks but has no setup check at the functional period, since it changes only in scan shift, where mode shift times it at 10 ns.
 
 Scan
 ----

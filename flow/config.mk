@@ -66,3 +66,17 @@ export FLOW_SCAN_BUFFER = BUFx2_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
+export FLOW_SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export FLOW_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export FLOW_CLOCK_DELAY_STEP = 20
+export FLOW_PORT_CLOCK_WINDOW = 20
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_prepare.tcl
+export FLOW_ROUTE_HOLD_MARGIN = 3

@@ -26,7 +26,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 flow_stage = $(FLOW_ORFS) $(if $(FORCE),do-$(1),$(FLOW_RESULTS)/$(1).odb)
 
 .PHONY: flow-views flow-synth flow-floorplan flow-macros flow-taps flow-pdn flow-scan \
-	flow-global-place flow-resize flow-detail-place flow-place flow-check flow-check-negative flow-timing flow-view-trial \
+	flow-global-place flow-resize flow-detail-place flow-place flow-cts flow-global-route flow-detail-route flow-final flow-check flow-check-negative flow-clock-check flow-clock-check-negative flow-check-final flow-handoff flow-timing flow-view-trial \
 	flow-picture flow-clean
 
 flow-views: $(FLOW_VIEWS)/fakeram_256x128_wide.lef
@@ -69,6 +69,20 @@ flow-detail-place: flow-resize
 
 flow-place: flow-detail-place
 
+flow-cts: flow-place
+	$(call flow_stage,4_1_cts)
+	$(FLOW_ORFS) $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc
+
+flow-global-route: flow-cts
+	$(call flow_stage,5_1_grt)
+
+flow-detail-route: flow-global-route
+	$(call flow_stage,5_2_route)
+	$(FLOW_ORFS) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
+
+flow-final: flow-detail-route
+	$(FLOW_ORFS) $(FLOW_LOGS)/6_report.log $(FLOW_RESULTS)/6_final.gds
+
 flow-check:
 	$(PYTHON_EXE) $(FLOW_ROOT)/scripts/floorplan_check.py --odb $(FLOW_RESULTS)/3_place.odb \
 		--config $(FLOW_ROOT)/flow/config.mk --flow-makefile $(FLOW_ROOT)/flow/flow.mk \
@@ -78,6 +92,44 @@ flow-check:
 flow-timing:
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/unit_paths.tcl RUN_LOG_NAME_STEM=unit_paths \
 		FLOW_UNIT_PATHS_DB=$(or $(FLOW_TIMING_DB),3_place.odb)
+
+# Hand-off views. Each timing view is written in a session of its own, since with both corners
+# loaded the fast view takes the slow clock-to-output.
+FLOW_HANDOFF = $(FLOW_WORK)/handoff
+
+flow-handoff: flow-final
+	mkdir -p $(FLOW_HANDOFF)
+	$(FLOW_ORFS) do-generate_abstract CORNERS=slow
+	$(FLOW_ORFS) do-generate_abstract CORNERS=fast
+	cp $(FLOW_RESULTS)/coloane_scrb_slow.lib $(FLOW_RESULTS)/coloane_scrb_fast.lib $(FLOW_RESULTS)/coloane_scrb.lef \
+		$(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.odb \
+		$(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc $(FLOW_HANDOFF)/
+	PIN_ORDER_DB=$(FLOW_RESULTS)/6_final.odb PIN_ORDER_OUT=$(FLOW_HANDOFF)/pin_order.csv \
+		openroad -exit -no_splash $(FLOW_ROOT)/flow/scripts/pin_order.tcl
+
+# the clock targets on the final database: port registers near the mean arrival, insertion delay
+FLOW_CLOCK_CHECK = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_check.tcl CORNERS=slow
+
+flow-clock-check:
+	$(FLOW_CLOCK_CHECK) RUN_LOG_NAME_STEM=clock_check CLOCK_CHECK_DB=$(FLOW_RESULTS)/6_final.odb \
+		CLOCK_CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef
+	grep -q '^clock check: 0 failed' $(FLOW_LOGS)/clock_check.log
+
+# The check must fail on a copy in which one port register is clocked about 80 ps late.
+flow-clock-check-negative:
+	mkdir -p $(FLOW_WORK)/broken
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_check_break.tcl CORNERS=slow RUN_LOG_NAME_STEM=clock_break \
+		CLOCK_CHECK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_CHECK_BROKEN=$(FLOW_WORK)/broken/6_final.odb
+	$(FLOW_CLOCK_CHECK) RUN_LOG_NAME_STEM=clock_check_broken CLOCK_CHECK_DB=$(FLOW_WORK)/broken/6_final.odb \
+		CLOCK_CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef
+	grep -q '^FAIL port register ' $(FLOW_LOGS)/clock_check_broken.log
+	! grep -q '^clock check: 0 failed' $(FLOW_LOGS)/clock_check_broken.log
+
+# the floorplan targets again on the final database
+flow-check-final:
+	$(PYTHON_EXE) $(FLOW_ROOT)/scripts/floorplan_check.py --odb $(FLOW_RESULTS)/6_final.odb \
+		--config $(FLOW_ROOT)/flow/config.mk --flow-makefile $(FLOW_ROOT)/flow/flow.mk \
+		--reports $(FLOW_REPORTS)
 
 # pin access and a global route to the wide views' pins
 flow-view-trial:

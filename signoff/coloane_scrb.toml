@@ -1,4 +1,4 @@
-include = "signoff/coloane_scrb.limits.toml"
+include = ["signoff/coloane_scrb.limits.toml", "signoff/coloane_scrb.feed.toml"]
 design = "design.json"
 patience = 4
 
