@@ -1,30 +1,12 @@
 set block [ord::get_db_block]
 
-# free branches of the tree: nets reached from clk through buffers and inverters only
-proc clock_buffer {inst} {
-  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
-}
-set free_nets [list [$block findNet clk]]
+source $::env(FLOW_SCRIPTS)/clock_procs.tcl
+
+# leaf buffers of the free branches, reached from clk through buffers and inverters only
 set leaves {}
-for {set i 0} {$i < [llength $free_nets]} {incr i} {
-  set net [lindex $free_nets $i]
-  set flops 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[clock_buffer $inst]} {
-      set output [[$inst getFirstOutput] getNet]
-      if {$output ne "NULL"} {
-        lappend free_nets $output
-      }
-    } elseif {[string match *DF* [[$inst getMaster] getName]]} {
-      incr flops
-    }
-  }
+foreach net [clock_nets [$block findNet clk]] {
   set driver [$net getFirstOutput]
-  if {$flops > 0 && $driver ne "NULL" && [clock_buffer [$driver getInst]]} {
+  if {[llength [flop_pins $net]] > 0 && $driver ne "NULL" && [clock_buffer [$driver getInst]]} {
     lassign [[$driver getInst] getLocation] x y
     lappend leaves [list [[[$driver getInst] getFirstInput] getNet] $x $y]
   }

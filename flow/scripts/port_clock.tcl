@@ -42,22 +42,8 @@ foreach name $port_registers {
     $clock_pin connect $parent
     incr moved
   } elseif {$offset < -$window} {
-    lassign [$inst getLocation] x y
+    insert_clock_delay $clock_pin $::env(FLOW_CLOCK_DELAY_BUFFER) "port_clock_delay_[incr ::flow_port_delay_count]"
     incr delayed
-    set buffer_name "port_clock_delay_[incr ::flow_port_delay_count]"
-    while {[$block findInst $buffer_name] ne "NULL"} {
-      set buffer_name "port_clock_delay_[incr ::flow_port_delay_count]"
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(FLOW_CLOCK_DELAY_BUFFER)] $buffer_name]
-    set net [odb::dbNet_create $block "${buffer_name}_net"]
-    $net setSigType CLOCK
-    set source [$clock_pin getNet]
-    $clock_pin disconnect
-    [$buffer getFirstInput] connect $source
-    [$buffer getFirstOutput] connect $net
-    $clock_pin connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
   }
 }
 estimate_parasitics -placement

@@ -43,6 +43,7 @@ proc scan_chain_members {block chain} {
 }
 
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set old_scan_nets {}
 for {set chain 0} {$chain < $::env(FLOW_SCAN_CHAINS)} {incr chain} {
   set members [scan_chain_members $block $chain]
   # the buffer that the old last flop drives on the way to scan_out
@@ -84,6 +85,9 @@ for {set chain 0} {$chain < $::env(FLOW_SCAN_CHAINS)} {incr chain} {
   }
 
   # stitch again
+  foreach inst $order {
+    lappend old_scan_nets [[[$inst findITerm SI] getNet] getName]
+  }
   set previous $::scan_head_net
   foreach inst $order {
     set scan_input [$inst findITerm SI]
@@ -103,23 +107,18 @@ close $report
 
 # buffers that fed only the old scan inputs
 set removed 0
-set found 1
-while {$found} {
-  set found 0
-  foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      continue
+foreach name [lsort -unique $old_scan_nets] {
+  set net [$block findNet $name]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      break
     }
-    set output [[$inst getFirstOutput] getNet]
-    if {$output ne "NULL" && ([llength [$output getBTerms]] > 0 || [llength [$output getITerms]] > 1)} {
-      continue
-    }
-    odb::dbInst_destroy $inst
-    if {$output ne "NULL"} {
-      odb::dbNet_destroy $output
-    }
+    set above [[$driver getFirstInput] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
     incr removed
-    set found 1
+    set net $above
   }
 }
 utl::info FLW 928 "$removed buffers without loads removed"

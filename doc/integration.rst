@@ -1,0 +1,76 @@
+Coloane-SCRB integration notes
+==============================
+
+Coloane-SCRB is delivered as a hard block for the strip beside one DDR5 channel's PHY. Twelve instances sit on the server I/O die, one for each channel, each between its channel's scheduler to the north and its data path to the south. This document states what the chip must provide and what the block's views contain. The ports and their protocols are specified in *Coloane-SCRB interface*, and the floorplan and the clock tree in *Coloane-SCRB physical design*.
+
+Outline and placement
+---------------------
+
+The block is a rectangle with its long edges north and south, in R0 or MY only. It must not be turned by 90 degrees, because its SRAMs cannot be. Its pins lie on the die edge, M5 on the north and south edges and M4 on the east and west edges, in the order given by ``pin_order.csv`` in the hand-off folder. The die and core sizes of the present run are given in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edge
+     - Ports
+   * - north
+     - clk at the middle, rst_n, and the scheduler's request, release, credit and configuration ports
+   * - south
+     - the data path's read return and write-back ports, each device's bits in its tenth of the edge
+   * - west
+     - the RAS agent's event port, scan_en and scan_in[7:0]
+   * - east
+     - scan_out[7:0]
+
+Routing layers
+--------------
+
+The block uses M1 to M7 for signals, clocks and its own power grid. M8 and M9 belong to the chip. The chip may route over the block on M8 and M9 only.
+
+Power
+-----
+
+The block's supply pins are its M7 straps, VDD and VSS, 0.544 um wide, in pairs every 10.8 um along the core. The chip must feed them from its M8 grid, which the block assumes to cross it as horizontal straps, VDD and VSS alternating every 10.8 um, with VDD centred at y = 10.8 + 21.6 k um and VSS at y = 21.6 + 21.6 k um in the block's coordinates, for every k inside the die. At each crossing of an M8 strap with an M7 strap of the same net the chip places a via stack from M8 to M7. These crossings are the feed points from which the block's static drop is computed (``signoff/coloane_scrb.feed.toml``, written by ``make feed-points``). A coarser M8 grid, or fewer vias, raises the block's drop above the figure in the README.
+
+The specification allows at most 2% of static drop on each rail, counted from the feed points. The drop from the chip's bumps to the feed points is the chip's and comes on top. The SRAM powers used for the drop are those of the specification, 1.2 mW for each 64x64 register file, 2.4 mW for each key map and 1.5 mW for the other memories.
+
+Clock and reset
+---------------
+
+clk is the only functional clock, at 943 ps. The chip's tree must deliver it to the clk pin at the middle of the north edge. The block's own tree is balanced to its mean arrival, and its port budgets count from that mean, so the chip must balance its registers at the block's ports to the block's mean clock arrival, not to the clk pin. The mean arrival and the insertion delay of the present run are given in the README. rst_n is synchronous, active low, and passes a three-stage reset pipeline inside the block.
+
+Scan
+----
+
+The block has full scan in eight chains of 1,430 flip-flops, from scan_in[c] on the west edge to scan_out[c] at the same height on the east edge. scan_en is high in shift, which is timed at 100 MHz (mode shift). Every chain inverts at each stage, since the kit's scan flip-flop has only an inverted output, and the number of stages in each chain is even. No chain ends on the first stage of the reset synchronizer.
+
+Hand-off views
+--------------
+
+``make flow-handoff`` writes the views into ``build/flow/handoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Content
+   * - ``6_final.gds``
+     - layout, with the kit's cells merged and the SRAMs as empty cells of their names
+   * - ``coloane_scrb.lef``
+     - abstract with pins and obstructions on M1 to M7
+   * - ``coloane_scrb_slow.lib``, ``coloane_scrb_fast.lib``
+     - timing models at the slow and fast corners, each written in a session of its own
+   * - ``6_final.v``
+     - the final netlist
+   * - ``6_final.spef``
+     - extracted parasitics
+   * - ``func.sdc``, ``shift.sdc``
+     - the constraints of the two modes
+   * - ``6_final.odb``
+     - the routed database
+   * - ``pin_order.csv``
+     - every port with its edge, layer and position, edge by edge
+
+The timing models are written from the flow's constraints, which set BUFx2 as the driver of every input, clk included. That driver's delay is in every arc of the models. A chip that times the block from its own drivers should allow for it.
