@@ -136,17 +136,18 @@ flow-view-trial:
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/view_trial.tcl RUN_LOG_NAME_STEM=view_trial \
 		FLOW_TRIAL_DB=$(or $(FLOW_TRIAL_DB),3_place.odb)
 
-# a picture of the placed block
+# a picture of the block at a stage
+FLOW_PICTURE_STAGE ?= 3_place
 FLOW_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_*.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
 	$(FLOW_VIEWS)/*.lef
 
 flow-picture:
-	echo 'read_db $(FLOW_RESULTS)/3_place.odb; write_def $(FLOW_RESULTS)/3_place.def' > $(FLOW_WORK)/write_def.tcl
+	echo 'read_db $(FLOW_RESULTS)/$(FLOW_PICTURE_STAGE).odb; write_def $(FLOW_WORK)/picture.def' > $(FLOW_WORK)/write_def.tcl
 	openroad -exit -no_splash $(FLOW_WORK)/write_def.tcl > $(FLOW_LOGS)/write_def.log
-	$(PYTHON_EXE) $(FLOW_ROOT)/flow/scripts/layout_picture.py --def $(FLOW_RESULTS)/3_place.def \
-		--lef $(foreach lef,$(FLOW_PICTURE_LEFS),"$(lef)") --out $(FLOW_REPORTS)/3_place.png
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/scripts/layout_picture.py --def $(FLOW_WORK)/picture.def \
+		--lef $(foreach lef,$(FLOW_PICTURE_LEFS),"$(lef)") --out $(FLOW_REPORTS)/$(FLOW_PICTURE_STAGE).png
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports

@@ -244,7 +244,8 @@ def from_port(net, depth=0):
 def next_scan_inputs(net, depth=0):
     found = []
     ports = []
-    if net is None or depth > 8:
+    # hold repair can put long buffer strings on a scan path
+    if net is None or depth > 40:
         return found, ports
     ports += [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
     for iterm in net.getITerms():
