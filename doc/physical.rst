@@ -244,12 +244,33 @@ The flow runs from ``flow/flow.mk``, one make target for each stage. Each target
    * - ``flow-detail-place``
      - ``3_place.odb``
      - detailed placement
-   * - ``flow-check``
+   * - ``flow-cts``
+     - ``4_cts.odb``
+     - clock tree, the project's changes to it, constraints read again, setup and hold repair
+   * - ``flow-global-route``
+     - ``5_1_grt.odb``
+     - global route, repair with routed parasitics
+   * - ``flow-detail-route``
+     - ``5_route.odb``
+     - detailed route, fill cells
+   * - ``flow-final``
+     - ``6_final.odb``, ``6_final.gds``
+     - extraction, final reports, GDS
+   * - ``flow-handoff``
+     - ``build/flow/handoff``
+     - abstract, timing views one corner at a time, pin order
+   * - ``flow-check``, ``flow-check-final``
      -
-     - floorplan and scan targets on the placed design
+     - floorplan and scan targets on the placed or the final design
+   * - ``flow-clock-check``
+     -
+     - insertion delay and port-register clock offsets on the final design
    * - ``flow-timing``
      -
      - worst paths by unit at the slow corner
+   * - ``flow-picture``
+     -
+     - a picture of a stage's database (FLOW_PICTURE_STAGE)
 
 .. list-table:: Settings
    :header-rows: 1
@@ -280,8 +301,17 @@ The flow runs from ``flow/flow.mk``, one make target for each stage. Each target
      - PLACE_DENSITY = 0.60
      - leaves room for the hold buffers at the SRAM inputs
    * - timing
-     - flow SDC with scan_en free
+     - flow SDC with scan_en free, its setup checks dropped
      - the shift paths get hold repair, and sign-off's modes then hold scan_en by case analysis
+   * - clock tree
+     - CTS_BUF_LIST = BUFx12, set_wire_rc -clock on M5, SKIP_CTS_REPAIR_TIMING = 1 and the project's POST_CTS_TCL
+     - the tree's own hooks run and the constraints are read again before repair
+   * - clock tree
+     - HOLD_SLACK_MARGIN = 10 ps
+     - margin for the change from placement to routed parasitics
+   * - global route
+     - hold margin of 3 ps (PRE_GLOBAL_ROUTE_TCL)
+     - repair there reroutes each change and costs about a second an endpoint
 
 The constraints are ``constraints/func.sdc`` (clk at 943 ps, scan_en held at 0) and ``constraints/shift.sdc`` (clk at 10 ns, scan_en timed). The flow reads ``func.sdc`` with scan_en left free.
 
