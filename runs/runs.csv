@@ -2,3 +2,6 @@ run,rtl,stage,setup_wns_ss_ps,setup_tns_ss_ps,setup_wns_ff_ps,hold_ps,overflow,d
 place_1,three lanes before the abandon fix,detailed placement,73.8,0,238.3,not run,0 (trial global route),not run,92900,11958.5,54.11,57,runs/place_1.rst
 place_2,two lanes,detailed placement,19.9,0,240.7,not run,not run,not run,81770,10664.0,53.90,57,runs/place_2.rst
 place_3,landed RTL (commit 36f7f00) from a clean checkout,detailed placement,5.7,0,240.0,not run,not run,not run,81770,10662.6,53.90,57,runs/place_3.rst
+cts_1,commit c9b57b0 (before the age fix),clock tree (stock tree and SRAM pins on leaves),5.9,0,not run,7.9 (placement parasitics),not run,not run,81770,10662.6,53.90,not run,runs/cts_1.rst
+cts_2,commit c9b57b0 (before the age fix),clock tree (gated branches levelled),1.2,0,not run,9.4 (placement parasitics),not run,not run,81770,10662.6,53.90,not run,runs/cts_1.rst
+cts_3,commit c9b57b0 (before the age fix),clock tree (port registers and scan order too),2.0,0,not run,9.3 (placement parasitics),0,not run,81770,10662.6,53.90,not run,runs/cts_1.rst
