@@ -405,4 +405,28 @@ The wide views were tried in OpenROAD on the placed design with ``make flow-view
 
 The early sign-off run (``signoff run --early`` on ``3_place.odb``) passed lock, placement (taps), exceptions, constrained and sdc, once the clock port, rst_n, the test ports and mode shift were given port entries in the sign-off configuration. The floorplan check passes on the placed design, and its negative test (``make flow-check-negative``) fails it as intended on a copy of the settings with M9 as the top layer and 60% utilization, and on a copy of the design with the key maps turned R90 and the region table lowered off the core edge.
 
-Clock tree synthesis, routing, extraction and the remaining sign-off checks were not run.
+Clock tree and routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run route_1 took the present RTL through the clock tree and global routing, and detailed routing did not converge (``runs/route_1.rst``). The figures after the tree rest on placement parasitics and the SRAMs' typical views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - route_1
+   * - flip-flop clock arrival after the tree's hooks, slow corner
+     - 407 to 535 ps, mean about 440 ps
+   * - hold buffers after the tree, at global route
+     - 5,005 and 649
+   * - setup and hold WNS after repair, slow corner
+     - -0.2 ps and +9.0 ps
+   * - global route
+     - no overflow, 24.9% of resources, 42.1% of M2
+   * - detailed route
+     - 148 violations after 13 passes, all at the pin rows of the wide views
+   * - SLVT cells at global route
+     - 0.5%
+
+The power grid's straps over the key maps and the region table reach the memories' pin rows, which the router cannot resolve. Extraction, hold at the fast corner with routed parasitics, IR drop, DRC, LVS and the whole sign-off run wait for a routed database.

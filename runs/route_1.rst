@@ -1,7 +1,7 @@
 Routed run route_1
 ==================
 
-route_1 is the first run of Coloane-SCRB to GDS, from RTL commit fd29a92 with the flow of commit 60acbe2 (6 threads up to global route, 12 for detailed routing). It took the synthesized netlist of 81,766 cells through the clock tree of cts_3 (``runs/cts_1.rst``), global and detailed routing on M2 to M7, extraction and GDS.
+route_1 is the first run of Coloane-SCRB towards GDS, from RTL commit fd29a92 with the flow of commit 60acbe2 (6 threads up to global route, 12 for detailed routing). It took the synthesized netlist of 81,766 cells through the clock tree of cts_3 (``runs/cts_1.rst``) and global routing on M2 to M7. Detailed routing did not converge and was stopped, so the run has no final database, no GDS and no sign-off run.
 
 Clock tree and global route
 ---------------------------
@@ -11,7 +11,7 @@ The tree's hooks levelled the gated branches in three rounds, moved 61 port regi
 Detailed routing
 ----------------
 
-Detailed routing did not converge. The router's own count fell from 28,760 after the first pass to 275 after the fourth and then stayed near 188 for every later pass::
+Detailed routing did not converge. The router's own count fell from 28,760 after the first pass to 275 after the fourth, stayed at 188 to 198 for the next five and was 148 after the thirteenth, when the run was stopped. The later passes took 3 to 4 minutes each, so the remaining 51 of the router's 64 would have taken about three hours more. The count after the ninth pass::
 
    [INFO DRT-0199]   Number of violations = 188.
    Viol/Layer          M5     V5     M6
@@ -25,7 +25,7 @@ Every one of them lies on the pin rows of the three wide views, at y = 51.3 um (
    	srcs: net:u_pad_engine/key_read_data\[78\] net:VDD
    	bbox = (153.0120, 67.7900) - (153.0720, 67.8860) on Layer M5
 
-The SRAM grid's VDD straps over key map A run from 84.40 um down to 67.79 um, the macro's lower edge, where the pins stand (rd_out[78] spans 67.79 to 67.89 um at x = 153.07 um, 0.06 um from the strap at 152.89 to 153.01 um). The VSS straps end at 68.56 um. So the straps of one net reach the pin row, because the wide views keep a supply bar of that net at their lower edge, and the router cannot leave the pins without crossing them. The fix is to leave both nets' lowest bars out of the wide views, or to stop the macro grid's straps 0.3 um above the pin row, and it needs a new power grid and a new placement.
+The SRAM grid's VDD straps over key map A run from 84.40 um down to 67.79 um, the macro's lower edge, where the pins stand (rd_out[78] spans 67.79 to 67.89 um at x = 153.07 um, 0.06 um from the strap at 152.89 to 153.01 um). The VSS straps there end at 68.56 um, the lowest VSS bar. Over the region table it is the other way round, VSS reaching the edge and VDD ending at 0.25 um. A power grid built again on the floorplan of route_1 gives the same ends with and without -grid_over_boundary, so pdngen carries one net's straps to the macro's edge although that net's lowest bar is 0.38 um above it. The M6 and V5 markers lie at the same pin rows, where core-grid M6 straps and their vias to M5 meet the routes from the pins. The straps of both layers must stop short of the pin rows, for example by cutting them back after pdngen. That change needs a new power grid and a new placement and has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -36,16 +36,52 @@ The SRAM grid's VDD straps over key map A run from 84.40 um down to 67.79 um, th
      - 2
      - 3
      - 4
-     - 5 to 11
+     - 5 to 13
    * - violations after the pass
      - 28,760
      - 4,505
      - 3,226
      - 275
-     - 198 to 188
+     - 198 falling to 148
    * - time (min)
      - 35.6
      - 42.8
      - 28.9
      - 17.2
-     - 1 to 3 each
+     - 1 to 4 each
+
+Checks on the global-routed database
+------------------------------------
+
+With no final database, parts of sign-off were run on the global-routed one through a scratch configuration that names it (``--only size,equiv,rtl,structure,crossings``, then ``gatesim``, then ``placement,macros,grid``). Timing, routing, antennas, power, IR drop, DRC and LVS need the routed database and were not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Check
+     - Result
+     - Detail
+   * - equiv
+     - pass
+     - the global-routed netlist equals the synthesized one, with scan_en at 0
+   * - gatesim
+     - pass
+     - 24 of 24 runs, on both netlists
+   * - structure, crossings
+     - pass
+     -
+   * - rtl
+     - fail
+     - 13 registers of the trial unit's age matrix and two trial-state read addresses are not paired with the RTL, since Yosys named the matrix's flip-flops by 32-bit word
+   * - size
+     - fail
+     - only because of a pending row under which nothing failed, now moved to a key of the project's own
+   * - placement, macros
+     - pass
+     -
+   * - grid
+     - fail
+     - 1,348 supply pins of cells added by repair at global route are on no net, which the flow's final stage connects
+
+The scan flush passed on the global-routed netlist (93,455 cells), all eight chains of 1,430 at the right length and polarity, in 3 minutes 39 seconds. The floorplan check passed on the same database once it followed hold-buffer strings of more than eight buffers on the chains.

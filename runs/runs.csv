@@ -5,3 +5,4 @@ place_3,landed RTL (commit 36f7f00) from a clean checkout,detailed placement,5.7
 cts_1,commit c9b57b0 (before the age fix),clock tree (stock tree and SRAM pins on leaves),5.9,0,not run,7.9 (placement parasitics),not run,not run,81770,10662.6,53.90,not run,runs/cts_1.rst
 cts_2,commit c9b57b0 (before the age fix),clock tree (gated branches levelled),1.2,0,not run,9.4 (placement parasitics),not run,not run,81770,10662.6,53.90,not run,runs/cts_1.rst
 cts_3,commit c9b57b0 (before the age fix),clock tree (port registers and scan order too),2.0,0,not run,9.3 (placement parasitics),0,not run,81770,10662.6,53.90,not run,runs/cts_1.rst
+route_1,commit fd29a92 (flow 60acbe2),detailed routing stopped after 13 passes (148 violations),-0.2 (after the tree),not run,not run,9.0 (after the tree),0,148 (router),81766,10663.6,53.90,not run,runs/route_1.rst
