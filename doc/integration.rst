@@ -38,7 +38,7 @@ The specification allows at most 2% of static drop on each rail, counted from th
 Clock and reset
 ---------------
 
-clk is the only functional clock, at 943 ps. The chip's tree must deliver it to the clk pin at the middle of the north edge. The block's own tree is balanced to its mean arrival, and its port budgets count from that mean, so the chip must balance its registers at the block's ports to the block's mean clock arrival, not to the clk pin. The mean arrival and the insertion delay of the present run are given in the README. rst_n is synchronous, active low, and passes a three-stage reset pipeline inside the block.
+clk is the only functional clock, at 943 ps. The chip's tree must deliver it to the clk pin at the middle of the north edge. The block's own tree is balanced to its mean arrival, and its port budgets count from that mean, so the chip must balance its registers at the block's ports to the block's mean clock arrival, not to the clk pin. The mean arrival and the insertion delay of the present run are given in the README. rst_n is synchronous and active low. Inside the block reset takes effect at the second clock edge after rst_n is sampled low and ends at the third edge after it is sampled high.
 
 Scan
 ----

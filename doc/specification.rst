@@ -149,7 +149,7 @@ The shares stand in one row on the south edge, one in each tenth of the length, 
 Clocking, reset and test
 ------------------------
 
-There is one clock, clk, entering at the middle of the north edge. The SRAM clock pins are taken off the macro tree and hung on the register tree. Clock gates, through a wrapper around the kit's ICG cell with its test enable driven by scan_en, stop the trial lanes, the pad engine, the assembly buffers and the in-flight pad registers when they are idle. In mode func scan_en is held at 0. In mode shift clk runs at 10 ns and scan_en is a timed input, so the paths to every scan enable and clock gate are timed and get hold repair.
+There is one clock, clk, entering at the middle of the north edge. The SRAM clock pins are taken off the macro tree and hung on the register tree, one buffer ahead of the registers around them (*Coloane-SCRB physical design*, Clock tree). Clock gates, through a wrapper around the kit's ICG cell with its test enable driven by scan_en, stop the trial lanes, the pad engine, the assembly buffers and the in-flight pad registers when they are idle. In mode func scan_en is held at 0. In mode shift clk runs at 10 ns and scan_en is a timed input, so the paths to every scan enable and clock gate are timed and get hold repair.
 
 rst_n is the channel reset, shared with the scheduler and the data path, since the block has one clock domain. It is registered twice and then distributed. SRAM contents survive reset, so region valid, key valid, poison, report pending and record valid bits are flip-flops cleared by reset.
 

@@ -8,6 +8,13 @@ Clock tree and global route
 
 The tree's hooks levelled the gated branches in three rounds, moved 61 port registers up a level and delayed 69, and reordered the eight chains by leaf. Repair after the tree fixed one setup endpoint and inserted 5,005 hold buffers at 2,406 endpoints, and left setup at -0.2 ps and hold at +9.0 ps with placement parasitics. Global routing had no overflow and used 24.9% of the routing resources (41.9% on M2). Repair there fixed 12 setup endpoints and inserted 649 hold buffers at 396 endpoints, at a margin of 3 ps.
 
+The project's clock check on the tree's database (placement parasitics, slow corner) found the flip-flops' clock arrival between 390.3 and 512.8 ps, mean 440.0 ps, within the plan's 550 ps of insertion delay. It failed on 77 of the 580 port registers, all in the event queue at the west edge, up to +72.2 ps from the mean against 47.2 ps::
+
+   FAIL port register u_domain_event/u_event_queue/occupancy[0]$_SDFF_PN0_ at +68.3 ps from the mean
+   port registers 580, worst +71.0 ps from the mean (u_domain_event/u_event_queue/w_evt_data[42]$_DFFE_PP_), limit 47.2 ps
+
+Their leaf buffer (clkbuf_leaf_297_clk_regs) hangs on clknet_5_2_0_clk_regs, which carried 47 loads after the first of the two port-register steps had moved late registers of that corner up onto it. The moves slowed the parent net and every leaf below it, so the second step found these registers later still, with no closer net above them. Moving a register up is therefore limited by the parent's load, and a group of late registers needs a buffer of its own on the parent net instead. A trial on the same placement gave each group of late port registers a BUFx12 of its own, fed from the first net up the tree that arrives 40 ps ahead of the mean. It left 32 registers beyond the window instead of 77, but the worst stayed at +73.7 ps (u_trial_unit/s_wb_tag[0] and the check unit's beat registers, behind clock gates), so it was not taken into the flow. The late registers behind clock gates need their gate's levelling buffers taken out, which the trial did not reach.
+
 Detailed routing
 ----------------
 

@@ -28,7 +28,8 @@ Bench, mutant and coverage figures come from `make function` on commit fd29a92. 
 | SLVT share | at most 35% of cells | 0.5% at global route | route_1 |
 | Routing layers | M1 to M7 | M2 to M7 used, no overflow at global route | route_1 |
 | Detailed routing | no violation | 148 after 13 passes, stopped | route_1 |
-| Port registers at the mean clock arrival | within 5% of the period (47 ps) | within 33 ps after the tree, placement parasitics | cts_3 |
+| Port registers at the mean clock arrival | within 5% of the period (47 ps) | up to +72.2 ps after the tree, 77 of 580 beyond 47 ps, all in the event queue by the west edge (placement parasitics) | route_1, `scripts/clock_check.tcl` |
+| Clock insertion delay | at most 550 ps (plan) | 512.8 ps, mean arrival 440.0 ps (placement parasitics) | route_1, `scripts/clock_check.tcl` |
 | Static IR drop | at most 2% per rail | not run | needs a routed database |
 | Scan | 8 chains, balanced, none ending on a synchronizer | 8 chains of 1,430, flush passes on the global-routed netlist | route_1 |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%), 19 of 20 in control (95%) | `make function` |
@@ -41,6 +42,7 @@ Every miss stands as a row in `signoff/pending`, with its figure:
 - Detailed routing does not converge. The straps of the SRAM grid on M5 and of the core grid on M6 reach the pin rows of the wide views, and must be cut back before the next run.
 - The sign-off check `rtl` cannot pair 13 flip-flops of the trial unit's age matrix with the RTL, because Yosys keeps the matrix as a memory and names its flip-flops by word. The final netlist equals the synthesized one, and the bench passes on both netlists. The matrix is to be declared packed at the next synthesis.
 - The synthesized netlist has 81,766 cells against the specification's about 47,000. The locked planned size of 94,000 cells is twice the specification's figure, so the sign-off size check passes where the specification is missed (row `size-limit`).
+- After the tree's hooks, 77 registers on the west edge's event port are clocked up to 72 ps after the mean arrival. The hook had moved port registers there up to their leaves' parent net, which then carried 47 loads and slowed every leaf below it (row `clock-check`).
 - Three mutants survive the bench (2 of the 30, 1 of the 20 in control), each argued as equivalent in the specification's Verification section.
 - Not run, for want of a routed database: extraction, timing with routed parasitics in both modes, hold at the fast corner, antennas, IR drop, DRC, LVS, power, the hand-off views, the clock check and scan flush on the final netlist, and the whole sign-off run. `make signoff` has not been run from a clean checkout.
 
