@@ -4,7 +4,7 @@ VVP ?= vvp
 
 FOUR_STATE_BUILD := build/fourstate
 FOUR_STATE_SCRIPT := tests/four_state/prepare.py
-FOUR_STATE_BENCH := tests/four_state/ICGx1_ASAP7_75t_L.sv tests/four_state/four_state_tb.sv
+FOUR_STATE_BENCH := tests/unit/ICGx1_ASAP7_75t_L.sv tests/four_state/four_state_tb.sv
 FOUR_STATE_TIMEOUT ?= 120
 
 .PHONY: four-state four-state-negative
