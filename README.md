@@ -40,7 +40,7 @@ Bench, mutant and coverage figures come from `make function` on commit fd29a92. 
 Every miss stands as a row in `signoff/pending`, with its figure:
 
 - Detailed routing does not converge. The straps of the SRAM grid on M5 and of the core grid on M6 reach the pin rows of the wide views, and must be cut back before the next run.
-- The sign-off check `rtl` cannot pair 13 flip-flops of the trial unit's age matrix with the RTL, because Yosys keeps the matrix as a memory and names its flip-flops by word. The final netlist equals the synthesized one, and the bench passes on both netlists. The matrix is to be declared packed at the next synthesis.
+- The sign-off check `rtl` cannot pair 13 flip-flops of the trial unit's age matrix with the RTL, because Yosys keeps the matrix as a memory and names its flip-flops by word. The global-routed netlist equals the synthesized one (check equiv), and the bench passes on both (check gatesim). The matrix is to be declared packed at the next synthesis.
 - The synthesized netlist has 81,766 cells against the specification's about 47,000. The locked planned size of 94,000 cells is twice the specification's figure, so the sign-off size check passes where the specification is missed (row `size-limit`).
 - After the tree's hooks, 77 registers on the west edge's event port are clocked up to 72 ps after the mean arrival. The hook had moved port registers there up to their leaves' parent net, which then carried 47 loads and slowed every leaf below it (row `clock-check`).
 - Three mutants survive the bench (2 of the 30, 1 of the 20 in control), each argued as equivalent in the specification's Verification section.
