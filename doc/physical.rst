@@ -191,7 +191,7 @@ clk enters at the middle of the north edge and goes down between the two key map
    * - clock gates
      - The tree builder leaves the branches behind clock gates up to 110 ps ahead of the free branches, which costs hold buffers on every path between them and moves port registers away from the mean arrival. Each gate gets BUFx4 buffers ahead of its clock pin, one for every 20 ps by which its flip-flops' mean arrival lies ahead of the free flip-flops' mean, in up to three rounds. The later clock at the gate also lengthens the window for its enable.
    * - port registers
-     - Port budgets count from the mean clock arrival, so a register on a port path must lie near it (within 5% of the period in sign-off). A port register more than 20 ps late moves up to the net that feeds its leaf buffer, and one more than 20 ps early gets a BUFx4 ahead of its clock pin.
+     - Port budgets count from the mean clock arrival, so a register on a port path must lie near it (within 5% of the period in sign-off). A port register more than 20 ps late moves up to the net that feeds its leaf buffer where that net is closer to the mean, and one more than 20 ps early gets a BUFx4 ahead of its clock pin. The step runs twice. Moves load the net above, and in run route_1 left 77 registers of the event port up to 72 ps late.
    * - scan order
      - Chains stitched by location alone step between flip-flops of different leaf nets almost every time, and each such step needs hold buffers. Each chain keeps its flip-flops but visits them leaf by leaf, west to east by each leaf's mean position, so that most steps join two flip-flops of one leaf. Buffers that fed only the old scan inputs are removed.
 
