@@ -124,7 +124,7 @@ module trial_unit #(
   );
 
   // Lines are taken oldest first. Row i of the age matrix marks the lines handed over before line i.
-  logic [7:0] line_older [8];
+  logic [7:0][7:0] line_older;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
