@@ -159,7 +159,7 @@ The block's supply pins are M7 straps. M8 and M9 belong to the chip, and routing
      - straps
      - 0.288
      - 5.4
-     - VDD and VSS 0.096 um apart, offset 0.513
+     - VDD and VSS 0.096 um apart, offset 2.497
    * - M7
      - straps, block pins
      - 0.544
@@ -170,6 +170,8 @@ The block's supply pins are M7 straps. M8 and M9 belong to the chip, and routing
      - 0.12
      - 2.16
      - across the macros' M4 bars, connected to M4 and M6
+
+The M6 pairs stand at least 1.4 um clear of the pin rows of the north-row memories at y = 51.26 um (region table) and 67.79 um (key maps). With a pair across a pin row, as at the first offset of 0.513 um, pdngen carried the SRAM grid's M5 straps down to the macro edge to meet it, beside the signal pins, and detailed routing could not clear the spacing there. The SRAM straps now end at their net's lowest M4 bar, 0.384 um (VDD) and 0.768 um (VSS) above the edge.
 
 The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um, since the stock arrays stand 34 nm apart and the kit's deck wants 45. Every SRAM has its own grid, so each of them is joined to the M6 straps through its own M5 straps. ``make flow-check`` runs the supply check on VDD and VSS of the placed design, where every cell stands in its row, and checks that every macro's supply pins are on their nets.
 
