@@ -65,3 +65,26 @@ proc insert_clock_delay {iterm master name} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
+
+# take out the delay buffer next to a clock pin, as put there by insert_clock_delay
+proc remove_clock_delay {iterm} {
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match *clock_delay_* [[$driver getInst] getName]]} {
+    return 0
+  }
+  if {[llength [$net getITerms]] != 2} {
+    return 0
+  }
+  set buffer [$driver getInst]
+  set source [[$buffer getFirstInput] getNet]
+  $iterm disconnect
+  $iterm connect $source
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  return 1
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}

@@ -15,13 +15,17 @@ if {[llength $leaves] == 0} {
   utl::error FLW 921 "no free leaf of the clock tree found"
 }
 
-# Each SRAM clock pin joins the net that feeds the nearest free leaf buffer. The SRAMs then
-# clock one buffer, about 40 ps, ahead of their registers, which covers most of their 50 ps
-# hold time on every input at the cost of as much setup time on those inputs.
-foreach pin $::flow_sram_clock_pins {
-  lassign $pin inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  set box [$iterm getBBox]
+# Each SRAM gets a clock buffer of its own, fed from the net above the nearest free leaf
+# buffer's input, so that it clocks about one buffer (40 ps) ahead of its registers. That
+# covers most of the SRAMs' 50 ps hold time on every input at the cost of as much setup time.
+# The SRAM clock pins take 25 fF each, so hung straight on a tree net they slowed it and
+# every leaf below it by up to 100 ps.
+set sram_instances [lsort -unique [lmap pin $::flow_sram_clock_pins {lindex $pin 0}]]
+set sram_count 0
+foreach inst_name $sram_instances {
+  set inst [$block findInst $inst_name]
+  set pins [lmap pin [lsearch -all -inline -exact -index 0 $::flow_sram_clock_pins $inst_name] {lindex $pin 1}]
+  set box [[$inst findITerm [lindex $pins 0]] getBBox]
   set px [expr {([$box xMin] + [$box xMax]) / 2}]
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
@@ -34,9 +38,22 @@ foreach pin $::flow_sram_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  set distance [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]
-  utl::info FLW 922 "$inst_name/$pin_name on [$best getName], $distance um from the leaf buffer"
+  set feed $best
+  set driver [$best getFirstOutput]
+  if {$driver ne "NULL" && [clock_buffer [$driver getInst]]} {
+    set feed [[[$driver getInst] getFirstInput] getNet]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUF_LIST)] "sram_clock_[incr sram_count]"]
+  set net [odb::dbNet_create $block "sram_clock_${sram_count}_net"]
+  $net setSigType CLOCK
+  [$buffer getFirstInput] connect $feed
+  [$buffer getFirstOutput] connect $net
+  foreach pin_name $pins {
+    [$inst findITerm $pin_name] connect $net
+  }
+  $buffer setLocation $px $py
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 922 "$inst_name ([join $pins {, }]) on [$buffer getName], fed from [$feed getName]"
 }
 
 # port budgets against the built tree
@@ -45,7 +62,6 @@ read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
-source $::env(FLOW_SCRIPTS)/port_clock.tcl
 source $::env(FLOW_SCRIPTS)/port_clock.tcl
 source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
 report_clock_skew
