@@ -28,7 +28,11 @@ set reset_input [get_ports rst_n]
 set test_inputs [get_ports {scan_en scan_in[*]}]
 set test_outputs [get_ports {scan_out[*]}]
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off timing views are written without the driving cell, since write_timing_model
+# would count its delay into every arc of the view.
+if {![info exists ::env(FLOW_VIEW_WITHOUT_DRIVER)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # budgets from the registers' mean clock arrival

@@ -80,3 +80,8 @@ export FLOW_PORT_CLOCK_WINDOW = 20
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_prepare.tcl
 export FLOW_ROUTE_HOLD_MARGIN = 3
+
+# detailed route
+# route_1's count fell by only a few a pass after the fourth, at 1 to 4 minutes a pass. The
+# bound keeps such a run to a known time, and the ECO stage takes what is left.
+export DETAILED_ROUTE_END_ITERATION = 30

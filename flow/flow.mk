@@ -94,15 +94,16 @@ flow-timing:
 		FLOW_UNIT_PATHS_DB=$(or $(FLOW_TIMING_DB),3_place.odb)
 
 # Hand-off views. Each timing view is written in a session of its own, since with both corners
-# loaded the fast view takes the slow clock-to-output.
+# loaded the fast view takes the slow clock-to-output, and without the inputs' driving cell.
 FLOW_HANDOFF = $(FLOW_WORK)/handoff
 
 flow-handoff: flow-final
 	mkdir -p $(FLOW_HANDOFF)
-	$(FLOW_ORFS) do-generate_abstract CORNERS=slow
-	$(FLOW_ORFS) do-generate_abstract CORNERS=fast
-	cp $(FLOW_RESULTS)/coloane_scrb_slow.lib $(FLOW_RESULTS)/coloane_scrb_fast.lib $(FLOW_RESULTS)/coloane_scrb.lef \
-		$(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.odb \
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/timing_view.tcl RUN_LOG_NAME_STEM=timing_view_slow \
+		CORNERS=slow FLOW_HANDOFF=$(FLOW_HANDOFF)
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/timing_view.tcl RUN_LOG_NAME_STEM=timing_view_fast \
+		CORNERS=fast FLOW_HANDOFF=$(FLOW_HANDOFF)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.odb \
 		$(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc $(FLOW_HANDOFF)/
 	PIN_ORDER_DB=$(FLOW_RESULTS)/6_final.odb PIN_ORDER_OUT=$(FLOW_HANDOFF)/pin_order.csv \
 		openroad -exit -no_splash $(FLOW_ROOT)/flow/scripts/pin_order.tcl
