@@ -131,7 +131,7 @@ module trial_unit #(
       if (handover && failing_index == 3'(i)) begin
         line_older[i] <= ~(8'd1 << i);
       end else if (handover) begin
-        line_older[i][failing_index] <= 1'b0;
+        line_older[i] <= line_older[i] & ~(8'd1 << failing_index);
       end
     end
   end
