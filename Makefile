@@ -40,10 +40,13 @@ feed-points:
 		openroad -exit -no_splash scripts/feed_points.tcl
 
 # the whole sign-off from a clean checkout, with the project's own checks
+# A failing own check does not hold back the sign-off run; the target fails after both.
 signoff: flow-final flow-handoff feed-points
-	$(MAKE) four-state four-state-negative scan-flush scan-flush-negative flow-check-final \
-		flow-clock-check flow-clock-check-negative
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record
+	status=0; \
+	$(MAKE) -k four-state four-state-negative scan-flush scan-flush-negative flow-check-final \
+		flow-clock-check flow-clock-check-negative || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
+	exit $$status
 
 clean: flow-clean
 	rm -rf build/signoff

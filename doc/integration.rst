@@ -43,7 +43,7 @@ clk is the only functional clock, at 943 ps. The chip's tree must deliver it to 
 Scan
 ----
 
-The block has full scan in eight chains of 1,430 flip-flops, from scan_in[c] on the west edge to scan_out[c] at the same height on the east edge. scan_en is high in shift, which is timed at 100 MHz (mode shift). Every chain inverts at each stage, since the kit's scan flip-flop has only an inverted output, and the number of stages in each chain is even. No chain ends on the first stage of the reset synchronizer.
+The block has full scan in eight chains of 1,430 or 1,431 flip-flops, from scan_in[c] on the west edge to scan_out[c] at the same height on the east edge. scan_en is high in shift, which is timed at 100 MHz (mode shift). Every chain inverts at each stage, since the kit's scan flip-flop has only an inverted output. In run route_2, chains 0 to 6 have 1,431 stages and so invert from scan_in to scan_out, and chain 7 has 1,430 and does not. No chain ends on the first stage of the reset synchronizer.
 
 Hand-off views
 --------------
@@ -73,4 +73,4 @@ Hand-off views
    * - ``pin_order.csv``
      - every port with its edge, layer and position, edge by edge
 
-The timing models are written from the flow's constraints, which set BUFx2 as the driver of every input, clk included. That driver's delay is in every arc of the models. A chip that times the block from its own drivers should allow for it.
+The timing models are written by ``flow/scripts/timing_view.tcl`` from the functional constraints with scan_en held at 0 and without the inputs' driving cell, since write_timing_model would count that cell's delay into every arc. They are written from the routed database and its SPEF, one corner in each session. No run has written them yet.

@@ -189,11 +189,11 @@ clk enters at the middle of the north edge and goes down between the two key map
    * - Step
      - Work
    * - SRAM clock pins
-     - Before the tree is built, the 26 clock pins of the 16 macros are taken off clk, so that the tree builder does not give them a macro tree of their own. After it, each pin joins the net that feeds the nearest free leaf buffer. The SRAMs then clock one buffer, about 40 ps, ahead of the registers around them. That covers most of their 50 ps hold time on every input, at the cost of as much setup time on those inputs.
+     - Before the tree is built, the 28 clock pins of the 16 macros are taken off clk, so that the tree builder does not give them a macro tree of their own. After it, each SRAM gets a BUFx12 of its own beside its clock pins, fed from the net one level above the input of the nearest free leaf buffer. The SRAMs then clock about one buffer, 40 ps, ahead of the registers around them. That covers most of their 50 ps hold time on every input, at the cost of as much setup time on those inputs. An SRAM clock pin takes 25 fF, about fifty flip-flops' worth, so the pins are not hung on a tree net directly. Four of them on one net gave it 159 fF and 357 ps of slew, and every leaf below it came up to 100 ps late.
    * - clock gates
      - The tree builder leaves the branches behind clock gates up to 110 ps ahead of the free branches, which costs hold buffers on every path between them and moves port registers away from the mean arrival. Each gate gets BUFx4 buffers ahead of its clock pin, one for every 20 ps by which its flip-flops' mean arrival lies ahead of the free flip-flops' mean, in up to three rounds. The later clock at the gate also lengthens the window for its enable.
    * - port registers
-     - Port budgets count from the mean clock arrival, so a register on a port path must lie near it (within 5% of the period in sign-off). A port register more than 20 ps late moves up to the net that feeds its leaf buffer where that net is closer to the mean, and one more than 20 ps early gets a BUFx4 ahead of its clock pin. The step runs twice. Moves load the net above, and in run route_1 left 77 registers of the event port up to 72 ps late.
+     - Port budgets count from the mean clock arrival, so a register on a port path must lie near it (within 5% of the period in sign-off). The step works on whole leaves. A leaf with a port register more than 20 ps late has its leaf buffer moved up to the net above its parent, or, below a clock gate, the gate loses one of its levelling buffers, where that brings the leaf's port registers nearer the mean and none more than 20 ps early. A port register more than 20 ps early gets a BUFx4 ahead of its clock pin. The step runs in up to four rounds. Moving single registers up instead, as in run route_1, loaded the parent nets and left 77 registers up to 72 ps late.
    * - scan order
      - Chains stitched by location alone step between flip-flops of different leaf nets almost every time, and each such step needs hold buffers. Each chain keeps its flip-flops but visits them leaf by leaf, west to east by each leaf's mean position, so that most steps join two flip-flops of one leaf. Buffers that fed only the old scan inputs are removed.
 
@@ -207,7 +207,7 @@ After floorplanning, every DFFHQN flip-flop is made again as its scan twin SDFH 
 Flow settings
 -------------
 
-The flow runs from ``flow/flow.mk``, one make target for each stage. Each target keeps its database in ``build/flow/results``, and a later target starts from the last database that is up to date. ``FORCE=1`` runs a stage again.
+The flow runs from ``flow/flow.mk``, one make target for each stage. Each target keeps its database in ``build/flow/results``, and a later target starts from the last database that is up to date. ``FORCE=1`` runs every stage up to the target again, synthesis included.
 
 .. list-table::
    :header-rows: 1
@@ -410,25 +410,32 @@ The early sign-off run (``signoff run --early`` on ``3_place.odb``) passed lock,
 Clock tree and routing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Run route_1 took the present RTL through the clock tree and global routing, and detailed routing did not converge (``runs/route_1.rst``). The figures after the tree rest on placement parasitics and the SRAMs' typical views, so they are estimates.
+Run route_2 took the RTL of commit b4cb116 to GDS (``runs/route_2.rst``). Run route_1 before it stopped in detailed routing at the pin rows of the wide views (``runs/route_1.rst``). The figures after the tree and at global route rest on the flow's own estimates, so they are estimates. Those of the routed block are from the whole sign-off run on route_2's final database.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 50 25 25
 
    * - Figure
      - route_1
-   * - flip-flop clock arrival after the tree's hooks, slow corner
-     - 407 to 535 ps, mean about 440 ps
+     - route_2
+   * - flip-flop clock arrival after the tree's hooks, slow corner, placement parasitics
+     - 407 to 535 ps
+     - 389 to 484 ps
    * - hold buffers after the tree, at global route
      - 5,005 and 649
-   * - setup and hold WNS after repair, slow corner
+     - 4,270 and 1,092
+   * - setup and hold WNS after the tree, slow corner, placement parasitics
      - -0.2 ps and +9.0 ps
+     - +3.4 ps and +8.8 ps
    * - global route
      - no overflow, 24.9% of resources, 42.1% of M2
+     - no overflow, 25.4% of resources, 42.5% of M2
    * - detailed route
-     - 148 violations after 13 passes, all at the pin rows of the wide views
-   * - SLVT cells at global route
-     - 0.5%
+     - 148 violations after 13 passes, stopped
+     - no violation after 9 passes, 2 h 8 min on 13 threads
+   * - flip-flop clock arrival, routed, slow corner
+     - not routed
+     - 367 to 508 ps, mean 440 ps
 
-The power grid's straps over the key maps and the region table reach the memories' pin rows, which the router cannot resolve. Extraction, hold at the fast corner with routed parasitics, IR drop, DRC, LVS and the whole sign-off run wait for a routed database.
+With routed parasitics the port registers lie further from the mean arrival than the placement estimate showed, and up to 150 of them are beyond the 5% window, worst at the trial unit's write-back data registers. The port-register step must therefore be repeated on the routed database as an ECO, with the routed parasitics.

@@ -83,5 +83,5 @@ export FLOW_ROUTE_HOLD_MARGIN = 3
 
 # detailed route
 # route_1's count fell by only a few a pass after the fourth, at 1 to 4 minutes a pass. The
-# bound keeps such a run to a known time, and the ECO stage takes what is left.
+# bound keeps such a run to a known time. route_2 needed 9 passes.
 export DETAILED_ROUTE_END_ITERATION = 30

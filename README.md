@@ -2,17 +2,17 @@
 
 Coloane-SCRB is the integrity-checking patrol scrubber of one DDR5 channel. It walks the channel's protected regions against their revisit deadlines, reads each line through the scheduler, checks the line's GF(2^64) MAC without decrypting it, rebuilds a single bad device share from parity and writes it back, and reports corrections and poisoned key domains to the RAS agent. It is one flat block on ASAP7 with one clock of 943 ps (1.06 GHz at the slow corner), 16 SRAM macros and two trial lanes.
 
-![Coloane-SCRB after global routing](runs/route_1.png)
+![Coloane-SCRB after routing](runs/route_2.png)
 
-The block after the clock tree and global routing (run route_1), 433.35 x 86.67 um: the ten line-buffer shares, the correction records and the trial state on the south edge, the region table and the two key maps on the north edge.
+The routed block of run route_2, 433.35 x 86.67 um: the ten line-buffer shares, the correction records and the trial state on the south edge, the region table and the two key maps on the north edge, filler cells between them.
 
-**The block is not signed off.** It has been taken through the clock tree and global routing. Detailed routing stopped with 148 violations at the pin rows of the key maps and the region table, where the power grid's straps reach the pins (`runs/route_1.rst`), so there is no GDS and the whole sign-off run has not been made.
+**The block is not signed off.** Run route_2 took it to a routed, streamed GDS with no routing, DRC or LVS violation, and the whole sign-off run on it failed on timing (setup, hold at the fast corner, port-register clock offsets, clock slew), on slew, and on power and IR drop, which could not run (`runs/route_2.rst`). No ECO has been run yet.
 
 **RTL freeze.** The RTL is frozen at commit fd29a92. From there on, each RTL change names in its commit message the report, review finding or failing test that calls for it.
 
 ## Targets and results
 
-Bench, mutant and coverage figures come from `make function` on commit fd29a92. Layout figures come from run route_1 (RTL of commit fd29a92, flow of commit 60acbe2), except where a row names another run.
+Layout figures come from run route_2 (RTL of commit b4cb116, flow of commit 3565ae2) and its whole sign-off run, whose figures are in `runs/signoff.csv`. Bench, mutant and coverage figures are from the same run and from `make function` on the present RTL, which differ in nothing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -20,31 +20,35 @@ Bench, mutant and coverage figures come from `make function` on commit fd29a92. 
 | Clean verdict | within 32 cycles of the first beat | 22 worst over all runs | bench, all runs |
 | Failing line written back or poisoned | within 256 cycles of the last beat | 256 worst over all runs | bench, all runs (`abandon`) |
 | Failing-line rate, every line failing | follows from the lanes | 32 cycles per line | bench `dead` |
-| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps | -0.2 ps after the tree, placement parasitics (estimate) | route_1 |
-| Hold at FF with 8 ps uncertainty | met | +9.0 ps after the tree, placement parasitics (estimate); not run on a routed database | route_1 |
-| Standard cells | about 47,000 | 81,766 at synthesis, 88,125 at global route | route_1 |
-| Outline | 5:1, long edges north and south | die 433.35 x 86.67 um (37,558 um2), core 411.75 x 82.35 um (33,908 um2) | route_1 |
-| Starting utilization | 54% | 53.90% | route_1 |
-| SLVT share | at most 35% of cells | 0.5% at global route | route_1 |
-| Routing layers | M1 to M7 | M2 to M7 used, no overflow at global route | route_1 |
-| Detailed routing | no violation | 148 after 13 passes, stopped | route_1 |
-| Port registers at the mean clock arrival | within 5% of the period (47 ps) | up to +72.2 ps after the tree, 77 of 580 beyond 47 ps, all in the event queue by the west edge (placement parasitics) | route_1, `scripts/clock_check.tcl` |
-| Clock insertion delay | at most 550 ps (plan) | 512.8 ps, mean arrival 440.0 ps (placement parasitics) | route_1, `scripts/clock_check.tcl` |
-| Static IR drop | at most 2% per rail | not run | needs a routed database |
-| Scan | 8 chains, balanced, none ending on a synchronizer | 8 chains of 1,430, flush passes on the global-routed netlist | route_1 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%), 19 of 20 in control (95%) | `make function` |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | `make function`, in CI since the freeze |
+| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps | -19.7 ps, 17 endpoints (TT +120.1, FF +178.9) | route_2, sign-off |
+| Hold with 8 ps uncertainty | met at every corner | -27.9 ps at FF on 194 endpoints, -8.5 ps at TT, -0.8 ps at SS | route_2, sign-off |
+| Slew | Liberty's and the SDC's limits | 320 ps exceeded on 88 pins at SS, 103 at FF (worst 394.2 ps) | route_2, sign-off |
+| Standard cells | about 47,000 | 81,974 at synthesis, 87,450 in the final database | route_2 |
+| Outline | 5:1, long edges north and south | die 433.35 x 86.67 um (37,558 um2), core 411.75 x 82.35 um (33,908 um2) | route_2 |
+| Starting utilization | 54% | 53.93% | route_2 |
+| SLVT share | at most 35% of cells | 0.6% | route_2, `make flow-check-final` |
+| Routing layers | M1 to M7 | M2 to M7, no overflow at global route | route_2 |
+| Routing, DRC, LVS | no violation | none: router 0 after 9 passes, sign-off drc (258 rules) and lvs pass | route_2, sign-off |
+| Antennas | no violation | none found by the flow's check; sign-off has no antenna rules for the kit | route_2 |
+| Port registers at the mean clock arrival | within 5% of the period (47.2 ps) | up to 64.5 ps in sign-off (150 of 596 at TT and FF), +67.7 ps in the project's check at SS | route_2, sign-off and `scripts/clock_check.tcl` |
+| Clock insertion delay | at most 550 ps (plan) | 507.6 ps, mean arrival 439.9 ps at SS | route_2, `scripts/clock_check.tcl` |
+| Clock-pin slew at TT | at most 60 ps | 180.6 ps on the worst of 25 pins over | route_2, sign-off |
+| Static IR drop | at most 2% per rail | not measured: sign-off's power and IR checks stop on the locked macro names | route_2 |
+| Scan | 8 chains, balanced, none ending on a synchronizer | 8 chains of 1,430 or 1,431, flush passes on the final netlist | route_2, `make scan-flush` |
+| Equivalence, gate-level bench | netlists equal the RTL | equiv and rtl pass, gatesim 24 of 24 on both netlists | route_2, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%), 19 of 20 in control (95%) | route_2, sign-off |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | route_2, sign-off; in CI since the freeze |
 
 ## Open items
 
 Every miss stands as a row in `signoff/pending`, with its figure:
 
-- Detailed routing does not converge. The straps of the SRAM grid on M5 and of the core grid on M6 reach the pin rows of the wide views, and must be cut back before the next run.
-- The sign-off check `rtl` cannot pair 13 flip-flops of the trial unit's age matrix with the RTL, because Yosys keeps the matrix as a memory and names its flip-flops by word. The global-routed netlist equals the synthesized one (check equiv), and the bench passes on both (check gatesim). The matrix is to be declared packed at the next synthesis.
-- The synthesized netlist has 81,766 cells against the specification's about 47,000. The locked planned size of 94,000 cells is twice the specification's figure, so the sign-off size check passes where the specification is missed (row `size-limit`).
-- After the tree's hooks, 77 registers on the west edge's event port are clocked up to 72 ps after the mean arrival. The hook had moved port registers there up to their leaves' parent net, which then carried 47 loads and slowed every leaf below it (row `clock-check`).
+- Timing after routing: setup misses by 19.7 ps at SS, hold by 27.9 ps at FF on 194 endpoints, and 88 to 103 pins exceed the 320 ps slew limit. They need an ECO on the routed database with sign-off's parasitics, which has not been run.
+- Port registers: with routed parasitics, 150 of them lie up to 64.5 ps from the mean clock arrival (limit 47.2 ps), the trial unit's write-back data registers worst, where the estimate after the tree had put all within 21.3 ps. The port-register step is to be repeated on the routed database. 25 flip-flop clock pins have more than 60 ps of slew at TT.
+- Power and IR drop are not measured. The locked power figures name the kit masters fakeram_256x128 and fakeram7_64x256, which the layout cannot hold, since a FinFET memory cannot be turned by 90 degrees and the design uses their same-capacity wide views under their own names. The sign-off power and IR checks stop on that before they run.
+- The synthesized netlist has 81,974 cells against the specification's about 47,000. The locked planned size of 94,000 cells is twice the specification's figure, so the sign-off size check passes where the specification is missed (row `size-limit`).
 - Three mutants survive the bench (2 of the 30, 1 of the 20 in control), each argued as equivalent in the specification's Verification section.
-- Not run, for want of a routed database: extraction, timing with routed parasitics in both modes, hold at the fast corner, antennas, IR drop, DRC, LVS, power, the hand-off views, the clock check and scan flush on the final netlist, and the whole sign-off run. `make signoff` has not been run from a clean checkout.
+- The hand-off views (`make flow-handoff`) have not been written, and `make signoff` has not been run from a clean checkout.
 
 ## Using the repository
 
@@ -52,7 +56,7 @@ The tools the project needs are the sign-off command `signoff` (the project's si
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs the reference model's self-tests, checks that the generated bench cases are up to date, runs `signoff run signoff/coloane_scrb.toml --only lock,design,bench,mutants,coverage`, runs the four-state simulation and its negative test, takes the flow from synthesis through detailed placement, runs the floorplan and scan target check and its negative test, and runs `signoff run --early` on the placed database. It took 36 minutes on 8 threads from a clean checkout of commit 04d1a59 with an empty HOME.
 
-`make signoff` takes the flow from a clean checkout through GDS and the hand-off views, writes the feed points, runs the project's own checks on the final database and netlist (four-state simulation, scan flush, floorplan and scan targets, clock targets, each with its negative test) and then the whole `signoff run signoff/coloane_scrb.toml --record`. It has not been run to its end. In run route_1, synthesis through global routing took 63 minutes on 6 threads (synthesis 5, floorplan 4, placement 15, clock tree 9, global routing 30), and pin access and the first four passes of detailed routing took 2 hours 10 minutes on 12 threads (`runs/route_1.rst`).
+`make signoff` takes the flow from a clean checkout through GDS and the hand-off views, writes the feed points, runs the project's own checks on the final database and netlist (four-state simulation, scan flush, floorplan and scan targets, clock targets, each with its negative test) and then the whole `signoff run signoff/coloane_scrb.toml --record`. It has not been run from a clean checkout in one piece. In run route_2 its steps took about 4 hours: synthesis 6 minutes, floorplan and placement 25 minutes and the clock tree 10 minutes on 12 threads, global routing 26 minutes and detailed routing 2 hours 8 minutes on 13 threads (peak 33 GB), the final stage 9 minutes, the project's own checks 10 minutes and the whole sign-off run 29 minutes on 10 threads (`runs/route_2.rst`).
 
 | Command | What it does |
 |---|---|
