@@ -85,3 +85,10 @@ export FLOW_ROUTE_HOLD_MARGIN = 3
 # route_1's count fell by only a few a pass after the fourth, at 1 to 4 minutes a pass. The
 # bound keeps such a run to a known time. route_2 needed 9 passes.
 export DETAILED_ROUTE_END_ITERATION = 30
+
+# engineering change on the routed block, against its extracted parasitics
+export FLOW_ECO_PORT_WINDOW = 30
+export FLOW_ECO_CLOCK_SLEW = 50
+export FLOW_ECO_SLEW_MARGIN = 10
+export FLOW_ECO_SETUP_MARGIN = 5
+export FLOW_ECO_HOLD_MARGIN = 8

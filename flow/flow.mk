@@ -26,7 +26,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 flow_stage = $(FLOW_ORFS) $(if $(FORCE),do-$(1),$(FLOW_RESULTS)/$(1).odb)
 
 .PHONY: flow-views flow-synth flow-floorplan flow-macros flow-taps flow-pdn flow-scan \
-	flow-global-place flow-resize flow-detail-place flow-place flow-cts flow-global-route flow-detail-route flow-final flow-check flow-check-negative flow-clock-check flow-clock-check-negative flow-check-final flow-handoff flow-timing flow-view-trial \
+	flow-global-place flow-resize flow-detail-place flow-place flow-cts flow-global-route flow-detail-route flow-eco flow-final flow-check flow-check-negative flow-clock-check flow-clock-check-negative flow-check-final flow-handoff flow-timing flow-view-trial \
 	flow-picture flow-clean
 
 flow-views: $(FLOW_VIEWS)/fakeram_256x128_wide.lef
@@ -78,9 +78,20 @@ flow-global-route: flow-cts
 
 flow-detail-route: flow-global-route
 	$(call flow_stage,5_2_route)
+
+# The routed block is mended against its extracted parasitics: the clock tree first, then slew,
+# setup and hold, then a detailed route of the whole block and fill cells, and in a second
+# session flavour swaps for what the route left. Both stand in for the flow's fill stage.
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_ROOT)/flow/scripts/eco.tcl \
+		$(FLOW_ROOT)/flow/scripts/eco_clock.tcl $(FLOW_ROOT)/flow/scripts/eco_swap.tcl \
+		$(FLOW_ROOT)/flow/scripts/spef_without.py
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=5_3_eco_swap
+
+flow-eco: flow-detail-route $(FLOW_RESULTS)/5_3_fillcell.odb
 	$(FLOW_ORFS) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
 
-flow-final: flow-detail-route
+flow-final: flow-eco
 	$(FLOW_ORFS) $(FLOW_LOGS)/6_report.log $(FLOW_RESULTS)/6_final.gds
 
 flow-check:

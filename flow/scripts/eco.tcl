@@ -1,0 +1,144 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_SCRIPTS)/clock_procs.tcl
+source $::env(FLOW_SCRIPTS)/port_registers.tcl
+set block [ord::get_db_block]
+
+# The technology LEF gives the cuts no resistance. They get the platform's via values before
+# extraction, as its estimates use.
+set tech [ord::get_db_tech]
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2} {
+  [$tech findLayer $layer] setResistance $ohms
+}
+
+# The port budgets count from the mean clock arrival that the constraints find when they are
+# read, so they are read again after each new set of parasitics.
+proc read_parasitics {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  read_sdc $::env(FLOW_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+proc report_slack {label} {
+  puts "$label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  utl::info FLW 932 "$label: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints failing"
+}
+
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+
+# extracted parasitics of the routed block
+set ::clock_tree_built 1
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set routed_spef $::env(RESULTS_DIR)/5_3_eco_routed.spef
+write_spef $routed_spef
+read_parasitics $routed_spef
+report_slack "routed"
+
+# cells and nets as routed, to find what the change touches
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set routed_pins [dict create]
+foreach net [$block getNets] {
+  dict set routed_pins [$net getName] [net_pins $net]
+}
+source_env_var_if_exists FASTROUTE_TCL
+global_route -start_incremental
+
+source $::env(FLOW_SCRIPTS)/eco_clock.tcl
+
+# An edited net keeps no extracted parasitics. Every net is estimated from placement, and the
+# extraction is then read again without the edited nets, so that only they keep the estimate.
+set edited [open $::env(RESULTS_DIR)/5_3_eco_clock_nets.txt w]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $routed_pins $name] && [dict get $routed_pins $name] ne [net_pins $net]} {
+    puts $edited $name
+  }
+}
+close $edited
+exec $::env(PYTHON_EXE) $::env(FLOW_SCRIPTS)/spef_without.py $routed_spef \
+  $::env(RESULTS_DIR)/5_3_eco_clock_nets.txt $::env(RESULTS_DIR)/5_3_eco_kept.spef
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_parasitics $::env(RESULTS_DIR)/5_3_eco_kept.spef
+report_slack "clock tree mended"
+
+# slew first, since a slow edge spoils the delays that setup and hold repair read
+repair_design -slew_margin $::env(FLOW_ECO_SLEW_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+report_slack "repaired"
+
+# Cells as routed stay locked, so that the legalizer moves only what the change added or resized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed $name]} {
+    continue
+  }
+  if {[dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name] || [dict get $placed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    incr changed
+  }
+}
+global_route -end_incremental
+global_connect
+
+# The router, given a routed block, laid new wires over the old ones on every net (1.26 million
+# markers at 30% of the first pass). Every signal wire goes, the guides stay, and the block is
+# routed again as a whole.
+set nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr nets
+  }
+}
+utl::info FLW 930 "$changed cells added, resized or moved, $nets nets to route again"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 933 "nets left unrouted after the change"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log
+orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
+
+# fill, in place of the flow's fill stage
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+report_design_area
+orfs_write_db $::env(RESULTS_DIR)/5_3_filled.odb
+
+# Extraction rewrites the router's wires in memory and drops their patches. eco_1 wrote its
+# database after it, and the router's checker then found 36,467 markers where the route had
+# left none, so nothing is written after this point.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_3_eco.spef
+read_parasitics $::env(RESULTS_DIR)/5_3_eco.spef
+report_slack "routed again"

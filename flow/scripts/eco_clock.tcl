@@ -1,0 +1,223 @@
+# The routed wires moved registers on port paths up to 45 ps further from the mean arrival than
+# the tree step had left them, and drew some leaves long enough for a slow edge at their clock
+# pins. The step is repeated here on extracted parasitics. Every decision is taken from the
+# routed timing before the first edit, since an edited net has no parasitics until it is routed
+# and extracted again.
+set window $::env(FLOW_ECO_PORT_WINDOW)
+set slew_limit $::env(FLOW_ECO_CLOCK_SLEW)
+
+# registers on port paths, against the mean arrival of all registers
+set ::eco_port_registers [dict create]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(s_|n_|w_|rst_n)} [$bterm getName]]} {
+    continue
+  }
+  set direction [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]
+  foreach name [port_registers $bterm $direction] {
+    dict set ::eco_port_registers $name 1
+  }
+}
+set all_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  lappend all_pins [get_full_name $pin]
+}
+set mean [mean_arrival $all_pins]
+utl::info FLW 940 [format "%d port registers, mean arrival %.1f ps" [dict size $::eco_port_registers] $mean]
+
+proc port_pins_below {net} {
+  set pins {}
+  foreach below [clock_nets $net] {
+    foreach iterm [$below getITerms] {
+      if {![$iterm isOutputSignal] && [dict exists $::eco_port_registers [[$iterm getInst] getName]]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+# The net up the tree at which a clock pin should sit so that the port registers below it come
+# within the window, or the highest that keeps the earliest of them inside it.
+proc earlier_net {clock_pin best worst window} {
+  set here [pin_arrival $clock_pin]
+  set net [$clock_pin getNet]
+  set chosen ""
+  for {set level 0} {$level < 3} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![clock_buffer [$driver getInst]]} {
+      break
+    }
+    set input [[$driver getInst] getFirstInput]
+    set gain [expr {$here - [pin_arrival $input]}]
+    if {$best - $gain < -$window} {
+      break
+    }
+    set net [$input getNet]
+    set chosen [list $net $gain]
+    if {$worst - $gain <= $window} {
+      break
+    }
+  }
+  return $chosen
+}
+
+proc offsets {pins mean} {
+  return [lmap pin $pins {expr {[pin_arrival $pin] - $mean}}]
+}
+
+# late branches behind clock gates move up the tree as a whole
+set moves {}
+set moved_pins [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pins [port_pins_below [[$inst findITerm GCLK] getNet]]
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set values [offsets $pins $mean]
+  set worst [tcl::mathfunc::max {*}$values]
+  set best [tcl::mathfunc::min {*}$values]
+  if {$worst <= $window} {
+    continue
+  }
+  set chosen [earlier_net [$inst findITerm CLK] $best $worst $window]
+  if {$chosen ne ""} {
+    lappend moves [list [$inst findITerm CLK] {*}$chosen]
+    foreach pin $pins {
+      dict set moved_pins $pin 1
+    }
+    utl::info FLW 941 [format "gate %s: port registers %+.1f to %+.1f ps, moves up by %.1f ps" \
+      [$inst getName] $best $worst [lindex $chosen 1]]
+  }
+}
+
+# other late leaves move their buffer up, one leaf a parent net
+set leaves [dict create]
+foreach name [dict keys $::eco_port_registers] {
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  if {![dict exists $moved_pins $clock_pin]} {
+    dict lappend leaves [[$clock_pin getNet] getName] $clock_pin
+  }
+}
+set parents [dict create]
+dict for {leaf pins} $leaves {
+  set values [offsets $pins $mean]
+  set worst [tcl::mathfunc::max {*}$values]
+  set best [tcl::mathfunc::min {*}$values]
+  set driver [[$block findNet $leaf] getFirstOutput]
+  if {$worst <= $window || $driver eq "NULL" || ![clock_buffer [$driver getInst]]} {
+    continue
+  }
+  set input [[$driver getInst] getFirstInput]
+  set parent [[$input getNet] getName]
+  if {[dict exists $parents $parent]} {
+    continue
+  }
+  set chosen [earlier_net $input $best $worst $window]
+  if {$chosen ne ""} {
+    dict set parents $parent 1
+    lappend moves [list $input {*}$chosen]
+    foreach pin $pins {
+      dict set moved_pins $pin 1
+    }
+    utl::info FLW 942 [format "leaf %s: port registers %+.1f to %+.1f ps, moves up by %.1f ps" \
+      $leaf $best $worst [lindex $chosen 1]]
+  }
+}
+
+# early port registers get a delay buffer at their clock pin
+set delays {}
+foreach name [dict keys $::eco_port_registers] {
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  if {[pin_arrival $clock_pin] - $mean < -$window} {
+    lappend delays $clock_pin
+  }
+}
+
+# leaves with a slow edge at a clock pin are split: the far half of their loads gets a buffer of
+# its own, fed from the net that feeds the leaf's buffer
+set splits [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property $pin slew_max] <= $slew_limit} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [clock_buffer [$driver getInst]]} {
+    dict set splits [$net getName] $net
+  }
+}
+utl::info FLW 943 "[llength $moves] clock pins move up the tree, [llength $delays] port registers get a delay buffer, [dict size $splits] leaves split"
+
+# edits
+foreach move $moves {
+  lassign $move clock_pin net gain
+  set old [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  # levelling buffers left without a load go
+  while {[llength [$old getITerms]] == 1} {
+    set driver [$old getFirstOutput]
+    if {$driver eq "NULL" || ![string match *clock_delay_* [[$driver getInst] getName]]} {
+      break
+    }
+    set buffer [$driver getInst]
+    set above [[$buffer getFirstInput] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old
+    set old $above
+  }
+}
+
+set split_count 0
+dict for {name net} $splits {
+  set driver [$net getFirstOutput]
+  lassign [[$driver getInst] getLocation] dx dy
+  set loads {}
+  set far 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    lappend loads [list $iterm $distance $x $y]
+    set far [expr {max($far, $distance)}]
+  }
+  set moving {}
+  foreach load $loads {
+    if {[lindex $load 1] > $far / 2} {
+      lappend moving $load
+    }
+  }
+  if {[llength $moving] == 0 || [llength $moving] == [llength $loads]} {
+    continue
+  }
+  set sx 0
+  set sy 0
+  foreach load $moving {
+    incr sx [lindex $load 2]
+    incr sy [lindex $load 3]
+  }
+  set buffer_name "eco_clock_split_[incr split_count]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUF_LIST)] $buffer_name]
+  set branch [odb::dbNet_create $block "${buffer_name}_net"]
+  $branch setSigType CLOCK
+  [$buffer getFirstInput] connect [[[$driver getInst] getFirstInput] getNet]
+  [$buffer getFirstOutput] connect $branch
+  foreach load $moving {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $buffer setLocation [expr {$sx / [llength $moving]}] [expr {$sy / [llength $moving]}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 944 "$name: [llength $moving] of [llength $loads] loads on $buffer_name"
+}
+
+set delay_count 0
+foreach clock_pin $delays {
+  insert_clock_delay $clock_pin $::env(FLOW_CLOCK_DELAY_BUFFER) "eco_clock_delay_[incr delay_count]"
+}

@@ -1,0 +1,81 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_filled.odb 5_1_grt.sdc
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# The full detailed route moves wires on every net, so a few endpoints miss again by some
+# picoseconds. Threshold flavours are swapped in place, which needs no new wire: SLVT on the
+# failing setup paths, LVT back on the failing hold paths. LVT and SLVT cells of one function
+# share their footprint and pins. The session reads the routed, filled block with the
+# extraction of the session before and extracts nothing itself, so the router's wires stay.
+proc flavour_twin {master from to} {
+  if {![regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_${to}" twin]} {
+    return ""
+  }
+  if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+proc path_cells {path_end} {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [sta::sta_to_db_pin [get_property $point pin]]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    set inst [$pin getInst]
+    if {![regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
+      lappend cells $inst
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+# Each search frees the paths of the one before, so the cells are taken from a search at once.
+proc failing_cells {delay} {
+  set cells {}
+  set path_ends [find_timing_paths -path_delay $delay -group_path_count 100 -endpoint_path_count 1 -slack_max 0]
+  foreach path_end $path_ends {
+    lappend cells {*}[path_cells $path_end]
+  }
+  return [list [llength $path_ends] [lsort -unique $cells]]
+}
+
+proc swap_flavour {cells from to} {
+  set swapped 0
+  foreach inst $cells {
+    set twin [flavour_twin [[$inst getMaster] getName] $from $to]
+    if {$twin ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $twin]
+      incr swapped
+    }
+  }
+  return $swapped
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  lassign [failing_cells max] setup_count setup_cells
+  lassign [failing_cells min] hold_count hold_cells
+  if {$setup_count + $hold_count == 0} {
+    break
+  }
+  set faster [swap_flavour $setup_cells L SL]
+  set slower [swap_flavour $hold_cells SL L]
+  utl::info FLW 950 "flavour swap, round $round: $setup_count setup and $hold_count hold endpoints, $faster cells to SLVT, $slower to LVT"
+  if {$faster + $slower == 0} {
+    break
+  }
+}
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
