@@ -7,6 +7,7 @@ SIGNOFF_CORES ?= 8
 all: flow-place
 
 include flow/flow.mk
+include scripts/ir_check.mk
 include tests/four_state/four_state.mk
 include tests/scan/scan.mk
 -include murphi/model.mk
@@ -44,7 +45,7 @@ feed-points:
 signoff: flow-final flow-handoff feed-points
 	status=0; \
 	$(MAKE) -k four-state four-state-negative scan-flush scan-flush-negative flow-check-final \
-		flow-clock-check flow-clock-check-negative || status=1; \
+		flow-clock-check flow-clock-check-negative ir-check ir-check-negative || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
 	exit $$status
 
