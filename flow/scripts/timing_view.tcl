@@ -6,10 +6,12 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 if {[info exists ::env(FLOW_LEAVE_SCAN_FREE)]} {
   unset ::env(FLOW_LEAVE_SCAN_FREE)
 }
+# The port budgets count from the mean clock arrival found when the constraints are read, so
+# the parasitics come first.
+read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::env(FLOW_VIEW_WITHOUT_DRIVER) 1
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 
 # write_timing_model counts the source latency into the view
