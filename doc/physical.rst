@@ -253,8 +253,11 @@ The flow runs from ``flow/flow.mk``, one make target for each stage. Each target
      - ``5_1_grt.odb``
      - global route, repair with routed parasitics
    * - ``flow-detail-route``
-     - ``5_route.odb``
-     - detailed route, fill cells
+     - ``5_2_route.odb``
+     - detailed route
+   * - ``flow-eco``
+     - ``5_3_eco.odb``, ``5_3_fillcell.odb``
+     - the engineering change on the routed block, fill cells and flavour swaps
    * - ``flow-final``
      - ``6_final.odb``, ``6_final.gds``
      - extraction, final reports, GDS
@@ -438,4 +441,65 @@ Run route_2 took the RTL of commit b4cb116 to GDS (``runs/route_2.rst``). Run ro
      - not routed
      - 367 to 508 ps, mean 440 ps
 
-With routed parasitics the port registers lie further from the mean arrival than the placement estimate showed, and up to 150 of them are beyond the 5% window, worst at the trial unit's write-back data registers. The port-register step must therefore be repeated on the routed database as an ECO, with the routed parasitics.
+With routed parasitics the port registers lie further from the mean arrival than the placement estimate showed, and up to 150 of them are beyond the 5% window, worst at the trial unit's write-back data registers.
+
+Engineering change after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flow-eco`` mends the routed block in two OpenROAD sessions, which also place the fill cells and so stand in for the flow's fill stage. The first (``flow/scripts/eco.tcl``) starts from ``5_2_route.odb`` and writes the routed database ``5_3_eco.odb``, the filled one ``5_3_filled.odb`` and their extraction ``5_3_eco.spef``. The second (``flow/scripts/eco_swap.tcl``) swaps flavours and writes ``5_3_fillcell.odb``, from which the flow's final stage goes on.
+
+The session first extracts the routed block with the kit's extraction rules. The technology LEF gives the cuts no resistance, so the cut layers get the platform's via values first (17.2 ohm for V1 to V3, 11.8 for V4 and V5, 8.2 for V6 and V7). With them the session's worst slacks equal those of the sign-off run on route_2 to the tenth of a picosecond.
+
+The clock tree is then mended on those parasitics (``flow/scripts/eco_clock.tcl``). Every decision is taken from the routed timing before the first edit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Step
+     - Work
+   * - late branches
+     - A clock gate whose port registers lie more than 30 ps after the mean arrival moves its clock pin up the tree, by as many nets as bring them inside the window without taking the earliest more than 30 ps ahead. Levelling buffers left without a load are removed. A late leaf outside such a branch moves its leaf buffer up instead.
+   * - early registers
+     - A port register more than 30 ps ahead of the mean gets a BUFx4 ahead of its clock pin, about 20 ps at the slow corner.
+   * - clock-pin slew
+     - A leaf with more than 50 ps of slew at a flip-flop clock pin at the slow corner is split. The loads further from the leaf buffer than half the farthest load move to a new BUFx12 at their centre, fed from the net that feeds the leaf buffer.
+
+An edited net has lost its extracted parasitics. All nets are therefore estimated from placement, and the extraction is read again without the edited nets (``flow/scripts/spef_without.py``), so that only those keep the estimate. Slew, setup and hold are then repaired at both corners with margins of 10% of the slew limit, 5 ps and 8 ps. The 8 ps of hold margin covers the change from estimate to extraction on the new nets and leaves room for the 4 to 6 ps that hold inside a block loses in flat timing at a top level.
+
+Legalization moves only the new and resized cells, since every cell that kept its master and place is locked around it. The router, given the routed block with the changed nets' wires removed, laid new wires over the old ones on every net and reported 1.26 million markers at 30% of its first pass. The session therefore removes every signal wire, keeps the global route guides, which the incremental global route has updated for the changed nets, and routes the whole block again. It then writes the routed block, places the fill cells, writes the filled block and only then extracts it once more. Extraction rewrites the router's wires in memory and drops their patches, and eco_1, which wrote its database after the extraction, failed routing, DRC and LVS on that account.
+
+The new wires move every path by a few picoseconds, so a handful of endpoints miss again. The second session (``flow/scripts/eco_swap.tcl``) swaps threshold flavours in place on the failing paths, LVT to SLVT where setup fails and SLVT to LVT where hold fails. The two flavours of a cell share footprint and pins, so no wire changes. A hold miss on a path of LVT cells is beyond this step.
+
+The table gives the sign-off figures of route_2 and of its engineering change eco_1 (``runs/eco_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure (sign-off)
+     - route_2
+     - eco_1
+   * - setup WNS at SS
+     - -19.7 ps, 17 endpoints
+     - +0.06 ps, none failing
+   * - hold WNS at FF
+     - -27.9 ps, 194 endpoints
+     - -0.6 ps, 1 endpoint
+   * - port registers beyond 47.15 ps of the mean, worst corner
+     - 150 of 596
+     - none
+   * - flip-flop clock pins over 60 ps of slew at TT
+     - 25
+     - none
+   * - pins over the 320 ps slew limit
+     - 88 at SS, 103 at FF
+     - none
+   * - cells in the final database
+     - 87,450
+     - 88,777
+   * - clock arrival at SS, own check
+     - 367 to 508 ps, mean 440 ps
+     - 367 to 503 ps, mean 438.5 ps
+
+The constraints are read again after each new set of parasitics, since the port budgets count from the mean clock arrival that they find when they are read. Read before the extraction, they take the mean of a tree without wires. In one such session the input budget of s_rd_tag counted from 206 ps at FF, while the register it feeds was clocked at 280 ps.
