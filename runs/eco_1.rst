@@ -151,4 +151,4 @@ The failures of routing, drc and lvs have one cause. The session wrote its datab
 Not done
 --------
 
-The mended script has not been run, so no clean database comes from it yet, and the repair of port paths in eco_1 worked against budgets from a tree without wires. The hold miss of 0.6 ps needs a buffer, which means routing again. Static IR drop is over the limit at every SRAM, most at the two trial-state register files, and needs a stronger grid over the memories and so a new floorplan and route. The netlist of the layout comes from the RTL of commit b4cb116; the present RTL differs in the text of one assignment, and equiv and rtl pass between them.
+The mended script has not been run, so no clean database comes from it yet, and the repair of port paths in eco_1 worked against budgets from a tree without wires. The hold miss of 0.6 ps needs a buffer, which means routing again. Static IR drop is over the limit at every SRAM, most at the two trial-state register files, and needs a stronger grid over the memories and so a new floorplan and route. The own check's solver puts each SRAM's current into one node a net, which sharpens the peak at the macro; standard cells beside the trial-state register files still read up to 39.8 mV on VSS, and 1,510 of 304,022 pins (0.5%) have no activity from the workload run, which the check does not name. The netlist of the layout comes from the RTL of commit b4cb116; the present RTL differs in the text of one assignment, and equiv and rtl pass between them.

@@ -45,7 +45,7 @@ Every miss stands as a row in `signoff/pending`, with its figure:
 
 - Hold misses by 0.6 ps at FF on one scan path of the trial unit, in both modes. The engineering change met setup and hold on the old wires, but the second detailed route of the whole block moved every path by a few picoseconds. Flavour swaps mended the setup misses that this left, and cannot add delay to a path of LVT cells.
 - Routing, DRC and LVS fail on eco_1's database: 36,467 markers of the router's checker, 25,542 judged DRC markers (most of them V1 enclosure by M2) and seven M2 pieces missing from the GDS. The change's detailed route had ended with none. The session wrote its database after extracting it, which rewrote the router's wires and dropped their patches. The script now writes the database before the extraction and swaps flavours in a session of its own, but has not been run since; it takes about 2.5 hours.
-- Static IR drop: the project's own check reads 3.13% on VDD and 6.17% on VSS against the 2% limit, worst at the SRAMs, whose current reaches the grid through few straps. The power grid over and around the small memories needs more straps, which means a new floorplan and routing.
+- Static IR drop: the project's own check reads 3.13% on VDD and 6.17% on VSS against the 2% limit, worst at the SRAMs, whose current reaches the grid through few straps. The solver puts each SRAM's current into one node a net, which sharpens the peak at the macro, but standard cells beside the trial-state register files still read up to 39.8 mV on VSS. The power grid over and around the small memories needs more straps, which means a new floorplan and routing.
 - Power and IR drop are not measured by sign-off. The locked power figures name the kit masters fakeram_256x128 and fakeram7_64x256, which the layout cannot hold, since a FinFET memory cannot be turned by 90 degrees and the design uses their same-capacity wide views under their own names. The sign-off power and IR checks stop on that before they run, and `make ir-check` stands in.
 - The synthesized netlist has 81,974 cells against the specification's about 47,000. The locked planned size of 94,000 cells is twice the specification's figure, so the sign-off size check passes where the specification is missed (row `size-limit`).
 - Three mutants survive the bench (2 of the 30, 1 of the 20 in control), each argued as equivalent in the specification's Verification section.
@@ -75,7 +75,7 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs the re
 | `make flow-clock-check`, `make flow-clock-check-negative` | insertion delay and port-register clock offsets on the final design, and the same on a copy with one port register clocked late |
 | `make scan-flush`, `make scan-flush-negative` | shifts a pattern through every chain of the final netlist, and the same on a copy with two chains broken |
 | `make feed-points` | writes the feed points of the power grid for sign-off |
-| `make ir-check`, `make ir-check-negative` | static IR drop of the final database at the workload activity of the final netlist, fed at the feed points, and the same with one feed point a net, which must fail |
+| `make ir-check`, `make ir-check-negative` | static IR drop of the final database at the workload activity of the final netlist (gate-level run of the bench's workload case), fed at the feed points; the negative test must fail with one feed point a net, with no activity file and with the dump read at the wrong scope |
 | `make early` | `signoff run --early` on the placed database |
 | `make signoff` | all of the above from a clean checkout, then the whole sign-off run |
 
