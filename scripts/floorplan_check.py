@@ -23,6 +23,7 @@ SLVT_SHARE = 0.35
 ALLOWED_ORIENTATIONS = {"R0", "R180", "MX", "MY"}
 SHARE_ORIENTATIONS = {"R0", "MY"}
 SHARE_MASTER = "fakeregfile_64x64"
+STATE_MASTER = "fakeregfile_32x46"
 EDGE_TOLERANCE_UM = 0.5
 FLUSH_TOLERANCE_UM = 0.3
 
@@ -133,6 +134,11 @@ def check_macros(check, block):
     south, north = [], []
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     check.item(len(macros) == 16, "macro count", "%d macros" % len(macros))
+
+    # The trial-state files belong to the south row with their tops level with the shares'
+    # tops, which keeps them across the chip's first VSS line.
+    share_tops = [inst.getBBox().yMax() for inst in macros if inst.getMaster().getName() == SHARE_MASTER]
+    south_top = max(share_tops) if share_tops else core.yMin()
     for inst in macros:
         name = inst.getName()
         orient = inst.getOrient()
@@ -143,6 +149,8 @@ def check_macros(check, block):
                    "%s %s" % (name, inst.getPlacementStatus()))
         box = inst.getBBox()
         if abs(box.yMin() - core.yMin()) <= flush:
+            south.append(inst)
+        elif master == STATE_MASTER and abs(box.yMax() - south_top) <= flush:
             south.append(inst)
         elif abs(box.yMax() - core.yMax()) <= flush:
             north.append(inst)

@@ -53,8 +53,10 @@ for {set device 0} {$device < 10} {incr device} {
     [expr {$device < 5 ? "MY" : "R0"}]
 }
 put_macro $records $::plan(records,x) $::plan(core_y0) MY
+# The trial-state files stand with their tops level with the shares' tops, which puts them
+# across the chip's first VSS line on M8 rather than below it.
 foreach inst $states x $::plan(state,x) {
-  put_macro $inst $x $::plan(core_y0) R0
+  put_macro $inst $x $::plan(state,y) R0
 }
 
 # north row

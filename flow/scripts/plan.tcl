@@ -41,6 +41,7 @@ set gap_x0 [expr {[lindex $::plan(share,x) 6] + $::plan(share,width)}]
 set gap_x1 [lindex $::plan(share,x) 7]
 set channel [expr {($gap_x1 - $gap_x0 - 2 * $::plan(state,width)) / 3.0}]
 set ::plan(state,x) [list [expr {$gap_x0 + $channel}] [expr {$gap_x0 + 2 * $channel + $::plan(state,width)}]]
+set ::plan(state,y) [expr {$::plan(core_y0) + $::plan(share,height) - $::plan(state,height)}]
 
 # Region table east of the records' column: the two are too tall to share a column.
 set ::plan(region,x) [expr {$::plan(records,x) + $::plan(records,width) + $::env(FLOW_MACRO_CLEARANCE)}]
