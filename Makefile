@@ -41,12 +41,17 @@ feed-points:
 		openroad -exit -no_splash scripts/feed_points.tcl
 
 # the whole sign-off from a clean checkout, with the project's own checks
-# A failing own check does not hold back the sign-off run; the target fails after both.
+# The own checks run beside the sign-off run, with their output in build/own_checks.log. A
+# failing own check does not hold back the sign-off run; the target fails after both.
+OWN_CHECKS = four-state four-state-negative scan-flush scan-flush-negative flow-check-final \
+	flow-clock-check flow-clock-check-negative ir-check ir-check-negative
+
 signoff: flow-final flow-handoff feed-points
 	status=0; \
-	$(MAKE) -k four-state four-state-negative scan-flush scan-flush-negative flow-check-final \
-		flow-clock-check flow-clock-check-negative ir-check ir-check-negative || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) > build/own_checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
+	wait $$checks || status=1; \
+	cat build/own_checks.log; \
 	exit $$status
 
 clean: flow-clean

@@ -51,7 +51,9 @@ export FLOW_KEY_MAP_A = *key_map_a*
 export FLOW_MACRO_CLEARANCE = 1.08
 export FLOW_CLOCK_GAP = 4.32
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 0
+# No rows within the SRAM grid's halo above and below a memory, where the rails would have no
+# via to M5 over the memory's width.
+export MACRO_ROWS_HALO_Y = 1.35
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
@@ -82,13 +84,20 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_prepare.tcl
 export FLOW_ROUTE_HOLD_MARGIN = 3
 
 # detailed route
-# route_1's count fell by only a few a pass after the fourth, at 1 to 4 minutes a pass. The
-# bound keeps such a run to a known time. route_2 needed 9 passes.
-export DETAILED_ROUTE_END_ITERATION = 30
+# The engineering change removes every signal wire and routes the block again from the guides,
+# so the first route serves only its extraction. One pass lays every wire, with shorts left
+# for later passes, and takes about 35 of route_2's 128 minutes.
+export DETAILED_ROUTE_END_ITERATION = 1
 
 # engineering change on the routed block, against its extracted parasitics
 export FLOW_ECO_PORT_WINDOW = 30
 export FLOW_ECO_CLOCK_SLEW = 50
 export FLOW_ECO_SLEW_MARGIN = 10
-export FLOW_ECO_SETUP_MARGIN = 5
-export FLOW_ECO_HOLD_MARGIN = 8
+# The route after the repair cost eco_1 up to 20.1 ps of setup and 14.3 ps of hold against the
+# estimates the repair had used. Hold misses are mended only here, since a flavour swap adds
+# no delay to an LVT path, so the hold margin covers that shift in full.
+export FLOW_ECO_SETUP_MARGIN = 12
+export FLOW_ECO_HOLD_MARGIN = 15
+# route_1's count fell by only a few a pass after the fourth, at 1 to 4 minutes a pass. The
+# bound keeps such a run to a known time. route_2 needed 9 passes.
+export FLOW_ECO_ROUTE_END_ITERATION = 30

@@ -121,7 +121,7 @@ foreach net [$block getNets] {
 utl::info FLW 930 "$changed cells added, resized or moved, $nets nets to route again"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1
+  -droute_end_iter $::env(FLOW_ECO_ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1
 if {![design_is_routed]} {
   utl::error FLW 933 "nets left unrouted after the change"
 }
