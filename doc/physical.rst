@@ -34,7 +34,7 @@ The core height is rounded to a whole number of rows (0.27 um) and the width to 
 Macros
 ~~~~~~
 
-Every macro stands on a core edge, in R0 or MY, and is found by its master and the index in its instance path, not by a typed list of names. The rows beside a macro are cut 1.08 um from its sides, which is its halo. No halo is kept above or below a macro, since no macro has pins there, and the 12 um band between the north and south rows is then rows in full.
+Every macro stands in the south or the north row, in R0 or MY, and is found by its master and the index in its instance path, not by a typed list of names. The shares, the correction records and the north-row memories stand on the core edges. The two trial-state files stand with their tops level with the shares' tops, 11.2 um above the core edge, so that they lie across the chip's first VSS line on M8 at y = 21.6 um rather than below it (see Power grid). The rows beside a macro are cut 1.08 um from its sides, and those above and below it 1.35 um from its edges, which is its halo. The SRAM grid's halo is 1.0 um, and a row inside it would have rails without a via to M5 over the macro's width.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +59,7 @@ Every macro stands on a core edge, in R0 or MY, and is found by its master and t
      - fakeregfile_32x46
      - 6.08 x 16.8
      - R0
-     - south edge between shares 6 and 7, with three equal channels
+     - south row between shares 6 and 7, with three equal channels, tops level with the shares' tops
    * - region table
      - fakeram7_64x256_wide
      - 46.8 x 33.25
@@ -160,18 +160,25 @@ The block's supply pins are M7 straps. M8 and M9 belong to the chip, and routing
      - 0.288
      - 5.4
      - VDD and VSS 0.096 um apart, offset 2.497
+   * - M6, south band
+     - straps
+     - 0.288
+     - 5.4
+     - eight more pairs at offset 5.197, between the first ones, up to y = 45.8 um
    * - M7
      - straps, block pins
      - 0.544
-     - 10.8
+     - 2.7
      - VDD and VSS 0.544 um apart, offset 2.7
    * - M5 over SRAMs
      - macro grid
      - 0.12
-     - 2.16
+     - 1.08
      - across the macros' M4 bars, connected to M4 and M6
 
 The M6 pairs stand at least 1.4 um clear of the pin rows of the north-row memories at y = 51.26 um (region table) and 67.79 um (key maps). With a pair across a pin row, as at the first offset of 0.513 um, pdngen carried the SRAM grid's M5 straps down to the macro edge to meet it, beside the signal pins, and detailed routing could not clear the spacing there. The SRAM straps now end at their net's lowest M4 bar, 0.384 um (VDD) and 0.768 um (VSS) above the edge.
+
+The chip's VSS lines on M8 lie at y = 21.6 um and every 21.6 um above, so the rows below the first line take their ground current sideways, and the trial-state files and shares 6 and 7 draw about 5.4 mW there. The M7 straps at 2.7 um and the extra M6 pairs of the south band carry that current to the nearest feed points. A strap of M7 0.544 um wide has about 0.74 ohm a micron, and signals use under 2% of M7. On a copy of eco_1's database with this grid drawn in, the project's IR check read about 9 mV on each rail in the rows, against 21.9 mV (VDD) and 43.2 mV (VSS) with the grid before (``runs/grid_1.rst``).
 
 The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um, since the stock arrays stand 34 nm apart and the kit's deck wants 45. Every SRAM has its own grid, so each of them is joined to the M6 straps through its own M5 straps. ``make flow-check`` runs the supply check on VDD and VSS of the placed design, where every cell stands in its row, and checks that every macro's supply pins are on their nets.
 
@@ -408,7 +415,7 @@ The worst setup paths between units at the slow corner are listed below, from ``
 
 The wide views were tried in OpenROAD on the placed design with ``make flow-view-trial``. Pin access found an access point for every macro pin, a global route on M2 to M7 had no overflow (23% of the resources used, 41% on M2), and every loaded pin of the two wide views lies in a route guide of its net. Two outputs of the region table, rd_out[254] and rd_out[255], drive nothing.
 
-The early sign-off run (``signoff run --early`` on ``3_place.odb``) passed lock, placement (taps), exceptions, constrained and sdc, once the clock port, rst_n, the test ports and mode shift were given port entries in the sign-off configuration. The floorplan check passes on the placed design, and its negative test (``make flow-check-negative``) fails it as intended on a copy of the settings with M9 as the top layer and 60% utilization, and on a copy of the design with the key maps turned R90 and the region table lowered off the core edge.
+The early sign-off run (``signoff run --early`` on ``3_place.odb``) passed lock, placement (taps), exceptions, constrained and sdc, once the clock port, rst_n, the test ports and mode shift were given port entries in the sign-off configuration. The floorplan check passes on the placed design, and its negative test (``make flow-check-negative``) fails it as intended on a copy of the settings with M9 as the top layer and 60% utilization, and on a copy of the design with the key maps turned R90, the region table lowered off the core edge and one trial-state file lowered 2 um below the shares' tops.
 
 Clock tree and routing
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -130,7 +130,7 @@ Every memory is a kit SRAM abstract instantiated through a wrapper with the proj
      - fakeregfile_32x46, 1R1W
      - 2
      - 6.08 x 16.8
-     - south edge between shares 6 and 7
+     - south row between shares 6 and 7, tops level with the shares'
    * - correction records
      - fakeram_256x64
      - 1
@@ -144,7 +144,7 @@ Floorplan
 
 The outline is a 5:1 rectangle with its long edges north and south, sized at the first synthesis so that the standard-cell area plus the macros fill 54% of the core. The physical design chapter, *Coloane-SCRB physical design*, derives the figures and gives the power grid and flow settings.
 
-The shares stand in one row on the south edge, one in each tenth of the length, with the device's south pins below. The trial state stands between shares 6 and 7 and the correction records by share 0. The key maps lie on the north edge over the middle with the pad engine and the check unit in the band between them and the shares. The region table lies on the north edge in the west part with the sequencer, the domain and event unit and the north pins for requests and configuration. The trial lanes fill the east band above shares 5 to 9. A macro on the north edge stands over a share's column only with at least 12 um of rows between them, which is how this design reads the rule that the strip cannot stack macros two high.
+The shares stand in one row on the south edge, one in each tenth of the length, with the device's south pins below. The trial state stands between shares 6 and 7 with its tops level with the shares' tops, and the correction records by share 0. The key maps lie on the north edge over the middle with the pad engine and the check unit in the band between them and the shares. The region table lies on the north edge in the west part with the sequencer, the domain and event unit and the north pins for requests and configuration. The trial lanes fill the east band above shares 5 to 9. A macro on the north edge stands over a share's column only with at least 12 um of rows between them, which is how this design reads the rule that the strip cannot stack macros two high.
 
 Clocking, reset and test
 ------------------------

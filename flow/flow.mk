@@ -165,7 +165,8 @@ flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports
 
 # The check must fail on a broken copy of the settings (a top layer of M9, 60% utilization)
-# and on a broken copy of the design (key maps turned R90, region table lowered by 8 um).
+# and on a broken copy of the design (key maps turned R90, region table lowered by 8 um, one
+# trial-state file lowered by 2 um).
 FLOW_BROKEN = $(FLOW_WORK)/broken
 
 flow-check-negative:
@@ -184,4 +185,5 @@ flow-check-negative:
 		--config $(FLOW_ROOT)/flow/config.mk --flow-makefile $(FLOW_ROOT)/flow/flow.mk \
 		--reports $(FLOW_REPORTS) > $(FLOW_BROKEN)/design.log
 	grep 'FAIL orientation fakeram_256x128_wide' $(FLOW_BROKEN)/design.log
-	grep 'FAIL macro on a core edge' $(FLOW_BROKEN)/design.log
+	grep 'FAIL macro on a core edge.*u_region_table' $(FLOW_BROKEN)/design.log
+	grep 'FAIL macro on a core edge.*u_trial_state_high' $(FLOW_BROKEN)/design.log

@@ -13,5 +13,10 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     $inst setLocation [$box xMin] [expr {[$box yMin] - 8000}]
   }
+  if {$master eq "fakeregfile_32x46" && [string match *high* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+    set box [$inst getBBox]
+    $inst setLocation [$box xMin] [expr {[$box yMin] - 2000}]
+  }
 }
 write_db $::env(FLOW_BROKEN_OUTPUT)
