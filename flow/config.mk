@@ -85,8 +85,9 @@ export FLOW_ROUTE_HOLD_MARGIN = 3
 
 # detailed route
 # The engineering change removes every signal wire and routes the block again from the guides,
-# so the first route serves only its extraction. One pass lays every wire, with shorts left
-# for later passes, and takes about 35 of route_2's 128 minutes.
+# so the first route serves only its extraction. The bound of 1 stops after passes 0 and 1,
+# which lay every wire with a few thousand violations left, in 73 of eco_2's minutes against
+# route_2's 128 for nine passes.
 export DETAILED_ROUTE_END_ITERATION = 1
 
 # engineering change on the routed block, against its extracted parasitics
