@@ -6,7 +6,7 @@ Coloane-SCRB is the integrity-checking patrol scrubber of one DDR5 channel. It w
 
 The routed block after the engineering change eco_1, 433.35 x 86.67 um: the ten line-buffer shares, the correction records and the trial state on the south edge, the region table and the two key maps on the north edge, filler cells between them.
 
-**The block is not signed off.** Run route_2 took it to a routed, streamed GDS. The engineering change eco_1 then mended its clock tree, slew, setup and hold on extracted parasitics and routed it again (`runs/eco_1.rst`). The whole sign-off run on eco_1 met setup, the port-register and clock-pin targets and every slew limit, and missed hold by 0.6 ps on one path. Its database, however, fails routing, DRC and LVS: the change wrote it after extracting it, which rewrote the router's wires and dropped their patches. The script is mended but has not been run again.
+**The block is not signed off.** Run route_2 took it to a routed, streamed GDS. The engineering change eco_1 then mended its clock tree, slew, setup and hold on extracted parasitics and routed it again (`runs/eco_1.rst`). The whole sign-off run on eco_1 met setup, the port-register and clock-pin targets and every slew limit, and missed hold by 0.6 ps on one path. Its database, however, fails routing, DRC and LVS: the change wrote it after extracting it, which rewrote the router's wires and dropped their patches. The script is mended but has not been run again. Since eco_1 the flow draws a stronger power grid for the IR limit (`runs/grid_1.rst`, commit 3f9dffb) and stops the first detailed route after two passes (commit d38b5b5). The figures below come from the flow before both.
 
 **RTL freeze.** The RTL is frozen at commit fd29a92. From there on, each RTL change names in its commit message the report, review finding or failing test that calls for it.
 
@@ -45,7 +45,7 @@ Every miss stands as a row in `signoff/pending`, with its figure:
 
 - Hold misses by 0.6 ps at FF on one scan path of the trial unit, in both modes. The engineering change met setup and hold on the old wires, but the second detailed route of the whole block moved every path by a few picoseconds. Flavour swaps mended the setup misses that this left, and cannot add delay to a path of LVT cells.
 - Routing, DRC and LVS fail on eco_1's database: 36,467 markers of the router's checker, 25,542 judged DRC markers (most of them V1 enclosure by M2) and seven M2 pieces missing from the GDS. The change's detailed route had ended with none. The session wrote its database after extracting it, which rewrote the router's wires and dropped their patches. The script now writes the database before the extraction and swaps flavours in a session of its own, but has not been run since; it takes about 2.5 hours.
-- Static IR drop: the project's own check reads 3.13% on VDD and 6.17% on VSS against the 2% limit, worst at the SRAMs, whose current reaches the grid through few straps. The solver puts each SRAM's current into one node a net, which sharpens the peak at the macro, but standard cells beside the trial-state register files still read up to 39.8 mV on VSS. The power grid over and around the small memories needs more straps, which means a new floorplan and routing.
+- Static IR drop: the project's own check reads 3.13% on VDD and 6.17% on VSS against the 2% limit, worst at the SRAMs, whose current reaches the grid through few straps. The solver puts each SRAM's current into one node a net, which sharpens the peak at the macro, but standard cells beside the trial-state register files still read up to 39.8 mV on VSS. The flow now draws the grid of variant v18m of the study grid_1, which read about 9 mV on each rail on eco_1's wires; the table's figure is from the grid before it.
 - Power and IR drop are not measured by sign-off. The locked power figures name the kit masters fakeram_256x128 and fakeram7_64x256, which the layout cannot hold, since a FinFET memory cannot be turned by 90 degrees and the design uses their same-capacity wide views under their own names. The sign-off power and IR checks stop on that before they run, and `make ir-check` stands in.
 - The synthesized netlist has 81,974 cells against the specification's about 47,000. The locked planned size of 94,000 cells is twice the specification's figure, so the sign-off size check passes where the specification is missed (row `size-limit`).
 - Three mutants survive the bench (2 of the 30, 1 of the 20 in control), each argued as equivalent in the specification's Verification section.
