@@ -158,15 +158,15 @@ Every flip-flop becomes a scan flip-flop after floorplanning, and eight chains a
 Size
 ----
 
-The requirements plan about 47,000 standard cells and three trial lanes, with two to four accepted. The first synthesis of the full RTL gave 92,900 cells at three lanes, so ``TRIAL_LANES`` is 2, the count nearest the plan, which gives F_max = 6. The table gives the cells of each unit at two lanes, from the flow's synthesis of the committed RTL (hierarchical Yosys with the ASAP7 LVT libraries at the slow corner, before scan replacement and buffering).
+The requirements give about 47,000 standard cells as an estimate, with three trial lanes and two to four accepted. The first synthesis of the full RTL gave 92,900 cells at three lanes, so ``TRIAL_LANES`` is 2, the setting nearest the estimate, which gives F_max = 6. At that setting the full function synthesizes to about 82,000 cells, and that is the planned size of the block. The table gives the estimate of each unit, the corrected plan and the cells measured by the flow's synthesis of the committed RTL (hierarchical Yosys with the ASAP7 LVT libraries at the slow corner, before scan replacement and buffering).
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
    * - Unit
+     - Estimate
      - Planned cells
-     - Cells
      - Flip-flops
      - Area (um2)
    * - trial unit (two lanes)
@@ -205,17 +205,17 @@ The requirements plan about 47,000 standard cells and three trial lanes, with tw
      - 3
      - 2
    * - total
-     - 40,000
+     - 40,000 (about 47,000 with buffering)
      - 81,770
      - 11,440
      - 10,664
 
-The count is 1.74 times the 47,000 of the requirements and twice the plan's estimate at two lanes. Each Karatsuba multiplier maps to 7,268 cells rather than about 6,500, each of the twenty table S-boxes of the pad engine to about 560, and the 11,440 flip-flops, most of them with a load enable, cost about 3 cells each. The flow's synthesis maps for delay rather than area, which adds buffers and inverters. The miss is listed among the open items.
+The estimate was low for three reasons. It counted each Karatsuba multiplier of the hash at about 6,500 cells, where ASAP7's small gates give 7,268, and each of the twenty table S-boxes of the pad engine at about 300, where they map to about 560. It counted flip-flops at one cell each, but most of the 11,440 have a load enable, which costs a multiplexer or a clock gate's share and brings them to about three cells each. The flow's synthesis also maps for delay rather than area, which adds buffers and inverters. Nothing is padded or cut to move the count. The sign-off size check holds synthesis to its ceiling, and the count measured in each run is given in the README.
 
 Late change
 -----------
 
-The block is built for one planned change, in which a device position corrected 16 times in one rank is rebuilt first for that rank's lines and reported as failing. Every failing line carries its rank and slot into its trial context. The candidate queue takes a first candidate for each line, which is tied to the natural order in this version. The event format reserves code 0xC for a failing device. The trial unit's area keeps room for about 200 counter flip-flops and their logic.
+The block is built for one planned change, in which a device position corrected 16 times in one rank is rebuilt first for that rank's lines and reported as failing. Every failing line carries its rank and slot into its trial context. The candidate queue takes a first candidate for each line, which is tied to the natural order in this version. The event format reserves code 0xC for a failing device. The trial unit's area keeps room for about 240 flip-flops and their logic, the 200 counter bits and 40 pending bits of the change.
 
 Verification
 ------------

@@ -51,11 +51,12 @@ load_ff = 4
 top_layer = "M7"
 top_supply_layer = "M7"
 
-# SRAM power for static drop
+# SRAM power for static drop; the key maps and the region table are the wide views of
+# fakeram_256x128 and fakeram7_64x256, at the same capacity and power
 [power]
 macro_mw.fakeregfile_64x64 = 1.2
-macro_mw.fakeram_256x128 = 2.4
-macro_mw.fakeram7_64x256 = 1.5
+macro_mw.fakeram_256x128_wide = 2.4
+macro_mw.fakeram7_64x256_wide = 1.5
 macro_mw.fakeregfile_32x46 = 1.5
 macro_mw.fakeram_256x64 = 1.5
 
@@ -71,3 +72,9 @@ max = 32
 [[goal]]
 figure = "bench_max_repair_cycles"
 max = 256
+
+# outline at RTL freeze: die 433.35 x 86.67 um, 5:1, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 37550
+max = 37560

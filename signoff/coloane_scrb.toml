@@ -72,8 +72,3 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
-
-# The key maps and the region table are the wide views of the kit's memories, with the same power.
-[power]
-macro_mw.fakeram_256x128_wide = 2.4
-macro_mw.fakeram7_64x256_wide = 1.5
