@@ -65,8 +65,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export FLOW_SCAN_CHAINS = 8
 export FLOW_SYNCHRONIZER_FIRST = *u_reset_pipeline*
 export FLOW_SCAN_BUFFER = BUFx2_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# The repair after the tree works on placement estimates, so its margins are the widest.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
@@ -75,30 +76,31 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
 export FLOW_SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export FLOW_CLOCK_BUFFER = $(CTS_BUF_LIST)
 export FLOW_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export FLOW_CLOCK_DELAY_STEP = 20
 export FLOW_PORT_CLOCK_WINDOW = 20
 
 # global route
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_prepare.tcl
-export FLOW_ROUTE_HOLD_MARGIN = 3
+# The flow's own repair after global route is replaced by the finishing hook, which reads
+# the port budgets against the tree on the route's estimates first.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_finish.tcl
+export FLOW_ROUTE_SETUP_MARGIN = 8
+export FLOW_ROUTE_HOLD_MARGIN = 10
 
 # detailed route
-# The engineering change removes every signal wire and routes the block again from the guides,
-# so the first route serves only its extraction. The bound of 1 stops after passes 0 and 1,
-# which lay every wire with a few thousand violations left, in 73 of eco_2's minutes against
-# route_2's 128 for nine passes.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The block is routed once, to no violation. The report after every pass shows where the
+# first passes leave their violations.
+export DETAILED_ROUTE_ARGS = -drc_report_iter_step 1 -verbose 1
 
 # engineering change on the routed block, against its extracted parasitics
+# Only the nets that the change touches are routed again, so the margins cover the few
+# picoseconds that a new net's estimate differs from its extraction.
 export FLOW_ECO_PORT_WINDOW = 30
 export FLOW_ECO_CLOCK_SLEW = 50
 export FLOW_ECO_SLEW_MARGIN = 10
-# The route after the repair cost eco_1 up to 20.1 ps of setup and 14.3 ps of hold against the
-# estimates the repair had used. Hold misses are mended only here, since a flavour swap adds
-# no delay to an LVT path, so the hold margin covers that shift in full.
-export FLOW_ECO_SETUP_MARGIN = 12
-export FLOW_ECO_HOLD_MARGIN = 15
-# route_1's count fell by only a few a pass after the fourth, at 1 to 4 minutes a pass. The
-# bound keeps such a run to a known time. route_2 needed 9 passes.
+export FLOW_ECO_SETUP_MARGIN = 5
+export FLOW_ECO_HOLD_MARGIN = 5
+export FLOW_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 export FLOW_ECO_ROUTE_END_ITERATION = 30

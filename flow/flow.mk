@@ -79,12 +79,16 @@ flow-global-route: flow-cts
 flow-detail-route: flow-global-route
 	$(call flow_stage,5_2_route)
 
-# The routed block is mended against its extracted parasitics: the clock tree first, then slew,
-# setup and hold, then a detailed route of the whole block and fill cells, and in a second
-# session flavour swaps for what the route left. Both stand in for the flow's fill stage.
+# The routed block is mended against its extracted parasitics, which a session of its own
+# writes: the clock tree first, then slew, setup and hold, with an incremental route of the
+# nets that the change touched and fill cells, and in a further session flavour swaps for what
+# that route left. These stand in for the flow's fill stage.
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_ROOT)/flow/scripts/eco.tcl \
-		$(FLOW_ROOT)/flow/scripts/eco_clock.tcl $(FLOW_ROOT)/flow/scripts/eco_swap.tcl \
-		$(FLOW_ROOT)/flow/scripts/spef_without.py
+		$(FLOW_ROOT)/flow/scripts/eco_extract.tcl $(FLOW_ROOT)/flow/scripts/eco_clock.tcl \
+		$(FLOW_ROOT)/flow/scripts/eco_swap.tcl $(FLOW_ROOT)/flow/scripts/spef_without.py \
+		$(FLOW_ROOT)/flow/scripts/hold_buffers.tcl $(FLOW_ROOT)/flow/scripts/endpoint_slacks.tcl \
+		$(FLOW_ROOT)/flow/scripts/via_resistance.tcl
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=5_3_eco_swap
 

@@ -64,6 +64,11 @@ estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 source $::env(FLOW_SCRIPTS)/port_clock.tcl
 source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
+
+# The balancing and the port mending moved the mean arrival, so the budgets are read again
+# before the repair.
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
 report_clock_skew
 report_tns
 report_worst_slack -max

@@ -3,14 +3,9 @@ load_design 5_2_route.odb 5_1_grt.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_SCRIPTS)/clock_procs.tcl
 source $::env(FLOW_SCRIPTS)/port_registers.tcl
+source $::env(FLOW_SCRIPTS)/endpoint_slacks.tcl
+source $::env(FLOW_SCRIPTS)/hold_buffers.tcl
 set block [ord::get_db_block]
-
-# The technology LEF gives the cuts no resistance. They get the platform's via values before
-# extraction, as its estimates use.
-set tech [ord::get_db_tech]
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2} {
-  [$tech findLayer $layer] setResistance $ohms
-}
 
 # The port budgets count from the mean clock arrival that the constraints find when they are
 # read, so they are read again after each new set of parasitics.
@@ -34,14 +29,12 @@ proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
 }
 
-# extracted parasitics of the routed block
+# extracted parasitics of the routed block, from a session of their own
 set ::clock_tree_built 1
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 set routed_spef $::env(RESULTS_DIR)/5_3_eco_routed.spef
-write_spef $routed_spef
 read_parasitics $routed_spef
 report_slack "routed"
+write_endpoint_slacks $::env(RESULTS_DIR)/5_3_routed_slacks.txt
 
 # cells and nets as routed, to find what the change touches
 set placed [dict create]
@@ -55,6 +48,8 @@ foreach net [$block getNets] {
 source_env_var_if_exists FASTROUTE_TCL
 global_route -start_incremental
 
+set ::clock_mend_window $::env(FLOW_ECO_PORT_WINDOW)
+set ::clock_mend_slew $::env(FLOW_ECO_CLOCK_SLEW)
 source $::env(FLOW_SCRIPTS)/eco_clock.tcl
 
 # An edited net keeps no extracted parasitics. Every net is estimated from placement, and the
@@ -79,6 +74,7 @@ report_slack "clock tree mended"
 repair_design -slew_margin $::env(FLOW_ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+insert_hold_buffers $::env(FLOW_ECO_HOLD_MARGIN) $::env(FLOW_HOLD_BUFFER) 4 25
 report_slack "repaired"
 
 # Cells as routed stay locked, so that the legalizer moves only what the change added or resized.
@@ -98,27 +94,45 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-set changed 0
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $placed $name] || [dict get $placed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    incr changed
+    lappend changed $inst
   }
 }
+
+# Only the nets whose pins changed, and those on a cell that was added, resized or moved, lose
+# their wires and are routed again. The rest keep the first route's wires.
+set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set listing [open $::env(RESULTS_DIR)/5_3_eco_nets.txt w]
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts $listing $name
+}
+close $listing
 global_route -end_incremental
 global_connect
-
-# The router, given a routed block, laid new wires over the old ones on every net (1.26 million
-# markers at 30% of the first pass). Every signal wire goes, the guides stay, and the block is
-# routed again as a whole.
-set nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr nets
-  }
-}
-utl::info FLW 930 "$changed cells added, resized or moved, $nets nets to route again"
+utl::info FLW 930 "[llength $changed] cells added, resized or moved, [dict size $touched] nets to route again"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter $::env(FLOW_ECO_ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1
@@ -138,6 +152,7 @@ orfs_write_db $::env(RESULTS_DIR)/5_3_filled.odb
 # Extraction rewrites the router's wires in memory and drops their patches. eco_1 wrote its
 # database after it, and the router's checker then found 36,467 markers where the route had
 # left none, so nothing is written after this point.
+source $::env(FLOW_SCRIPTS)/via_resistance.tcl
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_3_eco.spef
 read_parasitics $::env(RESULTS_DIR)/5_3_eco.spef

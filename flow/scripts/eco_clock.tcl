@@ -1,10 +1,10 @@
-# The routed wires moved registers on port paths up to 45 ps further from the mean arrival than
-# the tree step had left them, and drew some leaves long enough for a slow edge at their clock
-# pins. The step is repeated here on extracted parasitics. Every decision is taken from the
-# routed timing before the first edit, since an edited net has no parasitics until it is routed
-# and extracted again.
-set window $::env(FLOW_ECO_PORT_WINDOW)
-set slew_limit $::env(FLOW_ECO_CLOCK_SLEW)
+# Routed wires move registers on port paths away from the mean arrival that the tree step left
+# (up to 45 ps in eco_1), and draw some leaves long enough for a slow edge at their clock pins.
+# The step runs on the global route's estimates and again on the extraction. Every decision
+# is taken from the timing before the first edit, since an edited net has no parasitics until
+# it is routed again. The caller sets the window and the slew limit.
+set window $::clock_mend_window
+set slew_limit $::clock_mend_slew
 
 # registers on port paths, against the mean arrival of all registers
 set ::eco_port_registers [dict create]
@@ -202,7 +202,7 @@ dict for {name net} $splits {
     incr sy [lindex $load 3]
   }
   set buffer_name "eco_clock_split_[incr split_count]"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUF_LIST)] $buffer_name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(FLOW_CLOCK_BUFFER)] $buffer_name]
   set branch [odb::dbNet_create $block "${buffer_name}_net"]
   $branch setSigType CLOCK
   [$buffer getFirstInput] connect [[[$driver getInst] getFirstInput] getNet]
