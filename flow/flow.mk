@@ -27,7 +27,7 @@ flow_stage = $(FLOW_ORFS) $(if $(FORCE),do-$(1),$(FLOW_RESULTS)/$(1).odb)
 
 .PHONY: flow-views flow-synth flow-floorplan flow-macros flow-taps flow-pdn flow-scan \
 	flow-global-place flow-resize flow-detail-place flow-place flow-cts flow-global-route flow-detail-route flow-eco flow-final flow-check flow-check-negative flow-clock-check flow-clock-check-negative flow-check-final flow-handoff flow-timing flow-view-trial \
-	flow-picture flow-clean
+	flow-picture flow-picture-negative flow-clean
 
 flow-views: $(FLOW_VIEWS)/fakeram_256x128_wide.lef
 
@@ -152,18 +152,15 @@ flow-view-trial:
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/view_trial.tcl RUN_LOG_NAME_STEM=view_trial \
 		FLOW_TRIAL_DB=$(or $(FLOW_TRIAL_DB),3_place.odb)
 
-# a picture of the block at a stage
+# a picture of the block at a stage, cells coloured by unit and macros named
 FLOW_PICTURE_STAGE ?= 3_place
-FLOW_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef \
-	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_*.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
-	$(FLOW_VIEWS)/*.lef
 
 flow-picture:
-	echo 'read_db $(FLOW_RESULTS)/$(FLOW_PICTURE_STAGE).odb; write_def $(FLOW_WORK)/picture.def' > $(FLOW_WORK)/write_def.tcl
-	openroad -exit -no_splash $(FLOW_WORK)/write_def.tcl > $(FLOW_LOGS)/write_def.log
-	$(PYTHON_EXE) $(FLOW_ROOT)/flow/scripts/layout_picture.py --def $(FLOW_WORK)/picture.def \
-		--lef $(foreach lef,$(FLOW_PICTURE_LEFS),"$(lef)") --out $(FLOW_REPORTS)/$(FLOW_PICTURE_STAGE).png
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/scripts/layout_picture.py --odb $(FLOW_RESULTS)/$(FLOW_PICTURE_STAGE).odb \
+		--out $(FLOW_REPORTS)/$(FLOW_PICTURE_STAGE).png
+
+flow-picture-negative:
+	PYTHON_EXE=$(PYTHON_EXE) sh $(FLOW_ROOT)/tests/picture/picture_negative.sh $(FLOW_RESULTS) $(FLOW_WORK)/picture_negative
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports
