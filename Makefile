@@ -29,11 +29,11 @@ bench: flow-views
 function: flow-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/function
 
-early: flow-place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
+early: flow-global-place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/$(FLOW_CHECK_STAGE).odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # the test command of the project, run by CI
-test: model-test cases-check function four-state four-state-negative flow-place flow-check flow-check-negative early
+test: model-test cases-check function four-state four-state-negative flow-global-place flow-check flow-check-negative early
 
 # feed points where the chip's M8 grid crosses the block's M7 straps
 feed-points:
@@ -56,3 +56,15 @@ signoff: flow-final flow-handoff feed-points
 
 clean: flow-clean
 	rm -rf build/signoff
+
+# the late change applied to a copy of the tracked files
+# Git must not find the repository around the copy, since inside one it applies only the paths below the current folder.
+ECO_TREE := build/eco/tree
+ECO_PATCHES := eco/rtl.patch eco/model.patch
+
+.PHONY: eco-tree
+eco-tree:
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(ECO_TREE)
+	cd $(ECO_TREE) && GIT_CEILING_DIRECTORIES=$$(cd .. && pwd -P) git apply $(addprefix $(CURDIR)/,$(ECO_PATCHES))

@@ -98,11 +98,14 @@ flow-eco: flow-detail-route $(FLOW_RESULTS)/5_3_fillcell.odb
 flow-final: flow-eco
 	$(FLOW_ORFS) $(FLOW_LOGS)/6_report.log $(FLOW_RESULTS)/6_final.gds
 
+# The floorplan and scan checks and the early sign-off run read the globally placed database,
+# which has the chains stitched, so that CI stops before legalization.
+FLOW_CHECK_STAGE ?= 3_3_place_gp
+
 flow-check:
-	$(PYTHON_EXE) $(FLOW_ROOT)/scripts/floorplan_check.py --odb $(FLOW_RESULTS)/3_place.odb \
+	$(PYTHON_EXE) $(FLOW_ROOT)/scripts/floorplan_check.py --odb $(FLOW_RESULTS)/$(FLOW_CHECK_STAGE).odb \
 		--config $(FLOW_ROOT)/flow/config.mk --flow-makefile $(FLOW_ROOT)/flow/flow.mk \
 		--reports $(FLOW_REPORTS)
-	FLOW_GRID_DB=$(FLOW_RESULTS)/3_place.odb openroad -exit -no_splash $(FLOW_ROOT)/flow/scripts/grid_check.tcl
 
 flow-timing:
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/unit_paths.tcl RUN_LOG_NAME_STEM=unit_paths \
@@ -141,11 +144,13 @@ flow-clock-check-negative:
 	grep -q '^FAIL port register ' $(FLOW_LOGS)/clock_check_broken.log
 	! grep -q '^clock check: 0 failed' $(FLOW_LOGS)/clock_check_broken.log
 
-# the floorplan targets again on the final database
+# the floorplan targets again on the final database, and the supply connectivity of every
+# cell, which needs legal placement
 flow-check-final:
 	$(PYTHON_EXE) $(FLOW_ROOT)/scripts/floorplan_check.py --odb $(FLOW_RESULTS)/6_final.odb \
 		--config $(FLOW_ROOT)/flow/config.mk --flow-makefile $(FLOW_ROOT)/flow/flow.mk \
 		--reports $(FLOW_REPORTS)
+	FLOW_GRID_DB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_splash $(FLOW_ROOT)/flow/scripts/grid_check.tcl
 
 # pin access and a global route to the wide views' pins
 flow-view-trial:
@@ -175,14 +180,14 @@ flow-check-negative:
 	sed -e 's/^export MAX_ROUTING_LAYER = M7$$/export MAX_ROUTING_LAYER = M9/' \
 		-e 's/^export FLOW_UTILIZATION = 0.54$$/export FLOW_UTILIZATION = 0.60/' \
 		$(FLOW_ROOT)/flow/config.mk > $(FLOW_BROKEN)/config.mk
-	FLOW_BROKEN_INPUT=$(FLOW_RESULTS)/3_place.odb FLOW_BROKEN_OUTPUT=$(FLOW_BROKEN)/3_place.odb \
+	FLOW_BROKEN_INPUT=$(FLOW_RESULTS)/$(FLOW_CHECK_STAGE).odb FLOW_BROKEN_OUTPUT=$(FLOW_BROKEN)/$(FLOW_CHECK_STAGE).odb \
 		openroad -exit -no_splash $(FLOW_ROOT)/flow/scripts/break_floorplan.tcl > $(FLOW_BROKEN)/break.log
-	! $(PYTHON_EXE) $(FLOW_ROOT)/scripts/floorplan_check.py --odb $(FLOW_RESULTS)/3_place.odb \
+	! $(PYTHON_EXE) $(FLOW_ROOT)/scripts/floorplan_check.py --odb $(FLOW_RESULTS)/$(FLOW_CHECK_STAGE).odb \
 		--config $(FLOW_BROKEN)/config.mk --flow-makefile $(FLOW_ROOT)/flow/flow.mk \
 		--reports $(FLOW_REPORTS) > $(FLOW_BROKEN)/settings.log
 	grep 'FAIL settings: top routing layer' $(FLOW_BROKEN)/settings.log
 	grep 'FAIL settings: utilization' $(FLOW_BROKEN)/settings.log
-	! $(PYTHON_EXE) $(FLOW_ROOT)/scripts/floorplan_check.py --odb $(FLOW_BROKEN)/3_place.odb \
+	! $(PYTHON_EXE) $(FLOW_ROOT)/scripts/floorplan_check.py --odb $(FLOW_BROKEN)/$(FLOW_CHECK_STAGE).odb \
 		--config $(FLOW_ROOT)/flow/config.mk --flow-makefile $(FLOW_ROOT)/flow/flow.mk \
 		--reports $(FLOW_REPORTS) > $(FLOW_BROKEN)/design.log
 	grep 'FAIL orientation fakeram_256x128_wide' $(FLOW_BROKEN)/design.log
