@@ -1,0 +1,341 @@
+Coloane-SCRB failing device per rank
+====================================
+
+This document specifies the one late change to the signed-off block. The trial unit counts the corrections of each device position in each rank, marks a position that has been corrected 16 times as failing, reports it once to the RAS agent, and from then on tries the marked device first on every failing line of that rank. It amends *Coloane-SCRB specification* and *Coloane-SCRB interface*, whose text holds wherever this document says nothing else. The change is delivered as patches against the frozen tree, and nothing that can be seen at the ports changes for a rank with no marked position, except the failing-device event itself.
+
+The block was built for this change. Every failing line carries its rank, address bits [33:32], and its slot into its trial context, the candidate queue takes a first candidate for each line, and the event format reserves code 0xC. The first candidate stays tied to 0, and the marks give the order of the candidates after it.
+
+Function
+--------
+
+Correction counters
+~~~~~~~~~~~~~~~~~~~
+
+The trial unit keeps one correction counter for each of the 4 ranks and 10 device positions. A counter is 5 bits wide and stops at 16. It advances by one when the trial unit places the corrected release of a line of that rank whose rebuilt share is that device, which is the same instant at which the line's correction is passed to the correction records. A parity repair counts for device 9, and a line corrected by its MAC share counts for device 8.
+
+Only corrected releases count. A line that is poisoned or abandoned does not count, so a line that is abandoned and corrected on a later pass counts once. A corrected release counts even when it transfers after the line's lock timeout and the scheduler discards the write-back, since the block cannot see that. The counters do not depend on the key ID, the region or the line address beyond its rank.
+
+Marks
+~~~~~
+
+A position is marked for its rank when its counter stands at 16. The mark is the counter's top bit, so it needs no flip-flop of its own. The counter of a marked position no longer changes. Marks are used for the candidate order and the early decision described below, and only for lines of their own rank. Device 9 can be marked and reported, but its mark changes no order, since a parity repair is decided at the verdict.
+
+Marks and counters are cleared only by reset. No configuration packet reads or clears them. The RAS agent is expected to spare the failing device and then reset the channel, which clears every mark.
+
+Failing-device event
+~~~~~~~~~~~~~~~~~~~~
+
+The counter that reaches 16 sets the pending bit of its rank and position in the same cycle. A pending bit asks for one failing-device event and is cleared when that event enters the event queue. The event is therefore sent exactly once for each rank and position between two resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits of ``w_evt_data``
+     - Field
+     - Value
+   * - [63:60]
+     - code
+     - 0xC, failing device
+   * - [58:55]
+     - device
+     - position that reached 16 corrections, 0 to 9
+   * - [33:32]
+     - rank
+     - rank of the lines that were corrected
+   * - all others
+     - zero
+     -
+
+Failing-device events are never dropped. A pending bit waits while the event queue is full, however long ``w_evt_ready`` is held low, and the trial unit never waits for it. When several bits are pending, the event of the lowest rank goes first, and within a rank the lowest device. The order among the sources of the event queue becomes the following, with the failing-device reports new in the second place.
+
+#. Poison reports, lowest key ID first, with the cycle after each report left empty as before.
+#. Failing-device reports, lowest rank and device first. A taken report is followed by one cycle in which no failing-device report is offered, while its pending bit clears.
+#. Responses to configuration reads.
+#. The events lost event.
+#. The droppable events, in their order of the interface document.
+
+A failing-device report thus never comes between two poison reports that are pending together, and a configuration read waits behind the failing-device reports as it waits behind poison reports. A failing-device event is not counted in the events lost count and never causes one.
+
+The report is placed three cycles after the trial unit places the corrected release that brought the counter to 16. With ``w_evt_ready`` high, an empty queue and no poison report pending, ``w_evt_valid`` rises with the event two cycles after ``n_rel_valid`` rises with that release, and the event comes before the correction event of the same release, which the correction records hold back for their lookup. The release arbiter may offer the release later than that, so the bench must accept the event at any time after the 15th corrected release of the rank and device has transferred, and must see it offered no later than 2 cycles after the 16th is first offered, plus the time that the events already in the queue or ahead of it by the order above take to leave.
+
+Candidate order
+~~~~~~~~~~~~~~~
+
+A failing line takes the marks of its rank as they stand at its handover from the check unit to the trial unit, and keeps them until it is decided. The marks are written into the line's trial context with its other fields, so a mark that is set while the line is in the trial unit applies only to later lines.
+
+For a line whose rank has marked data positions (0 to 7), the marked data candidates are issued first, lowest position first. The line's other data candidates follow right behind them in natural order, lowest first. A line with the marks 2 and 6, for example, is issued as 2, 6, 0, 1, 3, 4, 5, 7. The line still takes its eight issue slots in the candidate queue, and those slots are the ones that the queue would give it without any mark. Only the order of the candidates within the line changes. A line whose marked candidates all miss therefore keeps the schedule of an unmarked line, is decided after all eight results as before, and every deadline and the F_max bound hold as derived in *Coloane-SCRB specification*. A line of a rank with no marked data position is issued 0 to 7 as before.
+
+Decision
+~~~~~~~~
+
+Once every marked data candidate of a line has its result, the line is decided at once when exactly one of its marked candidates matches. The marked candidates are the marked data candidates and, when the MAC position is marked, candidate 8, whose result is known from the verdict. The line is then corrected with the matching device. Its candidates still queued are cancelled, and the results of its candidates still in the lanes are discarded when they come out. The round that was already assigned to the line when it is decided still runs, and the next line's candidates follow from the round after it.
+
+When no marked candidate matches, or more than one does, the line waits for all its results, and the rule of the interface document decides over all nine candidates. Exactly one match corrects the line, and none or more than one poisons it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Marked candidates that match
+     - Outcome
+   * - exactly one
+     - corrected with that device, as soon as the marked data candidates are done
+   * - none
+     - usual rule over all nine candidates after all eight data results
+   * - two or more
+     - usual rule over all nine candidates, which then poisons, since two candidates match
+
+A marked MAC position is accepted at the verdict. When the line's rank has the MAC position marked and no marked data position, and candidate 8 matches, the trial unit takes the line as corrected with device 8 at its handover, as it takes a parity repair, and the line never enters the lanes. When the rank also has marked data positions, candidate 8 waits for them as described above.
+
+A parity repair, MAC match with a nonzero syndrome, is decided at the verdict as before, whatever the marks. A MAC mismatch with a zero syndrome is poisoned at the verdict as before.
+
+Accepting a marked match skips the test that no other candidate matches, and it does so only for a device already known to fail in that rank. For another candidate to match as well, the rebuilt hash of a second share would have to equal the MAC, which for a random error has a chance of 2^-64. The bench shows the rule with a domain whose hash key is 1, where all nine candidates of a line with one bad share match, so that one marked device decides the line and two marked devices poison it.
+
+Reset
+~~~~~
+
+Reset clears every counter, mark and pending bit, and the failing-device report that was offered. A pending report that had not entered the queue is lost with the queue's contents, and the position is reported again only once it has reached 16 corrections again. The internal reset, ``rst_n`` registered twice, clears them on the same edges as the rest of the block, so from the first transfer that the block takes after reset (in the cycle after edge 4 of the release, as *Coloane-SCRB interface* counts it) no line is ordered by a mark and the first correction counts one.
+
+Interface changes
+-----------------
+
+The ports of the block do not change. The event table of *Coloane-SCRB interface* gains code 0xC as given above, which this version sends, and the failing-device report joins poison reports and configuration responses among the events that are never dropped. Nothing else at the ports changes. The failing-device report crosses from the trial unit to the domain and event unit on four new internal signals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 8 56
+
+   * - Signal
+     - From
+     - Width
+     - Function
+   * - ``device_report_valid``
+     - trial unit
+     - 1
+     - A failing-device report is offered. Driven from a flip-flop.
+   * - ``device_report_device``
+     - trial unit
+     - 4
+     - Device of the offered report, from a flip-flop.
+   * - ``device_report_rank``
+     - trial unit
+     - 2
+     - Rank of the offered report, from a flip-flop.
+   * - ``device_report_taken``
+     - event unit
+     - 1
+     - The report enters the event queue in this cycle. Combinational, from the queue's fill level and the poison report search, as the poison report's own take.
+
+The domain and event unit changes only in its push order, where one branch is added after the poison reports, and in these four ports. Its registers, clock gates and the queue are unchanged.
+
+Design
+------
+
+The change is one new module, ``device_marks``, instantiated in the trial unit as ``u_device_marks``. It holds every new flip-flop. The trial unit keeps its registers, clock gates and port registers by name, and its edits are at the module's connections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 10 52
+
+   * - Register in ``u_device_marks``
+     - Count
+     - Bits
+     - Function
+   * - ``count``
+     - 40
+     - 5
+     - Correction counter of a rank and position, index 10 r + d. Bit 4 is the mark. Cleared by reset.
+   * - ``pending``
+     - 40
+     - 1
+     - Failing-device report pending, same index. Cleared by reset.
+   * - ``report_valid``
+     - 1
+     - 1
+     - Report offered to the event unit. Cleared by reset.
+   * - ``report_rank``, ``report_device``
+     - 1
+     - 6
+     - Fields of the offered report, the lowest pending index.
+   * - ``set_marks``
+     - 2
+     - 9
+     - Marks of positions 0 to 8 of the line in each of the two line sets, loaded when the set's context is read.
+   * - ``set_epoch``
+     - 2
+     - 1
+     - Toggles at each load of its set. Cleared by reset.
+   * - ``pending_epoch``, ``current_epoch``, ``compare_epoch``
+     - 3
+     - 2
+     - The epoch of the set whose candidate each lane holds, moved with the lane's set index.
+
+That is 200 counter bits, 40 pending bits, 7 report bits, 18 bits of set marks and 8 epoch bits, 273 flip-flops, against the plan's room for about 240. The 33 beyond the plan are the report register, the set marks and the epochs, which the early decision and cancel need. All 273 are on the ungated clock with load enables. None belongs to an existing clock gate's enable. The counters in particular count on the ungated clock, since parity repairs and MAC acceptances arrive while the lanes and their gates are idle.
+
+Synthesis of the module alone with Yosys, mapped to the ASAP7 LVT cells at the slow corner without DFFHQx4, gives 1,507 cells and 174 um2, of which the 273 flip-flops take 80 um2. That is about 5% of the trial unit's area and 1.6% of the block's, before scan replacement. The flow's own synthesis was not run on the change.
+
+The module's connections in the trial unit are these.
+
+* The counters watch the trial unit's outcome register (``outcome_valid``, ``outcome_kind``, ``outcome_device`` and ``outcome_address[33:32]``). A corrected outcome is exactly a corrected release.
+* At the handover the module gives the rank's marks of positions 0 to 8, which go into bits [38:30] of the high trial-state word, and the MAC acceptance, which makes the line wait for its write-back as a parity repair does, with device 8.
+* When the line load reads the context, the marks go to the set being loaded. The module gives each set's candidate order, position to device, which replaces the position in the candidate assignment. The first candidate is still added in front of it and is still 0.
+* The module gives each set's early decision, which completes the set, and the mask of candidates that the decision counts, which is the marked candidates for an early decision and all nine otherwise.
+* An early decision of the set that is being issued, with candidates still queued, moves the issue to the next set, as the issue of its last candidate would.
+* A lane's result is written to its set only when the lane's epoch equals the set's, so a result of a cancelled line never lands in a later line of the same set.
+
+Rates and bounds
+----------------
+
+The figures are for two lanes, F_max = 6, the bench's read latency of 116 cycles and partners that do not stall. They follow from the schedule of the RTL, cycle by cycle, and the runs on the patched tree agree with them within 0.2 cycles a line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Step of a failing line (cycles)
+     - Unmarked
+     - Marked
+     - Note
+   * - request to first beat (read latency)
+     - 116
+     - 116
+     - bench
+   * - three more beats
+     - 3
+     - 3
+     -
+   * - last beat to handover, no hash waiting
+     - 14
+     - 14
+     - 25 with waiting
+   * - handover to the set loaded
+     - 5
+     - 5
+     -
+   * - set loaded to decision
+     - 39
+     - 14
+     - four rounds, or one round and the result
+   * - decision to first write-back beat
+     - 6
+     - 6
+     -
+   * - four beats to the release transfer
+     - 6
+     - 6
+     -
+   * - release transfer to the next request
+     - 3
+     - 3
+     - admission
+   * - hold of one in-flight entry
+     - 192
+     - 167
+     -
+   * - cycles a line with 6 entries
+     - 32.0
+     - 27.8
+     - hold / F_max
+
+Before the mark the lanes limit a rank in which every line fails. Each line takes eight candidates on two lanes, four rounds of 8 cycles, so the lanes take a line every 32 cycles, and at 116 cycles of latency a line's hold of 192 cycles gives the same 32 cycles a line. After the 16th correction a line needs one round on the lanes for its marked candidate, and its decision comes while its second round, already assigned, runs. A marked line thus holds the lanes for two rounds, 16 cycles, and admission limits the rate. An in-flight entry is held for the read latency plus 51 cycles, 167 in all, and six entries give one line every 167 / 6 = 27.8 cycles, 13% fewer cycles than before. The clean-line figure of 24 cycles does not apply, since a failing line holds its entry 23 cycles longer than a clean one. In general the marked rate is (L + 51) / 6 for a read latency L of at least 45 cycles, below which the lanes' 16 cycles limit it.
+
+A failing line, counted from its last read beat to its release, takes 70 cycles unmarked and 45 marked when no other line is ahead of it. The worst case of *Coloane-SCRB specification*, 246 cycles, still holds for every line, marked or not, since no line takes more issue slots than before and a cancel only brings later lines forward. For a marked line that is decided by its mark, with every line ahead of it in the trial unit decided by a mark too, as with one dead device in a rank, the bound is
+
+   25 + (F_max - 1) x 19 + 31 + R + W = 25 + 95 + 31 + 8 + 8 = 167 cycles
+
+where 19 cycles is the most that one marked line ahead holds the trial unit. That is the longer of its two rounds on the lanes, 16 cycles, and its use of the line-buffer port, 3 cycles from the write-back's start to its offer, W = 8, four beats, one cycle to hand on the release and three in which the next line's load holds the port, 19 cycles in all. The 31 cycles are the marked line's own handover to release transfer. The bound is 79 cycles under the unmarked worst case and 89 under the lock timeout. It holds only while the lines ahead are decided by their marks. A marked line queued behind lines whose marked candidates miss, or behind lines of other ranks, has the unmarked bound of 246 cycles.
+
+Verification
+------------
+
+Each review finding is answered by a check that fails if the fault comes back. The reference model decides lines with marks and generates two new cases, ``failing`` and ``marks``, and the bench runs on them are written from this document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Id
+     - Requirement
+     - Check
+   * - E1
+     - Marked candidates first, then the line's others in natural order. A marked match cancels the queued candidates and discards the results in flight. A miss keeps the unmarked schedule.
+     - Case ``failing`` at the bench's latency of 116 cycles with F_max lines in flight. Every release transfers within 256 cycles of the line's last beat, every line has the outcome of ``lines_expect.hex``, and lines 40 to 43, whose marked candidate misses, are corrected with their own device.
+   * - E2
+     - Failing-line rate before and after the mark.
+     - Case ``failing``. The bench prints ``FIGURE failing_cycles_per_line_before``, the mean spacing of the requests from the 7th request of the run to the last request before the failing-device event transfers, and ``FIGURE failing_cycles_per_line_after``, the same from the 7th request after that event to the last request of the run. Each window is cut to a whole number of turns of six requests. Expected 32.0 and 27.8, each within 0.5.
+   * - E3
+     - All marked data candidates go first. Exactly one marked match decides, otherwise the usual rule. Two marked devices that both match poison.
+     - Case ``marks``, whose lines under hash key 1 match on all nine candidates. Those of rank 1 (marks 2 and 6) are poisoned, those of rank 3 (mark 4 alone) are corrected with device 4, those of rank 0 (mark 8 alone) are corrected with device 8 at the verdict, and those of rank 2 (marks 5 and 8) are poisoned, since a marked MAC is not accepted while a marked data candidate is queued. The order within a line is checked by the module's own bench, and at the ports only through the timing of E1.
+   * - E4
+     - New flip-flops in one module, for the layout ECO's scan conversion.
+     - All 273 new flip-flops are in ``device_marks``, instance ``u_trial_unit.u_device_marks``, as synthesis of the module counts them. The module's own bench, eco/unit/device_marks_tb.sv, checks its function.
+   * - E5
+     - Existing registers, gates and port registers kept by name. New flops on the ungated clock or an existing gate of theirs. Parity repairs while the lanes idle count.
+     - The patch renames and removes nothing in the trial unit. Case ``marks`` reports device 9 of rank 1 after 16 parity repairs, the first failing lines of the run, while the lanes idle.
+   * - E6
+     - About 240 flip-flops, count stated.
+     - 273, as in the register table, counted by synthesis of the module.
+
+The module's own bench is run by eco/unit/run.sh on a patched tree. It checks that a counter reports once at its 16th correction and never again, that poisoned and abandoned outcomes do not count and parity repairs do, that held reports leave lowest rank and device first, the marks and MAC acceptance at the handover, the order 2, 6, 0, 1, 3, 4, 5, 7 for marks 2 and 6, the early decision for one, two and no marked matches, the cancel of queued candidates, the discard of a result from an earlier load of a set, and reset. The script then runs the bench on a copy of the module that sets the pending bit at the 15th correction and requires that run to fail.
+
+The cases follow the rules of the testbench cases' description. Both set params[7], so with ``w_evt_ready`` held high the events of a run equal the model's as a multiset.
+
+``failing``
+   One region of 64 lines in rank 2 under key ID 0x3C with 192 credits, three passes. Device 3 reads zero on every line and takes no write (dead device mask 0x008), so every line is corrected with device 3, except lines 40 to 43, whose word c3 is zero and which instead have one bad share on devices 5, 0, 7 and 8. These four are corrected with their own device on the first pass, after the mark, and read clean afterwards. The run sends one failing-device event, 0xC180000200000000, device 3 of rank 2.
+
+``marks``
+   Eight regions of 64 lines with 1,024 credits, each walked twice in index order. Regions 0 to 3 are under key ID 0x51 with a random hash key. Region 0 in rank 1 starts with 16 lines with a bad parity share, then 16 with a bad device 2 and 16 with a bad device 6. Region 1 in rank 3 has 16 lines with a bad device 4, region 2 in rank 0 16 lines with a bad MAC share, and region 3 in rank 2 16 lines with a bad device 5 and 16 with a bad MAC share. Their first passes mark devices 9, 2 and 6 of rank 1, device 4 of rank 3, device 8 of rank 0 and devices 5 and 8 of rank 2, seven failing-device events. Regions 4 to 7 are under key ID 0x52, whose hash key is 1. Region 4 in rank 1 has four lines with a bad device 2 and one with a bad device 7, poisoned on both passes. Region 5 in rank 3 has four lines with a bad device 4, corrected with device 4. Region 6 in rank 0 has four lines with a bad MAC share, corrected with device 8 at the verdict. Region 7 in rank 2 has four lines with a bad MAC share and two with a bad device 5, poisoned on both passes. Without the marks the eight lines of regions 5 and 6 would be poisoned too. The faulty lines of regions 4 and 7 start at line 16, clear of the first lines of a region, which the block may read once more while it moves to the next region.
+
+The existing runs ``dead`` and ``repeat`` use the case ``dead``, in which device 6 of rank 3 is corrected 192 times. On the patched tree that case's events include 0xC300000300000000, and the model's regenerated ``events.hex`` has it. The bench's event check, which now rejects code 0xC as never sent and its device and rank bits as outside the fields, must accept the failing-device event with the fields above and match it against the case's events.
+
+Open points
+-----------
+
+* The existing bench fails the ``dead`` and ``repeat`` runs on the patched tree, only because it rejects the failing-device event, until its event check is extended as stated above.
+* A line whose rank has a marked device and whose bad share is another device is corrected with the marked device whenever the marked candidate matches too. For a random error this has a chance of 2^-64 per line, but for a degenerate hash key, as H = 1 in the bench, it writes back a wrong share that then reads as consistent. The cases keep such lines out.
+* The flip-flop count is 273 against the plan's room for about 240.
+* The bound of 167 cycles for marked lines is derived from the schedule, not proved. The pipeline model of *Coloane-SCRB protocol models* does not model marks. At four lanes the line-buffer port, at 19 cycles a line, would pace marked lines more slowly than the lanes, so the bound is stated for the two lanes that are built.
+* The argument that a cancel never delays a later line, on which the unchanged bound of 246 cycles rests for marked ranks, is a reading of the schedule and is not checked by a model.
+* The new paths through the mark order, the early decision and the epoch compare were not timed. The order and the early decision each add a few levels of logic ahead of registers that the lanes' pipeline already loads.
+
+Runs
+----
+
+The patched tree was made by ``make eco-tree`` in a clone of the repository, once with build/ as a folder inside the clone and once as a link out of it. Both patches applied, and a copy of the RTL patch with one context line changed made the target fail. Every run below is on that tree, with at most two cores.
+
+Verilator's lint with -Wall reports nothing on ``device_marks`` alone. On the whole design it reports the nine warnings of the frozen RTL, five empty pin connections and four partly unused signals, and no new one. Yosys reads the design with read_slang and synthesizes it, 76,551 generic cells. The reference model's 40 self-tests pass, and ``generate_cases.py --check`` finds the committed cases equal to a fresh run. The four-state check and its negative pass. The module's bench passes and fails the broken copy, as required.
+
+The sign-off command's lock, design and bench groups gave these results beside those of the frozen tree. The design group passes on both, and the lock group had nothing to compare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Result
+     - Frozen tree
+     - Patched tree
+   * - bench runs passed
+     - 12 of 12
+     - 10 of 12
+   * - ``FIGURE failing_cycles_per_line`` of the ``dead`` run
+     - 32.00
+     - 27.87
+   * - ``FIGURE repair_cycles`` of the ``dead`` run
+     - 159
+     - 159
+   * - ``FIGURE cycles_per_line`` of the ``workload`` run
+     - 22.86
+     - 22.86
+
+The ``dead`` and ``repeat`` runs fail on the patched tree with three errors each, all on the failing-device event of device 6 in rank 3::
+
+   BENCH FAIL cycle 807 dead: event 0xc300000300000000 has bits set outside its fields
+   BENCH FAIL cycle 807 dead: event 0xc300000300000000 has a code that is never sent
+   BENCH FAIL cycle 5997 dead: model event 0xc300000300000000 did not arrive
+
+Their releases are all corrected with device 6 and within their deadlines. The worst repair time stays 159 cycles, since it falls on a line before the mark.
+
+A scratch copy of the bench, which accepts code 0xC and adds runs for the two new cases, was used to compare the patched RTL with the model and is not part of the change. With it the ``failing``, ``marks`` and ``dead`` runs pass, with events equal to the model's as multisets. The request spacing of ``failing`` over the windows of E2 is 31.9 cycles before the mark and 27.7 after it. With returns held back and sent in bursts of six at latencies of 16 to 60 cycles, the longest time from a marked line's last beat to its release in ``dead`` is 85 cycles, and 107 cycles with every write-back and release stalled for 8 cycles, against the bound of 167. In ``failing`` under the same stalls a marked line queued behind lines 40 to 43 took 145 cycles, within the unmarked bound of 246.
+
+Not run are the mutant, coverage and gate-level groups, which need the bench to pass first, the flow's synthesis, static timing, the layout ECO, the Murphi models and the bench runs that answer E1 to E3.
