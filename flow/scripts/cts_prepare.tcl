@@ -1,4 +1,7 @@
-# Clock wires run on M5 and M6, whose resistance is far below the platform's default estimate.
+# Wire RC fitted to an extraction of the routed block replaces the platform's values from here
+# on. Clock wires run on M5 and M6, whose resistance is far below the platform's default
+# estimate.
+source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 set_wire_rc -clock -layer M5
 
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the

@@ -65,6 +65,7 @@ close $edited
 exec $::env(PYTHON_EXE) $::env(FLOW_SCRIPTS)/spef_without.py $routed_spef \
   $::env(RESULTS_DIR)/5_3_eco_clock_nets.txt $::env(RESULTS_DIR)/5_3_eco_kept.spef
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 read_parasitics $::env(RESULTS_DIR)/5_3_eco_kept.spef

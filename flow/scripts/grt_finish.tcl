@@ -1,4 +1,6 @@
 set block [ord::get_db_block]
+source $::env(FLOW_SCRIPTS)/layer_rc.tcl
+set_wire_rc -clock -layer M5
 source $::env(FLOW_SCRIPTS)/endpoint_slacks.tcl
 
 # The port budgets count from the mean clock arrival when the constraints are read, so they are
