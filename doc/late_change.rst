@@ -214,7 +214,7 @@ The figures are for two lanes, F_max = 6, the bench's read latency of 116 cycles
      - 5
      -
    * - set loaded to decision
-     - 39
+     - 38
      - 14
      - four rounds, or one round and the result
    * - decision to first write-back beat
@@ -230,17 +230,17 @@ The figures are for two lanes, F_max = 6, the bench's read latency of 116 cycles
      - 3
      - admission
    * - hold of one in-flight entry
-     - 192
+     - 191
      - 167
      -
    * - cycles a line with 6 entries
      - 32.0
      - 27.8
-     - hold / F_max
+     - the lanes' 32 or hold / F_max, whichever is longer
 
-Before the mark the lanes limit a rank in which every line fails. Each line takes eight candidates on two lanes, four rounds of 8 cycles, so the lanes take a line every 32 cycles, and at 116 cycles of latency a line's hold of 192 cycles gives the same 32 cycles a line. After the 16th correction a line needs one round on the lanes for its marked candidate, and its decision comes while its second round, already assigned, runs. A marked line thus holds the lanes for two rounds, 16 cycles, and admission limits the rate. An in-flight entry is held for the read latency plus 51 cycles, 167 in all, and six entries give one line every 167 / 6 = 27.8 cycles, 13% fewer cycles than before. The clean-line figure of 24 cycles does not apply, since a failing line holds its entry 23 cycles longer than a clean one. In general the marked rate is (L + 51) / 6 for a read latency L of at least 45 cycles, below which the lanes' 16 cycles limit it.
+Before the mark the lanes limit a rank in which every line fails. Each line takes eight candidates on two lanes, four rounds of 8 cycles, so the lanes take a line every 32 cycles. At 116 cycles of latency a line's hold of 191 cycles would allow one every 31.8 cycles, so the lanes bind. After the 16th correction a line needs one round on the lanes for its marked candidate, and its decision comes while its second round, already assigned, runs. A marked line thus holds the lanes for two rounds, 16 cycles, and admission limits the rate. An in-flight entry is held for the read latency plus 51 cycles, 167 in all, and six entries give one line every 167 / 6 = 27.8 cycles, 13% fewer cycles than before. The clean-line figure of 24 cycles does not apply, since a failing line holds its entry 23 cycles longer than a clean one. In general the marked rate is (L + 51) / 6 for a read latency L of at least 45 cycles, below which the lanes' 16 cycles limit it.
 
-A failing line, counted from its last read beat to its release, takes 70 cycles unmarked and 45 marked when no other line is ahead of it. The worst case of *Coloane-SCRB specification*, 246 cycles, still holds for every line, marked or not, since no line takes more issue slots than before and a cancel only brings later lines forward. For a marked line that is decided by its mark, with every line ahead of it in the trial unit decided by a mark too, as with one dead device in a rank, the bound is
+A failing line, counted from its last read beat to its release, takes 69 cycles unmarked and 45 marked when no other line is ahead of it. The worst case of *Coloane-SCRB specification*, 246 cycles, still holds for every line, marked or not, since no line takes more issue slots than before and a cancel only brings later lines forward. For a marked line that is decided by its mark, with every line ahead of it in the trial unit decided by a mark too, as with one dead device in a rank, the bound is
 
    25 + (F_max - 1) x 19 + 31 + R + W = 25 + 95 + 31 + 8 + 8 = 167 cycles
 

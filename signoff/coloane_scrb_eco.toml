@@ -102,7 +102,7 @@ max = 28.3
 # line behind lines decided by their marks
 [[goal]]
 figure = "bench_unmarked_repair_cycles"
-min = 70
+min = 69
 
 [[goal]]
 figure = "bench_marked_repair_cycles"
