@@ -75,7 +75,61 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
+# Sign-off extracts on its own and reads slew and hold a few picoseconds away from this
+# session. Data pins within reach of the slew limit get an SLVT driver. A hold endpoint near
+# failing whose path is LVT already gets its capture leaf buffer in SLVT, which clocks it
+# earlier; the swap stays only if no more endpoints come near failing and the worst hold
+# slack does not fall.
+set drivers {}
+foreach pin [all_registers -data_pins] {
+  if {[get_property $pin slew_max] > $::env(FLOW_SWAP_SLEW_LIMIT)} {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend drivers [$driver getInst]
+    }
+  }
+}
+set drivers [lsort -unique $drivers]
+utl::info FLW 951 "[llength $drivers] drivers of slow data pins, [swap_flavour $drivers L SL] to SLVT"
+
+proc hold_state {margin} {
+  set count [llength [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]]
+  return [list $count [worst_slack -min]]
+}
+
+set margin $::env(FLOW_SWAP_HOLD_MARGIN)
+set leaves {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
+  set pin [sta::sta_to_db_pin [get_property $path_end endpoint]]
+  if {$pin eq "NULL" || [[$pin getInst] findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set driver [[[[$pin getInst] findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    lappend leaves [$driver getInst]
+  }
+}
+foreach leaf [lsort -unique $leaves] {
+  set master [[$leaf getMaster] getName]
+  set twin [flavour_twin $master L SL]
+  if {$twin eq ""} {
+    continue
+  }
+  lassign [hold_state $margin] count worst
+  $leaf swapMaster [[ord::get_db] findMaster $twin]
+  lassign [hold_state $margin] new_count new_worst
+  if {$new_count > $count || $new_worst < $worst} {
+    $leaf swapMaster [[ord::get_db] findMaster $master]
+    utl::info FLW 952 [format "leaf %s kept in LVT: %d to %d endpoints within %.1f ps, worst %.1f to %.1f ps" \
+      [$leaf getName] $count $new_count $margin $worst $new_worst]
+  } else {
+    utl::info FLW 953 [format "leaf %s to SLVT: %d to %d endpoints within %.1f ps, worst %.1f to %.1f ps" \
+      [$leaf getName] $count $new_count $margin $worst $new_worst]
+  }
+}
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators
 orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
