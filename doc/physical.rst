@@ -319,11 +319,14 @@ The flow runs from ``flow/flow.mk``, one make target for each stage. Each target
      - CTS_BUF_LIST = BUFx12, set_wire_rc -clock on M5, SKIP_CTS_REPAIR_TIMING = 1 and the project's POST_CTS_TCL
      - the tree's own hooks run and the constraints are read again before repair
    * - clock tree
-     - HOLD_SLACK_MARGIN = 10 ps
-     - margin for the change from placement to routed parasitics
+     - SETUP_SLACK_MARGIN = 10 ps, HOLD_SLACK_MARGIN = 15 ps, wire RC fitted to route_3's extraction
+     - placement estimates are the roughest of the flow
    * - global route
-     - hold margin of 3 ps (PRE_GLOBAL_ROUTE_TCL)
-     - repair there reroutes each change and costs about a second an endpoint
+     - SKIP_INCREMENTAL_REPAIR = 1, POST_GLOBAL_ROUTE_TCL with 8 ps of setup and 10 ps of hold margin
+     - the budgets are read against the tree on global-route estimates before the repair, and 10 ps covers 99% of the near-critical hold endpoints' change to the extraction (route_3)
+   * - detailed route
+     - no bound on passes, a marker file after every pass
+     - the block is routed once, to no violation
 
 The constraints are ``constraints/func.sdc`` (clk at 943 ps, scan_en held at 0) and ``constraints/shift.sdc`` (clk at 10 ns, scan_en timed). The flow reads ``func.sdc`` with scan_en left free.
 
@@ -415,7 +418,7 @@ The worst setup paths between units at the slow corner are listed below, from ``
 
 The wide views were tried in OpenROAD on the placed design with ``make flow-view-trial``. Pin access found an access point for every macro pin, a global route on M2 to M7 had no overflow (23% of the resources used, 41% on M2), and every loaded pin of the two wide views lies in a route guide of its net. Two outputs of the region table, rd_out[254] and rd_out[255], drive nothing.
 
-The early sign-off run (``signoff run --early`` on ``3_place.odb``) passed lock, placement (taps), exceptions, constrained and sdc, once the clock port, rst_n, the test ports and mode shift were given port entries in the sign-off configuration. The floorplan check passes on the placed design, and its negative test (``make flow-check-negative``) fails it as intended on a copy of the settings with M9 as the top layer and 60% utilization, and on a copy of the design with the key maps turned R90, the region table lowered off the core edge and one trial-state file lowered 2 um below the shares' tops.
+The early sign-off run (``signoff run --early`` on the globally placed ``3_3_place_gp.odb`` since route_3, on ``3_place.odb`` before) passed lock, placement (taps), exceptions, constrained and sdc, once the clock port, rst_n, the test ports and mode shift were given port entries in the sign-off configuration. The floorplan check passes on the placed design, and its negative test (``make flow-check-negative``) fails it as intended on a copy of the settings with M9 as the top layer and 60% utilization, and on a copy of the design with the key maps turned R90, the region table lowered off the core edge and one trial-state file lowered 2 um below the shares' tops.
 
 Clock tree and routing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -472,11 +475,11 @@ The clock tree is then mended on those parasitics (``flow/scripts/eco_clock.tcl`
    * - clock-pin slew
      - A leaf with more than 50 ps of slew at a flip-flop clock pin at the slow corner is split. The loads further from the leaf buffer than half the farthest load move to a new BUFx12 at their centre, fed from the net that feeds the leaf buffer.
 
-An edited net has lost its extracted parasitics. All nets are therefore estimated from placement, and the extraction is read again without the edited nets (``flow/scripts/spef_without.py``), so that only those keep the estimate. Slew, setup and hold are then repaired at both corners with margins of 10% of the slew limit, 5 ps and 8 ps. The 8 ps of hold margin covers the change from estimate to extraction on the new nets and leaves room for the 4 to 6 ps that hold inside a block loses in flat timing at a top level.
+An edited net has lost its extracted parasitics. All nets are therefore estimated from placement, and the extraction is read again without the edited nets (``flow/scripts/spef_without.py``), so that only those keep the estimate. Slew, setup and hold are then repaired at both corners with margins of 10% of the slew limit, 5 ps and 5 ps, and an endpoint that hold repair leaves (RSZ-0064) gets a BUFx2 ahead of its pin. The extraction runs in a session of its own (``flow/scripts/eco_extract.tcl``), since it rewrites the router's wires in memory and drops their patches; eco_1, which extracted and routed in one session, failed routing, DRC and LVS on that account.
 
-Legalization moves only the new and resized cells, since every cell that kept its master and place is locked around it. The router, given the routed block with the changed nets' wires removed, laid new wires over the old ones on every net and reported 1.26 million markers at 30% of its first pass. The session therefore removes every signal wire, keeps the global route guides, which the incremental global route has updated for the changed nets, and routes the whole block again. It then writes the routed block, places the fill cells, writes the filled block and only then extracts it once more. Extraction rewrites the router's wires in memory and drops their patches, and eco_1, which wrote its database after the extraction, failed routing, DRC and LVS on that account.
+Legalization moves only the new and resized cells, since every cell that kept its master and place is locked around it. Only the nets whose pins changed, and those on a cell that was added, resized or moved, lose their wires. The incremental global route updates their guides, and the detailed route keeps every other wire. If it stops with DRT-1231 on a pin beside a changed cell, that pin's net loses its wires too and the route runs again, at most three times. The session then writes the routed block, places the fill cells, writes the filled block and only then extracts it once more.
 
-The new wires move every path by a few picoseconds, so a handful of endpoints miss again. The second session (``flow/scripts/eco_swap.tcl``) swaps threshold flavours in place on the failing paths, LVT to SLVT where setup fails and SLVT to LVT where hold fails. The two flavours of a cell share footprint and pins, so no wire changes. A hold miss on a path of LVT cells is beyond this step.
+The second session (``flow/scripts/eco_swap.tcl``) swaps threshold flavours in place, which needs no new wire, since the two flavours of a cell share footprint and pins. It moves failing setup paths to SLVT and failing hold paths to LVT, gives an SLVT driver to data pins within 20 ps of the slew limit, and moves the capture leaf buffer of a hold endpoint within 2 ps of failing to SLVT where no other hold endpoint gets worse. Sign-off's own extraction read slew about 7 ps and hold about 1 ps worse than the flow's on route_3, which these margins cover.
 
 The table gives the sign-off figures of route_2 and of its engineering change eco_1 (``runs/eco_1.rst``).
 

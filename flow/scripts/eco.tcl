@@ -17,14 +17,6 @@ proc read_parasitics {spef} {
   set_propagated_clock [all_clocks]
 }
 
-proc report_slack {label} {
-  puts "$label"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-  utl::info FLW 932 "$label: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints failing"
-}
-
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
 }

@@ -6,3 +6,12 @@ proc write_endpoint_slacks {path} {
   }
   close $listing
 }
+
+# worst slacks and failing endpoints after a step
+proc report_slack {label} {
+  puts "$label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  utl::info FLW 932 "$label: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints failing"
+}

@@ -12,14 +12,6 @@ proc read_budgets {} {
   set_propagated_clock [all_clocks]
 }
 
-proc report_slack {label} {
-  puts "$label"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-  utl::info FLW 950 "$label: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints failing"
-}
-
 proc legalize_and_route {} {
   global_route -start_incremental
   detailed_placement
