@@ -40,7 +40,7 @@ Layout, power and timing figures come from the final database of run route_3 and
 | Mutants | 26 of 30, 14 of 20 in control | mutants group passes, three survivors | route_3, sign-off |
 | Coverage | 90% of lines and branches | coverage group passes | route_3, sign-off; in CI |
 | `make signoff` time | at most 3.5 hours on 13 threads | not measured in one piece; route_3's steps add up to about 3 hours | route_3 |
-| CI time | about 20 minutes | not yet measured for the present `make test` | |
+| CI time | about 20 minutes | 12 minutes on 8 threads | `.ci/run` on a clean clone of 72fe1cc |
 
 ## Open items
 
@@ -54,13 +54,12 @@ Layout, power and timing figures come from the final database of run route_3 and
 - Sign-off counts the SRAMs' power from their Liberty views and the required figures, so power and drop are estimates. The SRAM views are typical only, so timing through them is an estimate too.
 - Three mutants survive (2 of the 30, 1 of the 20 in control), each argued as equivalent in the specification's Verification section.
 - The late change is specified and patched (`doc/late_change.rst`, `eco/`), and its bench runs pass on the patched tree. Its layout ECO, its sign-off configuration's layout part and its hand-off views are not done.
-- The present `make test` has not been timed on a clean clone.
 
 ## Using the repository
 
 The tools the project needs are the sign-off command `signoff` (the project's sign-off, of which only SIGNOFF PASS counts; no project file writes or repeats its checks), OpenROAD-flow-scripts with OpenROAD and Yosys (with its built-in read_slang), Verilator, Icarus Verilog, KLayout and Python 3. `make model` also needs the Murphi model checker rumur (`apt-get install rumur`).
 
-The test command is `make test`, which CI runs through `.ci/run`. It runs the reference model's self-tests, checks that the generated bench cases are up to date, runs `signoff run signoff/coloane_scrb.toml --only lock,design,bench,mutants,coverage`, runs the four-state simulation and its negative test, takes the flow from synthesis through global placement with the scan chains stitched, runs the floorplan and scan target check and its negative test on that database, and runs `signoff run --early` on it. Its time on a clean clone has not yet been measured since it stopped at global placement; the last measured version, which went through detailed placement, took 36 minutes on 8 threads.
+The test command is `make test`, which CI runs through `.ci/run`. It runs the reference model's self-tests, checks that the generated bench cases are up to date, runs `signoff run signoff/coloane_scrb.toml --only lock,design,bench,mutants,coverage`, runs the four-state simulation and its negative test, takes the flow from synthesis through global placement with the scan chains stitched, runs the floorplan and scan target check and its negative test on that database, and runs `signoff run --early` on it. It took 12 minutes (712 s) on 8 threads from a clean clone of commit 72fe1cc with an empty HOME, on an otherwise idle machine.
 
 `make signoff` takes the flow from a clean checkout through GDS and the hand-off views, writes the feed points, and then runs the project's own checks on the final database and netlist (four-state simulation, scan flush, floorplan and scan targets, supply connectivity, clock targets, static IR drop, each with its negative test) beside the whole `signoff run signoff/coloane_scrb.toml --record`, with the checks' output in `build/own_checks.log`. The flow repairs slew, setup and hold after the clock tree and after global route, routes once to no violation, and then makes a small change on the routed block (`make flow-eco`) that extracts, mends the clock tree and the remaining timing, and routes only the nets it touched. Its steps and their times in run route_3 are in `runs/route_3.rst`.
 
