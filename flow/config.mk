@@ -31,6 +31,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FLOW_MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FLOW_MACRO_LIBS)
+# the typical corner serves only the hand-off view
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(FLOW_MACRO_LIBS)
 
 # synthesis
 export ADDER_MAP_FILE =

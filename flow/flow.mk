@@ -4,9 +4,10 @@ PYTHON_EXE ?= python3
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_CORES ?= 8
 FLOW_VIEWS ?= $(FLOW_ROOT)/build/macros
-FLOW_RESULTS = $(FLOW_WORK)/results/asap7/coloane_scrb/base
-FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/coloane_scrb/base
-FLOW_LOGS = $(FLOW_WORK)/logs/asap7/coloane_scrb/base
+FLOW_VARIANT ?= base
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/coloane_scrb/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/coloane_scrb/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/coloane_scrb/$(FLOW_VARIANT)
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has
 # no scan twin.
@@ -17,6 +18,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 	PROJECT_ROOT=$(FLOW_ROOT) \
 	WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
 	FLOW_VIEWS=$(FLOW_VIEWS) \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS="$(FLOW_ORFS_DONT_USE)" \
@@ -111,18 +113,24 @@ flow-timing:
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/unit_paths.tcl RUN_LOG_NAME_STEM=unit_paths \
 		FLOW_UNIT_PATHS_DB=$(or $(FLOW_TIMING_DB),3_place.odb)
 
-# Hand-off views. Each timing view is written in a session of its own, since with both corners
-# loaded the fast view takes the slow clock-to-output, and without the inputs' driving cell.
-FLOW_HANDOFF = $(FLOW_WORK)/handoff
+# Hand-off views. Each timing view is written in a session of its own, since with several
+# corners loaded the fast view takes the slow clock-to-output, and without the inputs' driving
+# cell. The kit has one set of extraction rules, so the parasitics of the three corners are the
+# same extraction.
+FLOW_HANDOFF = $(FLOW_WORK)/handoff/$(FLOW_VARIANT)
+FLOW_HANDOFF_VIEW = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/timing_view.tcl FLOW_HANDOFF=$(FLOW_HANDOFF)
 
 flow-handoff: flow-final
 	mkdir -p $(FLOW_HANDOFF)
-	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/timing_view.tcl RUN_LOG_NAME_STEM=timing_view_slow \
-		CORNERS=slow FLOW_HANDOFF=$(FLOW_HANDOFF)
-	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/timing_view.tcl RUN_LOG_NAME_STEM=timing_view_fast \
-		CORNERS=fast FLOW_HANDOFF=$(FLOW_HANDOFF)
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.odb \
-		$(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc $(FLOW_HANDOFF)/
+	$(FLOW_HANDOFF_VIEW) RUN_LOG_NAME_STEM=timing_view_slow CORNERS=slow
+	$(FLOW_HANDOFF_VIEW) RUN_LOG_NAME_STEM=timing_view_typ CORNERS=typ
+	$(FLOW_HANDOFF_VIEW) RUN_LOG_NAME_STEM=timing_view_fast CORNERS=fast
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_HANDOFF)/coloane_scrb.gds
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_HANDOFF)/coloane_scrb.v
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_HANDOFF)/coloane_scrb.odb
+	for corner in slow typ fast; do cp $(FLOW_RESULTS)/6_final.spef $(FLOW_HANDOFF)/coloane_scrb_$$corner.spef; done
+	cp $(FLOW_ROOT)/constraints/func.sdc $(FLOW_HANDOFF)/coloane_scrb_func.sdc
+	cp $(FLOW_ROOT)/constraints/shift.sdc $(FLOW_HANDOFF)/coloane_scrb_shift.sdc
 	PIN_ORDER_DB=$(FLOW_RESULTS)/6_final.odb PIN_ORDER_OUT=$(FLOW_HANDOFF)/pin_order.csv \
 		openroad -exit -no_splash $(FLOW_ROOT)/flow/scripts/pin_order.tcl
 
