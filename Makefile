@@ -43,7 +43,7 @@ feed-points:
 # the whole sign-off from a clean checkout, with the project's own checks
 # The own checks run beside the sign-off run, with their output in build/own_checks.log. A
 # failing own check does not hold back the sign-off run; the target fails after both.
-OWN_CHECKS = four-state four-state-negative scan-flush scan-flush-negative flow-check-final \
+OWN_CHECKS = four-state four-state-negative four-state-netlist four-state-netlist-negative scan-flush scan-flush-negative flow-check-final \
 	flow-clock-check flow-clock-check-negative ir-check ir-check-negative
 
 signoff: flow-final flow-handoff feed-points
@@ -68,3 +68,87 @@ eco-tree:
 	mkdir -p $(ECO_TREE)
 	git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(ECO_TREE)
 	cd $(ECO_TREE) && GIT_CEILING_DIRECTORIES=$$(cd .. && pwd -P) git apply $(addprefix $(CURDIR)/,$(ECO_PATCHES))
+
+# synthesis of the changed RTL, with the same script and settings as the signed-off block
+ECO_RTL_FILES = $(shell $(PYTHON) -c "import json,sys; print(' '.join('$(ECO_TREE)/' + f for f in json.load(open(sys.argv[1]))['files']))" $(ECO_TREE)/design.json)
+
+.PHONY: eco-synth
+eco-synth: eco-tree
+	$(MAKE) flow-synth FLOW_VARIANT=eco FLOW_RTL_FILES="$(ECO_RTL_FILES)"
+
+# The late change on the signed-off database, as the flow variant eco. The patch comes from
+# the two syntheses and the routed netlist; the routed block then takes the change, is
+# repaired and routed again incrementally, and runs through the final stage.
+ECO_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=eco
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/coloane_scrb/eco
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/coloane_scrb/eco
+BASE_RESULTS = $(FLOW_WORK)/results/asap7/coloane_scrb/base
+ECO_LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBERTY = $(foreach vt,LVT SLVT,$(ECO_LIBERTY_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(ECO_LIBERTY_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(ECO_LIBERTY_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(ECO_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(ECO_LIBERTY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+	$(foreach m,fakeregfile_64x64 fakeregfile_32x46 fakeram_256x64,$(ECO_LIBERTY_DIR)/$(m).lib) \
+	$(foreach m,fakeram_256x128_wide fakeram7_64x256_wide,$(FLOW_VIEWS)/$(m).lib)
+ECO_MODULES = coloane_scrb trial_unit domain_event_unit device_marks
+ECO_JSON = yosys -q -p "read_liberty -lib $(ECO_LIBERTY); read_verilog $(1); hierarchy -top coloane_scrb; write_json $(2)"
+
+.PHONY: eco eco-patch
+eco-patch: eco-synth
+	mkdir -p $(ECO_REPORTS)
+	$(call ECO_JSON,$(BASE_RESULTS)/1_2_yosys.v,$(ECO_RESULTS)/gold.json)
+	$(call ECO_JSON,$(ECO_RESULTS)/1_2_yosys.v,$(ECO_RESULTS)/gate.json)
+	$(call ECO_JSON,$(BASE_RESULTS)/6_final.v,$(ECO_RESULTS)/routed.json)
+	$(PYTHON) flow/scripts/eco_patch.py --gold $(ECO_RESULTS)/gold.json --gate $(ECO_RESULTS)/gate.json \
+		--routed $(ECO_RESULTS)/routed.json --changed $(ECO_MODULES) --new-scope u_trial_unit/u_device_marks \
+		--liberty $(filter %_SS_nldm_211120.lib.gz %_SS_nldm_220122.lib.gz %_SS_nldm_220123.lib,$(ECO_LIBERTY)) \
+		--out $(ECO_RESULTS)/late_change_patch.tcl --report $(ECO_REPORTS)/late_change_patch.txt
+
+eco: eco-patch
+	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/5_2_route.odb
+	cp $(BASE_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	$(ECO_FLOW) eco-stages
+	$(ECO_FLOW) eco-finish
+
+# the placement exceptions of the change, its figures, and the room it used
+eco-record:
+	$(PYTHON) scripts/frozen_except.py --start-def $(BASE_RESULTS)/6_final.def --final-def $(ECO_RESULTS)/6_final.def \
+		--start '$$build/flow/results/asap7/coloane_scrb/base/6_final.odb' --added $(ECO_REPORTS)/late_change_cells.txt \
+		--out signoff/coloane_scrb_eco.frozen.toml --report $(ECO_REPORTS)/late_change_frozen.txt
+	rm -f $(ECO_REPORTS)/spare_room.txt
+	SPARE_DB=$(ECO_RESULTS)/6_final.odb SPARE_CELLS=$(ECO_REPORTS)/late_change_cells.txt SPARE_LABEL=changed \
+		SPARE_OUT=$(ECO_REPORTS)/spare_room.txt openroad -exit -no_splash flow/scripts/spare_room.tcl
+	SPARE_DB=$(BASE_RESULTS)/6_final.odb SPARE_REGION="$$(cat $(ECO_REPORTS)/spare_room.txt.region)" SPARE_LABEL=signed-off \
+		SPARE_OUT=$(ECO_REPORTS)/spare_room.txt openroad -exit -no_splash flow/scripts/spare_room.tcl
+	cat $(ECO_REPORTS)/late_change_frozen.txt $(ECO_REPORTS)/spare_room.txt
+
+# the hand-off views of the changed block, and the project's own checks on its database and netlist
+eco-handoff:
+	$(ECO_FLOW) flow-handoff-views
+
+ECO_OWN_CHECKS = eco-scan-flush eco-four-state eco-floorplan-check eco-clock-check
+
+eco-scan-flush:
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
+		SCAN_CHAINS_REPORT=$(ECO_REPORTS)/scan_chains.txt SCAN_WORK=build/scan/eco
+
+eco-four-state:
+	$(MAKE) --no-print-directory four-state-netlist FOUR_STATE_NETLIST=$(ECO_RESULTS)/6_final.v \
+		FOUR_STATE_NETLIST_RUN=build/fourstate/eco
+
+eco-floorplan-check:
+	$(ECO_FLOW) flow-check-final
+
+eco-clock-check:
+	$(ECO_FLOW) flow-clock-check
+
+# Sign-off of the changed block runs from the root of the patched tree, with this
+# configuration and its [frozen] table copied in, and its recorded figures copied back.
+ECO_SIGNOFF_CONFIG = signoff/coloane_scrb_eco.toml
+
+eco-signoff:
+	cp $(ECO_SIGNOFF_CONFIG) signoff/coloane_scrb_eco.frozen.toml runs/signoff.csv $(ECO_TREE)/signoff/
+	mv $(ECO_TREE)/signoff/signoff.csv $(ECO_TREE)/runs/signoff.csv
+	cd $(ECO_TREE) && signoff run $(ECO_SIGNOFF_CONFIG) -D tree=. -j $(SIGNOFF_CORES) --record --out ../../signoff/coloane_scrb_eco
+	cp $(ECO_TREE)/runs/signoff.csv runs/signoff.csv

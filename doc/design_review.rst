@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone. Each finding below was shown with a worked failing case. R1 to R11 come from the first round. S1 to S4 come from a second reading of the plan against the requirements, in which nothing was run. The table gives the fix that the design carries and the test or run that would fail if the fault came back. Bench runs are named by their ``+test=`` argument.
+The plan was reviewed before design work against the requirements alone. Each finding below was shown with a worked failing case. R1 to R11 come from the first round. S1 to S4 come from a second reading of the plan against the requirements, in which nothing was run. E1 to E6 come from the review of the late change. The table gives the fix that the design carries and the test or run that would fail if the fault came back. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +87,36 @@ The plan was reviewed before design work against the requirements alone. Each fi
      - serious
      - Correction records are indexed by address bits [7:0] and hold address, key ID, device and a count. A correction that matches the record's address and device is reported as a repeat. A configuration packet reads a record.
      - Bench run ``repeat``.
+   * - E1
+     - With only the marked candidate issued first, a rank-0 line with device 6 bad behind five lines in the lanes tries marked device 2 alone, misses at 199 cycles while the other lane idles, and the other seven candidates finish at 233. The offer at about 235 is past the abandon age of 226, so a line that the unmarked design corrects is abandoned.
+     - serious
+     - The marked candidates go first and the line's other candidates follow right behind in natural order. A marked match cancels the queued candidates and discards results in flight, and a miss keeps the unmarked schedule, so the F_max bound holds.
+     - Bench run ``dead``, part ``failing``, of the late change, with F_max lines in flight while device 3 of rank 2 is marked and lines fail in other devices, each release checked within 256 cycles of its last beat.
+   * - E2
+     - A marked-rank line still holds its in-flight entry for the 116-cycle read latency and about 45 cycles more, so six entries give about 27 cycles a line and not the 24 that the plan gave.
+     - serious
+     - The gain is derived from the admission bound in *Coloane-SCRB failing device per rank*, section Rates and bounds, and the goals of the change's sign-off hold the bench to 27.8 cycles a line after the mark and 32 before it.
+     - Bench run ``dead``, part ``ranks``, which prints the failing-line rate before and after the mark (bench_failing_cycles_per_line_before and _after).
+   * - E3
+     - With two marked devices in one rank and only the lowest tried first, device 1 marked from a stuck cell and device 6 dead later, every line tries device 1, misses and runs device 6 seventh with the full test, so device 6's share is never rebuilt first.
+     - serious
+     - Every marked data candidate of the rank goes first, lowest first. The line is decided at once only when exactly one of them matches, otherwise the usual rule decides over all candidates.
+     - Bench run ``double``, part ``stuck``, with devices 1 and 6 of rank 3 marked and a line in which both marked candidates match, which must poison.
+   * - E4
+     - The new counter flops come out of synthesis as plain flops, and a unit replacement leaves the chain nets through its removed scan flops open, so full scan and the scan flush fail on the changed netlist.
+     - serious
+     - The change converts its new flops to scan flops and stitches them into the chains where each passes nearest, balanced within one flop. Shift is timed and hold repaired, and the scan flush and the four-state simulation run on the changed netlist.
+     - ``make eco-scan-flush`` and ``make eco-four-state`` on the changed netlist, and the sign-off run of coloane_scrb_eco in both modes.
+   * - E5
+     - Replacing the whole trial unit removes its clock gates and the 160 write-back port registers. New flops hung on any nearby leaf land on lane-gated branches and miss corrections while the lanes idle, which every parity repair does, and the port registers lose their place near the mean clock arrival.
+     - serious
+     - Registers, clock gates, tree cells and port registers keep their names where their function is unchanged. The new logic is the module device_marks inside the trial unit, and the patch rebuilds only the cones whose function changed. Each new flop hangs on a new leaf of the ungated tree.
+     - Sign-off equiv and clocks on the changed database, ``make eco-clock-check``, and bench run ``single``, part ``marks``, in which parity repairs of rank 1 are released while the lanes idle until device 9 is marked.
+   * - E6
+     - The reserve of 200 flops is filled by the 40 five-bit counters alone, and the 40 pending bits come on top.
+     - minor
+     - Room is kept for about 240 flops and their logic. The module holds 273 flops, the counters, the pending bits, the report register and the epochs, as *Coloane-SCRB failing device per rank* accounts for them.
+     - The change's report of the spare room that it used, in the run record of the late change.
 
 Proposals not adopted
 ---------------------

@@ -28,7 +28,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 flow_stage = $(FLOW_ORFS) $(if $(FORCE),do-$(1),$(FLOW_RESULTS)/$(1).odb)
 
 .PHONY: flow-views flow-synth flow-floorplan flow-macros flow-taps flow-pdn flow-scan \
-	flow-global-place flow-resize flow-detail-place flow-place flow-cts flow-global-route flow-detail-route flow-eco flow-final flow-check flow-check-negative flow-clock-check flow-clock-check-negative flow-check-final flow-handoff flow-timing flow-view-trial \
+	flow-global-place flow-resize flow-detail-place flow-place flow-cts flow-global-route flow-detail-route flow-eco flow-final flow-check flow-check-negative flow-clock-check flow-clock-check-negative flow-check-final flow-handoff flow-handoff-views flow-timing flow-view-trial \
 	flow-picture flow-picture-negative flow-clean
 
 flow-views: $(FLOW_VIEWS)/fakeram_256x128_wide.lef
@@ -121,6 +121,9 @@ FLOW_HANDOFF = $(FLOW_WORK)/handoff/$(FLOW_VARIANT)
 FLOW_HANDOFF_VIEW = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/timing_view.tcl FLOW_HANDOFF=$(FLOW_HANDOFF)
 
 flow-handoff: flow-final
+	$(MAKE) --no-print-directory flow-handoff-views
+
+flow-handoff-views:
 	mkdir -p $(FLOW_HANDOFF)
 	$(FLOW_HANDOFF_VIEW) RUN_LOG_NAME_STEM=timing_view_slow CORNERS=slow
 	$(FLOW_HANDOFF_VIEW) RUN_LOG_NAME_STEM=timing_view_typ CORNERS=typ
@@ -201,3 +204,17 @@ flow-check-negative:
 	grep 'FAIL orientation fakeram_256x128_wide' $(FLOW_BROKEN)/design.log
 	grep 'FAIL macro on a core edge.*u_region_table' $(FLOW_BROKEN)/design.log
 	grep 'FAIL macro on a core edge.*u_trial_state_high' $(FLOW_BROKEN)/design.log
+
+# the late change's stages on the copied routed block, without the stages before it
+eco-stages: eco-extract eco-change
+
+eco-extract:
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract
+
+eco-change:
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_3_eco \
+		FLOW_ECO_CHANGE_TCL=$(FLOW_ROOT)/flow/scripts/late_change.tcl
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=5_3_eco_swap
+
+eco-finish:
+	$(FLOW_ORFS) do-5_route do-5_route.sdc do-finish do-gds

@@ -1,14 +1,20 @@
-include = "signoff/coloane_scrb.limits.toml"
+include = ["signoff/coloane_scrb.limits.toml", "signoff/coloane_scrb.feed.toml", "signoff/coloane_scrb_eco.frozen.toml"]
 design = "$tree/design.json"
 patience = 4
 
 # The files that design.json names are read from the root that signoff runs in, so this configuration is run from
 # the root of the patched tree with -D tree=. and judges the files there. From the repository's root it finds no
-# device_marks and fails.
+# device_marks and fails. The build folder is then two levels up, since the tree is build/eco/tree.
+# The [frozen] table, with the signed-off database as its start and the cells that the change removed or moved as its
+# exceptions, is written by scripts/frozen_except.py after the change.
 [vars]
 tree = "build/eco/tree"
+build = "../.."
 
-# layout: [files] with odb and gds of the changed block, and [frozen], come with the layout change
+[files]
+synth = "$build/flow/results/asap7/coloane_scrb/eco/1_2_yosys.v"
+odb = "$build/flow/results/asap7/coloane_scrb/eco/6_final.odb"
+gds = "$build/flow/results/asap7/coloane_scrb/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -32,14 +38,14 @@ model = ["rtl/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram_256x128_wide"
-lef = "build/macros/fakeram_256x128_wide.lef"
-lib = { typical = "build/macros/fakeram_256x128_wide.lib" }
+lef = "$build/macros/fakeram_256x128_wide.lef"
+lib = { typical = "$build/macros/fakeram_256x128_wide.lib" }
 model = ["rtl/models/fakeram_256x128_wide.sv"]
 
 [[macro]]
 name = "fakeram7_64x256_wide"
-lef = "build/macros/fakeram7_64x256_wide.lef"
-lib = { typical = "build/macros/fakeram7_64x256_wide.lib" }
+lef = "$build/macros/fakeram7_64x256_wide.lef"
+lib = { typical = "$build/macros/fakeram7_64x256_wide.lib" }
 model = ["rtl/models/fakeram7_64x256_wide.sv"]
 
 [[inserted]]

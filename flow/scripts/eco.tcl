@@ -37,8 +37,24 @@ set routed_pins [dict create]
 foreach net [$block getNets] {
   dict set routed_pins [$net getName] [net_pins $net]
 }
+# A functional change, where the late change gives one, comes before the incremental route
+# starts, since the router crashed at its end on nets destroyed inside it. Every net that
+# the change made or edited is then marked for the router by reconnecting one of its pins.
+set ::late_dirty {}
+if {[info exists ::env(FLOW_ECO_CHANGE_TCL)]} {
+  source $::env(FLOW_ECO_CHANGE_TCL)
+}
 source_env_var_if_exists FASTROUTE_TCL
 global_route -start_incremental
+foreach name [lsort -unique $::late_dirty] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+}
 
 set ::clock_mend_window $::env(FLOW_ECO_PORT_WINDOW)
 set ::clock_mend_slew $::env(FLOW_ECO_CLOCK_SLEW)

@@ -35,3 +35,35 @@ four-state-negative:
 	    echo "four-state-negative: the broken copy fails as required"; \
 	  else \
 	    echo "four-state-negative: expected a four-state failure on w_evt_valid, got exit status $$status"; exit 1; fi
+
+# The same simulation on a gate netlist, with the kit's cell models as the scan flush builds
+# them. scan_out is left out there.
+FOUR_STATE_NETLIST ?= build/flow/results/asap7/coloane_scrb/base/6_final.v
+FOUR_STATE_NETLIST_RUN ?= $(FOUR_STATE_BUILD)/netlist
+FOUR_STATE_CELL_MODELS ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
+FOUR_STATE_NETLIST_TIMEOUT ?= 1200
+
+.PHONY: four-state-netlist
+four-state-netlist:
+	rm -rf $(FOUR_STATE_NETLIST_RUN) && mkdir -p $(FOUR_STATE_NETLIST_RUN)
+	$(PYTHON) tests/four_state/netlist_models.py --netlist $(FOUR_STATE_NETLIST) --cell-models $(FOUR_STATE_CELL_MODELS) \
+		--macro-models $(wildcard rtl/models/*.sv) --out $(FOUR_STATE_NETLIST_RUN)/cells.v
+	$(IVERILOG) -g2012 -s four_state_tb -o $(FOUR_STATE_NETLIST_RUN)/sim.vvp $(FOUR_STATE_NETLIST_RUN)/cells.v \
+		$(FOUR_STATE_NETLIST) $(wildcard rtl/models/*.sv) tests/four_state/four_state_tb.sv > $(FOUR_STATE_NETLIST_RUN)/compile.log 2>&1; \
+	  status=$$?; tail -20 $(FOUR_STATE_NETLIST_RUN)/compile.log; \
+	  if [ $$status -ne 0 ] || grep -q -i 'error' $(FOUR_STATE_NETLIST_RUN)/compile.log; then echo "FAIL four-state: compile error in $(FOUR_STATE_NETLIST_RUN)"; exit 1; fi
+	timeout $(FOUR_STATE_NETLIST_TIMEOUT) $(VVP) -n $(FOUR_STATE_NETLIST_RUN)/sim.vvp +netlist > $(FOUR_STATE_NETLIST_RUN)/sim.log 2>&1; \
+	  status=$$?; cat $(FOUR_STATE_NETLIST_RUN)/sim.log; \
+	  if [ "$$status" -ne 0 ] || ! grep -q '^PASS four-state' $(FOUR_STATE_NETLIST_RUN)/sim.log; then \
+	    echo "four-state: netlist simulation failed with exit status $$status"; exit 1; fi
+
+# The netlist run must fail on a copy whose w_evt_valid register never resets.
+.PHONY: four-state-netlist-negative
+four-state-netlist-negative:
+	mkdir -p $(FOUR_STATE_BUILD)/netlist_broken
+	$(PYTHON) tests/four_state/break_netlist.py --netlist $(FOUR_STATE_NETLIST) --out $(FOUR_STATE_BUILD)/netlist_broken/netlist.v
+	! $(MAKE) --no-print-directory four-state-netlist FOUR_STATE_NETLIST=$(FOUR_STATE_BUILD)/netlist_broken/netlist.v \
+		FOUR_STATE_NETLIST_RUN=$(FOUR_STATE_BUILD)/netlist_broken/run > $(FOUR_STATE_BUILD)/netlist_broken/check.log 2>&1
+	grep -q 'FAIL four-state' $(FOUR_STATE_BUILD)/netlist_broken/check.log
+	grep -q 'w_evt_valid is' $(FOUR_STATE_BUILD)/netlist_broken/check.log
+	echo "four-state-netlist-negative: the broken netlist fails as required"

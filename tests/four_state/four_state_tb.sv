@@ -108,6 +108,9 @@ module four_state_tb;
     return unknown_count <= ReportLimit;
   endfunction
 
+  bit netlist_run;
+  initial netlist_run = $test$plusargs("netlist");
+
   task automatic check_control(input string name, input logic value);
     if ($isunknown(value) && count_unknown()) begin
       $display("four-state: edge %0d after reset release, %s is %b", released_edges, name, value);
@@ -138,8 +141,11 @@ module four_state_tb;
       check_data("n_rel_status", n_rel_valid, 160'(n_rel_status));
       check_data("w_evt_data", w_evt_valid, 160'(w_evt_data));
 
-      // scan_out has no valid to qualify it
-      check_data("scan_out", 1'b1, 160'(scan_out));
+      // scan_out has no valid to qualify it. In a netlist it is the last register of a chain,
+      // which no reset sets, so a netlist run (+netlist) leaves it out.
+      if (!netlist_run) begin
+        check_data("scan_out", 1'b1, 160'(scan_out));
+      end
     end
   end
 
