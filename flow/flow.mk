@@ -89,9 +89,10 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_ROOT)/flo
 		$(FLOW_ROOT)/flow/scripts/eco_extract.tcl $(FLOW_ROOT)/flow/scripts/eco_clock.tcl \
 		$(FLOW_ROOT)/flow/scripts/eco_swap.tcl $(FLOW_ROOT)/flow/scripts/spef_without.py \
 		$(FLOW_ROOT)/flow/scripts/hold_buffers.tcl $(FLOW_ROOT)/flow/scripts/endpoint_slacks.tcl \
-		$(FLOW_ROOT)/flow/scripts/via_resistance.tcl
+		$(FLOW_ROOT)/flow/scripts/via_resistance.tcl $(FLOW_ROOT)/flow/scripts/eco_route.tcl
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_3_eco_route
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=5_3_eco_swap
 
 flow-eco: flow-detail-route $(FLOW_RESULTS)/5_3_fillcell.odb
@@ -206,7 +207,7 @@ flow-check-negative:
 	grep 'FAIL macro on a core edge.*u_trial_state_high' $(FLOW_BROKEN)/design.log
 
 # the late change's stages on the copied routed block, without the stages before it
-eco-stages: eco-extract eco-change
+eco-stages: eco-extract eco-change eco-route
 
 eco-extract:
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract
@@ -214,6 +215,9 @@ eco-extract:
 eco-change:
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_3_eco \
 		FLOW_ECO_CHANGE_TCL=$(FLOW_ROOT)/flow/scripts/late_change.tcl
+
+eco-route:
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_3_eco_route
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=5_3_eco_swap
 
 eco-finish:

@@ -11,6 +11,7 @@ rebuilt from the gate's cone, which reuses every net whose signature gold alread
 The routed netlist then gives the database's net for each reused net.
 """
 import argparse
+import ast
 import collections
 import gzip
 import hashlib
@@ -136,6 +137,12 @@ class Design:
                     if direction != "output":
                         continue
                     position = bits.index(bit)
+                    if self.blackbox(cell["type"]) and is_buffer(cell["type"]):
+                        # placement removed synthesis's buffers, so the search goes on above it
+                        bit = cell["connections"]["A"][0]
+                        if isinstance(bit, str):
+                            return None
+                        break
                     if self.blackbox(cell["type"]):
                         self.widths[(path + "/" + cell_name, pin)] = len(bits)
                         return (path + "/" + cell_name, pin, position)
@@ -235,6 +242,14 @@ class Design:
         return signature
 
 
+class Function:
+    """A Liberty function, compiled for simulation and kept as text for the prover."""
+
+    def __init__(self, text):
+        self.text = text
+        self.code = compile(text, "function", "eval")
+
+
 def liberty_functions(paths):
     """Output pin functions of the kit's cells, as Python expressions over the input pins."""
     functions = {}
@@ -248,7 +263,7 @@ def liberty_functions(paths):
             body = text[start:following.start() if following else len(text)]
             for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(?:[^{}]|\{[^{}]*\})*?function\s*:\s*\"([^\"]+)\"", body):
                 expression = pin.group(2).replace("!", "~").replace("*", "&").replace("+", "|")
-                functions[(cell.group(1), pin.group(1))] = compile(expression, "function", "eval")
+                functions[(cell.group(1), pin.group(1))] = Function(expression)
     return functions
 
 
@@ -305,11 +320,117 @@ def simulate(design, signature, functions, register_names):
                 function = functions.get((kind, pin))
                 if function is None:
                     raise SystemExit(f"no Liberty function for {kind}/{pin}")
-                values[top] = eval(function, {}, {p: value(k) for p, k in ins.items()}) & mask
+                values[top] = eval(function.code, {}, {p: value(k) for p, k in ins.items()}) & mask
             stack.pop()
         return values[key]
 
     return value
+
+
+class Prover:
+    """Both netlists in one SAT solver, with every leaf shared by its name, so that two nets
+    whose simulated values agree can be proved equal before the patch reuses one for the
+    other. Each cell is encoded when a proof first reaches it."""
+
+    def __init__(self, functions):
+        from pysat.solvers import Solver
+        self.solver = Solver(name="cd19")
+        self.functions = functions
+        self.count = 0
+        self.variables = {}
+        self.true = self.new()
+        self.solver.add_clause([self.true])
+
+    def new(self):
+        self.count += 1
+        return self.count
+
+    def leaf(self, identity):
+        if identity not in self.variables:
+            self.variables[identity] = self.new()
+        return self.variables[identity]
+
+    def gate(self, kind, operands):
+        out = self.new()
+        clauses = self.solver.add_clause
+        if kind == "and":
+            for operand in operands:
+                clauses([-out, operand])
+            clauses([out] + [-o for o in operands])
+        elif kind == "or":
+            for operand in operands:
+                clauses([out, -operand])
+            clauses([-out] + operands)
+        else:
+            a, b = operands
+            clauses([-out, a, b])
+            clauses([-out, -a, -b])
+            clauses([out, -a, b])
+            clauses([out, a, -b])
+        return out
+
+    def expression(self, node, inputs):
+        if isinstance(node, ast.Expression):
+            return self.expression(node.body, inputs)
+        if isinstance(node, ast.Name):
+            return inputs[node.id]
+        if isinstance(node, ast.Constant):
+            return self.true if node.value else -self.true
+        if isinstance(node, ast.UnaryOp) and isinstance(node.op, ast.Invert):
+            return -self.expression(node.operand, inputs)
+        if isinstance(node, ast.BinOp):
+            left = self.expression(node.left, inputs)
+            right = self.expression(node.right, inputs)
+            kind = {ast.BitAnd: "and", ast.BitOr: "or", ast.BitXor: "xor"}[type(node.op)]
+            return self.gate(kind, [left, right])
+        raise SystemExit(f"Liberty function not understood: {ast.dump(node)}")
+
+    def encoder(self, design, signature, tag):
+        memo = {}
+
+        def literal(key):
+            if constant(key):
+                return self.true if key == "const1" else -self.true
+            if key in memo:
+                return memo[key]
+            stack = [key]
+            while stack:
+                top = stack[-1]
+                if top in memo:
+                    stack.pop()
+                    continue
+                found = signature(top)
+                if found in ("const0", "const1", "constx"):
+                    memo[top] = self.true if found == "const1" else -self.true
+                    stack.pop()
+                    continue
+                if not re.fullmatch(r"[0-9a-f]{20}", found):
+                    memo[top] = self.leaf(found if found != "undriven" else f"undriven:{tag}:{top}")
+                    stack.pop()
+                    continue
+                name, pin, index = design.driver[top]
+                kind, pins, dirs = design.cells[name]
+                ins = {p: pins[p][0] for p in pins if dirs[p] == "input"}
+                pending = [k for k in ins.values() if not constant(k) and k not in memo]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                values = {p: literal(k) for p, k in ins.items()}
+                if is_buffer(kind):
+                    memo[top] = values["A"]
+                else:
+                    tree = ast.parse(self.functions[(kind, pin)].text, mode="eval")
+                    memo[top] = self.expression(tree, values)
+                stack.pop()
+            return memo[key]
+
+        return literal
+
+    def equal(self, a, b):
+        if a == b:
+            return True
+        differ = self.gate("xor", [a, b])
+        return not self.solver.solve(assumptions=[differ])
 
 
 def register_map(gold, gate):
@@ -344,6 +465,10 @@ def register_map(gold, gate):
     return mapping
 
 
+ROUTED_TYPES = {}
+ROUTED_DIRECTIONS = {}
+
+
 def read_routed(path):
     """Instance pin -> net name of the routed netlist."""
     module = next(m for m in json.load(open(path))["modules"].values() if m.get("attributes", {}).get("top"))
@@ -358,8 +483,10 @@ def read_routed(path):
     pins = {}
     on_net = collections.defaultdict(list)
     for cell_name, cell in module["cells"].items():
+        ROUTED_TYPES[cell_name] = cell["type"]
         for pin, bits in cell["connections"].items():
             direction = cell["port_directions"][pin]
+            ROUTED_DIRECTIONS[(cell_name, pin)] = direction
             for index, bit in enumerate(bits):
                 if not isinstance(bit, str):
                     pins[(cell_name, pin, index)] = names[bit]
@@ -420,6 +547,7 @@ def main():
     gold_sig = gold.signatures({})
     gate_sig = gate.signatures(mapping)
     routed_pins, routed_on_net = read_routed(args.routed)
+    routed_types, routed_directions = ROUTED_TYPES, ROUTED_DIRECTIONS
 
     # gold nets by signature, each with a pin of the routed netlist that sits on it
     def routed_net(key):
@@ -438,25 +566,27 @@ def main():
                     output = gold.cells[name][1]["Y"][0]
                     if output not in tree:
                         tree.append(output)
-        candidates = []
-        for current in tree:
-            if current in gold.driver and not is_buffer(gold.cells[gold.driver[current][0]][0]):
-                candidates.insert(0, gold.driver[current])
-            candidates.extend(p for p in gold.loads.get(current, []) if not is_buffer(gold.cells[p[0]][0]))
-        for name, pin, index in candidates:
-            if not gold.is_box(name) and (name, pin, index) in routed_pins:
-                return routed_pins[(name, pin, index)]
+        # Output pins are named surely; a load pin may have had its net swapped with another
+        # input of the same cell by timing repair, so loads serve only where no driver does.
         for current in tree:
             if current in gold.inputs:
                 return gold.names[current]
-            if current in gold.driver and gold.is_box(gold.driver[current][0]):
-                name, pin, index = gold.driver[current]
+            if current not in gold.driver:
+                continue
+            name, pin, index = gold.driver[current]
+            if gold.is_box(name):
                 inner = gold.inner_driver(name, pin, index)
                 if inner in routed_pins:
                     return routed_pins[inner]
-                if inner is not None:
+                if inner is not None and inner[0] in routed_types:
                     # an output that nothing read in gold is left unconnected in the routed block
                     return ("pin", inner)
+            elif not is_buffer(gold.cells[name][0]) and (name, pin, index) in routed_pins:
+                return routed_pins[(name, pin, index)]
+        for current in tree:
+            for name, pin, index in gold.loads.get(current, []):
+                if not gold.is_box(name) and not is_buffer(gold.cells[name][0]) and (name, pin, index) in routed_pins:
+                    return routed_pins[(name, pin, index)]
         return None
 
     def gold_pin_width(name, pin):
@@ -469,19 +599,41 @@ def main():
     functions = liberty_functions(args.liberty)
     gold_value = simulate(gold, gold_sig, functions, {})
     gate_value = simulate(gate, gate_sig, functions, mapping)
+
+    def telling(value):
+        """A simulated value shows a function only where it is neither rare nor near constant;
+        a net that is almost always 0 or 1 matches no other net by value, since too few
+        patterns tell it apart."""
+        ones = bin(value).count("1")
+        return PATTERNS * len(BIASES) * 0.02 < ones < PATTERNS * len(BIASES) * 0.98
+
     by_signature = {}
     by_value = {}
     ordered = sorted(list(gold.driver) + list(gold.inputs),
                      key=lambda k: k in gold.driver and is_buffer(gold.cells[gold.driver[k][0]][0]))
     for key in ordered:
         by_signature.setdefault(gold_sig(key), key)
-        by_value.setdefault(gold_value(key), key)
+        if telling(gold_value(key)):
+            by_value.setdefault(gold_value(key), key)
+
+    prover = Prover(functions)
+    gold_literal = prover.encoder(gold, gold_sig, "gold")
+    gate_literal = prover.encoder(gate, gate_sig, "gate")
+    proofs = collections.Counter()
+
+    def proved(gate_key, gold_key):
+        result = prover.equal(gate_literal(gate_key), gold_literal(gold_key))
+        proofs["equal" if result else "differ"] += 1
+        return result
 
     def gold_match(key):
-        """The gold net that carries the same function as a gate net, or None."""
+        """The gold net that carries the same function as a gate net, or None: the same
+        structure, or the same simulated value and a proof."""
         found = by_signature.get(gate_sig(key))
-        if found is None:
-            found = by_value.get(gate_value(key))
+        if found is None and telling(gate_value(key)):
+            candidate = by_value.get(gate_value(key))
+            if candidate is not None and proved(key, candidate):
+                found = candidate
         return found
 
     # sinks of gate and gold: register and macro inputs, kept instances' inputs, block outputs
@@ -546,7 +698,7 @@ def main():
             return result
         label = gate.names.get(key, f"eco_net_{len(new_nets)}")
         net_name = label if any(label.startswith(scope + "/") for scope in args.new_scope) else \
-            re.sub(r"([^/]*)$", r"eco_\1", label)
+            re.sub(r"([^/]*)$", r"eco_\1", label, count=1)
         new_nets[key] = net_name
         add_cell(name)
         return ("new", net_name)
@@ -556,7 +708,7 @@ def main():
             return
         kind, pins, dirs = gate.cells[name]
         cell_name = name if any(name.startswith(scope + "/") for scope in args.new_scope) else \
-            re.sub(r"([^/]*)$", r"eco_\1", name)
+            re.sub(r"([^/]*)$", r"eco_\1", name, count=1)
         entry = {"name": cell_name, "type": kind, "pins": {}}
         new_cells[name] = entry
         for pin, keys in pins.items():
@@ -570,7 +722,7 @@ def main():
                 if net_name is None:
                     label = gate.names.get(key, f"eco_net_{len(new_nets)}")
                     net_name = label if any(label.startswith(scope + "/") for scope in args.new_scope) else \
-                        re.sub(r"([^/]*)$", r"eco_\1", label)
+                        re.sub(r"([^/]*)$", r"eco_\1", label, count=1)
                     new_nets[key] = net_name
                 entry["pins"][pin] = ("new", net_name)
             elif gate.is_register(name) and pin == "CLK":
@@ -591,7 +743,8 @@ def main():
         if gold_sink not in gold_sinks:
             raise SystemExit(f"sink {sink} has no gold counterpart")
         gold_key = gold_sinks[gold_sink]
-        if gate_sig(key) == gold_sig(gold_key) or gate_value(key) == gold_value(gold_key):
+        if gate_sig(key) == gold_sig(gold_key) or \
+                gate_value(key) == gold_value(gold_key) and proved(key, gold_key):
             continue
         changes.append((gold_sink, net_for(key), gold.names.get(gold_sinks[gold_sink], "")))
 
@@ -599,6 +752,41 @@ def main():
     removed_registers = sorted(n for n in gold.cells if gold.is_register(n) and n not in inverse)
     if removed_registers:
         raise SystemExit(f"registers that the change removes: {removed_registers[:10]}")
+
+    # Timing repair may swap the nets of like inputs of a cell, so a load inside a kept
+    # instance is found by its net in the routed netlist, not by its pin in gold.
+    routed_driver = {}
+    for net, entries in routed_on_net.items():
+        for cell, pin, index, direction, width, kind in entries:
+            if direction == "output":
+                routed_driver[net] = (cell, pin, kind)
+
+    def routed_root(net):
+        while net in routed_driver and is_buffer(routed_driver[net][2]):
+            net = routed_pins.get((routed_driver[net][0], "A", 0))
+        return net
+
+    def routed_load(cell, label, gold_key):
+        match = re.fullmatch(r"(\w+)(?:\[(\d+)\])?", label)
+        pin, index = match.group(1), int(match.group(2) or 0)
+        if constant(gold_key):
+            tie = "TIEHI" if gold_key == "const1" else "TIELO"
+            wanted = lambda net: net in routed_driver and routed_driver[net][2].startswith(tie)
+        else:
+            expected = routed_net(gold_key)
+            if not isinstance(expected, str):
+                return label
+            root = routed_root(expected)
+            wanted = lambda net: routed_root(net) == root
+        if wanted(routed_pins.get((cell, pin, index))):
+            return label
+        if is_buffer(routed_types.get(cell, "")) or cell not in routed_types:
+            raise SystemExit(f"{cell}/{label} does not carry its gold net in the routed block")
+        others = [p for (c, p, i), net in routed_pins.items() if c == cell and i == 0 and p != pin and wanted(net)
+                  and routed_directions.get((c, p)) == "input"]
+        if len(others) != 1:
+            raise SystemExit(f"{cell}/{label}: its gold net sits on {others} in the routed block")
+        return others[0]
 
     out = open(args.out, "w")
     out.write("# generated by flow/scripts/eco_patch.py from the signed-off and the changed synthesis\n")
@@ -617,8 +805,9 @@ def main():
             loads = gold.inner_loads(name, pin, index)
             if not loads:
                 raise SystemExit(f"no cell inside {name} reads {pin}[{index}]")
+            gold_key = gold_sinks[(name, pin, index)]
             for cell, label in loads:
-                out.write(f"eco_sink {tcl_string(cell)} {label} {kind} {tcl_string(value)}\n")
+                out.write(f"eco_sink {tcl_string(cell)} {routed_load(cell, label, gold_key)} {kind} {tcl_string(value)}\n")
         else:
             width = len(gold.cells[name][1][pin])
             out.write(f"eco_sink {tcl_string(name)} {pin if width == 1 else f'{pin}[{index}]'} {kind} {tcl_string(value)}\n")
@@ -630,6 +819,7 @@ def main():
         report.write(f"cells added: {len(new_cells)} ({registers} registers)\n")
         report.write(f"nets added: {sum(1 for v in new_nets.values() if v)}\n")
         report.write(f"sinks reconnected: {len(changes)}\n")
+        report.write(f"equal values proved equal: {proofs['equal']}, proved different: {proofs['differ']}\n")
         report.write(f"registers matched by name: {len(mapping)}, renamed: "
                      f"{sum(1 for a, b in mapping.items() if a != b)}\n")
         for (name, pin, index), (kind, value), label in changes:

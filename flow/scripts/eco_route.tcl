@@ -1,0 +1,80 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_eco_global.odb 5_1_grt.sdc
+source $::env(FLOW_SCRIPTS)/endpoint_slacks.tcl
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+
+proc read_parasitics {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  read_sdc $::env(FLOW_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+# A pin beside a changed cell can lose its access points on a net that kept its wires, and
+# the router then stops with DRT-1231. Such a net loses its wires too, and the route runs
+# again, at most three times.
+proc pin_net {name} {
+  set block [ord::get_db_block]
+  set split [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} [string range $name 0 [expr {$split - 1}]]]]
+  }
+  if {$inst eq "NULL"} {
+    return "NULL"
+  }
+  set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+  return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+}
+
+for {set attempt 1} {1} {incr attempt} {
+  set route_log $::env(RESULTS_DIR)/5_3_eco_route_$attempt.log
+  set failed [catch {
+    tee -file $route_log [list detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter $::env(FLOW_ECO_ROUTE_END_ITERATION) \
+      -drc_report_iter_step 5 -verbose 1]
+  } message]
+  if {!$failed} {
+    break
+  }
+  set listing [open $route_log]
+  set text [read $listing]
+  close $listing
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$attempt >= 3 || [llength $pins] == 0} {
+    utl::error FLW 936 "detailed route after the change failed: $message"
+  }
+  foreach {line pin} $pins {
+    set net [pin_net $pin]
+    if {$net eq "NULL"} {
+      utl::error FLW 937 "no net found for $pin"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::warn FLW 938 "[$net getName] routed again, since $pin has no access point"
+  }
+}
+if {![design_is_routed]} {
+  utl::error FLW 933 "nets left unrouted after the change"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log
+orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
+
+# fill, in place of the flow's fill stage
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+report_design_area
+orfs_write_db $::env(RESULTS_DIR)/5_3_filled.odb
+
+# Extraction rewrites the router's wires in memory and drops their patches. eco_1 wrote its
+# database after it, and the router's checker then found 36,467 markers where the route had
+# left none, so nothing is written after this point.
+source $::env(FLOW_SCRIPTS)/via_resistance.tcl
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_3_eco.spef
+read_parasitics $::env(RESULTS_DIR)/5_3_eco.spef
+report_slack "routed again"
