@@ -2,7 +2,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/coloane_scrb.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all test cases cases-check model-test bench function coverage early feed-points signoff clean
+.PHONY: all test cases cases-check model-test bench function coverage early feed-points signoff signoff-base signoff-eco clean
 
 all: flow-place
 
@@ -46,12 +46,23 @@ feed-points:
 OWN_CHECKS = four-state four-state-negative four-state-netlist four-state-netlist-negative scan-flush scan-flush-negative flow-check-final \
 	flow-clock-check flow-clock-check-negative ir-check ir-check-negative
 
-signoff: flow-final flow-handoff feed-points
+signoff: signoff-base signoff-eco
+
+signoff-base: flow-final flow-handoff feed-points
 	status=0; \
 	$(MAKE) -k $(OWN_CHECKS) > build/own_checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
 	wait $$checks || status=1; \
 	cat build/own_checks.log; \
+	exit $$status
+
+# the late change on the database just signed off, its views, its own checks and its sign-off
+signoff-eco: eco eco-handoff eco-record
+	status=0; \
+	$(MAKE) -k $(ECO_OWN_CHECKS) > build/eco_own_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) eco-signoff || status=1; \
+	wait $$checks || status=1; \
+	cat build/eco_own_checks.log; \
 	exit $$status
 
 clean: flow-clean
@@ -106,6 +117,7 @@ eco-patch: eco-synth
 		--out $(ECO_RESULTS)/late_change_patch.tcl --report $(ECO_REPORTS)/late_change_patch.txt
 
 eco: eco-patch
+	rm -f $(ECO_RESULTS)/5_*.odb $(ECO_RESULTS)/6_*
 	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/5_2_route.odb
 	cp $(BASE_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	$(ECO_FLOW) eco-stages

@@ -48,29 +48,29 @@ The block has full scan in eight chains of 1,430 or 1,431 flip-flops, from scan_
 Hand-off views
 --------------
 
-``make flow-handoff`` writes the views into ``build/flow/handoff``.
+``make flow-handoff`` writes the views of the signed-off block into ``build/flow/handoff/base``, and ``make eco-handoff`` those of the block after the late change into ``build/flow/handoff/eco``. Both folders hold the same files.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 36 64
 
    * - File
      - Content
-   * - ``6_final.gds``
+   * - ``coloane_scrb.gds``
      - layout, with the kit's cells merged and the SRAMs as empty cells of their names
    * - ``coloane_scrb.lef``
      - abstract with pins and obstructions on M1 to M7
-   * - ``coloane_scrb_slow.lib``, ``coloane_scrb_fast.lib``
-     - timing models at the slow and fast corners, each written in a session of its own
-   * - ``6_final.v``
+   * - ``coloane_scrb_slow.lib``, ``coloane_scrb_typ.lib``, ``coloane_scrb_fast.lib``
+     - timing models at the slow, typical and fast corners, each written in a session of its own
+   * - ``coloane_scrb.v``
      - the final netlist
-   * - ``6_final.spef``
-     - extracted parasitics
-   * - ``func.sdc``, ``shift.sdc``
+   * - ``coloane_scrb_slow.spef``, ``coloane_scrb_typ.spef``, ``coloane_scrb_fast.spef``
+     - extracted parasitics for each corner
+   * - ``coloane_scrb_func.sdc``, ``coloane_scrb_shift.sdc``
      - the constraints of the two modes
-   * - ``6_final.odb``
+   * - ``coloane_scrb.odb``
      - the routed database
    * - ``pin_order.csv``
      - every port with its edge, layer and position, edge by edge
 
-The timing models are written by ``flow/scripts/timing_view.tcl`` from the functional constraints with scan_en held at 0 and without the inputs' driving cell, since write_timing_model would count that cell's delay into every arc. They are written from the routed database and its SPEF, one corner in each session. No run has written them yet.
+The timing models are written by ``flow/scripts/timing_view.tcl`` from the functional constraints with scan_en held at 0 and without the inputs' driving cell, since write_timing_model would count that cell's delay into every arc. They are written from the routed database and its SPEF, one corner in each session, since with several corners loaded the fast view takes the slow clock-to-output and hides hold misses at the chip's level. The kit has one set of extraction rules, so the three SPEF files hold the same extraction, and only the cells' delays differ between the corners. The SRAMs have typical views only, so every arc through an SRAM is the same at the three corners and is an estimate.

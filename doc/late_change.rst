@@ -246,6 +246,27 @@ A failing line, counted from its last read beat to its release, takes 69 cycles 
 
 where 19 cycles is the most that one marked line ahead holds the trial unit. That is the longer of its two rounds on the lanes, 16 cycles, and its use of the line-buffer port, 3 cycles from the write-back's start to its offer, W = 8, four beats, one cycle to hand on the release and three in which the next line's load holds the port, 19 cycles in all. The 31 cycles are the marked line's own handover to release transfer. The bound is 79 cycles under the unmarked worst case and 89 under the lock timeout. It holds only while the lines ahead are decided by their marks. A marked line queued behind lines whose marked candidates miss, or behind lines of other ranks, has the unmarked bound of 246 cycles.
 
+Layout change
+-------------
+
+The change is made on the signed-off database by ``make eco``, as the flow variant ``eco``, with the signed-off block's outline, pins, macros and power grid. No tool computes a functional patch, so the project derives it.
+
+Patch
+~~~~~
+
+``make eco-synth`` synthesizes the changed RTL with the script and settings of the signed-off block. ``flow/scripts/eco_patch.py`` then compares that synthesis (gate) with the signed-off one (gold) over the modules whose RTL the change edits or adds, ``coloane_scrb``, ``trial_unit``, ``domain_event_unit`` and ``device_marks``. Every other instance keeps its layout and is seen only through its ports. Inside those modules every net gets a structural signature over registers, kept instances, macros, ports and constants, with buffers transparent. A register keeps its gold name, including the 41 whose synthesized names changed with the packing of arrays that are now ports of ``device_marks``.
+
+A sink is a register input, an input of a kept instance or macro, or an output of the block. Where a sink's signature differs, its cone is rebuilt from the gate netlist, and every net of the cone that gold already carries is reused. Synthesis restructures unchanged logic from run to run, so two nets whose values agree over 3,584 simulated patterns are taken as equal too, but only once a SAT proof over both cones confirms it. Simulation alone is not enough. On route_3's database it let 679 registers differ from the changed synthesis in sign-off's equivalence check, and 649 of the 1,684 proofs that the patch asked for found the two nets different. A reused net is found in the routed netlist at its driver, since timing repair swaps the nets of like input pins.
+
+Registers, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/scripts/late_change.tcl`` applies the patch before the incremental global route starts and marks every net it edits for the router. A sink keeps the delay buffers that hold repair put in front of it, since the new value enters at the first buffer of the chain that serves that sink alone. Cells whose outputs then reach no load are removed, up their inputs.
+
+The new registers become scan registers (SDFHx1). None of them is gated, so they hang on 32 new leaf buffers of the ungated tree, at most 16 registers to a leaf, each leaf fed from the parent of the nearest ungated leaf. They join the scan chains where each chain passes nearest them, 34 or 35 to a chain, which leaves all eight chains at 1,465 registers.
+
+Each new cell starts at the mean place of the placed cells it connects to. The change on the routed block then mends the clock tree, repairs slew, setup and hold, legalizes with every unchanged cell locked, and routes again only the nets that the change touched, as ``make flow-eco`` does on the signed-off block.
+
 Verification
 ------------
 
@@ -292,50 +313,52 @@ The existing runs ``dead`` and ``repeat`` use the case ``dead``, in which device
 Open points
 -----------
 
-* The existing bench fails the ``dead`` and ``repeat`` runs on the patched tree, only because it rejects the failing-device event, until its event check is extended as stated above.
 * A line whose rank has a marked device and whose bad share is another device is corrected with the marked device whenever the marked candidate matches too. For a random error this has a chance of 2^-64 per line, but for a degenerate hash key, as H = 1 in the bench, it writes back a wrong share that then reads as consistent. The cases keep such lines out.
 * The flip-flop count is 273 against the plan's room for about 240.
-* The bound of 167 cycles for marked lines is derived from the schedule, not proved. The pipeline model of *Coloane-SCRB protocol models* does not model marks. At four lanes the line-buffer port, at 19 cycles a line, would pace marked lines more slowly than the lanes, so the bound is stated for the two lanes that are built.
+* The bound of 167 cycles for marked lines is derived from the schedule, not proved. The pipeline model of *Coloane-SCRB protocol models* does not model marks, and was not extended to the early decision and cancel. At four lanes the line-buffer port, at 19 cycles a line, would pace marked lines more slowly than the lanes, so the bound is stated for the two lanes that are built.
 * The argument that a cancel never delays a later line, on which the unchanged bound of 246 cycles rests for marked ranks, is a reading of the schedule and is not checked by a model.
-* The new paths through the mark order, the early decision and the epoch compare were not timed. The order and the early decision each add a few levels of logic ahead of registers that the lanes' pipeline already loads.
+* Five mutants in ``device_marks`` survive on the patched tree, each on a rank and position that no run marks: the advance of position 37 at its 15th correction, the device compare of position 13, and the report of positions 14 and 33 and a stuck counter bit of position 1. They need a run that marks every position, which the twelve runs that sign-off allows do not yet hold.
 
 Runs
 ----
 
-The patched tree was made by ``make eco-tree`` in a clone of the repository, once with build/ as a folder inside the clone and once as a link out of it. Both patches applied, and a copy of the RTL patch with one context line changed made the target fail. Every run below is on that tree, with at most two cores.
+Bench, mutants and coverage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Verilator's lint with -Wall reports nothing on ``device_marks`` alone. On the whole design it reports the nine warnings of the frozen RTL, five empty pin connections and four partly unused signals, and no new one. Yosys reads the design with read_slang and synthesizes it, 76,551 generic cells. The reference model's 40 self-tests pass, and ``generate_cases.py --check`` finds the committed cases equal to a fresh run. The four-state check and its negative pass. The module's bench passes and fails the broken copy, as required.
-
-The sign-off command's lock, design and bench groups gave these results beside those of the frozen tree. The design group passes on both, and the lock group had nothing to compare.
+``make eco-tree`` was run in the repository, and sign-off's lock, design, bench, mutants and coverage groups were run with ``signoff/coloane_scrb_eco.toml`` from the root of the patched tree. All five pass. Every one of the twelve runs passes, with the six parts of the change inside ``dead``, ``double``, ``single``, ``overflow`` and ``reset``. The mutants group caught 27 of the 30 mutants drawn over all modules and 15 of the 20 in control logic, against bars of 26 and 14.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 56 22 22
 
-   * - Result
-     - Frozen tree
+   * - Figure
+     - Goal
      - Patched tree
-   * - bench runs passed
-     - 12 of 12
-     - 10 of 12
-   * - ``FIGURE failing_cycles_per_line`` of the ``dead`` run
-     - 32.00
-     - 27.87
-   * - ``FIGURE repair_cycles`` of the ``dead`` run
-     - 159
-     - 159
-   * - ``FIGURE cycles_per_line`` of the ``workload`` run
+   * - bench_failing_cycles_per_line_before (``dead``, part ``ranks``)
+     - 31.5 to 32.5
+     - 31.92
+   * - bench_failing_cycles_per_line_after
+     - 27.3 to 28.3
+     - 27.71
+   * - bench_unmarked_failing_cycles_per_line
+     - 31.5 to 32.5
+     - 32
+   * - bench_marked_cycles_per_line
+     - 27.3 to 28.3
+     - 27.52
+   * - bench_unmarked_repair_cycles
+     - at least 69
+     - 69
+   * - bench_marked_repair_cycles
+     - at most 45
+     - 45
+   * - bench_marked_worst_repair_cycles
+     - at most 167
+     - 49
+   * - bench_failing_report_cycles
+     - at most 2
+     - 2
+   * - bench_cycles_per_line (``workload``)
+     - at most 24
      - 22.86
-     - 22.86
 
-The ``dead`` and ``repeat`` runs fail on the patched tree with three errors each, all on the failing-device event of device 6 in rank 3::
-
-   BENCH FAIL cycle 807 dead: event 0xc300000300000000 has bits set outside its fields
-   BENCH FAIL cycle 807 dead: event 0xc300000300000000 has a code that is never sent
-   BENCH FAIL cycle 5997 dead: model event 0xc300000300000000 did not arrive
-
-Their releases are all corrected with device 6 and within their deadlines. The worst repair time stays 159 cycles, since it falls on a line before the mark.
-
-A scratch copy of the bench, which accepts code 0xC and adds runs for the two new cases, was used to compare the patched RTL with the model and is not part of the change. With it the ``failing``, ``marks`` and ``dead`` runs pass, with events equal to the model's as multisets. The request spacing of ``failing`` over the windows of E2 is 31.9 cycles before the mark and 27.7 after it. With returns held back and sent in bursts of six at latencies of 16 to 60 cycles, the longest time from a marked line's last beat to its release in ``dead`` is 85 cycles, and 107 cycles with every write-back and release stalled for 8 cycles, against the bound of 167. In ``failing`` under the same stalls a marked line queued behind lines 40 to 43 took 145 cycles, within the unmarked bound of 246.
-
-Not run are the mutant, coverage and gate-level groups, which need the bench to pass first, the flow's synthesis, static timing, the layout ECO, the Murphi models and the bench runs that answer E1 to E3.

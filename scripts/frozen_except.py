@@ -2,8 +2,8 @@
 
 The placement of the signed-off block (its DEF) is compared with the changed block's: every
 cell of the start that the change removed or moved becomes a named exception, grouped by
-cause in the comments. Fill cells carry no function and are placed anew around the new
-cells, so they are excepted by their name pattern. The figures go to a short report.
+cause in the comments. Fill cells, which sign-off's placement check leaves out, are left
+out here too. The figures go to a short report.
 """
 import argparse
 import re
@@ -29,8 +29,9 @@ def components(path):
 
 
 def printed(name):
-    """Names as sign-off prints them, without the database's escapes."""
-    return name.replace("\\", "")
+    """Names as sign-off prints them, with dots between levels and without the database's
+    escapes."""
+    return name.replace("\\", "").replace("/", ".")
 
 
 def main():
@@ -70,10 +71,9 @@ def main():
         out.write("[frozen]\n")
         out.write(f'start = "{args.start}"\n')
         out.write('keep = ["placement", "pins", "pin_order", "outline"]\n')
-        out.write('reason = "the late change removes the logic that its patch replaces; timing repair after it removes '
-                  'or moves some buffers and resized cells; fill and decap cells are placed anew around the new cells"\n')
+        out.write('reason = "the late change removes the logic that its patch replaces, and timing repair after it '
+                  'removes or moves some buffers and resized cells"\n')
         out.write("except = [\n")
-        out.write('  "FILLER_*",\n')
         for title, names in (("removed by the functional patch", removed_by_patch),
                              ("removed by timing repair after the patch", removed_by_repair),
                              ("moved by legalization after resizing or beside new cells", moved)):

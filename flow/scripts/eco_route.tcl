@@ -14,7 +14,7 @@ proc read_parasitics {spef} {
 
 # A pin beside a changed cell can lose its access points on a net that kept its wires, and
 # the router then stops with DRT-1231. Such a net loses its wires too, and the route runs
-# again, at most three times.
+# again, at most FLOW_ECO_ROUTE_ATTEMPTS times.
 proc pin_net {name} {
   set block [ord::get_db_block]
   set split [string last / $name]
@@ -43,7 +43,7 @@ for {set attempt 1} {1} {incr attempt} {
   set text [read $listing]
   close $listing
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {$attempt >= 3 || [llength $pins] == 0} {
+  if {$attempt >= $::env(FLOW_ECO_ROUTE_ATTEMPTS) || [llength $pins] == 0} {
     utl::error FLW 936 "detailed route after the change failed: $message"
   }
   foreach {line pin} $pins {

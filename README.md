@@ -57,7 +57,7 @@ Layout, power and timing figures come from the final database of run route_3 and
 
 ## Using the repository
 
-The tools the project needs are the sign-off command `signoff` (the project's sign-off, of which only SIGNOFF PASS counts; no project file writes or repeats its checks), OpenROAD-flow-scripts with OpenROAD and Yosys (with its built-in read_slang), Verilator, Icarus Verilog, KLayout and Python 3. `make model` also needs the Murphi model checker rumur (`apt-get install rumur`).
+The tools the project needs are the sign-off command `signoff` (the project's sign-off, of which only SIGNOFF PASS counts; no project file writes or repeats its checks), OpenROAD-flow-scripts with OpenROAD and Yosys (with its built-in read_slang), Verilator, Icarus Verilog, KLayout and Python 3. The late change's patch also needs the Python package python-sat (`pip install python-sat`). `make model` also needs the Murphi model checker rumur (`apt-get install rumur`).
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs the reference model's self-tests, checks that the generated bench cases are up to date, runs `signoff run signoff/coloane_scrb.toml --only lock,design,bench,mutants,coverage`, runs the four-state simulation and its negative test, takes the flow from synthesis through global placement with the scan chains stitched, runs the floorplan and scan target check and its negative test on that database, and runs `signoff run --early` on it. It took 12 minutes (712 s) on 8 threads from a clean clone of commit 72fe1cc with an empty HOME, on an otherwise idle machine.
 
@@ -71,12 +71,18 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs the re
 | `make function` | the same with mutants and coverage |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make four-state`, `make four-state-negative` | the four-state simulation after reset (Icarus), and the same on a copy with one reset removed, which must fail |
+| `make four-state-netlist`, `make four-state-netlist-negative` | the same simulation on the final netlist with the kit's cell models, and on a copy whose w_evt_valid register never resets, which must fail |
 | `make flow-synth` ... `make flow-final` | the flow, one target for each stage, each keeping its database under `build/flow` |
 | `make flow-eco` | the change on the routed block: extraction, clock tree, slew, setup and hold on extracted parasitics, an incremental route of the touched nets, fill cells and flavour swaps |
-| `make flow-handoff` | GDS, LEF, timing views, netlist, SPEF, SDC and pin order in `build/flow/handoff` |
+| `make flow-handoff` | GDS, LEF, timing views at the slow, typical and fast corners, netlist, SPEF for each corner, SDC of each mode and pin order in `build/flow/handoff/base` |
 | `make flow-check`, `make flow-check-final` | holds the globally placed or final design and the flow settings to the floorplan and scan targets; on the final design also the supply connectivity of every cell |
 | `make flow-picture`, `make flow-picture-negative` | a picture of a stage with the cells coloured by unit, and a check that it refuses a missing or unplaced database |
 | `make eco-tree` | copies the tracked files to `build/eco/tree` and applies the late change's patches |
+| `make eco-synth`, `make eco-patch` | synthesizes the changed RTL as the flow variant eco, and derives the functional patch of the routed block from the two syntheses (`flow/scripts/eco_patch.py`) |
+| `make eco` | the late change on the signed-off database: patch, new leaves and scan stitching, repair in both modes, incremental route, fill, final stage and GDS, as the flow variant eco |
+| `make eco-handoff`, `make eco-record` | the changed block's hand-off views in `build/flow/handoff/eco`, and its [frozen] table with the figures of the cells it added, removed and moved and the spare room it used |
+| `make eco-scan-flush`, `make eco-four-state`, `make eco-floorplan-check`, `make eco-clock-check` | the project's own checks on the changed database and netlist |
+| `make eco-signoff` | `signoff run signoff/coloane_scrb_eco.toml` from the root of the patched tree |
 | `make flow-clock-check`, `make flow-clock-check-negative` | insertion delay and port-register clock offsets on the final design, and the same on a copy with one port register clocked late |
 | `make scan-flush`, `make scan-flush-negative` | shifts a pattern through every chain of the final netlist, and the same on a copy with two chains broken |
 | `make feed-points` | writes the feed points of the power grid for sign-off |
