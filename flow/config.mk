@@ -107,7 +107,7 @@ export FLOW_ECO_HOLD_MARGIN = 5
 export FLOW_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 export FLOW_ECO_ROUTE_END_ITERATION = 30
 # Each attempt starts the route over after DRT-1231 on a scan-enable pin beside a changed cell;
-# the clean run of f611067 needed three.
+# run clean_1 needed more than two.
 export FLOW_ECO_ROUTE_ATTEMPTS = 5
 # Sign-off's extraction read slew up to 7 ps and hold up to 1 ps worse than the change's on
 # route_3, so the swaps after it aim 20 ps inside the slew limit of 320 ps and 2 ps above zero.

@@ -7,16 +7,6 @@ source $::env(FLOW_SCRIPTS)/endpoint_slacks.tcl
 source $::env(FLOW_SCRIPTS)/hold_buffers.tcl
 set block [ord::get_db_block]
 
-# The port budgets count from the mean clock arrival that the constraints find when they are
-# read, so they are read again after each new set of parasitics.
-proc read_parasitics {spef} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-  read_sdc $::env(FLOW_SDC_FILE)
-  set_propagated_clock [all_clocks]
-}
-
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
 }

@@ -285,46 +285,55 @@ def random_vector(identity):
     return vector
 
 
-def simulate(design, signature, functions, register_names):
-    mask = (1 << (PATTERNS * len(BIASES))) - 1
-    values = {}
+def evaluator(design, signature, constant_value, leaf_value, cell_value):
+    """Values of a netlist's nets, from their leaves through their cells in order: simulated
+    vectors or solver literals, as the three functions give them."""
+    memo = {}
 
     def value(key):
         if constant(key):
-            return mask if key == "const1" else 0
+            return constant_value(key == "const1")
         stack = [key]
         while stack:
             top = stack[-1]
-            if top in values:
+            if top in memo:
                 stack.pop()
                 continue
             found = signature(top)
             if found in ("const0", "const1", "constx"):
-                values[top] = mask if found == "const1" else 0
+                memo[top] = constant_value(found == "const1")
                 stack.pop()
                 continue
             if not re.fullmatch(r"[0-9a-f]{20}", found):
-                values[top] = random_vector(found) if found != "undriven" else 0
+                memo[top] = leaf_value(found, top)
                 stack.pop()
                 continue
             name, pin, index = design.driver[top]
             kind, pins, dirs = design.cells[name]
             ins = {p: pins[p][0] for p in pins if dirs[p] == "input"}
-            pending = [k for k in ins.values() if not constant(k) and k not in values]
+            pending = [k for k in ins.values() if not constant(k) and k not in memo]
             if pending:
                 stack.extend(pending)
                 continue
-            if is_buffer(kind):
-                values[top] = value(ins["A"])
-            else:
-                function = functions.get((kind, pin))
-                if function is None:
-                    raise SystemExit(f"no Liberty function for {kind}/{pin}")
-                values[top] = eval(function.code, {}, {p: value(k) for p, k in ins.items()}) & mask
+            values = {p: value(k) for p, k in ins.items()}
+            memo[top] = values["A"] if is_buffer(kind) else cell_value(kind, pin, values)
             stack.pop()
-        return values[key]
+        return memo[key]
 
     return value
+
+
+def simulate(design, signature, functions):
+    mask = (1 << (PATTERNS * len(BIASES))) - 1
+
+    def cell_value(kind, pin, values):
+        function = functions.get((kind, pin))
+        if function is None:
+            raise SystemExit(f"no Liberty function for {kind}/{pin}")
+        return eval(function.code, {}, values) & mask
+
+    return evaluator(design, signature, lambda one: mask if one else 0,
+                     lambda found, key: random_vector(found) if found != "undriven" else 0, cell_value)
 
 
 class Prover:
@@ -386,45 +395,13 @@ class Prover:
         raise SystemExit(f"Liberty function not understood: {ast.dump(node)}")
 
     def encoder(self, design, signature, tag):
-        memo = {}
+        def leaf_value(found, key):
+            return self.leaf(found if found != "undriven" else f"undriven:{tag}:{key}")
 
-        def literal(key):
-            if constant(key):
-                return self.true if key == "const1" else -self.true
-            if key in memo:
-                return memo[key]
-            stack = [key]
-            while stack:
-                top = stack[-1]
-                if top in memo:
-                    stack.pop()
-                    continue
-                found = signature(top)
-                if found in ("const0", "const1", "constx"):
-                    memo[top] = self.true if found == "const1" else -self.true
-                    stack.pop()
-                    continue
-                if not re.fullmatch(r"[0-9a-f]{20}", found):
-                    memo[top] = self.leaf(found if found != "undriven" else f"undriven:{tag}:{top}")
-                    stack.pop()
-                    continue
-                name, pin, index = design.driver[top]
-                kind, pins, dirs = design.cells[name]
-                ins = {p: pins[p][0] for p in pins if dirs[p] == "input"}
-                pending = [k for k in ins.values() if not constant(k) and k not in memo]
-                if pending:
-                    stack.extend(pending)
-                    continue
-                values = {p: literal(k) for p, k in ins.items()}
-                if is_buffer(kind):
-                    memo[top] = values["A"]
-                else:
-                    tree = ast.parse(self.functions[(kind, pin)].text, mode="eval")
-                    memo[top] = self.expression(tree, values)
-                stack.pop()
-            return memo[key]
+        def cell_value(kind, pin, values):
+            return self.expression(ast.parse(self.functions[(kind, pin)].text, mode="eval"), values)
 
-        return literal
+        return evaluator(design, signature, lambda one: self.true if one else -self.true, leaf_value, cell_value)
 
     def equal(self, a, b):
         if a == b:
@@ -597,8 +574,8 @@ def main():
     # Gold nets by signature and by simulated value; a net driven through no buffer is
     # preferred, since placement removed synthesis's buffers.
     functions = liberty_functions(args.liberty)
-    gold_value = simulate(gold, gold_sig, functions, {})
-    gate_value = simulate(gate, gate_sig, functions, mapping)
+    gold_value = simulate(gold, gold_sig, functions)
+    gate_value = simulate(gate, gate_sig, functions)
 
     def telling(value):
         """A simulated value shows a function only where it is neither rare nor near constant;

@@ -4,14 +4,6 @@ source $::env(FLOW_SCRIPTS)/endpoint_slacks.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 
-proc read_parasitics {spef} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-  read_sdc $::env(FLOW_SDC_FILE)
-  set_propagated_clock [all_clocks]
-}
-
 # A pin beside a changed cell can lose its access points on a net that kept its wires, and
 # the router then stops with DRT-1231. Such a net loses its wires too, and the route runs
 # again, at most FLOW_ECO_ROUTE_ATTEMPTS times.

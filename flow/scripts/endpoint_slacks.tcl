@@ -15,3 +15,13 @@ proc report_slack {label} {
   report_tns -digits 1
   utl::info FLW 932 "$label: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints failing"
 }
+
+# The port budgets count from the mean clock arrival that the constraints find when they are
+# read, so they are read again after each new set of parasitics.
+proc read_parasitics {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  read_sdc $::env(FLOW_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
