@@ -40,10 +40,41 @@ Clock and reset
 
 clk is the only functional clock, at 943 ps. The chip's tree must deliver it to the clk pin at the middle of the north edge. The block's own tree is balanced to its mean arrival, and its port budgets count from that mean, so the chip must balance its registers at the block's ports to the block's mean clock arrival, not to the clk pin. The mean arrival and the insertion delay of the present run are given in the README. rst_n is synchronous and active low. Inside the block reset takes effect at the second clock edge after rst_n is sampled low and ends at the third edge after it is sampled high.
 
+Figures of the signed-off block
+-------------------------------
+
+These figures come from the final database of run route_3 and the whole sign-off run on it. The SRAMs have typical timing views and their powers are the specification's, so every figure through them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Value
+     - Source
+   * - clock insertion delay from the clk pin, SS
+     - 542.6 ps
+     - ``make flow-clock-check``
+   * - mean clock arrival at the registers, SS
+     - 484.4 ps
+     - ``make flow-clock-check``
+   * - worst port register offset from that mean
+     - 32.9 ps (limit 47.2 ps)
+     - ``make flow-clock-check``
+   * - port budgets, counted from the mean arrival
+     - ``s_*`` 380 ps, ``n_*`` 420 ps, ``w_*`` 500 ps of 943 ps
+     - specification's limits
+   * - power at the bench's workload, typical corner (estimate)
+     - 123.8 mW, of it 104.8 mW in the SRAMs
+     - sign-off
+   * - static drop from the feed points, VDD and VSS (estimate)
+     - 8.65 mV (1.24%) and 6.96 mV (1.00%)
+     - sign-off
+
 Scan
 ----
 
-The block has full scan in eight chains of 1,430 or 1,431 flip-flops, from scan_in[c] on the west edge to scan_out[c] at the same height on the east edge. scan_en is high in shift, which is timed at 100 MHz (mode shift). Every chain inverts at each stage, since the kit's scan flip-flop has only an inverted output. In run route_2, chains 0 to 6 have 1,431 stages and so invert from scan_in to scan_out, and chain 7 has 1,430 and does not. No chain ends on the first stage of the reset synchronizer.
+The block has full scan in eight chains, from scan_in[c] on the west edge to scan_out[c] on the east edge. scan_en is high in shift, which is timed at 100 MHz (mode shift). Every chain inverts at each stage, since the kit's scan flip-flop has only an inverted output. In the signed-off block (run route_3) the chains hold 11,447 flip-flops, seven chains of 1,431 stages, which invert from scan_in to scan_out, and one of 1,430, which does not. The late change adds its 273 flip-flops, 34 or 35 to each chain, which leaves all eight at 1,465 stages, each inverting. No chain ends on the first stage of the reset synchronizer.
 
 Hand-off views
 --------------
@@ -74,3 +105,11 @@ Hand-off views
      - every port with its edge, layer and position, edge by edge
 
 The timing models are written by ``flow/scripts/timing_view.tcl`` from the functional constraints with scan_en held at 0 and without the inputs' driving cell, since write_timing_model would count that cell's delay into every arc. They are written from the routed database and its SPEF, one corner in each session, since with several corners loaded the fast view takes the slow clock-to-output and hides hold misses at the chip's level. The kit has one set of extraction rules, so the three SPEF files hold the same extraction, and only the cells' delays differ between the corners. The SRAMs have typical views only, so every arc through an SRAM is the same at the three corners and is an estimate.
+
+Late change
+-----------
+
+The block after the late change keeps the outline, pins, pin order, macro placement and power grid of the signed-off block, and its timing budgets at the ports. Its ports gain nothing. The change adds the failing-device event (code 0xC) to the event port, as *Coloane-SCRB failing device per rank* specifies.
+
+The changed database is not yet made. Run late_1 applied the change to the signed-off database of route_3 and passed sign-off's equivalence check before routing, with 3,303 cells added, 273 of them flip-flops, 974 cells removed and 305 register and macro inputs reconnected, but its route did not converge. The figures that the chip may assume for it, the cells added, removed and moved, the rerouted nets and the spare room used, come from the [frozen] check of its sign-off run, which has not run.
+

@@ -109,6 +109,8 @@ export FLOW_ECO_ROUTE_END_ITERATION = 30
 # Each attempt starts the route over after DRT-1231 on a scan-enable pin beside a changed cell;
 # run clean_1 needed more than two.
 export FLOW_ECO_ROUTE_ATTEMPTS = 5
+# sites of padding on each side of a cell that the late change adds
+export FLOW_LATE_PADDING = 2
 # Sign-off's extraction read slew up to 7 ps and hold up to 1 ps worse than the change's on
 # route_3, so the swaps after it aim 20 ps inside the slew limit of 320 ps and 2 ps above zero.
 export FLOW_SWAP_SLEW_LIMIT = 300

@@ -76,4 +76,4 @@ Each attempt starts the route over and spends 10 to 20 minutes on the whole die 
 What this leaves open
 ---------------------
 
-The 3.5-hour target is not shown. The two costs that grew against route_3 are the global-route hold repair on the fitted RC and the restarts of the incremental route, and at the time it was stopped the run was already on course for about 3 h 40 min. Neither was changed yet. Removing the restarts needs the scan-enable nets beside changed cells routed again from the first attempt, or the change kept off the scan-enable nets. The hold margin at global route can be set from the measured difference between the fitted estimate and the extraction, which no run has measured yet.
+The 3.5-hour target is not shown. The two costs that grew against route_3 are the global-route hold repair on the fitted RC and the restarts of the incremental route, and at the time it was stopped the run was already on course for an estimated 3 h 40 min. Neither was changed yet. Removing the restarts needs the scan-enable nets beside changed cells routed again from the first attempt, or the change kept off the scan-enable nets. The hold margin at global route can be set from the measured difference between the fitted estimate and the extraction, which no run has measured yet.

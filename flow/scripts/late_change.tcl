@@ -455,6 +455,13 @@ foreach inst $::late_new_cells {
 }
 lappend ::late_dirty {*}$::late_touched
 
+# Legalization packed the new cells into the free sites nearest their first places, by the
+# trial-state files' pins, which took the room there from 47% free to 28% and left the route
+# of late_1 with 1,856 of its 2,418 violations after five passes in x 300 to 350 um. Padding
+# on each new cell makes the legalizer spread them.
+set_placement_padding -instances [get_cells -quiet [list u_trial_unit/u_device_marks/* */eco_* late_tie_* clkbuf_late_*]] \
+  -left $::env(FLOW_LATE_PADDING) -right $::env(FLOW_LATE_PADDING)
+
 # the record of what the change added and removed
 set listing [open $::env(REPORTS_DIR)/late_change_cells.txt w]
 foreach inst $::late_new_cells {

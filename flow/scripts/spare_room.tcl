@@ -16,9 +16,10 @@ if {[info exists ::env(SPARE_CELLS)]} {
   close $listing
   set boxes {}
   foreach name $names {
+    # a cell that repair removed after the change has no place
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-      utl::error FLW 970 "spare room: no cell $name"
+      continue
     }
     set box [$inst getBBox]
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
