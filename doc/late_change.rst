@@ -367,5 +367,5 @@ Layout change on route_3's database
 
 Run late_1 took the change through ``make eco``'s stages on the final database of route_3, which sign-off passed, up to the incremental route, which did not finish in the session (``runs/late_1.rst``). The patch added 3,303 cells, 273 of them registers, reconnected 305 sinks and removed 974 cells that no longer reached a load. Sign-off's equiv group passed on the patched database before routing, against the synthesis of the changed RTL, and paired every register but the eight ``wb_device[i][0]``, which the two syntheses map differently (a synchronous set before the change, a plain load enable after it) and which equiv notes as unpaired on both sides. The eight chains hold 1,465 registers each, and 32 new leaves carry the new registers.
 
-The route did not converge. After five passes it stood at 2,418 violations, 1,856 of them in x 300 to 350 um beside the trial-state files, where the legalizer had packed the new cells and taken the free room from 47% to 28%. The change now pads each new cell by two sites on each side before legalization. Its database, hand-off views and sign-off are not yet made.
+The route did not converge. After five passes it stood at 2,418 violations, 1,856 of them in x 300 to 350 um beside the trial-state files, where the legalizer had packed the new cells and taken the free room from 47% to 28%. The change now pads each new cell by two sites on each side before legalization, which on placement gave back only a seventh of the room it took there, so the new cells still need first places spread over the trial unit. Its database, hand-off views and sign-off are not yet made.
 

@@ -54,16 +54,18 @@ The route on 13 threads found 21,119 violations after its first pass and 6,790, 
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - Free room in x 300 to 350 um, y 0 to 20 um
      - route_3
      - late_1 after the change
+     - with 2 sites of padding
    * - free row area
      - 296.8 um2 (46.7%)
      - 180.5 um2 (28.4%)
+     - 197.0 um2 (31.0%)
 
-The change now pads each new cell by FLOW_LATE_PADDING = 2 sites on each side before legalization, so that the legalizer spreads them. That trial was judged only on the placement (see below), not routed.
+The change now pads each new cell by FLOW_LATE_PADDING = 2 sites on each side before legalization, so that the legalizer spreads them. A second change session with the padding, judged on its placement and not routed, gave back only 16.5 um2 of the 116 um2 that the change took in that window, with the largest move 20 um against 18.7 um. The new cells take 304.8 um2 in all. Padding alone is therefore not enough: the first places put most of ``device_marks`` beside the trial-state files' pins, and the cells need first places spread over the trial unit's room, by a placement of the new cells alone, before legalization.
 
 Not run or not checked
 ----------------------

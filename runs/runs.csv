@@ -11,3 +11,4 @@ eco_1,commit b4cb116 (flow 3565ae2; engineering change on route_2),final databas
 eco_2,commit d38b5b5 (make signoff from a clean clone),final database and GDS after the change; whole sign-off run failed on hold only (power and ir stop on the locked names),+3.8 (sign-off),0 (sign-off),not run,-2.1 at FF (sign-off),0,0 (router and sign-off deck),81888,not run,53.94,not run,runs/eco_2.rst
 route_3,commit c2ad935 to 158b617 (restructured flow; stages run one at a time in one build folder),final database and GDS; whole sign-off run passed,+7.1 (sign-off),0 (sign-off),not run,+0.8 at FF (sign-off),0,0 (sign-off router check and deck),81888,not run,53.94,not run,runs/route_3.rst
 clean_1,commit f611067 (make signoff from a clean clone),stopped in the change on the routed block after 2 h 36 min,not run,not run,not run,not run,0,0 (first detailed route),81904,not run,53.94,not run,runs/clean_1.rst
+late_1,patched RTL on route_3 (commits a77025e to c3f4fdd),change on the routed block; incremental route stopped after 5 passes at 2418 violations,not run,not run,not run,not run,not run,2418 (router after pass 5),81888 (signed-off synthesis),not run,53.94,not run,runs/late_1.rst

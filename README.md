@@ -40,7 +40,7 @@ Layout, power and timing figures come from the final database of run route_3 and
 | Mutants | 26 of 30, 14 of 20 in control | mutants group passes, three survivors | route_3, sign-off |
 | Coverage | 90% of lines and branches | coverage group passes | route_3, sign-off; in CI |
 | `make signoff` time | at most 3.5 hours on 13 threads | not shown; clean_1 stopped after 2 h 36 min in the change on the routed block, on course for an estimated 3 h 40 min | clean_1 |
-| CI time | about 20 minutes | 12 minutes on 8 threads | `.ci/run` on a clean clone of 72fe1cc |
+| CI time | about 20 minutes | 13 minutes on 8 threads | `.ci/run` on a clean clone of c3f4fdd |
 
 ## Open items
 
@@ -53,13 +53,13 @@ Layout, power and timing figures come from the final database of run route_3 and
 - Hold at FF is met by 0.8 ps, after capture leaf buffers were moved to SLVT in the last swap session. Sign-off's extraction read hold about 1 ps and slew about 7 ps worse than the flow's.
 - Sign-off counts the SRAMs' power from their Liberty views and the required figures, so power and drop are estimates. The SRAM views are typical only, so timing through them is an estimate too, at every corner of the hand-off views.
 - Three mutants survive on the frozen tree (2 of the 30, 1 of the 20 in control), each argued as equivalent in the specification's Verification section. On the patched tree five more survive in `device_marks`, on ranks and positions that no run marks.
-- The late change's route on route_3's database did not converge in late_1: the legalizer packed the new cells beside the trial-state files. The change now pads each new cell, which was judged on placement only. Its final database, hand-off views, own checks and sign-off run are not made, and the hand-off views of the signed-off block have not been rebuilt with the typical corner and the per-corner SPEF that `make flow-handoff` now writes.
+- The late change's route on route_3's database did not converge in late_1: the legalizer packed the new cells beside the trial-state files. The change now pads each new cell, which on placement gave back only a seventh of the room it took there; the new cells need first places spread over the trial unit. Its final database, hand-off views, own checks and sign-off run are not made, and the hand-off views of the signed-off block have not been rebuilt with the typical corner and the per-corner SPEF that `make flow-handoff` now writes.
 
 ## Using the repository
 
 The tools the project needs are the sign-off command `signoff` (the project's sign-off, of which only SIGNOFF PASS counts; no project file writes or repeats its checks), OpenROAD-flow-scripts with OpenROAD and Yosys (with its built-in read_slang), Verilator, Icarus Verilog, KLayout and Python 3. The late change's patch also needs the Python package python-sat (`pip install python-sat`). `make model` also needs the Murphi model checker rumur (`apt-get install rumur`).
 
-The test command is `make test`, which CI runs through `.ci/run`. It runs the reference model's self-tests, checks that the generated bench cases are up to date, runs `signoff run signoff/coloane_scrb.toml --only lock,design,bench,mutants,coverage`, runs the four-state simulation and its negative test, takes the flow from synthesis through global placement with the scan chains stitched, runs the floorplan and scan target check and its negative test on that database, and runs `signoff run --early` on it. It took 12 minutes (712 s) on 8 threads from a clean clone of commit 72fe1cc with an empty HOME, on an otherwise idle machine.
+The test command is `make test`, which CI runs through `.ci/run`. It runs the reference model's self-tests, checks that the generated bench cases are up to date, runs `signoff run signoff/coloane_scrb.toml --only lock,design,bench,mutants,coverage`, runs the four-state simulation and its negative test, takes the flow from synthesis through global placement with the scan chains stitched, runs the floorplan and scan target check and its negative test on that database, and runs `signoff run --early` on it. It took 13 minutes (761 s) on 8 threads from a clean clone of commit c3f4fdd with an empty HOME, beside a one-thread flow session.
 
 `make signoff` takes the flow from a clean checkout through GDS and the hand-off views, writes the feed points, and then runs the project's own checks on the final database and netlist (four-state simulation, scan flush, floorplan and scan targets, supply connectivity, clock targets, static IR drop, each with its negative test) beside the whole `signoff run signoff/coloane_scrb.toml --record`, with the checks' output in `build/own_checks.log`. The flow repairs slew, setup and hold after the clock tree and after global route, routes once to no violation, and then makes a small change on the routed block (`make flow-eco`) that extracts, mends the clock tree and the remaining timing, and routes only the nets it touched. Its steps and their times in run route_3 are in `runs/route_3.rst`.
 
