@@ -111,8 +111,8 @@ export FLOW_ECO_ROUTE_END_ITERATION = 30
 export FLOW_ECO_ROUTE_ATTEMPTS = 5
 # sites of padding on each side of a cell that the late change adds
 export FLOW_LATE_PADDING = 2
-# share of each bin's row area that the late change leaves free
-export FLOW_LATE_FREE_FLOOR = 0.40
+# target density of the placement of the late change's new cells alone, below PLACE_DENSITY
+export FLOW_LATE_DENSITY = 0.55
 # Sign-off's extraction read slew up to 7 ps and hold up to 1 ps worse than the change's on
 # route_3, so the swaps after it aim 20 ps inside the slew limit of 320 ps and 2 ps above zero.
 export FLOW_SWAP_SLEW_LIMIT = 300

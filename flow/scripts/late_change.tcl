@@ -284,125 +284,36 @@ dict for {inst place} $places {
 if {[dict size $places] == 0} {
   utl::error FLW 958 "late change: no new cell connects to a placed cell"
 }
+set core [$block getCoreArea]
 set middle [list [expr {$sum_x / [dict size $places]}] [expr {$sum_y / [dict size $places]}]]
+set new_set [dict create]
 foreach inst $::late_new_cells {
   if {![dict exists $places $inst]} {
     dict set places $inst $middle
   }
-}
-
-# Legalization alone packed the new cells into the free sites nearest their first places, by
-# the trial-state files' pins, and the route of late_1 did not converge there. Each new cell
-# now takes the nearest bin that keeps FLOW_LATE_FREE_FLOOR of its row area free, counting
-# its padded width, and starts spread over that bin's rows.
-set padding $::env(FLOW_LATE_PADDING)
-set floor_share $::env(FLOW_LATE_FREE_FLOOR)
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set core [$block getCoreArea]
-set bin_width [expr {8 * $units}]
-set bin_height [expr {16 * $row_height}]
-set columns [expr {int(ceil(double([$core dx]) / $bin_width))}]
-set bin_rows [expr {int(ceil(double([$core dy]) / $bin_height))}]
-
-proc spread {from to start size} {
-  set low [expr {max($from, $start)}]
-  set high [expr {min($to, $start + $size)}]
-  return [expr {max(0, $high - $low)}]
-}
-
-proc add_to_bins {table x0 y0 x1 y1} {
-  upvar $table bins
-  upvar core core bin_width bin_width bin_height bin_height columns columns bin_rows bin_rows
-  set first_column [expr {max(0, ($x0 - [$core xMin]) / $bin_width)}]
-  set last_column [expr {min($columns - 1, ($x1 - 1 - [$core xMin]) / $bin_width)}]
-  set first_row [expr {max(0, ($y0 - [$core yMin]) / $bin_height)}]
-  set last_row [expr {min($bin_rows - 1, ($y1 - 1 - [$core yMin]) / $bin_height)}]
-  for {set column $first_column} {$column <= $last_column} {incr column} {
-    set bx [expr {[$core xMin] + $column * $bin_width}]
-    set wide [spread $x0 $x1 $bx $bin_width]
-    for {set row $first_row} {$row <= $last_row} {incr row} {
-      set by [expr {[$core yMin] + $row * $bin_height}]
-      set area [expr {double($wide) * [spread $y0 $y1 $by $bin_height]}]
-      if {[dict exists $bins "$column $row"]} {
-        set area [expr {$area + [dict get $bins "$column $row"]}]
-      }
-      dict set bins "$column $row" $area
-    }
-  }
-}
-
-set row_area [dict create]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  add_to_bins row_area [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-set used_area [dict create]
-set new_set [dict create]
-foreach inst $::late_new_cells {
   dict set new_set $inst 1
-}
-foreach inst [$block getInsts] {
-  if {[dict exists $new_set $inst] || ![$inst isPlaced]} {
-    continue
-  }
-  set box [$inst getBBox]
-  add_to_bins used_area [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-set room [dict create]
-dict for {bin area} $row_area {
-  set used [expr {[dict exists $used_area $bin] ? [dict get $used_area $bin] : 0.0}]
-  dict set room $bin [expr {max(0.0, $area * (1.0 - $floor_share) - $used)}]
-}
-
-set taken_bins [dict create]
-foreach inst $::late_new_cells {
   lassign [dict get $places $inst] x y
-  set master [$inst getMaster]
-  set need [expr {double([$master getWidth] + 2 * $padding * $site_width) * [$master getHeight]}]
-  set home_column [expr {int(($x - [$core xMin]) / $bin_width)}]
-  set home_row [expr {int(($y - [$core yMin]) / $bin_height)}]
-  set best ""
-  set best_distance 1e30
-  dict for {bin free} $room {
-    if {$free < $need} {
-      continue
-    }
-    lassign $bin column row
-    set distance [expr {abs($column - $home_column) * $bin_width + abs($row - $home_row) * $bin_height}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $bin
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 964 "late change: no bin keeps [expr {100 * $floor_share}]% free with [$inst getName] in it"
-  }
-  dict set room $best [expr {[dict get $room $best] - $need}]
-  dict lappend taken_bins $best $inst
+  set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], int($x)))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], int($y)))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
 }
 
-# cells of one bin go to its rows in turn, each at the bin's point nearest its first place
-dict for {bin members} $taken_bins {
-  lassign $bin column row
-  set bx [expr {[$core xMin] + $column * $bin_width}]
-  set by [expr {[$core yMin] + $row * $bin_height}]
-  set index 0
-  set ordered [lsort -real -index 0 [lmap inst $members {list [lindex [dict get $places $inst] 0] $inst}]]
-  foreach entry $ordered {
-    set inst [lindex $entry 1]
-    lassign [dict get $places $inst] x y
-    set width [[$inst getMaster] getWidth]
-    set x [expr {max($bx, min($bx + $bin_width - $width, int($x)))}]
-    set x [expr {max([$core xMin], min([$core xMax] - $width, $x))}]
-    set y [expr {$by + ($index % 16) * $row_height}]
-    set y [expr {max([$core yMin], min([$core yMax] - $row_height, $y))}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr index
+# Legalization alone packed the new cells into the free sites nearest these places, by the
+# trial-state files' pins, and the route of late_1 did not converge there. The global placer
+# now places the new cells alone, every other cell locked, at a target density below the
+# flow's, which halves their wire against the means and spreads them.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_set $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-utl::info FLW 965 "late change: new cells spread over [dict size $taken_bins] bins of 8 um by 16 rows"
+global_placement -density $::env(FLOW_LATE_DENSITY) -skip_io
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # New registers hang on new leaf buffers of the ungated tree, sixteen or fewer a leaf, each
 # leaf fed from the parent of the nearest ungated leaf. Leaves behind a clock gate are left
