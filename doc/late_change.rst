@@ -317,7 +317,8 @@ Open points
 * The flip-flop count is 273 against the plan's room for about 240.
 * The bound of 167 cycles for marked lines is derived from the schedule, not proved. The pipeline model of *Coloane-SCRB protocol models* does not model marks, and was not extended to the early decision and cancel. At four lanes the line-buffer port, at 19 cycles a line, would pace marked lines more slowly than the lanes, so the bound is stated for the two lanes that are built.
 * The argument that a cancel never delays a later line, on which the unchanged bound of 246 cycles rests for marked ranks, is a reading of the schedule and is not checked by a model.
-* Five mutants in ``device_marks`` survive on the patched tree, each on a rank and position that no run marks: the advance of position 37 at its 15th correction, the device compare of position 13, and the report of positions 14 and 33 and a stuck counter bit of position 1. They need a run that marks every position, which the twelve runs that sign-off allows do not yet hold.
+* Three mutants survive on the patched tree, all outside ``device_marks`` and the same three that survive on the signed-off design: the reset of ``pad_ready`` in the in-flight table, the reset of ``read_pending`` in a line-buffer slice and the reset state of ``lookup_state`` in the correction records.
+* The part ``positions`` sees a fault that keeps a stale rank in the event only at the first event of each rank, since the events of one rank's region share their rank. A mutant on the rank of another position could survive.
 
 Runs
 ----
@@ -325,7 +326,9 @@ Runs
 Bench, mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco-tree`` was run in the repository, and sign-off's lock, design, bench, mutants and coverage groups were run with ``signoff/coloane_scrb_eco.toml`` from the root of the patched tree. All five pass. Every one of the twelve runs passes, with the six parts of the change inside ``dead``, ``double``, ``single``, ``overflow`` and ``reset``. The mutants group caught 27 of the 30 mutants drawn over all modules and 15 of the 20 in control logic, against bars of 26 and 14.
+``make eco-tree`` was run in the repository, and sign-off's lock, design, bench, mutants and coverage groups were run with ``signoff/coloane_scrb_eco.toml`` from the root of the patched tree. All five pass. Every one of the twelve runs passes, with the seven parts of the change inside ``dead``, ``double``, ``single``, ``overflow`` and ``reset``. The mutants group caught 28 of the 30 mutants drawn over all modules and 19 of the 20 in control logic, against bars of 26 and 14.
+
+The part ``positions`` of ``single`` marks all 40 positions. Its case holds one region of 64 lines a rank, in which lines 12 to 51 each have one bad share, four lines to a device. Every device is listed as dead, so that no write-back reaches the store and each of four passes corrects the same lines again. Each position then takes exactly 16 corrections, with its event in the last pass, and rank r starts at device 4r, so that two events in a row never name the same device. The part checks that every position has 16 corrected releases and exactly one event, and that each event follows its own position's 16th write-back and at least 15 corrected releases, which fails for a counter that other ranks or positions move. Before the part was added, five mutants of ``device_marks`` survived, each on a rank and position that no run marked. Each of the five fails ``single`` by hand on a mutated copy of the module, and sign-off's draw now lists all five as caught by ``single``. ``single`` grew from 31,342 to 61,355 simulated cycles, and the event table of the bench from 512 to 1,024 entries, since the case has 680 events.
 
 .. list-table::
    :header-rows: 1

@@ -52,7 +52,7 @@ Layout, power and timing figures come from the final database of run route_3 and
 - 60% of the first route's 31,147 pass-0 violations are end-of-line and spacing markers on M2 among densely placed cells in the middle third of the core, not at the memories' pin rows or straps. No placement or global-route setting was tried against them.
 - Hold at FF is met by 0.8 ps, after capture leaf buffers were moved to SLVT in the last swap session. Sign-off's extraction read hold about 1 ps and slew about 7 ps worse than the flow's.
 - Sign-off counts the SRAMs' power from their Liberty views and the required figures, so power and drop are estimates. The SRAM views are typical only, so timing through them is an estimate too, at every corner of the hand-off views.
-- Three mutants survive on the frozen tree (2 of the 30, 1 of the 20 in control), each argued as equivalent in the specification's Verification section. On the patched tree five more survive in `device_marks`, on ranks and positions that no run marks.
+- Three mutants survive on the frozen tree (2 of the 30, 1 of the 20 in control), each argued as equivalent in the specification's Verification section. On the patched tree the same three survive (28 of 30, 19 of 20). Five mutants of `device_marks` that marked no run's rank and position are caught since the part `positions` of the run `single` marks all 40 positions.
 - The late change's route on route_3's database did not converge in late_1: the legalizer packed the new cells beside the trial-state files. The change now pads each new cell, which on placement gave back only a seventh of the room it took there; the new cells need first places spread over the trial unit. Its final database, hand-off views, own checks and sign-off run are not made, and the hand-off views of the signed-off block have not been rebuilt with the typical corner and the per-corner SPEF that `make flow-handoff` now writes.
 
 ## Using the repository
