@@ -71,7 +71,7 @@ clean: flow-clean
 # the late change applied to a copy of the tracked files
 # Git must not find the repository around the copy, since inside one it applies only the paths below the current folder.
 ECO_TREE := build/eco/tree
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch eco/pipeline.patch
 
 .PHONY: eco-tree
 eco-tree:

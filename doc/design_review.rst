@@ -91,7 +91,7 @@ The plan was reviewed before design work against the requirements alone. Each fi
      - With only the marked candidate issued first, a rank-0 line with device 6 bad behind five lines in the lanes tries marked device 2 alone, misses at 199 cycles while the other lane idles, and the other seven candidates finish at 233. The offer at about 235 is past the abandon age of 226, so a line that the unmarked design corrects is abandoned.
      - serious
      - The marked candidates go first and the line's other candidates follow right behind in natural order. A marked match cancels the queued candidates and discards results in flight, and a miss keeps the unmarked schedule, so the F_max bound holds.
-     - Bench run ``dead``, part ``failing``, of the late change, with F_max lines in flight while device 3 of rank 2 is marked and lines fail in other devices, each release checked within 256 cycles of its last beat.
+     - Bench run ``dead``, part ``failing``, of the late change, with F_max lines in flight while device 3 of rank 2 is marked and lines fail in other devices, each release checked within 256 cycles of its last beat. The pipeline model's marked-line runs on the patched tree (``make model``) check the same at the model's sizes, with a cancel that must not delay a later line.
    * - E2
      - A marked-rank line still holds its in-flight entry for the 116-cycle read latency and about 45 cycles more, so six entries give about 27 cycles a line and not the 24 that the plan gave.
      - serious

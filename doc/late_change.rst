@@ -315,8 +315,9 @@ Open points
 
 * A line whose rank has a marked device and whose bad share is another device is corrected with the marked device whenever the marked candidate matches too. For a random error this has a chance of 2^-64 per line, but for a degenerate hash key, as H = 1 in the bench, it writes back a wrong share that then reads as consistent. The cases keep such lines out.
 * The flip-flop count is 273 against the plan's room for about 240.
-* The bound of 167 cycles for marked lines is derived from the schedule, not proved. The pipeline model of *Coloane-SCRB protocol models* does not model marks, and was not extended to the early decision and cancel. At four lanes the line-buffer port, at 19 cycles a line, would pace marked lines more slowly than the lanes, so the bound is stated for the two lanes that are built.
-* The argument that a cancel never delays a later line, on which the unchanged bound of 246 cycles rests for marked ranks, is a reading of the schedule and is not checked by a model.
+* The bound of 167 cycles for marked lines is shown by the pipeline model only for its lanes part. The pacing by the line-buffer port, 19 cycles a line, is not reached at the model's sizes and rests on the derivation. At four lanes that port would pace marked lines more slowly than the lanes, so the bound is stated for the two lanes that are built.
+* The unchanged bound of 246 cycles for marked ranks is shown at the model's sizes for rounds that do not span two lines, without parity repairs and clean lines.
+* When a round spans two lines, as eight candidates on three lanes do, the model finds an older line abandoned at a lock timeout that unmarked lines alone never reach, since the trial unit decides set 0 first (see Pipeline model below). The built block, with two lanes, is not affected. A build with more lanes needs the set loaded first decided first.
 * Three mutants survive on the patched tree, all outside ``device_marks`` and the same three that survive on the signed-off design: the reset of ``pad_ready`` in the in-flight table, the reset of ``read_pending`` in a line-buffer slice and the reset state of ``lookup_state`` in the correction records.
 * The part ``positions`` sees a fault that keeps a stale rank in the event only at the first event of each rank, since the events of one rank's region share their rank. A mutant on the rank of another position could survive.
 
@@ -364,6 +365,43 @@ The part ``positions`` of ``single`` marks all 40 positions. Its case holds one 
    * - bench_cycles_per_line (``workload``)
      - at most 24
      - 22.86
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The patch ``eco/pipeline.patch`` extends the pipeline model of *Coloane-SCRB protocol models* on the patched tree, and ``make model`` there runs it. The model follows marked lines through the trial unit as built, with its two line sets, rounds in which all lanes start together, the line load and the line-buffer port that the load shares with the write-back. The lower complete set is decided first. A set decides early once its marked data results are in and exactly one marked candidate matches, the cancel moves the issue to the next set, and a per-set epoch bit that toggles at each load discards lane results that come out after their set was loaded again. The marked-line runs have three lines in flight, two lanes, six data candidates, rounds of three cycles and lines for trial only. They leave out clean, poisoned-at-once and parity-repair lines, the acceptance of a marked MAC at the verdict, the order of a line's other candidates, and full-size latencies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Run
+     - States
+     - Result
+   * - ``pipeline_marks`` (one or two marked devices, a marked miss)
+     - 5,171,204
+     - pass, every release within the lock timeout
+   * - ``pipeline_marks_rules`` (both marked candidates match, which poisons)
+     - 5,207,686
+     - pass
+   * - ``pipeline_marks_mac`` (marked MAC with data)
+     - 1,134,382
+     - pass
+   * - ``pipeline_marks_admission`` at a lock timeout of 39
+     - 5,604,128
+     - pass, no line abandoned
+   * - ``pipeline_marked_bound`` at 27, every line decided by its mark
+     - 84,294
+     - pass, no line abandoned
+   * - ``pipeline_marks_spanning``, five candidates so that rounds span two lines
+     - not given
+     - fails at 36, the unmarked bound of that configuration, as the run expects
+
+With marked and unmarked lines mixed, no line is abandoned at a lock timeout of 39 cycles, the smallest at which none is abandoned with unmarked lines alone, so at the model's sizes marks raise no line's worst case. With every line decided by its mark, no line is abandoned at 27 cycles and one is at 26. The 12 cycles between the two are one round less for each of the two lines ahead and two rounds less for the line itself. A set can be loaded again before the results of the round that ran on its decision come out, and the epoch compare keeps those results out of the later line's verdict. Every run also checks that no lane idles at a round's assignment while a loaded line has candidates to issue, and that every line receives exactly one verdict.
+
+Each property is seen to fail on an edited copy of the model, as the existing runs do: the abandon age two cycles late (release after the lock timeout), the admission run at 38 and the marked bound at 26 (a line abandoned), no epoch compare (a discarded result in a later verdict), an issue not moved on at the cancel (a later line's issue delayed), and a decided set left loaded (a line without exactly one verdict).
+
+In the spanning run the older unmarked line's last candidate and the younger marked line's marked candidate finish in the same round. Set 0, which holds the younger line, is decided first and takes the write-back, and the older line waits for it and then one more edge for the next line's load, and is abandoned at age 29. Deciding the set loaded first passes. With eight candidates on two lanes a round never spans two lines. ``make model`` takes about 12 minutes on two threads on the patched tree, against about 2 on the signed-off tree.
 
 Layout change on route_3's database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -121,47 +121,27 @@ foreach inst $changed {
     }
   }
 }
-# The incremental route of route_3 and clean_1 stopped with DRT-1231 on scan-enable pins of
-# flops that abut a changed cell, on nets that kept their wires, and each restart cost 10 to
-# 20 minutes. The scan-enable nets of such flops are routed again from the first attempt.
-set row_cells [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    dict lappend row_cells "[$box yMin] [expr {[$box xMin] / 2000}]" $inst
+# The incremental route of route_3, clean_1 and clean_2 stopped with DRT-1231 on the scan-enable
+# pin of a flop that kept its wires, and each restart cost 10 to 20 minutes. In clean_2 no cell
+# within a row of that flop had changed, so every scan-enable net is routed again from the
+# first attempt.
+set enable_nets 0
+foreach net [$block getNets] {
+  if {[dict exists $touched [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
   }
-}
-set reach [expr {4 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
-set neighbour_nets 0
-foreach inst $changed {
-  set box [$inst getBBox]
-  set left [expr {[$box xMin] - $reach}]
-  set right [expr {[$box xMax] + $reach}]
-  for {set bucket [expr {$left / 2000 - 1}]} {$bucket <= $right / 2000} {incr bucket} {
-    if {![dict exists $row_cells "[$box yMin] $bucket"]} {
-      continue
-    }
-    foreach other [dict get $row_cells "[$box yMin] $bucket"] {
-      set other_box [$other getBBox]
-      if {$other eq $inst || [$other_box xMax] < $left || [$other_box xMin] > $right} {
-        continue
-      }
-      set enable [$other findITerm SE]
-      if {$enable eq "NULL" || [$enable getNet] eq "NULL"} {
-        continue
-      }
-      set net [$enable getNet]
-      if {![dict exists $touched [$net getName]]} {
-        dict set touched [$net getName] $net
-        incr neighbour_nets
-        set first [lindex [$net getITerms] 0]
-        $first disconnect
-        $first connect $net
-      }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE"} {
+      dict set touched [$net getName] $net
+      incr enable_nets
+      set first [lindex [$net getITerms] 0]
+      $first disconnect
+      $first connect $net
+      break
     }
   }
 }
-utl::info FLW 939 "$neighbour_nets scan-enable nets beside changed cells routed again"
+utl::info FLW 939 "$enable_nets scan-enable nets routed again"
 
 set listing [open $::env(RESULTS_DIR)/5_3_eco_nets.txt w]
 dict for {name net} $touched {
