@@ -396,12 +396,15 @@ The patch ``eco/pipeline.patch`` extends the pipeline model of *Coloane-SCRB pro
    * - ``pipeline_marks_spanning``, five candidates so that rounds span two lines
      - not given
      - fails at 36, the unmarked bound of that configuration, as the run expects
+   * - ``pipeline_marks_spanning_older_first``, the same with the set loaded first decided first
+     - 4,648,850
+     - pass
 
 With marked and unmarked lines mixed, no line is abandoned at a lock timeout of 39 cycles, the smallest at which none is abandoned with unmarked lines alone, so at the model's sizes marks raise no line's worst case. With every line decided by its mark, no line is abandoned at 27 cycles and one is at 26. The 12 cycles between the two are one round less for each of the two lines ahead and two rounds less for the line itself. A set can be loaded again before the results of the round that ran on its decision come out, and the epoch compare keeps those results out of the later line's verdict. Every run also checks that no lane idles at a round's assignment while a loaded line has candidates to issue, and that every line receives exactly one verdict.
 
 Each property is seen to fail on an edited copy of the model, as the existing runs do: the abandon age two cycles late (release after the lock timeout), the admission run at 38 and the marked bound at 26 (a line abandoned), no epoch compare (a discarded result in a later verdict), an issue not moved on at the cancel (a later line's issue delayed), and a decided set left loaded (a line without exactly one verdict).
 
-In the spanning run the older unmarked line's last candidate and the younger marked line's marked candidate finish in the same round. Set 0, which holds the younger line, is decided first and takes the write-back, and the older line waits for it and then one more edge for the next line's load, and is abandoned at age 29. Deciding the set loaded first passes. With eight candidates on two lanes a round never spans two lines. ``make model`` takes about 12 minutes on two threads on the patched tree, against about 2 on the signed-off tree.
+In the spanning run the older unmarked line's last candidate and the younger marked line's marked candidate finish in the same round. Set 0, which holds the younger line, is decided first and takes the write-back, and the older line waits for it and then one more edge for the next line's load, and is abandoned at age 29. Deciding the set loaded first passes. With eight candidates on two lanes a round never spans two lines. ``make model`` takes about 12 minutes on two threads on the patched tree, against about 2 on the signed-off tree, and every run above gave the result shown there on a fresh patched tree of commit 2892514.
 
 Layout change on route_3's database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
