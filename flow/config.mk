@@ -106,9 +106,6 @@ export FLOW_ECO_SETUP_MARGIN = 5
 export FLOW_ECO_HOLD_MARGIN = 5
 export FLOW_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 export FLOW_ECO_ROUTE_END_ITERATION = 30
-# Each attempt starts the route over after DRT-1231 on a scan-enable pin beside a changed cell;
-# run clean_1 needed more than two.
-export FLOW_ECO_ROUTE_ATTEMPTS = 5
 # sites of padding on each side of a cell that the late change adds
 export FLOW_LATE_PADDING = 2
 # target density of the placement of the late change's new cells alone, below PLACE_DENSITY

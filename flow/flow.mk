@@ -81,6 +81,15 @@ flow-global-route: flow-cts
 flow-detail-route: flow-global-route
 	$(call flow_stage,5_2_route)
 
+# The route after the change runs in a session of its own. After DRT-1231 it runs again in a
+# new session, with the wires of the nets listed by the failed attempt removed.
+FLOW_ECO_ROUTE_ATTEMPTS ?= 5
+flow_eco_route = rm -f $(FLOW_RESULTS)/5_3_eco_reroute.txt; \
+	for attempt in $$(seq $(FLOW_ECO_ROUTE_ATTEMPTS)); do \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_3_eco_route_$$attempt && exit 0; \
+	  grep -q 'FLW-0972' $(FLOW_LOGS)/5_3_eco_route_$$attempt.log || exit 1; \
+	done; exit 1
+
 # The routed block is mended against its extracted parasitics, which a session of its own
 # writes: the clock tree first, then slew, setup and hold, with an incremental route of the
 # nets that the change touched and fill cells, and in a further session flavour swaps for what
@@ -92,7 +101,7 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_ROOT)/flo
 		$(FLOW_ROOT)/flow/scripts/via_resistance.tcl $(FLOW_ROOT)/flow/scripts/eco_route.tcl
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
-	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_3_eco_route
+	$(flow_eco_route)
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=5_3_eco_swap
 
 flow-eco: flow-detail-route $(FLOW_RESULTS)/5_3_fillcell.odb
@@ -217,7 +226,7 @@ eco-change:
 		FLOW_ECO_CHANGE_TCL=$(FLOW_ROOT)/flow/scripts/late_change.tcl
 
 eco-route:
-	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_3_eco_route
+	$(flow_eco_route)
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=5_3_eco_swap
 
 eco-finish:

@@ -4,9 +4,10 @@ source $::env(FLOW_SCRIPTS)/endpoint_slacks.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 
-# A pin beside a changed cell can lose its access points on a net that kept its wires, and
-# the router then stops with DRT-1231. Such a net loses its wires too, and the route runs
-# again, at most FLOW_ECO_ROUTE_ATTEMPTS times.
+# A pin can lose its access points on a net that kept its wires, and the router then stops
+# with DRT-1231. A route attempted again in the same session, as clean_1 and clean_2 did,
+# stalled at about 2,100 violations, so the nets of such pins are written out and the route
+# runs again in a new session (flow.mk), with their wires removed first.
 proc pin_net {name} {
   set block [ord::get_db_block]
   set split [string last / $name]
@@ -21,33 +22,56 @@ proc pin_net {name} {
   return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
 }
 
-for {set attempt 1} {1} {incr attempt} {
-  set route_log $::env(RESULTS_DIR)/5_3_eco_route_$attempt.log
-  set failed [catch {
-    tee -file $route_log [list detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-      -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter $::env(FLOW_ECO_ROUTE_END_ITERATION) \
-      -drc_report_iter_step 5 -verbose 1]
-  } message]
-  if {!$failed} {
-    break
-  }
-  set listing [open $route_log]
-  set text [read $listing]
-  close $listing
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {$attempt >= $::env(FLOW_ECO_ROUTE_ATTEMPTS) || [llength $pins] == 0} {
-    utl::error FLW 936 "detailed route after the change failed: $message"
-  }
-  foreach {line pin} $pins {
-    set net [pin_net $pin]
+set reroute_list $::env(RESULTS_DIR)/5_3_eco_reroute.txt
+if {[file exists $reroute_list]} {
+  set listing [open $reroute_list]
+  foreach name [split [string trim [read $listing]] \n] {
+    set net [$block findNet $name]
     if {$net eq "NULL"} {
-      utl::error FLW 937 "no net found for $pin"
+      utl::error FLW 937 "no net $name to route again"
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    utl::warn FLW 938 "[$net getName] routed again, since $pin has no access point"
+    utl::info FLW 938 "$name routed again after DRT-1231 in an earlier attempt"
   }
+  close $listing
+}
+
+set route_log $::env(RESULTS_DIR)/5_3_eco_route.log
+file delete -force $::env(REPORTS_DIR)/5_3_eco_drc.rpt
+set failed [catch {
+  tee -file $route_log [list detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter $::env(FLOW_ECO_ROUTE_END_ITERATION) \
+    -drc_report_iter_step 5 -verbose 1]
+} message]
+if {$failed} {
+  set listing [open $route_log]
+  set text [read $listing]
+  close $listing
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {[llength $pins] == 0} {
+    utl::error FLW 936 "detailed route after the change failed: $message"
+  }
+  set listing [open $reroute_list a]
+  foreach {line pin} $pins {
+    set net [pin_net $pin]
+    if {$net eq "NULL"} {
+      utl::error FLW 971 "no net found for $pin"
+    }
+    puts $listing [$net getName]
+  }
+  close $listing
+  utl::error FLW 972 "DRT-1231 on [expr {[llength $pins] / 2}] pins, listed for the next attempt"
+}
+if {![file exists $::env(REPORTS_DIR)/5_3_eco_drc.rpt]} {
+  utl::error FLW 973 "the route after the change wrote no violation report"
+}
+set listing [open $::env(REPORTS_DIR)/5_3_eco_drc.rpt]
+set markers [regexp -all {violation type} [read $listing]]
+close $listing
+if {$markers > 0} {
+  utl::error FLW 974 "detailed route after the change left $markers violations"
 }
 if {![design_is_routed]} {
   utl::error FLW 933 "nets left unrouted after the change"
