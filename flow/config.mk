@@ -104,6 +104,7 @@ export FLOW_ECO_CLOCK_SLEW = 50
 export FLOW_ECO_SLEW_MARGIN = 10
 export FLOW_ECO_SETUP_MARGIN = 5
 export FLOW_ECO_HOLD_MARGIN = 5
+export FLOW_ECO_LAYER_ADJUSTMENT = 0.10
 export FLOW_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 export FLOW_ECO_ROUTE_END_ITERATION = 30
 # sites of padding on each side of a cell that the late change adds
