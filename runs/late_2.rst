@@ -56,3 +56,12 @@ Not run or not checked
 ----------------------
 
 Neither placement was routed in late_2, so whether the route converges rests on clean_2's late change. The free-room figures use 10 um bins aligned to the core's origin, and the late_1 figure of 28.4% used the bounding box of the new cells, so the two differ by their windows.
+
+Judged on the incremental global route
+--------------------------------------
+
+After clean_2 showed edited nets sent round by the incremental global route, the change was run again on route_3 with edited clock nets on every signal layer and the change timed on that global route. It reported::
+
+   [INFO FLW-0932] global route of the change: 0 setup and 99 hold endpoints failing   (worst hold -42.9 ps)
+
+against none failing on the placement estimates. A second repair on the global route stopped with RSZ-0074 and was taken out again, so the late change's route was not started: with 99 hold misses before detailed routing it would not give a database that sign-off passes.

@@ -169,84 +169,9 @@ estimate_parasitics -global_routing
 read_parasitics $::env(RESULTS_DIR)/5_3_eco_kept.spef
 report_slack "global route of the change"
 
-# A second repair where the global route of the edited nets misses what the placement estimate
-# showed. The nets that it touches lose their wires, as above, and are routed incrementally.
-proc cell_places {block} {
-  set places [dict create]
-  foreach inst [$block getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
-  return $places
-}
-if {[sta::endpoint_violation_count max] > 0 || [sta::endpoint_violation_count min] > 0} {
-  set round_pins [dict create]
-  foreach net [$block getNets] {
-    dict set round_pins [$net getName] [net_pins $net]
-  }
-  set round_places [cell_places $block]
-  global_route -start_incremental
-  repair_design -slew_margin $::env(FLOW_ECO_SLEW_MARGIN) -verbose
-  repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
-  insert_hold_buffers $::env(FLOW_ECO_HOLD_MARGIN) $::env(FLOW_HOLD_BUFFER) 4 25
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $round_places $name] &&
-        [dict get $round_places $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  set again [dict create]
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net getSigType] ni {POWER GROUND} &&
-        (![dict exists $round_pins $name] || [dict get $round_pins $name] ne [net_pins $net])} {
-      dict set again $name $net
-    }
-  }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $round_places $name] &&
-        [dict get $round_places $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-      continue
-    }
-    lappend changed $inst
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set again [$net getName] $net
-      }
-    }
-  }
-  set listing [open $::env(RESULTS_DIR)/5_3_eco_nets.txt a]
-  dict for {name net} $again {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    if {[llength [$net getITerms]] > 0} {
-      set first [lindex [$net getITerms] 0]
-      $first disconnect
-      $first connect $net
-    }
-    if {![dict exists $touched $name]} {
-      puts $listing $name
-    }
-    dict set touched $name $net
-  }
-  close $listing
-  global_route -end_incremental
-  global_connect
-  estimate_parasitics -global_routing
-  read_parasitics $::env(RESULTS_DIR)/5_3_eco_kept.spef
-  report_slack "repaired on the global route"
-}
+# The change is judged on this global route but not repaired on it. A second repair there, in
+# the global routes' parasitics mode, stopped with RSZ-0074 on a net that kept its wires and
+# has no global route, so misses found here are left to the swaps after the route.
 utl::info FLW 930 "[llength $changed] cells added, resized or moved, [dict size $touched] nets to route again"
 
 # The route runs in a session of its own, from this database, which holds the global route.

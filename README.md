@@ -6,9 +6,9 @@ Coloane-SCRB is the integrity-checking patrol scrubber of one DDR5 channel. It w
 
 The routed block of run route_3, 433.35 x 86.67 um, with each standard cell coloured by its top-level unit and the memories outlined. The ten line-buffer shares (1 to 10), the correction records and the trial-state files (8, 9) stand in the south row, the region table and the two key maps on the north edge. Data comes in from the south through the check unit, meets the key maps and the pad engine in the middle, and the trial unit rebuilds shares towards the east before its write-backs leave south.
 
-**coloane_scrb is signed off.** Sign-off gives SIGNOFF PASS (28 groups passed, 6 not applicable) on the final database of run route_3, with power and IR drop in sign-off. route_3 is the first run of the restructured flow, run stage by stage in one build folder while the flow was changed (commits c2ad935 to 158b617, `runs/route_3.rst`). One `make signoff` from a clean checkout of the committed flow has not yet run to its end: run clean_1 (commit f611067, `runs/clean_1.rst`) was stopped after 2 h 36 min in the change on the routed block, on course for an estimated 3 h 40 min, so the time target of 3.5 hours is not shown.
+**coloane_scrb is signed off.** Sign-off gives SIGNOFF PASS (28 groups passed, 6 not applicable) on the final database of run route_3, with power and IR drop in sign-off. route_3 is the first run of the restructured flow, run stage by stage in one build folder while the flow was changed (commits c2ad935 to 158b617, `runs/route_3.rst`). Run clean_2, one `make signoff` from a clean clone of d19b6e2, resumed once from the extraction after a flow fix (`runs/clean_2.rst`), took 2 h 53 min of flow and sign-off time, but sign-off failed on hold (-99.2 ps at FF), port skew and slew behind nets that the incremental global route of the change on the routed block sent round by 200 to 400 um. The fix is committed and judged on the global route only, so no clean run has yet given SIGNOFF PASS.
 
-**RTL freeze.** The RTL is frozen at commit fd29a92. From there on, each RTL change names in its commit message the report, review finding or failing test that calls for it. The late change (failing device per rank) is specified in `doc/late_change.rst` and kept as patches in `eco/`, which `make eco-tree` applies to a copy of the tree. `make eco` takes it onto the signed-off database. Its bench, mutant and coverage groups pass on the patched tree, and sign-off's equiv group passes on the patched database before routing (run late_1, `runs/late_1.rst`), but its route did not converge, so **coloane_scrb_eco is not signed off** and release 1.0 is not declared.
+**RTL freeze.** The RTL is frozen at commit fd29a92. From there on, each RTL change names in its commit message the report, review finding or failing test that calls for it. The late change (failing device per rank) is specified in `doc/late_change.rst` and kept as patches in `eco/`, which `make eco-tree` applies to a copy of the tree. `make eco` takes it onto the signed-off database. Its bench, mutant and coverage groups pass on the patched tree, and sign-off's equiv group passes on the patched database before routing (run late_1, `runs/late_1.rst`), but its route has not been run with the current placement, which halves the new cells' wire (run late_2, `runs/late_2.rst`), since the change's global route still shows 99 hold misses. **coloane_scrb_eco is not signed off** and release 1.0 is not declared.
 
 ## Targets and results
 
@@ -39,21 +39,21 @@ Layout, power and timing figures come from the final database of run route_3 and
 | Equivalence, gate-level bench | netlists equal the RTL | equiv and rtl pass, gatesim 24 of 24 on both netlists | route_3, sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | mutants group passes, three survivors | route_3, sign-off |
 | Coverage | 90% of lines and branches | coverage group passes | route_3, sign-off; in CI |
-| `make signoff` time | at most 3.5 hours on 13 threads | not shown; clean_1 stopped after 2 h 36 min in the change on the routed block, on course for an estimated 3 h 40 min | clean_1 |
+| `make signoff` time | at most 3.5 hours on 13 threads | 2 h 53 min of flow and sign-off, without a PASS (hold, port skew, slew) | clean_2 |
 | CI time | about 20 minutes | 13 minutes on 8 threads | `.ci/run` on a clean clone of c3f4fdd |
 
 ## Open items
 
 `signoff/pending` is empty. These remain open:
 
-- `make signoff` has not yet run to its end from a clean checkout. In run clean_1 the global-route hold repair on the fitted wire RC took 17 minutes, and the incremental route of the change on the routed block stopped twice with DRT-1231 on scan-enable pins beside changed cells and started over each time (`runs/clean_1.rst`).
+- No clean `make signoff` has given SIGNOFF PASS. In clean_2 the incremental global route of the change on the routed block sent some edited nets round by 200 to 400 um, which failed hold, port skew and slew. Edited clock nets now use every signal layer and the change is timed on its global route, where clean_2's database then showed 13 hold endpoints failing by up to 13.5 ps; a second repair there stopped with RSZ-0074. The incremental route now restarts in a new session after DRT-1231 and fails on any violation left.
 - The incremental route of the change spends its first two passes on the whole die, and in route_3 its later passes did not clear 702 markers on clock-gate nets with the tree's non-default rule against the supply rails, which sign-off's routing check does not count. It therefore ran to its bound of 30 passes.
 - The clock tree is mended only on the extraction after routing. On global-route estimates the mending left the estimator inconsistent (EST-0104).
 - 60% of the first route's 31,147 pass-0 violations are end-of-line and spacing markers on M2 among densely placed cells in the middle third of the core, not at the memories' pin rows or straps. No placement or global-route setting was tried against them.
 - Hold at FF is met by 0.8 ps, after capture leaf buffers were moved to SLVT in the last swap session. Sign-off's extraction read hold about 1 ps and slew about 7 ps worse than the flow's.
 - Sign-off counts the SRAMs' power from their Liberty views and the required figures, so power and drop are estimates. The SRAM views are typical only, so timing through them is an estimate too, at every corner of the hand-off views.
 - Three mutants survive on the frozen tree (2 of the 30, 1 of the 20 in control), each argued as equivalent in the specification's Verification section. On the patched tree the same three survive (28 of 30, 19 of 20). Five mutants of `device_marks` that marked no run's rank and position are caught since the part `positions` of the run `single` marks all 40 positions.
-- The late change's route on route_3's database did not converge in late_1: the legalizer packed the new cells beside the trial-state files. The change now pads each new cell, which on placement gave back only a seventh of the room it took there; the new cells need first places spread over the trial unit. Its final database, hand-off views, own checks and sign-off run are not made, and the hand-off views of the signed-off block have not been rebuilt with the typical corner and the per-corner SPEF that `make flow-handoff` now writes.
+- The late change places its new cells with the global placer alone (late_2), and its repair passes on placement estimates, but its incremental global route shows 99 hold endpoints failing by up to 42.9 ps, so it was not routed. Its final database, hand-off views, own checks, [frozen] figures, spare-room record and sign-off run are not made, and the hand-off views of the signed-off block have not been rebuilt with the typical corner and the per-corner SPEF that `make flow-handoff` now writes. The pipeline model of the patched tree (`make model` there) passes its marked-line runs and shows an older line abandoned when rounds span two lines, which the two built lanes never do.
 
 ## Using the repository
 
