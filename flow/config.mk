@@ -105,6 +105,12 @@ export FLOW_ECO_SLEW_MARGIN = 10
 export FLOW_ECO_SETUP_MARGIN = 5
 export FLOW_ECO_HOLD_MARGIN = 5
 export FLOW_ECO_LAYER_ADJUSTMENT = 0.10
+
+# Hold buffers on the change's global route. The margin covers the near-critical endpoints'
+# spread between that estimate and the extraction (clean_2, first percentile -8.2 ps).
+export FLOW_ECO_GLOBAL_ROUNDS = 3
+export FLOW_ECO_GLOBAL_HOLD_MARGIN = 10
+export FLOW_ECO_GLOBAL_SETUP_RESERVE = 25
 export FLOW_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 export FLOW_ECO_ROUTE_END_ITERATION = 30
 # sites of padding on each side of a cell that the late change adds

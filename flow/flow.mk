@@ -96,7 +96,7 @@ flow_eco_route = rm -f $(FLOW_RESULTS)/5_3_eco_reroute.txt; \
 # that route left. These stand in for the flow's fill stage.
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_ROOT)/flow/scripts/eco.tcl \
 		$(FLOW_ROOT)/flow/scripts/eco_extract.tcl $(FLOW_ROOT)/flow/scripts/eco_clock.tcl \
-		$(FLOW_ROOT)/flow/scripts/eco_swap.tcl $(FLOW_ROOT)/flow/scripts/spef_without.py \
+		$(FLOW_ROOT)/flow/scripts/eco_swap.tcl $(FLOW_ROOT)/flow/scripts/spef_without.py $(FLOW_ROOT)/flow/scripts/spef_with_estimates.py \
 		$(FLOW_ROOT)/flow/scripts/hold_buffers.tcl $(FLOW_ROOT)/flow/scripts/endpoint_slacks.tcl \
 		$(FLOW_ROOT)/flow/scripts/via_resistance.tcl $(FLOW_ROOT)/flow/scripts/eco_route.tcl
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract

@@ -11,6 +11,107 @@ proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
 }
 
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $places
+}
+
+proc net_connections {block} {
+  set connections [dict create]
+  foreach net [$block getNets] {
+    dict set connections [$net getName] [net_pins $net]
+  }
+  return $connections
+}
+
+# Cells as they were stay locked, so that the legalizer moves only what was added or resized.
+proc legalize_changed {block places} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name]} {
+      continue
+    }
+    if {[dict get $places $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [dict get $places $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# nets whose pins changed, and those on a cell that was added, resized or moved
+proc touched_nets {block connections changed} {
+  set touched [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  return $touched
+}
+
+proc destroy_wires {touched} {
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# Nets that the kept extraction lacks take the estimate. read_spef drops every estimated
+# parasitic, so both go into one file, read once. Read the other way round, as up to clean_2,
+# the edited nets had no wire at all.
+proc read_with_estimates {mode kept} {
+  estimate_parasitics -$mode -spef_file $::env(RESULTS_DIR)/5_3_eco_estimate.spef
+  set corner [lindex $::env(CORNERS) 0]
+  exec $::env(PYTHON_EXE) $::env(FLOW_SCRIPTS)/spef_with_estimates.py $kept \
+    $::env(RESULTS_DIR)/5_3_eco_estimate_$corner.spef $::env(RESULTS_DIR)/5_3_eco_mixed.spef
+  read_parasitics $::env(RESULTS_DIR)/5_3_eco_mixed.spef
+}
+
+# The nets to route again are timed on their global route and the rest as extracted.
+proc time_global_route {touched label} {
+  set listing [open $::env(RESULTS_DIR)/5_3_eco_nets.txt w]
+  foreach name [lsort [dict keys $touched]] {
+    puts $listing $name
+  }
+  close $listing
+  exec $::env(PYTHON_EXE) $::env(FLOW_SCRIPTS)/spef_without.py $::env(RESULTS_DIR)/5_3_eco_routed.spef \
+    $::env(RESULTS_DIR)/5_3_eco_nets.txt $::env(RESULTS_DIR)/5_3_eco_global.spef
+  read_with_estimates global_routing $::env(RESULTS_DIR)/5_3_eco_global.spef
+  report_slack $label
+  report_checks -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0 -format end -digits 1
+  report_checks -path_delay min -format full_clock_expanded -fields {cap slew} -digits 1
+}
+
 # extracted parasitics of the routed block, from a session of their own
 set ::clock_tree_built 1
 set routed_spef $::env(RESULTS_DIR)/5_3_eco_routed.spef
@@ -19,14 +120,9 @@ report_slack "routed"
 write_endpoint_slacks $::env(RESULTS_DIR)/5_3_routed_slacks.txt
 
 # cells and nets as routed, to find what the change touches
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set routed_pins [dict create]
-foreach net [$block getNets] {
-  dict set routed_pins [$net getName] [net_pins $net]
-}
+set placed [cell_places $block]
+set routed_pins [net_connections $block]
+
 # A functional change, where the late change gives one, comes before the incremental route
 # starts, since the router crashed at its end on nets destroyed inside it. Every net that
 # the change made or edited is then marked for the router by reconnecting one of its pins.
@@ -60,8 +156,7 @@ set ::clock_mend_window $::env(FLOW_ECO_PORT_WINDOW)
 set ::clock_mend_slew $::env(FLOW_ECO_CLOCK_SLEW)
 source $::env(FLOW_SCRIPTS)/eco_clock.tcl
 
-# An edited net keeps no extracted parasitics. Every net is estimated from placement, and the
-# extraction is then read again without the edited nets, so that only they keep the estimate.
+# An edited net keeps no extracted parasitics but the estimate from placement.
 set edited [open $::env(RESULTS_DIR)/5_3_eco_clock_nets.txt w]
 foreach net [$block getNets] {
   set name [$net getName]
@@ -75,8 +170,7 @@ exec $::env(PYTHON_EXE) $::env(FLOW_SCRIPTS)/spef_without.py $routed_spef \
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-read_parasitics $::env(RESULTS_DIR)/5_3_eco_kept.spef
+read_with_estimates placement $::env(RESULTS_DIR)/5_3_eco_kept.spef
 report_slack "clock tree mended"
 
 # slew first, since a slow edge spoils the delays that setup and hold repair read
@@ -86,51 +180,9 @@ repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN) -setup_margin 0 -v
 insert_hold_buffers $::env(FLOW_ECO_HOLD_MARGIN) $::env(FLOW_HOLD_BUFFER) 4 25
 report_slack "repaired"
 
-# Cells as routed stay locked, so that the legalizer moves only what the change added or resized.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed $name]} {
-    continue
-  }
-  if {[dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placed $name] || [dict get $placed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    lappend changed $inst
-  }
-}
+set changed [legalize_changed $block $placed]
+set touched [touched_nets $block $routed_pins $changed]
 
-# Only the nets whose pins changed, and those on a cell that was added, resized or moved, lose
-# their wires and are routed again. The rest keep the first route's wires.
-set touched [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
 # The incremental route of route_3, clean_1 and clean_2 stopped with DRT-1231 on the scan-enable
 # pin of a flop that kept its wires, and each restart cost 10 to 20 minutes. In clean_2 no cell
 # within a row of that flop had changed, so every scan-enable net is routed again from the
@@ -153,26 +205,37 @@ foreach net [$block getNets] {
 }
 utl::info FLW 939 "$enable_nets scan-enable nets routed again"
 
-set listing [open $::env(RESULTS_DIR)/5_3_eco_nets.txt w]
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts $listing $name
-}
-close $listing
+destroy_wires $touched
 global_route -end_incremental
 global_connect
+time_global_route $touched "global route of the change"
 
-# timing with the edited nets on their global route and the rest as extracted
-estimate_parasitics -global_routing
-read_parasitics $::env(RESULTS_DIR)/5_3_eco_kept.spef
-report_slack "global route of the change"
-
-# The change is judged on this global route but not repaired on it. A second repair there, in
-# the global routes' parasitics mode, stopped with RSZ-0074 on a net that kept its wires and
-# has no global route, so misses found here are left to the swaps after the route.
-utl::info FLW 930 "[llength $changed] cells added, resized or moved, [dict size $touched] nets to route again"
+# Hold misses that the global route shows get delay buffers, a round at a time, each in an
+# incremental route of its own. The margin covers the spread between these estimates and the
+# extraction. repair_timing is not used here, since in this parasitics mode it stopped with
+# RSZ-0074 on a net that kept its wires and so has no global route.
+set buffers 0
+for {set round 1} {$round <= $::env(FLOW_ECO_GLOBAL_ROUNDS)} {incr round} {
+  set places [cell_places $block]
+  set connections [net_connections $block]
+  global_route -start_incremental
+  set added [insert_hold_buffers $::env(FLOW_ECO_GLOBAL_HOLD_MARGIN) $::env(FLOW_HOLD_BUFFER) 1 \
+    $::env(FLOW_ECO_GLOBAL_SETUP_RESERVE) eco_global_hold_$round]
+  set round_changed [legalize_changed $block $places]
+  set round_touched [touched_nets $block $connections $round_changed]
+  destroy_wires $round_touched
+  global_route -end_incremental
+  global_connect
+  if {$added == 0} {
+    break
+  }
+  incr buffers $added
+  lappend changed {*}$round_changed
+  set touched [dict merge $touched $round_touched]
+  time_global_route $touched "global route, hold round $round"
+}
+utl::info FLW 931 "$buffers hold buffers added on the global route"
+utl::info FLW 930 "[llength [lsort -unique $changed]] cells added, resized or moved, [dict size $touched] nets to route again"
 
 # The route runs in a session of its own, from this database, which holds the global route.
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco_global.odb
