@@ -105,6 +105,7 @@ export FLOW_ECO_SLEW_MARGIN = 10
 export FLOW_ECO_SETUP_MARGIN = 5
 export FLOW_ECO_HOLD_MARGIN = 5
 export FLOW_ECO_LAYER_ADJUSTMENT = 0.10
+export FLOW_ECO_MIN_CLOCK_LAYER = M2
 
 # Hold buffers on the change's global route. The margin covers the near-critical endpoints'
 # spread between that estimate and the extraction (clean_2, first percentile -8.2 ps).
@@ -117,6 +118,12 @@ export FLOW_ECO_ROUTE_END_ITERATION = 30
 export FLOW_LATE_PADDING = 2
 # target density of the placement of the late change's new cells alone, below PLACE_DENSITY
 export FLOW_LATE_DENSITY = 0.55
+# widest spread in um of the registers on one new clock leaf, and of the leaves on one branch
+export FLOW_LATE_LEAF_SPAN = 30
+export FLOW_LATE_BRANCH_SPAN = 60
+# setup uncertainty in ps of the registers that the new logic feeds, during its repair: the
+# constraints' 30 and 40 for the global route's spread
+export FLOW_LATE_SETUP_UNCERTAINTY = 70
 # Sign-off's extraction read slew up to 7 ps and hold up to 1 ps worse than the change's on
 # route_3, so the swaps after it aim 20 ps inside the slew limit of 320 ps and 2 ps above zero.
 export FLOW_SWAP_SLEW_LIMIT = 300

@@ -79,3 +79,8 @@ Not run or not checked
 ----------------------
 
 The change with the new rules was not routed, so no routed database, sign-off figure or time comes from it. The own clock check failed with the sign-off run (insertion delay 663.9 ps, nine port registers over). The stalled route's 26 idle passes were not explained. The worst setup path at SS was not excerpted, since setup passed at every corner.
+
+Later finding
+-------------
+
+The statement above that the change timed the edited nets on placement estimates does not hold. The change estimated every net from placement and then read the kept extraction, and OpenSTA's ``read_spef`` drops every estimated parasitic when it reads a file. The edited and new nets were therefore timed with no wire at all, both in the change's repair and in the report on its global route (``report_net`` on one such net: 18.59 fF of wire after the estimate, 0.00 after the extraction was read). The leaf split behind the hold miss was timed without its 44.5 fF. Since 2d6f5d5 the estimate is written as SPEF, its nets that the kept extraction lacks are added to that extraction (``flow/scripts/spef_with_estimates.py``), and the result is read once. The 13 hold endpoints quoted above for the global route were timed the same way and are superseded by the figures in the record of clean_3.

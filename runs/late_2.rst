@@ -65,3 +65,8 @@ After clean_2 showed edited nets sent round by the incremental global route, the
    [INFO FLW-0932] global route of the change: 0 setup and 99 hold endpoints failing   (worst hold -42.9 ps)
 
 against none failing on the placement estimates. A second repair on the global route stopped with RSZ-0074 and was taken out again, so the late change's route was not started: with 99 hold misses before detailed routing it would not give a database that sign-off passes.
+
+Later finding
+-------------
+
+The repair figures above were taken with the change's new and edited nets carrying no wire, since OpenSTA's ``read_spef`` dropped their estimates when the kept extraction was read (see the record of clean_2, Later finding). The wire lengths compared above are geometric and stand. The slack figures of both placements, and the 99 hold misses on the global route, do not, and the change is judged again with the estimates kept in the record of clean_3.

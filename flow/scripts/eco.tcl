@@ -136,7 +136,7 @@ source_env_var_if_exists FASTROUTE_TCL
 # layer. In clean_2 one such net, held to M4 to M7 through the trial unit, took about 230 um
 # of wire for a 30 um span and 140 ps of clock delay that its estimate had not shown, which
 # failed hold by 99 ps at the fast corner.
-set_routing_layers -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(FLOW_ECO_MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Every other net keeps its wires, so the incremental route needs less of the stock reserve
 # of 25% a layer. With it, clean_2 sent some edited nets round 200 to 400 um in the trial unit.
@@ -175,10 +175,16 @@ report_slack "clock tree mended"
 
 # slew first, since a slow edge spoils the delays that setup and hold repair read
 repair_design -slew_margin $::env(FLOW_ECO_SLEW_MARGIN) -verbose
+if {[info procs late_setup_uncertainty] ne ""} {
+  late_setup_uncertainty $::env(FLOW_LATE_SETUP_UNCERTAINTY)
+}
 repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 insert_hold_buffers $::env(FLOW_ECO_HOLD_MARGIN) $::env(FLOW_HOLD_BUFFER) 4 25
 report_slack "repaired"
+if {[info procs late_setup_uncertainty_remove] ne ""} {
+  late_setup_uncertainty_remove
+}
 
 set changed [legalize_changed $block $placed]
 set touched [touched_nets $block $routed_pins $changed]
@@ -234,7 +240,7 @@ for {set round 1} {$round <= $::env(FLOW_ECO_GLOBAL_ROUNDS)} {incr round} {
   set touched [dict merge $touched $round_touched]
   time_global_route $touched "global route, hold round $round"
 }
-utl::info FLW 931 "$buffers hold buffers added on the global route"
+utl::info FLW 945 "$buffers hold buffers added on the global route"
 utl::info FLW 930 "[llength [lsort -unique $changed]] cells added, resized or moved, [dict size $touched] nets to route again"
 
 # The route runs in a session of its own, from this database, which holds the global route.

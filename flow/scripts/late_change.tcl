@@ -315,9 +315,13 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# New registers hang on new leaf buffers of the ungated tree, sixteen or fewer a leaf, each
-# leaf fed from the parent of the nearest ungated leaf. Leaves behind a clock gate are left
-# alone, since no new register is gated.
+# New registers hang on new leaf buffers of the ungated tree, sixteen or fewer a leaf, and the
+# new leaves on new branch buffers, eight or fewer a branch, each group within a span set in the
+# configuration. Each branch is fed from the net above the parent of the nearest ungated leaf,
+# so that new registers sit as deep in the tree as the old. Fed from that parent itself,
+# route_3's change put 27 new leaves on one net of 36 pins, which the global route made 285 um
+# long, and hold failed by 48 ps behind it. Leaves behind a clock gate are left alone, since no
+# new register is gated.
 proc ungated {inst} {
   set net [[$inst getFirstInput] getNet]
   while {1} {
@@ -344,18 +348,57 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 959 "late change: [llength $leaves] leaves of the ungated tree"
 
-proc split_groups {members limit} {
-  if {[llength $members] <= $limit} {
-    return [list $members]
-  }
+# Groups are halved at the median of their longer side until each has at most limit members
+# within span um. Without the span, route_3's change put nine registers 156 um apart on one
+# new leaf, whose clock came 150 ps after the others' and failed setup by 77 ps.
+proc split_groups {members limit span} {
   set xs [lmap m $members {lindex $m 1}]
   set ys [lmap m $members {lindex $m 2}]
-  set index [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
-                   ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
-  set sorted [lsort -real -index $index $members]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $members] == 1 || ([llength $members] <= $limit && max($width, $height) <= $span * 1000)} {
+    return [list $members]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $members]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                 [split_groups [lrange $sorted $half end] $limit]]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                 [split_groups [lrange $sorted $half end] $limit $span]]
+}
+
+proc group_centre {group} {
+  set x [expr {[tcl::mathop::+ {*}[lmap m $group {lindex $m 1}]] / [llength $group]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap m $group {lindex $m 2}]] / [llength $group]}]
+  return [list $x $y]
+}
+
+proc nearest_leaf {leaves x y} {
+  set nearest ""
+  set best 1e30
+  foreach leaf $leaves {
+    lassign [cell_centre $leaf] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  return $nearest
+}
+
+proc late_clock_buffer {block master name x y input loads} {
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
+  $net setSigType CLOCK
+  [$buffer getFirstInput] connect $input
+  lappend ::late_dirty [$input getName]
+  [$buffer getFirstOutput] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  lappend ::late_new_cells $buffer
+  foreach load $loads {
+    $load connect $net
+  }
+  return $buffer
 }
 
 set clock_members {}
@@ -367,34 +410,38 @@ foreach inst $::late_new_registers {
   lappend clock_members [list $inst $x $y]
 }
 set leaf_master [[lindex $leaves 0] getMaster]
+
+# new leaves, each placed at the middle of its registers and for now fed by nothing
+set spare_net [odb::dbNet_create $block clknet_late_unfed]
+set late_leaves {}
 set count 0
-foreach group [split_groups $clock_members 16] {
-  set x [expr {[tcl::mathop::+ {*}[lmap m $group {lindex $m 1}]] / [llength $group]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap m $group {lindex $m 2}]] / [llength $group]}]
-  set nearest ""
-  set best 1e30
-  foreach leaf $leaves {
-    lassign [cell_centre $leaf] lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $leaf
-    }
-  }
-  set buffer [odb::dbInst_create $block $leaf_master "clkbuf_late_$count"]
-  set net [odb::dbNet_create $block "clknet_late_$count"]
-  $net setSigType CLOCK
-  [$buffer getFirstInput] connect [[$nearest getFirstInput] getNet]
-  lappend ::late_dirty [[[$nearest getFirstInput] getNet] getName]
-  [$buffer getFirstOutput] connect $net
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  lappend ::late_new_cells $buffer
-  foreach member $group {
-    [[lindex $member 0] findITerm CLK] connect $net
-  }
+foreach group [split_groups $clock_members 16 $::env(FLOW_LATE_LEAF_SPAN)] {
+  lassign [group_centre $group] x y
+  set loads [lmap member $group {[lindex $member 0] findITerm CLK}]
+  set buffer [late_clock_buffer $block $leaf_master "clkbuf_late_$count" $x $y $spare_net $loads]
+  lappend late_leaves [list $buffer $x $y]
   incr count
 }
+
+# branches, each on the net above the parent of the nearest old leaf
+set branches 0
+foreach group [split_groups $late_leaves 8 $::env(FLOW_LATE_BRANCH_SPAN)] {
+  lassign [group_centre $group] x y
+  set feed [[[nearest_leaf $leaves $x $y] getFirstInput] getNet]
+  set parent [$feed getFirstOutput]
+  if {$parent ne "NULL" && [is_buffer [$parent getInst]]} {
+    set master [[$parent getInst] getMaster]
+    set feed [[[$parent getInst] getFirstInput] getNet]
+  } else {
+    set master $leaf_master
+  }
+  set loads [lmap member $group {[lindex $member 0] getFirstInput}]
+  late_clock_buffer $block $master "clkbuf_late_branch_$branches" $x $y $feed $loads
+  incr branches
+}
+odb::dbNet_destroy $spare_net
+set ::late_dirty [lsearch -all -inline -not -exact $::late_dirty clknet_late_unfed]
+utl::info FLW 964 "late change: $branches new branches"
 utl::info FLW 961 "late change: $count new leaves"
 
 # Scan: the new registers join the chains where each passes nearest, as many to each chain
@@ -487,3 +534,57 @@ foreach entry $::late_removed {
 }
 close $listing
 global_connect
+
+# The new logic has no routed wire to compare with. On route_3 its paths read up to 50 ps worse
+# on the change's global route than on the placement estimates that its repair reads, so the
+# registers that it feeds get more setup uncertainty while it is repaired, and only then.
+proc late_registers_fed {} {
+  set queue $::late_new_cells
+  set seen [dict create]
+  set registers [dict create]
+  while {[llength $queue] > 0} {
+    set inst [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set next [$load getInst]
+        if {![$load isInputSignal] || [dict exists $seen [$next getName]]} {
+          continue
+        }
+        dict set seen [$next getName] 1
+        if {[[$next getMaster] isSequential] || [[$next getMaster] isBlock]} {
+          dict set registers [$next getName] $next
+        } else {
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
+proc late_setup_uncertainty {uncertainty} {
+  set ::late_uncertain_pins {}
+  foreach inst [late_registers_fed] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[get_property $pin is_register_clock]} {
+        lappend ::late_uncertain_pins $pin
+      }
+    }
+  }
+  set_clock_uncertainty -setup $uncertainty $::late_uncertain_pins
+  utl::info FLW 965 "late change: [llength $::late_uncertain_pins] register clock pins fed by new logic at $uncertainty ps of setup uncertainty"
+}
+
+# read_sdc adds to the constraints and clears none, so the pins' uncertainty is removed here
+proc late_setup_uncertainty_remove {} {
+  unset_clock_uncertainty -setup $::late_uncertain_pins
+}
