@@ -263,9 +263,9 @@ Registers, clocks and scan
 
 ``flow/scripts/late_change.tcl`` applies the patch before the incremental global route starts and marks every net it edits for the router. A sink keeps the delay buffers that hold repair put in front of it, since the new value enters at the first buffer of the chain that serves that sink alone. Cells whose outputs then reach no load are removed, up their inputs.
 
-The new registers become scan registers (SDFHx1). None of them is gated, so they hang on 32 new leaf buffers of the ungated tree, at most 16 registers to a leaf, each leaf fed from the parent of the nearest ungated leaf. They join the scan chains where each chain passes nearest them, 34 or 35 to a chain, which leaves all eight chains at 1,465 registers.
+The new registers become scan registers (SDFHx1). None of them is gated, so they hang on new leaf buffers of the ungated tree, at most 16 registers to a leaf and all within 30 um of each other. The new leaves hang on new branch buffers, at most eight leaves to a branch and within 60 um, each branch fed from the net above the parent of the nearest ungated leaf, so that a new register has as many buffers above it as an old one. On route_3 this gave 38 leaves. With each leaf fed from the parent of the nearest ungated leaf, 27 leaves came onto one net, which its global route made 285 um long, and hold failed by 48 ps behind it (``runs/global_1.rst``). They join the scan chains where each chain passes nearest them, 34 or 35 to a chain, which leaves all eight chains at 1,465 registers.
 
-Each new cell starts at the mean place of the placed cells it connects to. The change on the routed block then mends the clock tree, repairs slew, setup and hold, legalizes with every unchanged cell locked, and routes again only the nets that the change touched, as ``make flow-eco`` does on the signed-off block.
+Each new cell starts at the mean place of the placed cells it connects to. The change on the routed block then mends the clock tree, repairs slew, setup and hold, legalizes with every unchanged cell locked, and routes again only the nets that the change touched, as ``make flow-eco`` does on the signed-off block. While setup is repaired, the 1,037 register clock pins that new logic feeds get 70 ps of setup uncertainty in place of the constraints' 30 ps, since on route_3 that logic read up to 50 ps worse on the change's global route than on the placement estimates. The uncertainty is removed after the repair.
 
 Verification
 ------------

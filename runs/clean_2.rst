@@ -21,7 +21,7 @@ Stage times
      - repair_timing 24.9 min, 2,148 hold endpoints, 307 buffers; four scratch sessions shared the machine
    * - detailed route
      - 58.5 min
-     - 21,571 violations after pass 0, then 4,056, then 0; peak 34.7 GB
+     - 30,916 violations after pass 0, then 4,701, 3,584, 108, 10, 3, 3 and 0 (DRT-0199); peak 34.7 GB
    * - extraction and change on the routed block
      - 5 min
      - 95 port registers delayed, 24 leaves split, 0 endpoints failing on the estimates
