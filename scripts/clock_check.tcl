@@ -64,11 +64,11 @@ if {$count == 0 || $last > $insertion_limit} {
   puts [format "pass insertion delay %.1f ps, limit %.1f ps" $last $insertion_limit]
 }
 
-# registers on port paths
+# registers on port paths, the scan ports' included, as sign-off counts them in functional mode
 source $::env(PROJECT_ROOT)/flow/scripts/port_registers.tcl
 set data_inputs {}
 set data_outputs {}
-foreach port [get_ports {s_* n_* w_* rst_n}] {
+foreach port [get_ports {s_* n_* w_* rst_n scan_in* scan_out*}] {
   if {[get_property $port direction] eq "input"} {
     lappend data_inputs $port
   } else {

@@ -6,10 +6,12 @@
 set window $::clock_mend_window
 set slew_limit $::clock_mend_slew
 
-# registers on port paths, against the mean arrival of all registers
+# Registers on port paths, against the mean arrival of all registers. Sign-off gives the scan
+# ports budgets in functional mode too, so the chains' first and last registers count here as
+# well. clean_3 left them out and failed port skew by 8 ps on a chain's last register.
 set ::eco_port_registers [dict create]
 foreach bterm [$block getBTerms] {
-  if {![regexp {^(s_|n_|w_|rst_n)} [$bterm getName]]} {
+  if {![regexp {^(s_|n_|w_|rst_n|scan_in|scan_out)} [$bterm getName]]} {
     continue
   }
   set direction [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]
