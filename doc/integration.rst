@@ -43,7 +43,7 @@ clk is the only functional clock, at 943 ps. The chip's tree must deliver it to 
 Figures of the signed-off block
 -------------------------------
 
-These figures come from the final database of run route_3 and the whole sign-off run on it. The SRAMs have typical timing views and their powers are the specification's, so every figure through them is an estimate.
+These figures come from the final database of run clean_3 and the sign-off run on it after its resume. The SRAMs have typical timing views and their powers are the specification's, so every figure through them is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -53,28 +53,28 @@ These figures come from the final database of run route_3 and the whole sign-off
      - Value
      - Source
    * - clock insertion delay from the clk pin, SS
-     - 542.6 ps
+     - 600.7 ps, over the project's target of 550 ps
      - ``make flow-clock-check``
    * - mean clock arrival at the registers, SS
-     - 484.4 ps
+     - 477.4 ps
      - ``make flow-clock-check``
    * - worst port register offset from that mean
-     - 32.9 ps (limit 47.2 ps)
+     - 41.8 ps (limit 47.2 ps), 596 port registers with the scan chains' ends
      - ``make flow-clock-check``
    * - port budgets, counted from the mean arrival
      - ``s_*`` 380 ps, ``n_*`` 420 ps, ``w_*`` 500 ps of 943 ps
      - specification's limits
    * - power at the bench's workload, typical corner (estimate)
-     - 123.8 mW, of it 104.8 mW in the SRAMs
+     - 124.2 mW, of it 104.8 mW in the SRAMs
      - sign-off
    * - static drop from the feed points, VDD and VSS (estimate)
-     - 8.65 mV (1.24%) and 6.96 mV (1.00%)
+     - 8.65 mV (1.24%) and 7.80 mV (1.11%)
      - sign-off
 
 Scan
 ----
 
-The block has full scan in eight chains, from scan_in[c] on the west edge to scan_out[c] on the east edge. scan_en is high in shift, which is timed at 100 MHz (mode shift). Every chain inverts at each stage, since the kit's scan flip-flop has only an inverted output. In the signed-off block (run route_3) the chains hold 11,447 flip-flops, seven chains of 1,431 stages, which invert from scan_in to scan_out, and one of 1,430, which does not. The late change adds its 273 flip-flops, 34 or 35 to each chain, which leaves all eight at 1,465 stages, each inverting. No chain ends on the first stage of the reset synchronizer.
+The block has full scan in eight chains, from scan_in[c] on the west edge to scan_out[c] on the east edge. scan_en is high in shift, which is timed at 100 MHz (mode shift). Every chain inverts at each stage, since the kit's scan flip-flop has only an inverted output. In the signed-off block (run clean_3) the chains hold 11,447 flip-flops, seven chains of 1,431 stages, which invert from scan_in to scan_out, and one of 1,430, which does not. The late change adds its 273 flip-flops, 34 or 35 to each chain, which leaves all eight at 1,465 stages, each inverting. No chain ends on the first stage of the reset synchronizer.
 
 Hand-off views
 --------------
@@ -111,5 +111,5 @@ Late change
 
 The block after the late change keeps the outline, pins, pin order, macro placement and power grid of the signed-off block, and its timing budgets at the ports. Its ports gain nothing. The change adds the failing-device event (code 0xC) to the event port, as *Coloane-SCRB failing device per rank* specifies.
 
-The changed database is not yet made. Run late_1 applied the change to the signed-off database of route_3 and passed sign-off's equivalence check before routing, with 3,303 cells added, 273 of them flip-flops, 974 cells removed and 305 register and macro inputs reconnected, but its route did not converge. The figures that the chip may assume for it, the cells added, removed and moved, the rerouted nets and the spare room used, come from the [frozen] check of its sign-off run, which has not run.
+The changed database is not yet made, and the late change has not been run on clean_3's database. Run late_1 applied the change to the signed-off database of route_3 and passed sign-off's equivalence check before routing, with 3,303 cells added, 273 of them flip-flops, 974 cells removed and 305 register and macro inputs reconnected, but its route did not converge. The figures that the chip may assume for it, the cells added, removed and moved, the rerouted nets and the spare room used, come from the [frozen] check of its sign-off run, which has not run.
 

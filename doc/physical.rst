@@ -460,7 +460,7 @@ Engineering change after routing
 
 The session first extracts the routed block with the kit's extraction rules. The technology LEF gives the cuts no resistance, so the cut layers get the platform's via values first (17.2 ohm for V1 to V3, 11.8 for V4 and V5, 8.2 for V6 and V7). With them the session's worst slacks equal those of the sign-off run on route_2 to the tenth of a picosecond.
 
-The clock tree is then mended on those parasitics (``flow/scripts/eco_clock.tcl``). Every decision is taken from the routed timing before the first edit.
+The clock tree is then mended on those parasitics (``flow/scripts/eco_clock.tcl``). Every decision is taken from the routed timing before the first edit. The port registers are those on the paths of the ``s_``, ``n_`` and ``w_`` ports, ``rst_n`` and the scan ports, since sign-off gives the scan ports budgets in functional mode too and so counts the chains' first and last registers (596 in run clean_3). The tree step before routing counts only the first four kinds.
 
 .. list-table::
    :header-rows: 1
