@@ -106,6 +106,10 @@ export FLOW_ECO_SETUP_MARGIN = 5
 export FLOW_ECO_HOLD_MARGIN = 5
 export FLOW_ECO_LAYER_ADJUSTMENT = 0.10
 export FLOW_ECO_MIN_CLOCK_LAYER = M2
+# The project's clock check holds the latest register to 550 ps at SS. The change mends the
+# tree's worst leaves against a target 20 ps below it, for the incremental route's spread.
+export FLOW_ECO_INSERTION_TARGET = 530
+export FLOW_ECO_CLOCK_MOVE_DISTANCE = 30
 
 # Hold buffers on the change's global route. The margin covers the near-critical endpoints'
 # spread between that estimate and the extraction (clean_2, first percentile -8.2 ps).

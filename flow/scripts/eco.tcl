@@ -154,6 +154,8 @@ foreach name [lsort -unique $::late_dirty] {
 
 set ::clock_mend_window $::env(FLOW_ECO_PORT_WINDOW)
 set ::clock_mend_slew $::env(FLOW_ECO_CLOCK_SLEW)
+set ::clock_mend_insertion $::env(FLOW_ECO_INSERTION_TARGET)
+set ::clock_mend_move_distance $::env(FLOW_ECO_CLOCK_MOVE_DISTANCE)
 source $::env(FLOW_SCRIPTS)/eco_clock.tcl
 
 # An edited net keeps no extracted parasitics but the estimate from placement.
@@ -161,6 +163,12 @@ set edited [open $::env(RESULTS_DIR)/5_3_eco_clock_nets.txt w]
 foreach net [$block getNets] {
   set name [$net getName]
   if {[dict exists $routed_pins $name] && [dict get $routed_pins $name] ne [net_pins $net]} {
+    puts $edited $name
+  }
+}
+foreach name [lsort -unique $::clock_mend_moved_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [dict exists $routed_pins $name] && [dict get $routed_pins $name] eq [net_pins $net]} {
     puts $edited $name
   }
 }

@@ -153,6 +153,106 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 utl::info FLW 943 "[llength $moves] clock pins move up the tree, [llength $delays] port registers get a delay buffer, [dict size $splits] leaves split"
 
+# The tree builder places each buffer of a gated branch at the middle of the branch's sinks,
+# which can lie far from the leaves it drives. In clean_3 the buffer above seven of the trial
+# unit's second-set leaves stood 80 um east of them with a dummy load beside it, and those
+# leaves' registers were the block's latest at 600.7 ps. A buffer that feeds a leaf with a
+# register later than the target moves to the middle of the leaf buffers it drives, and its
+# dummy loads go. A gate whose registers arrive more than a levelling step after the mean,
+# and after the target, loses one of its levelling buffers.
+set insertion_target $::clock_mend_insertion
+set units [$block getDbUnitsPerMicron]
+set move_distance [expr {int($::clock_mend_move_distance * $units)}]
+set relocations [dict create]
+set late_gates [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property $pin arrival_max_rise] <= $insertion_target} {
+    continue
+  }
+  set leaf [[sta::sta_to_db_pin $pin] getNet]
+  set driver [$leaf getFirstOutput]
+  if {$driver eq "NULL" || ![clock_buffer [$driver getInst]]} {
+    continue
+  }
+  set parent [[[$driver getInst] getFirstInput] getNet]
+  set above [$parent getFirstOutput]
+  if {$above ne "NULL" && [clock_buffer [$above getInst]]} {
+    dict set relocations [[$above getInst] getName] [$above getInst]
+  }
+  set net $parent
+  for {set level 0} {$level < 8} {incr level} {
+    set source [$net getFirstOutput]
+    if {$source eq "NULL"} {
+      break
+    }
+    set inst [$source getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      dict set late_gates [$inst getName] $inst
+      break
+    }
+    if {![clock_buffer $inst]} {
+      break
+    }
+    set net [[$inst getFirstInput] getNet]
+  }
+}
+
+set dummy_loads {}
+dict for {name buffer} $relocations {
+  set sx 0
+  set sy 0
+  set count 0
+  foreach iterm [[[$buffer getFirstOutput] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {![clock_buffer $load]} {
+      continue
+    }
+    set output [[$load getFirstOutput] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] <= 1} {
+      lappend dummy_loads $load
+      continue
+    }
+    lassign [$load getLocation] x y
+    incr sx $x
+    incr sy $y
+    incr count
+  }
+  lassign [$buffer getLocation] bx by
+  if {$count == 0} {
+    dict unset relocations $name
+    continue
+  }
+  set cx [expr {$sx / $count}]
+  set cy [expr {$sy / $count}]
+  if {abs($cx - $bx) + abs($cy - $by) <= $move_distance} {
+    dict unset relocations $name
+    continue
+  }
+  dict set relocations $name [list $buffer $cx $cy]
+}
+
+set relevels {}
+dict for {name gate} $late_gates {
+  set clock_pin [$gate findITerm CLK]
+  if {[lsearch -exact [lmap move $moves {lindex $move 0}] $clock_pin] >= 0} {
+    continue
+  }
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match *clock_delay_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set gated_pins [flop_clock_pins [[$gate findITerm GCLK] getNet]]
+  set gated_mean [mean_arrival $gated_pins]
+  if {$gated_mean - $mean > $::env(FLOW_CLOCK_DELAY_STEP)} {
+    lappend relevels $clock_pin
+    utl::info FLW 946 [format "gate %s: registers %.1f ps after the mean, one levelling buffer goes" $name [expr {$gated_mean - $mean}]]
+  }
+}
+utl::info FLW 947 "insertion target $insertion_target ps: [dict size $relocations] clock buffers move to their leaves, [llength $dummy_loads] dummy loads go, [llength $relevels] gates lose a levelling buffer"
+
 # edits
 foreach move $moves {
   lassign $move clock_pin net gain
@@ -171,6 +271,30 @@ foreach move $moves {
     odb::dbNet_destroy $old
     set old $above
   }
+}
+
+set ::clock_mend_moved_nets {}
+dict for {name relocation} $relocations {
+  lassign $relocation buffer cx cy
+  lassign [$buffer getLocation] bx by
+  $buffer setLocation $cx $cy
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend ::clock_mend_moved_nets [[$iterm getNet] getName]
+    }
+  }
+  utl::info FLW 948 [format "%s moves from %.1f %.1f to %.1f %.1f um" $name \
+    [expr {double($bx) / $units}] [expr {double($by) / $units}] [expr {double($cx) / $units}] [expr {double($cy) / $units}]]
+}
+foreach load [lsort -unique $dummy_loads] {
+  set output [[$load getFirstOutput] getNet]
+  odb::dbInst_destroy $load
+  if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+    odb::dbNet_destroy $output
+  }
+}
+foreach clock_pin $relevels {
+  remove_clock_delay $clock_pin
 }
 
 set split_count 0
