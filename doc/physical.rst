@@ -474,6 +474,8 @@ The clock tree is then mended on those parasitics (``flow/scripts/eco_clock.tcl`
      - A port register more than 30 ps ahead of the mean gets a BUFx4 ahead of its clock pin, about 20 ps at the slow corner.
    * - clock-pin slew
      - A leaf with more than 50 ps of slew at a flip-flop clock pin at the slow corner is split. The loads further from the leaf buffer than half the farthest load move to a new BUFx12 at their centre, fed from the net that feeds the leaf buffer.
+   * - insertion delay
+     - The project's clock check holds the latest flip-flop to 550 ps at SS, and the step works against 530 ps to leave room for the incremental route. A buffer that feeds a leaf with a flip-flop later than that moves to the middle of the leaf buffers it drives where it stands more than 30 um from it, and the tree builder's dummy loads on its net are removed. The tree builder places the buffers of a gated branch at the middle of the branch's sinks, and in run clean_3 the buffer above seven leaves of the trial unit's second set stood 80 um east of them. A clock gate with such a leaf below it whose flip-flops lie more than 20 ps after the mean arrival, one levelling step, loses one of its levelling buffers.
 
 An edited net has lost its extracted parasitics. The extraction without the edited nets (``flow/scripts/spef_without.py``) and the placement estimate of the nets it lacks (``flow/scripts/spef_with_estimates.py``) are merged into one file and read once, since OpenSTA's ``read_spef`` drops every estimated parasitic. Up to run clean_2 the estimate came first and the extraction after it, so that the edited nets were timed with no wire (``runs/global_1.rst``). Slew, setup and hold are then repaired at both corners with margins of 10% of the slew limit, 5 ps and 5 ps, and an endpoint that hold repair leaves (RSZ-0064) gets a BUFx2 ahead of its pin. The extraction runs in a session of its own (``flow/scripts/eco_extract.tcl``), since it rewrites the router's wires in memory and drops their patches; eco_1, which extracted and routed in one session, failed routing, DRC and LVS on that account.
 

@@ -71,12 +71,12 @@ def main():
         out.write("[frozen]\n")
         out.write(f'start = "{args.start}"\n')
         out.write('keep = ["placement", "pins", "pin_order", "outline"]\n')
-        out.write('reason = "the late change removes the logic that its patch replaces, and timing repair after it '
-                  'removes or moves some buffers and resized cells"\n')
+        out.write('reason = "the late change removes the logic that its patch replaces, and timing repair and '
+                  'the clock-tree mending after it remove or move some buffers and resized cells"\n')
         out.write("except = [\n")
         for title, names in (("removed by the functional patch", removed_by_patch),
-                             ("removed by timing repair after the patch", removed_by_repair),
-                             ("moved by legalization after resizing or beside new cells", moved)):
+                             ("removed by timing repair or clock-tree mending after the patch", removed_by_repair),
+                             ("moved by clock-tree mending, or by legalization after resizing or beside new cells", moved)):
             out.write(f"  # {title}: {len(names)}\n")
             for name in names:
                 out.write(f'  "{printed(name)}",\n')
