@@ -140,17 +140,22 @@ foreach name [dict keys $::eco_port_registers] {
 
 # leaves with a slow edge at a clock pin are split: the far half of their loads gets a buffer of
 # its own, fed from the net that feeds the leaf's buffer
-set splits [dict create]
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[get_property $pin slew_max] <= $slew_limit} {
-    continue
+proc leaves_over {property limit} {
+  set leaves [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property $pin $property] <= $limit} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [clock_buffer [$driver getInst]]} {
+      dict set leaves [$net getName] $net
+    }
   }
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [clock_buffer [$driver getInst]]} {
-    dict set splits [$net getName] $net
-  }
+  return $leaves
 }
+
+set splits [leaves_over slew_max $slew_limit]
 utl::info FLW 943 "[llength $moves] clock pins move up the tree, [llength $delays] port registers get a delay buffer, [dict size $splits] leaves split"
 
 # The tree builder places each buffer of a gated branch at the middle of the branch's sinks,
@@ -165,15 +170,8 @@ set units [$block getDbUnitsPerMicron]
 set move_distance [expr {int($::clock_mend_move_distance * $units)}]
 set relocations [dict create]
 set late_gates [dict create]
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[get_property $pin arrival_max_rise] <= $insertion_target} {
-    continue
-  }
-  set leaf [[sta::sta_to_db_pin $pin] getNet]
+dict for {name leaf} [leaves_over arrival_max_rise $insertion_target] {
   set driver [$leaf getFirstOutput]
-  if {$driver eq "NULL" || ![clock_buffer [$driver getInst]]} {
-    continue
-  }
   set parent [[[$driver getInst] getFirstInput] getNet]
   set above [$parent getFirstOutput]
   if {$above ne "NULL" && [clock_buffer [$above getInst]]} {
