@@ -276,7 +276,7 @@ The flow runs from ``flow/flow.mk``, one make target for each stage. Each target
      - floorplan and scan targets on the placed or the final design
    * - ``flow-clock-check``
      -
-     - insertion delay and port-register clock offsets on the final design
+     - insertion delay on the final design against the project's 550 ps target
    * - ``flow-timing``
      -
      - worst paths by unit at the slow corner

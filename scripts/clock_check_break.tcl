@@ -1,5 +1,5 @@
-# A broken copy for the clock check: the register that drives s_rd_ready gets four buffers
-# ahead of its clock pin, about 80 ps late.
+# A broken copy for the clock check: the register that drives s_rd_ready gets eight buffers
+# ahead of its clock pin, about 160 ps late and so beyond the insertion target.
 read_db $::env(CLOCK_CHECK_DB)
 set block [ord::get_db_block]
 
@@ -19,7 +19,7 @@ if {$inst eq "NULL"} {
 }
 set clock_pin [$inst findITerm CLK]
 lassign [$inst getLocation] x y
-for {set k 0} {$k < 4} {incr k} {
+for {set k 0} {$k < 8} {incr k} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "broken_clock_$k"]
   set net [odb::dbNet_create $block "broken_clock_$k"]
   set source [$clock_pin getNet]
@@ -30,5 +30,5 @@ for {set k 0} {$k < 4} {incr k} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
-utl::info FLW 941 "[$inst getName] clocked through four more buffers"
+utl::info FLW 941 "[$inst getName] clocked through eight more buffers"
 write_db $::env(CLOCK_CHECK_BROKEN)

@@ -84,7 +84,7 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs the re
 | `make eco-handoff`, `make eco-record` | the changed block's hand-off views in `build/flow/handoff/eco`, and its [frozen] table with the figures of the cells it added, removed and moved and the spare room it used |
 | `make eco-scan-flush`, `make eco-four-state`, `make eco-floorplan-check`, `make eco-clock-check` | the project's own checks on the changed database and netlist |
 | `make eco-signoff` | `signoff run signoff/coloane_scrb_eco.toml` from the root of the patched tree |
-| `make flow-clock-check`, `make flow-clock-check-negative` | insertion delay and port-register clock offsets on the final design, and the same on a copy with one port register clocked late |
+| `make flow-clock-check`, `make flow-clock-check-negative` | insertion delay on the final design against the project's 550 ps target, and the same on a copy with one register clocked about 160 ps late, which must fail |
 | `make scan-flush`, `make scan-flush-negative` | shifts a pattern through every chain of the final netlist, and the same on a copy with two chains broken |
 | `make feed-points` | writes the feed points of the power grid for sign-off |
 | `make ir-check`, `make ir-check-negative` | static IR drop of the final database at the workload activity of the final netlist (gate-level run of the bench's workload case), fed at the feed points; the negative test must fail with one feed point a net, with no activity file and with the dump read at the wrong scope |
