@@ -43,7 +43,7 @@ clk is the only functional clock, at 943 ps. The chip's tree must deliver it to 
 Figures of the signed-off block
 -------------------------------
 
-These figures come from the final database of run clean_3 and the sign-off run on it after its resume. The SRAMs have typical timing views and their powers are the specification's, so every figure through them is an estimate.
+These figures come from the final database of run clean_4 and its sign-off run. The SRAMs have typical timing views and their powers are the specification's, so every figure through them is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -52,15 +52,15 @@ These figures come from the final database of run clean_3 and the sign-off run o
    * - Figure
      - Value
      - Source
-   * - clock insertion delay from the clk pin, SS
-     - 600.7 ps, over the project's target of 550 ps
+   * - clock insertion delay from the clk pin to the latest register, SS
+     - 541.9 ps (project target 550 ps)
      - ``make flow-clock-check``
-   * - mean clock arrival at the registers, SS
-     - 477.4 ps
-     - ``make flow-clock-check``
-   * - worst port register offset from that mean
-     - 41.8 ps (limit 47.2 ps), 596 port registers with the scan chains' ends
-     - ``make flow-clock-check``
+   * - mean clock arrival at the registers, SS, TT and FF
+     - 442.5 ps, 331.4 ps and 268.5 ps
+     - sign-off
+   * - worst port register offset from that mean, SS
+     - 44.5 ps (limit 47.15 ps), 596 port registers with the scan chains' ends
+     - sign-off
    * - port budgets, counted from the mean arrival
      - ``s_*`` 380 ps, ``n_*`` 420 ps, ``w_*`` 500 ps of 943 ps
      - specification's limits
@@ -68,13 +68,15 @@ These figures come from the final database of run clean_3 and the sign-off run o
      - 124.2 mW, of it 104.8 mW in the SRAMs
      - sign-off
    * - static drop from the feed points, VDD and VSS (estimate)
-     - 8.65 mV (1.24%) and 7.80 mV (1.11%)
+     - 8.65 mV (1.24%) and 7.81 mV (1.12%)
      - sign-off
+
+The own clock check reads the flow's extraction and finds a mean of 472.0 ps at SS over all 11,463 flip-flops. Sign-off's own extraction and timing give the earlier figure above, and the port budgets count from sign-off's. The 29.5 ps between the two were not traced to their cause.
 
 Scan
 ----
 
-The block has full scan in eight chains, from scan_in[c] on the west edge to scan_out[c] on the east edge. scan_en is high in shift, which is timed at 100 MHz (mode shift). Every chain inverts at each stage, since the kit's scan flip-flop has only an inverted output. In the signed-off block (run clean_3) the chains hold 11,447 flip-flops, seven chains of 1,431 stages, which invert from scan_in to scan_out, and one of 1,430, which does not. The late change adds its 273 flip-flops, 34 or 35 to each chain, which leaves all eight at 1,465 stages, each inverting. No chain ends on the first stage of the reset synchronizer.
+The block has full scan in eight chains, from scan_in[c] on the west edge to scan_out[c] on the east edge. scan_en is high in shift, which is timed at 100 MHz (mode shift). Every chain inverts at each stage, since the kit's scan flip-flop has only an inverted output. In the signed-off block (run clean_4) the chains hold 11,447 flip-flops, seven chains of 1,431 stages, which invert from scan_in to scan_out, and one of 1,430, which does not. The late change adds its 273 flip-flops, 34 or 35 to each chain, which leaves all eight at 1,465 stages, each inverting. No chain ends on the first stage of the reset synchronizer.
 
 Hand-off views
 --------------
