@@ -134,6 +134,11 @@ The worst hold path at FF runs from a line-buffer read register into the trial u
                   0.3429   data required time
                   0.0028   slack (MET)
 
+Release run
+-----------
+
+``signoff run signoff/coloane_scrb.toml --release -j 8`` on the same tree and database, started at 23:17 and ended at 23:34, gave SIGNOFF PASS for coloane_scrb with 29 groups passed, the record group among them, and frozen, antenna, rebuilt, levels and faults not applicable. Nothing was open.
+
 What failed or was not checked
 ------------------------------
 
