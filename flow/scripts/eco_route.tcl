@@ -22,6 +22,36 @@ proc pin_net {name} {
   return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
 }
 
+# The incremental global route of the late change left 302 of its new and edited nets, made
+# before it started, with neither wire nor guide, and the router then left them unrouted. A
+# full global route (23 s) gives them guides. Nets that kept their wires keep them, since the
+# router routes only the nets without wire.
+proc unguided_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [llength [$net getGuides]] == 0} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+set unguided [llength [unguided_nets $block]]
+if {$unguided > 0} {
+  source_env_var_if_exists FASTROUTE_TCL
+  set_routing_layers -clock $::env(FLOW_ECO_MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(FLOW_ECO_LAYER_ADJUSTMENT)
+  global_route
+  set left [llength [unguided_nets $block]]
+  utl::info FLW 975 "$unguided nets to route had no guide, $left after a full global route"
+  if {$left > 0} {
+    utl::error FLW 976 "$left nets to route have no guide"
+  }
+}
+
 set reroute_list $::env(RESULTS_DIR)/5_3_eco_reroute.txt
 if {[file exists $reroute_list]} {
   set listing [open $reroute_list]
