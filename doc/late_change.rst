@@ -406,10 +406,12 @@ Each property is seen to fail on an edited copy of the model, as the existing ru
 
 In the spanning run the older unmarked line's last candidate and the younger marked line's marked candidate finish in the same round. Set 0, which holds the younger line, is decided first and takes the write-back, and the older line waits for it and then one more edge for the next line's load, and is abandoned at age 29. Deciding the set loaded first passes. With eight candidates on two lanes a round never spans two lines. ``make model`` takes about 12 minutes on two threads on the patched tree, against about 2 on the signed-off tree, and every run above gave the result shown there on a fresh patched tree of commit 2892514.
 
-Layout change on route_3's database
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Layout change on the signed-off database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run late_1 took the change through ``make eco``'s stages on the final database of route_3, which sign-off passed, up to the incremental route, which did not finish in the session (``runs/late_1.rst``). The patch added 3,303 cells, 273 of them registers, reconnected 305 sinks and removed 974 cells that no longer reached a load. Sign-off's equiv group passed on the patched database before routing, against the synthesis of the changed RTL, and paired every register but the eight ``wb_device[i][0]``, which the two syntheses map differently (a synchronous set before the change, a plain load enable after it) and which equiv notes as unpaired on both sides. The eight chains hold 1,465 registers each, and 32 new leaves carry the new registers.
+Run late_1 first took the change through ``make eco``'s stages on the final database of route_3, up to an incremental route that did not converge, with the new cells packed beside the trial-state files (``runs/late_1.rst``). The change now pads each new cell by two sites on each side before legalization and hangs the new registers on new leaves and branches, as described above.
 
-The route did not converge. After five passes it stood at 2,418 violations, 1,856 of them in x 300 to 350 um beside the trial-state files, where the legalizer had packed the new cells and taken the free room from 47% to 28%. The change now pads each new cell by two sites on each side before legalization, which on placement gave back only a seventh of the room it took there, so the new cells still need first places spread over the trial unit. Its database, hand-off views and sign-off are not yet made.
+Run clean_4 applied the change to its own signed-off database (``runs/clean_4.rst``). The patch added 3,303 cells, 273 of them registers, and removed 983 cells that no longer reached a load. The new registers hang on 35 new leaves under 7 new branch buffers, and the eight chains hold 1,465 registers each. The change on the routed block then moved one leaf of port registers up the tree and removed one levelling buffer ahead of the clock gate of the trial unit's first set, repaired setup and hold on the placement estimates, and added 219 hold buffers in three rounds on its global route. In all 3,917 cells were added, resized or moved and 5,190 nets were routed again.
+
+On the change's global route two endpoints, ``pending_candidate[4]`` and ``[5]`` of the trial unit, missed setup by up to 46.6 ps. Both lie behind an AO21x1 of the signed-off block to which the patch gave 22 loads, and whose output slewed at 350 ps there, while the placement estimates that the repair read had passed it. The first route after the change also left 302 of the change's nets unrouted, since the incremental global route had given them no guide. The route stage now gives such nets guides by a full global route first.
 

@@ -134,6 +134,27 @@ The worst hold path at FF runs from a line-buffer read register into the trial u
                   0.3429   data required time
                   0.0028   slack (MET)
 
+Late change
+-----------
+
+``make signoff-eco FLOW_CORES=13 SIGNOFF_CORES=10`` started at 23:18 on the same tree and build, after python-sat was installed. The patch and the change on the routed block ran as designed::
+
+   [INFO FLW-0956] late change: 3303 cells added, 273 of them registers
+   [INFO FLW-0957] late change: 983 cells without loads removed
+   [INFO FLW-0964] late change: 7 new branches
+   [INFO FLW-0961] late change: 35 new leaves
+   [INFO FLW-0947] insertion target 530 ps: 0 clock buffers move to their leaves, 0 dummy loads go, 1 gates lose a levelling buffer
+   [INFO FLW-0965] late change: 1037 register clock pins fed by new logic at 70 ps of setup uncertainty
+   [INFO FLW-0932] repaired: 0 setup and 0 hold endpoints failing
+   [INFO FLW-0932] global route of the change: 2 setup and 49 hold endpoints failing
+   [INFO FLW-0932] global route, hold round 3: 2 setup and 0 hold endpoints failing
+   [INFO FLW-0945] 219 hold buffers added on the global route
+   [INFO FLW-0930] 3917 cells added, resized or moved, 5190 nets to route again
+
+The two setup endpoints on the change's global route are ``u_trial_unit/pending_candidate[4]`` and ``[5]``, at -46.6 ps and -30.5 ps. Both lie behind ``u_trial_unit/_16163_``, an AO21x1 of the signed-off block that the patch left driving 22 loads. On the global route its net carries 28.3 fF and its output slews at 350 ps, beyond the 320 ps limit, while the placement estimates that the repair read had passed it. Slew is not repaired on the global route, where ``repair_design`` and ``repair_timing`` meet RSZ-0074.
+
+The route after the change took 55 minutes, from 18,226 violations after its first pass to none, and then stopped with FLW-0933, nets left unrouted, before it wrote its database. 302 nets that the late change had made or edited before the incremental global route started had neither wire nor guide after it, so the router never saw them. Reconnecting a pin of each in a new incremental round gave them no guide either. A full global route of the whole block, 23 seconds, gave every one of them a guide. Since fdd548e the route stage does that when it finds such nets, and fails if any remain. The route stage and everything after it were run again from the change's database at 00:48 on fdd548e, with ``make FLOW_VARIANT=eco eco-route eco-finish`` and then the remaining steps of ``signoff-eco`` by hand in the same order, since ``make signoff-eco`` would have repeated the patch and the change.
+
 Release run
 -----------
 
