@@ -113,5 +113,4 @@ Late change
 
 The block after the late change keeps the outline, pins, pin order, macro placement and power grid of the signed-off block, and its timing budgets at the ports. Its ports gain nothing. The change adds the failing-device event (code 0xC) to the event port, as *Coloane-SCRB failing device per rank* specifies.
 
-The changed database is not yet made, and the late change has not been run on clean_3's database. Run late_1 applied the change to the signed-off database of route_3 and passed sign-off's equivalence check before routing, with 3,303 cells added, 273 of them flip-flops, 974 cells removed and 305 register and macro inputs reconnected, but its route did not converge. The figures that the chip may assume for it, the cells added, removed and moved, the rerouted nets and the spare room used, come from the [frozen] check of its sign-off run, which has not run.
-
+The changed database is not yet made. Run clean_4 applied the change to its signed-off database, with 3,303 cells added, 273 of them flip-flops, and 983 cells removed, and its route after the change had not finished when the run was stopped (``runs/clean_4.rst``). The figures that the chip may assume for it, the cells added, removed and moved, the rerouted nets and the spare room used, will come from the [frozen] check of its sign-off run, which has not run.

@@ -155,6 +155,8 @@ The two setup endpoints on the change's global route are ``u_trial_unit/pending_
 
 The route after the change took 55 minutes, from 18,226 violations after its first pass to none, and then stopped with FLW-0933, nets left unrouted, before it wrote its database. 302 nets that the late change had made or edited before the incremental global route started had neither wire nor guide after it, so the router never saw them. Reconnecting a pin of each in a new incremental round gave them no guide either. A full global route of the whole block, 23 seconds, gave every one of them a guide. Since fdd548e the route stage does that when it finds such nets, and fails if any remain. The route stage and everything after it were run again from the change's database at 00:48 on fdd548e, with ``make FLOW_VARIANT=eco eco-route eco-finish`` and then the remaining steps of ``signoff-eco`` by hand in the same order, since ``make signoff-eco`` would have repeated the patch and the change.
 
+The second route ran for 44 minutes, down to 3,133 violations in its third pass, and then stopped with DRT-1231 on ``u_trial_unit/g_lane[1].u_lane/u_multiplier/low_product[26]/D``, a pin that has no access point. The stage listed its net, and its second attempt, which removes that net's wires too, started at 01:21 in a new session. It stood at 18,528 violations after its first pass and about 10,000 in its second at 01:50, when the run was stopped, so the late change has no routed database from clean_4. Its views, [frozen] figures, spare-room record, own checks and sign-off were not run on clean_4, nor was the release run of coloane_scrb_eco.
+
 Release run
 -----------
 
@@ -168,3 +170,5 @@ What failed or was not checked
 * The tree step before routing still counts only the data ports' registers. The change on the routed block mends the scan chains' ends.
 * The detailed route's time is not comparable with clean_3's, since other work shared the machine.
 * The run's own clock check was the version at 5cdef37 and failed; the passing figures of the present check come from a rerun on the same database.
+* The late change's setup misses on its global route, -46.6 ps and -30.5 ps at ``pending_candidate[4]`` and ``[5]`` behind an AO21x1 at 350 ps of slew, were not repaired. The route after the change ends with flavour swaps on failing setup paths, but whether they would have closed these was not seen. Slew repair of the patch's edited nets on the global route, or a larger slew margin on them in the repair on placement estimates, is the fix that the next run needs.
+* Why the incremental global route gave 302 of the late change's nets no guide was not found. The full global route in the route stage works around it.

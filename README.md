@@ -8,7 +8,7 @@ The routed block of run clean_4, 433.35 x 86.67 um, with each standard cell colo
 
 **coloane_scrb is signed off.** Sign-off gives SIGNOFF PASS (28 groups passed, 6 not applicable) on the final database of run clean_4, with power and IR drop in sign-off (`runs/clean_4.rst`). clean_4 is one uninterrupted `make signoff` from a clean clone, which reached SIGNOFF PASS for coloane_scrb 3 h 2 min after it started, on 13 threads. The clone was fast-forwarded before the stages that read each later commit, up to 6ee4d69, so that a clean run of that commit makes the same database. The project's own checks all pass on that database. The run's own clock check, in the version before 6ee4d69, failed on a copy of sign-off's port-skew check, and the present check was run again on the same database.
 
-**RTL freeze.** The RTL is frozen at commit fd29a92. From there on, each RTL change names in its commit message the report, review finding or failing test that calls for it. The late change (failing device per rank) is specified in `doc/late_change.rst` and kept as patches in `eco/`, which `make eco-tree` applies to a copy of the tree. `make eco` takes it onto the signed-off database. Its bench, mutant and coverage groups pass on the patched tree, and sign-off's equiv group passes on the patched database before routing (run late_1, `runs/late_1.rst`). On route_3's database its global route now meets hold and misses setup by 12.9 ps on two endpoints (run global_1, `runs/global_1.rst`), but it has not been routed or run on clean_3's database. **coloane_scrb_eco is not signed off** and release 1.0 is not declared.
+**RTL freeze.** The RTL is frozen at commit fd29a92. From there on, each RTL change names in its commit message the report, review finding or failing test that calls for it. The late change (failing device per rank) is specified in `doc/late_change.rst` and kept as patches in `eco/`, which `make eco-tree` applies to a copy of the tree. `make eco` takes it onto the signed-off database. Its bench, mutant and coverage groups pass on the patched tree. In run clean_4 the change was applied to the signed-off database of clean_4 and routed, but the route stopped twice, first on 302 nets that the incremental global route had left without a guide (fixed in fdd548e) and then on a pin without access point, and the second attempt had not ended when the run was stopped. On the change's global route two endpoints missed setup by up to 46.6 ps behind a driver that the patch overloaded. **coloane_scrb_eco is not signed off**, it has no routed database, and release 1.0 is not declared.
 
 ## Targets and results
 
@@ -54,7 +54,7 @@ Layout, power and timing figures come from the final database of run clean_4 and
 - In route_3, 60% of the first route's 31,147 pass-0 violations were end-of-line and spacing markers on M2 among densely placed cells in the middle third of the core, not at the memories' pin rows or straps. clean_3's and clean_4's first routes had 30,916 each and were not sorted. No placement or global-route setting was tried against them.
 - Sign-off counts the SRAMs' power from their Liberty views and the required figures, so power and drop are estimates. The SRAM views are typical only, so timing through them is an estimate too, at every corner of the hand-off views.
 - Three mutants survive on the frozen tree (2 of the 30, 1 of the 20 in control), each argued as equivalent in the specification's Verification section. On the patched tree the same three survive (28 of 30, 19 of 20).
-- The late change hangs its new registers on new leaves and branch buffers and repairs the logic they feed at 70 ps of setup uncertainty. On route_3's database its global route then meets hold after 310 buffers and misses setup by 12.9 ps on two endpoints. It has not been routed, and its final database, hand-off views, own checks, [frozen] figures, spare-room record and sign-off run are not made. The pipeline model of the patched tree (`make model` there) passes its marked-line runs and shows an older line abandoned when rounds span two lines, which the two built lanes never do.
+- The late change hangs its new registers on new leaves and branch buffers and repairs the logic they feed at 70 ps of setup uncertainty. On clean_4's database its global route meets hold after 219 buffers and misses setup by 46.6 ps and 30.5 ps at `pending_candidate[4]` and `[5]`, behind an AO21x1 to which the patch gave 22 loads and which slews at 350 ps there. Slew is not repaired on that global route. Its route has not yet finished, and its final database, hand-off views, own checks, [frozen] figures, spare-room record, sign-off run and release run are not made. `make signoff` from a clean checkout has not yet run the late change to its end: in clean_4 the patch first stopped on the missing Python package python-sat, and the change was run again with `make signoff-eco`. The pipeline model of the patched tree (`make model` there) passes its marked-line runs and shows an older line abandoned when rounds span two lines, which the two built lanes never do.
 - The hand-off views are written by `make flow-handoff` and `make eco-handoff`, but they were not read back into a second tool. The three SPEF files of a view hold the same extraction, since the kit has one set of extraction rules.
 
 ## Using the repository
