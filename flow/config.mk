@@ -116,6 +116,10 @@ export FLOW_ECO_CLOCK_MOVE_DISTANCE = 30
 export FLOW_ECO_GLOBAL_ROUNDS = 3
 export FLOW_ECO_GLOBAL_HOLD_MARGIN = 10
 export FLOW_ECO_GLOBAL_SETUP_RESERVE = 25
+# Drivers are resized on the global route where a pin slews past the constraints' limit of
+# 320 ps, or where the path misses setup by this margin.
+export FLOW_ECO_GLOBAL_SLEW_LIMIT = 320
+export FLOW_ECO_GLOBAL_SETUP_MARGIN = 10
 export FLOW_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 export FLOW_ECO_ROUTE_END_ITERATION = 30
 # sites of padding on each side of a cell that the late change adds

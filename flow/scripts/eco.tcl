@@ -224,15 +224,132 @@ global_route -end_incremental
 global_connect
 time_global_route $touched "global route of the change"
 
-# Hold misses that the global route shows get delay buffers, a round at a time, each in an
-# incremental route of its own. The margin covers the spread between these estimates and the
-# extraction. repair_timing is not used here, since in this parasitics mode it stopped with
-# RSZ-0074 on a net that kept its wires and so has no global route.
+proc barred {master} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# next drive strength of the same function and flavour that the flow may use
+proc stronger_master {master} {
+  if {![regexp {^(.+)x(\d+)f?_ASAP7_75t_(\w+)$} $master -> function drive flavour]
+      || [regexp {^(DFF|SDF|ICG|DHL|DLL)} $function]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [lsort [lmap cell [$lib getMasters] {$cell getName}]] {
+      if {![regexp "^${function}x(\\d+)f?_ASAP7_75t_${flavour}\$" $candidate -> other] || $other <= $drive} {
+        continue
+      }
+      if {[barred $candidate]} {
+        continue
+      }
+      if {$best eq "" || $other < $best_drive} {
+        set best $candidate
+        set best_drive $other
+      }
+    }
+  }
+  return $best
+}
+
+# drivers of nets to route again whose edge is slower than the limit at any pin
+proc slow_drivers {touched limit} {
+  set drivers {}
+  dict for {name net} $touched {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne "" && [get_property $pin slew_max] > $limit} {
+        lappend drivers [$driver getInst]
+        break
+      }
+    }
+  }
+  return $drivers
+}
+
+# On each path that misses setup, the combinational stage with the largest delay. The points
+# are read from one search, since the next search frees them.
+proc setup_drivers {margin} {
+  set drivers {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
+    set start [get_full_name [get_property $path_end startpoint]]
+    set worst ""
+    set worst_delay 0
+    set previous ""
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous eq ""} {
+        if {[get_full_name $pin] eq $start} {
+          set previous $arrival
+        }
+        continue
+      }
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin ne "NULL" && [get_property $pin direction] eq "output"} {
+        set inst [$db_pin getInst]
+        if {$arrival - $previous > $worst_delay && [stronger_master [[$inst getMaster] getName]] ne ""} {
+          set worst $inst
+          set worst_delay [expr {$arrival - $previous}]
+        }
+      }
+      set previous $arrival
+    }
+    if {$worst ne ""} {
+      lappend drivers $worst
+    }
+  }
+  return $drivers
+}
+
+# The placement estimates of the late change in clean_4 passed an AO21x1 that drives 22 loads,
+# which slewed at 350 ps on the global route, past the limit of 320, and failed setup by
+# 46.6 ps behind it. Drivers that the global route shows too slow take the next drive strength.
+proc resize_drivers {drivers} {
+  set resized 0
+  set named [dict create]
+  foreach inst $drivers {
+    dict set named [$inst getName] $inst
+  }
+  foreach name [lsort [dict keys $named]] {
+    set inst [dict get $named $name]
+    set master [[$inst getMaster] getName]
+    set stronger [stronger_master $master]
+    if {$stronger eq ""} {
+      utl::warn FLW 977 "$name: no stronger cell than $master, left"
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $stronger]
+    utl::info FLW 978 "$name: $master to $stronger"
+    incr resized
+  }
+  return $resized
+}
+
+# Slow edges, setup misses and hold misses that the global route shows are mended a round at
+# a time, each round in an incremental route of its own: drivers are resized first, then hold
+# misses get delay buffers. The hold margin covers the spread between these estimates and the
+# extraction. repair_design and repair_timing are not used here, since in this parasitics mode
+# they stopped with RSZ-0074 on a net that kept its wires and so has no global route.
 set buffers 0
+set resizes 0
 for {set round 1} {$round <= $::env(FLOW_ECO_GLOBAL_ROUNDS)} {incr round} {
   set places [cell_places $block]
   set connections [net_connections $block]
   global_route -start_incremental
+  set slow [slow_drivers $touched $::env(FLOW_ECO_GLOBAL_SLEW_LIMIT)]
+  set late [setup_drivers $::env(FLOW_ECO_GLOBAL_SETUP_MARGIN)]
+  set resized [resize_drivers [concat $slow $late]]
   set added [insert_hold_buffers $::env(FLOW_ECO_GLOBAL_HOLD_MARGIN) $::env(FLOW_HOLD_BUFFER) 1 \
     $::env(FLOW_ECO_GLOBAL_SETUP_RESERVE) eco_global_hold_$round]
   set round_changed [legalize_changed $block $places]
@@ -240,15 +357,16 @@ for {set round 1} {$round <= $::env(FLOW_ECO_GLOBAL_ROUNDS)} {incr round} {
   destroy_wires $round_touched
   global_route -end_incremental
   global_connect
-  if {$added == 0} {
+  if {$added + $resized == 0} {
     break
   }
   incr buffers $added
+  incr resizes $resized
   lappend changed {*}$round_changed
   set touched [dict merge $touched $round_touched]
   time_global_route $touched "global route, hold round $round"
 }
-utl::info FLW 945 "$buffers hold buffers added on the global route"
+utl::info FLW 945 "$buffers hold buffers added and $resizes drivers resized on the global route"
 utl::info FLW 930 "[llength [lsort -unique $changed]] cells added, resized or moved, [dict size $touched] nets to route again"
 
 # The route runs in a session of its own, from this database, which holds the global route.
