@@ -113,7 +113,7 @@ export FLOW_ECO_CLOCK_MOVE_DISTANCE = 30
 
 # Hold buffers on the change's global route. The margin covers the near-critical endpoints'
 # spread between that estimate and the extraction (clean_2, first percentile -8.2 ps).
-export FLOW_ECO_GLOBAL_ROUNDS = 3
+export FLOW_ECO_GLOBAL_ROUNDS = 4
 export FLOW_ECO_GLOBAL_HOLD_MARGIN = 10
 export FLOW_ECO_GLOBAL_SETUP_RESERVE = 25
 # Drivers are resized on the global route where a pin slews past the constraints' limit of
