@@ -337,10 +337,10 @@ proc resize_drivers {drivers} {
 }
 
 # Slow edges, setup misses and hold misses that the global route shows are mended a round at
-# a time, each round in an incremental route of its own: drivers are resized first, then hold
-# misses get delay buffers. The hold margin covers the spread between these estimates and the
-# extraction. repair_design and repair_timing are not used here, since in this parasitics mode
-# they stopped with RSZ-0074 on a net that kept its wires and so has no global route.
+# a time, each round in an incremental route of its own: slow drivers take a stronger cell and
+# hold misses get delay buffers. The hold margin covers the spread between these estimates and
+# the extraction. repair_design and repair_timing are not used here, since in this parasitics
+# mode they stopped with RSZ-0074 on a net that kept its wires and so has no global route.
 set buffers 0
 set resizes 0
 for {set round 1} {$round <= $::env(FLOW_ECO_GLOBAL_ROUNDS)} {incr round} {
@@ -349,9 +349,12 @@ for {set round 1} {$round <= $::env(FLOW_ECO_GLOBAL_ROUNDS)} {incr round} {
   global_route -start_incremental
   set slow [slow_drivers $touched $::env(FLOW_ECO_GLOBAL_SLEW_LIMIT)]
   set late [setup_drivers $::env(FLOW_ECO_GLOBAL_SETUP_MARGIN)]
-  set resized [resize_drivers [concat $slow $late]]
   set added [insert_hold_buffers $::env(FLOW_ECO_GLOBAL_HOLD_MARGIN) $::env(FLOW_HOLD_BUFFER) 1 \
     $::env(FLOW_ECO_GLOBAL_SETUP_RESERVE) eco_global_hold_$round]
+
+  # Drivers are resized after every timing query of the round, since a query that follows
+  # swapMaster here stops with EST-0104 (inconsistent parasitics state).
+  set resized [resize_drivers [concat $slow $late]]
   set round_changed [legalize_changed $block $places]
   set round_touched [touched_nets $block $connections $round_changed]
   destroy_wires $round_touched
