@@ -71,7 +71,7 @@ These figures come from the final database of run clean_4 and its sign-off run. 
      - 8.65 mV (1.24%) and 7.81 mV (1.12%)
      - sign-off
 
-The own clock check reads the flow's extraction and finds a mean of 472.0 ps at SS over all 11,463 flip-flops. Sign-off's own extraction and timing give the earlier figure above, and the port budgets count from sign-off's. The 29.5 ps between the two were not traced to their cause.
+The own clock check reads each register's late arrival at SS on the flow's extraction, with the constraints' 5% late derate, and so finds a mean of 472.0 ps over all 11,463 flip-flops and its 541.9 ps at the latest register. Sign-off takes each register's latency midway between its early and late arrival. Taken that way on the flow's extraction of clean_4's final database, the mean is 442.5 ps, equal to sign-off's figure, so the two extractions agree and the 29.5 ps between the two means is the derate. The port budgets count from sign-off's mean.
 
 Scan
 ----

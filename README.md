@@ -48,7 +48,6 @@ Layout, power and timing figures come from the final database of run clean_4 and
 
 - The tree step before routing still counts only the data ports' registers as port registers. The change on the routed block counts the scan chains' ends too and mends them there.
 - Hold at FF is +2.8 ps in sign-off, less than the 4 to 6 ps that flat timing at a chip's level can take off a block's hold.
-- The run's figures for the two extractions differ: the flow's gives a mean clock arrival of 472.0 ps at SS, sign-off's 442.5 ps. The cause was not traced.
 - The change on the routed block and the late change had timed their edited and new nets without wire up to clean_2, since `read_spef` drops the estimates (`runs/global_1.rst`). Both now read one merged file, and hold misses on the change's global route get delay buffers there in up to three rounds; `repair_timing` on that global route stops with RSZ-0074.
 - The incremental route of the change spends its first two passes on the whole die.
 - In route_3, 60% of the first route's 31,147 pass-0 violations were end-of-line and spacing markers on M2 among densely placed cells in the middle third of the core, not at the memories' pin rows or straps. clean_3's and clean_4's first routes had 30,916 each and were not sorted. No placement or global-route setting was tried against them.
