@@ -43,7 +43,7 @@ clk is the only functional clock, at 943 ps. The chip's tree must deliver it to 
 Figures of the signed-off block
 -------------------------------
 
-These figures come from the final database of run clean_4 and its sign-off run. The SRAMs have typical timing views and their powers are the specification's, so every figure through them is an estimate.
+These figures come from the final database of run clean_5 and its sign-off run. The SRAMs have typical timing views and their powers are the specification's, so every figure through them is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +53,7 @@ These figures come from the final database of run clean_4 and its sign-off run. 
      - Value
      - Source
    * - clock insertion delay from the clk pin to the latest register, SS
-     - 541.9 ps (project target 550 ps)
+     - 541.8 ps, late arrival (project target 550 ps)
      - ``make flow-clock-check``
    * - mean clock arrival at the registers, SS, TT and FF
      - 442.5 ps, 331.4 ps and 268.5 ps
@@ -71,12 +71,12 @@ These figures come from the final database of run clean_4 and its sign-off run. 
      - 8.65 mV (1.24%) and 7.81 mV (1.12%)
      - sign-off
 
-The own clock check reads each register's late arrival at SS on the flow's extraction, with the constraints' 5% late derate, and so finds a mean of 472.0 ps over all 11,463 flip-flops and its 541.9 ps at the latest register. Sign-off takes each register's latency midway between its early and late arrival. Taken that way on the flow's extraction of clean_4's final database, the mean is 442.5 ps, equal to sign-off's figure, so the two extractions agree and the 29.5 ps between the two means is the derate. The port budgets count from sign-off's mean.
+The own clock check reads each register's late arrival at SS on the flow's extraction, with the constraints' 5% late derate, and so finds a mean of 472.0 ps over all 11,463 flip-flops and its 541.8 ps at the latest register. Sign-off takes each register's latency midway between its early and late arrival. Taken that way on the flow's extraction of clean_4's final database, the mean is 442.5 ps, equal to sign-off's figure, so the two extractions agree and the 29.5 ps between the two means is the derate. The port budgets count from sign-off's mean.
 
 Scan
 ----
 
-The block has full scan in eight chains, from scan_in[c] on the west edge to scan_out[c] on the east edge. scan_en is high in shift, which is timed at 100 MHz (mode shift). Every chain inverts at each stage, since the kit's scan flip-flop has only an inverted output. In the signed-off block (run clean_4) the chains hold 11,447 flip-flops, seven chains of 1,431 stages, which invert from scan_in to scan_out, and one of 1,430, which does not. The late change adds its 273 flip-flops, 34 or 35 to each chain, which leaves all eight at 1,465 stages, each inverting. No chain ends on the first stage of the reset synchronizer.
+The block has full scan in eight chains, from scan_in[c] on the west edge to scan_out[c] on the east edge. scan_en is high in shift, which is timed at 100 MHz (mode shift). Every chain inverts at each stage, since the kit's scan flip-flop has only an inverted output. In the signed-off block (run clean_5) the chains hold 11,447 flip-flops, seven chains of 1,431 stages, which invert from scan_in to scan_out, and one of 1,430, which does not. The late change adds its 273 flip-flops, 34 or 35 to each chain, which leaves all eight at 1,465 stages, each inverting. No chain ends on the first stage of the reset synchronizer.
 
 Hand-off views
 --------------

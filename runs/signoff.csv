@@ -9,10 +9,10 @@ coloane_scrb,core_area_um2,33907.6
 coloane_scrb,die_area_um2,37558.4
 coloane_scrb,excepted_endpoints,0
 coloane_scrb,exceptions,1
-coloane_scrb,hold_slack_ns,0.0028
+coloane_scrb,hold_slack_ns,0.002667
 coloane_scrb,period_ns,0.943
 coloane_scrb,power_mw,124.214
-coloane_scrb,setup_slack_ns,0.010884
+coloane_scrb,setup_slack_ns,0.010305
 coloane_scrb,synth_cells,81888
 coloane_scrb,timed_endpoints,62273
-coloane_scrb,wire_length_um,711694
+coloane_scrb,wire_length_um,711700

@@ -2,17 +2,17 @@
 
 Coloane-SCRB is the integrity-checking patrol scrubber of one DDR5 channel. It walks the channel's protected regions against their revisit deadlines, reads each line through the scheduler, checks the line's GF(2^64) MAC without decrypting it, rebuilds a single bad device share from parity and writes it back, and reports corrections and poisoned key domains to the RAS agent. It is one flat block on ASAP7 with one clock of 943 ps (1.06 GHz at the slow corner), 16 SRAM macros and two trial lanes.
 
-![Coloane-SCRB after run clean_4, cells coloured by unit](runs/clean_4.png)
+![Coloane-SCRB after run clean_5, cells coloured by unit](runs/clean_5.png)
 
-The routed block of run clean_4, 433.35 x 86.67 um, with each standard cell coloured by its top-level unit and the memories outlined. The ten line-buffer shares (1 to 7, 10 to 12), the correction records and the trial-state files (8, 9) stand in the south row, the region table and the two key maps on the north edge. Data comes in from the south through the check unit, meets the key maps and the pad engine in the middle, and the trial unit rebuilds shares towards the east before its write-backs leave south.
+The routed block of run clean_5, 433.35 x 86.67 um, with each standard cell coloured by its top-level unit and the memories outlined. The ten line-buffer shares (1 to 7, 10 to 12), the correction records and the trial-state files (8, 9) stand in the south row, the region table and the two key maps on the north edge. Data comes in from the south through the check unit, meets the key maps and the pad engine in the middle, and the trial unit rebuilds shares towards the east before its write-backs leave south.
 
-**coloane_scrb is signed off.** Sign-off gives SIGNOFF PASS (28 groups passed, 6 not applicable) on the final database of run clean_4, with power and IR drop in sign-off (`runs/clean_4.rst`). clean_4 is one uninterrupted `make signoff` from a clean clone, which reached SIGNOFF PASS for coloane_scrb 3 h 2 min after it started, on 13 threads. The clone was fast-forwarded before the stages that read each later commit, up to 6ee4d69, so that a clean run of that commit makes the same database. The project's own checks all pass on that database. The run's own clock check, in the version before 6ee4d69, failed on a copy of sign-off's port-skew check, and the present check was run again on the same database.
+**coloane_scrb is signed off.** Sign-off gives SIGNOFF PASS (28 groups passed, 6 not applicable) on the final database of run clean_5, with power and IR drop in sign-off (`runs/clean_5.rst`). clean_5 is one `make signoff` from a clean clone of commit cff17e5, unchanged while it ran, which reached SIGNOFF PASS for coloane_scrb 3 h 43 min after it started, on 13 threads, and in which every own check of the project passed. `signoff run --release` on the same database passes with nothing open.
 
 **RTL freeze.** The RTL is frozen at commit fd29a92. From there on, each RTL change names in its commit message the report, review finding or failing test that calls for it. The late change (failing device per rank) is specified in `doc/late_change.rst` and kept as patches in `eco/`, which `make eco-tree` applies to a copy of the tree. `make eco` takes it onto the signed-off database. Its bench, mutant and coverage groups pass on the patched tree. In run clean_4 the change was applied to the signed-off database of clean_4 and routed, but the route stopped twice, first on 302 nets that the incremental global route had left without a guide (fixed in fdd548e) and then on a pin without access point, and the second attempt had not ended when the run was stopped. On the change's global route two endpoints missed setup by up to 46.6 ps behind a driver that the patch overloaded. **coloane_scrb_eco is not signed off**, it has no routed database, and release 1.0 is not declared.
 
 ## Targets and results
 
-Layout, power and timing figures come from the final database of run clean_4 and its sign-off run, whose figures are in `runs/signoff.csv`. Bench, mutant and coverage figures are from the same sign-off run.
+Layout, power and timing figures of the signed-off block come from the final database of run clean_5 (commit cff17e5) and its sign-off run, whose figures are in `runs/signoff.csv`. Bench, mutant and coverage figures are from the same sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -20,26 +20,26 @@ Layout, power and timing figures come from the final database of run clean_4 and
 | Clean verdict | within 32 cycles of the first beat | 22 worst over all runs | bench, all runs |
 | Failing line written back or poisoned | within 256 cycles of the last beat | 256 worst over all runs | bench, all runs (`abandon`) |
 | Failing-line rate, every line failing | follows from the lanes | 32 cycles per line | bench `dead` |
-| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps | +10.9 ps | clean_4, sign-off |
-| Hold with 8 ps uncertainty | met at every corner | +2.8 ps at FF | clean_4, sign-off |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met | clean_4, sign-off |
-| Standard cells | about 47,000 estimated; about 82,000 planned at two lanes (specification, Size) | 81,888 at synthesis, 92,716 in the final database | clean_4 |
-| Outline | 5:1, long edges north and south, die 37,550 to 37,560 um2 | die 433.35 x 86.67 um (37,558 um2), core 411.75 x 82.35 um (33,908 um2) | clean_4, sign-off goal |
-| Starting utilization | 54% | 53.94% | clean_4, `make flow-check-final` |
-| SLVT share | at most 35% of cells | 0.5% (493 of 92,716 cells) | clean_4, `make flow-check-final` |
-| Routing layers | M1 to M7 | M2 to M7 | clean_4, sign-off |
-| Routing, DRC, LVS | no violation | none found | clean_4, sign-off |
-| Antennas | no violation | none found by the flow's check; sign-off has no antenna rules for the kit | clean_4 |
-| Port registers at the mean clock arrival | within 5% of the period (47.2 ps) | met in sign-off at every corner, 596 port registers, worst 44.5 ps at SS | clean_4, sign-off |
-| Clock insertion delay | at most 550 ps (project target) | 541.9 ps at SS on the flow's extraction | clean_4, `make flow-clock-check` |
-| Clock-pin slew at TT | at most 60 ps | 43.7 ps | clean_4, sign-off |
-| Power at the workload, 943 ps, typical corner | at least 95% of pins annotated | 124.2 mW, of it 104.8 mW in the SRAMs (Liberty and required figures, an estimate) and 2.2 mW leakage | clean_4, sign-off |
-| Static IR drop | at most 2% per rail | sign-off 8.65 mV on VDD (1.24% of 0.70 V) and 7.81 mV on VSS (1.12%); own check 8.7 and 7.8 mV | clean_4, sign-off and `make ir-check` |
-| Scan | 8 chains, balanced, none ending on a synchronizer | 8 chains of 1,430 or 1,431, flush passes on the final netlist | clean_4, `make scan-flush` |
-| Equivalence, gate-level bench | netlists equal the RTL | equiv and rtl pass, gatesim 24 of 24 on both netlists | clean_4, sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20, three survivors | clean_4, sign-off |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | clean_4, sign-off; in CI |
-| `make signoff` time | at most 3.5 hours on 13 threads | 3 h 2 min from the clean clone to SIGNOFF PASS, 3 h 7 min to the end of the own checks | clean_4 |
+| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps | +10.3 ps | clean_5, sign-off |
+| Hold with 8 ps uncertainty | met at every corner | +2.7 ps at FF | clean_5, sign-off |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met, worst data slew 318.8 ps of 320 ps | clean_5, sign-off |
+| Standard cells | about 47,000 estimated; about 82,000 planned at two lanes (specification, Size) | 81,888 at synthesis, 92,717 in the final database | clean_5 |
+| Outline | 5:1, long edges north and south, die 37,550 to 37,560 um2 | die 433.35 x 86.67 um (37,558 um2), core 411.75 x 82.35 um (33,908 um2) | clean_5, sign-off goal |
+| Starting utilization | 54% | 53.94% | clean_5, `make flow-check-final` |
+| SLVT share | at most 35% of cells | 0.5% (493 of 92,717 cells) | clean_5, `make flow-check-final` |
+| Routing layers | M1 to M7 | M2 to M7 | clean_5, sign-off |
+| Routing, DRC, LVS | no violation | none found | clean_5, sign-off |
+| Antennas | no violation | none found by the flow's check; sign-off has no antenna rules for the kit | clean_5 |
+| Port registers at the mean clock arrival | within 5% of the period (47.2 ps) | met in sign-off at every corner, 596 port registers, worst 44.5 ps at SS | clean_5, sign-off |
+| Clock insertion delay | at most 550 ps (project target) | 541.8 ps at SS, late arrival on the flow's extraction | clean_5, `make flow-clock-check` |
+| Clock-pin slew at TT | at most 60 ps | 43.7 ps | clean_5, sign-off |
+| Power at the workload, 943 ps, typical corner | at least 95% of pins annotated | 124.2 mW, of it 104.8 mW in the SRAMs (Liberty and required figures, an estimate) and 2.2 mW leakage | clean_5, sign-off |
+| Static IR drop | at most 2% per rail | sign-off 8.65 mV on VDD (1.24% of 0.70 V) and 7.81 mV on VSS (1.12%); own check 8.7 and 7.8 mV | clean_5, sign-off and `make ir-check` |
+| Scan | 8 chains, balanced, none ending on a synchronizer | 8 chains of 1,430 or 1,431, flush passes on the final netlist | clean_5, `make scan-flush` |
+| Equivalence, gate-level bench | netlists equal the RTL | equiv and rtl pass, gatesim 24 of 24 on both netlists | clean_5, sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20, three survivors | clean_5, sign-off |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | clean_5, sign-off; in CI |
+| `make signoff` time | at most 3.5 hours on 13 threads | missed in clean_5: 3 h 43 min from the clean clone to SIGNOFF PASS of coloane_scrb, 3 h 50 min to the end of its own checks, on a machine about a quarter slower than in clean_4, which took 3 h 2 min for the same stages | clean_5, clean_4 |
 | CI time | about 20 minutes | 13 minutes on 8 threads | `.ci/run` on a clean clone of c3f4fdd |
 
 ## Open items
@@ -47,10 +47,10 @@ Layout, power and timing figures come from the final database of run clean_4 and
 `signoff/pending` is empty. These remain open:
 
 - The tree step before routing still counts only the data ports' registers as port registers. The change on the routed block counts the scan chains' ends too and mends them there.
-- Hold at FF is +2.8 ps in sign-off, less than the 4 to 6 ps that flat timing at a chip's level can take off a block's hold.
-- The change on the routed block and the late change had timed their edited and new nets without wire up to clean_2, since `read_spef` drops the estimates (`runs/global_1.rst`). Both now read one merged file, and hold misses on the change's global route get delay buffers there in up to three rounds; `repair_timing` on that global route stops with RSZ-0074.
+- Hold at FF is +2.7 ps in sign-off, less than the 4 to 6 ps that flat timing at a chip's level can take off a block's hold.
+- The change on the routed block and the late change had timed their edited and new nets without wire up to clean_2, since `read_spef` drops the estimates (`runs/global_1.rst`). Both now read one merged file. On the change's global route, slow drivers take the next drive strength and hold misses get delay buffers, in up to four rounds, by the project's own script, since `repair_design` and `repair_timing` stop there with RSZ-0074. The resizing changes only a driver's strength, never its threshold flavour or the netlist.
 - The incremental route of the change spends its first two passes on the whole die.
-- In route_3, 60% of the first route's 31,147 pass-0 violations were end-of-line and spacing markers on M2 among densely placed cells in the middle third of the core, not at the memories' pin rows or straps. clean_3's and clean_4's first routes had 30,916 each and were not sorted. No placement or global-route setting was tried against them.
+- In route_3, 60% of the first route's 31,147 pass-0 violations were end-of-line and spacing markers on M2 among densely placed cells in the middle third of the core, not at the memories' pin rows or straps. clean_3's, clean_4's and clean_5's first routes had 30,916 each and were not sorted. No placement or global-route setting was tried against them.
 - Sign-off counts the SRAMs' power from their Liberty views and the required figures, so power and drop are estimates. The SRAM views are typical only, so timing through them is an estimate too, at every corner of the hand-off views.
 - Three mutants survive on the frozen tree (2 of the 30, 1 of the 20 in control), each argued as equivalent in the specification's Verification section. On the patched tree the same three survive (28 of 30, 19 of 20).
 - The late change hangs its new registers on new leaves and branch buffers and repairs the logic they feed at 70 ps of setup uncertainty. On clean_4's database its global route meets hold after 219 buffers and misses setup by 46.6 ps and 30.5 ps at `pending_candidate[4]` and `[5]`, behind an AO21x1 to which the patch gave 22 loads and which slews at 350 ps there. Slew is not repaired on that global route. Its route has not yet finished, and its final database, hand-off views, own checks, [frozen] figures, spare-room record, sign-off run and release run are not made. `make signoff` from a clean checkout has not yet run the late change to its end: in clean_4 the patch first stopped on the missing Python package python-sat, and the change was run again with `make signoff-eco`. The pipeline model of the patched tree (`make model` there) passes its marked-line runs and shows an older line abandoned when rounds span two lines, which the two built lanes never do.
@@ -62,7 +62,7 @@ The tools the project needs are the sign-off command `signoff` (the project's si
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs the reference model's self-tests, checks that the generated bench cases are up to date, runs `signoff run signoff/coloane_scrb.toml --only lock,design,bench,mutants,coverage`, runs the four-state simulation and its negative test, takes the flow from synthesis through global placement with the scan chains stitched, runs the floorplan and scan target check and its negative test on that database, and runs `signoff run --early` on it. It took 13 minutes (761 s) on 8 threads from a clean clone of commit c3f4fdd with an empty HOME, beside a one-thread flow session.
 
-`make signoff` takes the flow from a clean checkout through GDS and the hand-off views, writes the feed points, and then runs the project's own checks on the final database and netlist (four-state simulation, scan flush, floorplan and scan targets, supply connectivity, insertion delay, static IR drop, each with its negative test) beside the whole `signoff run signoff/coloane_scrb.toml --record`, with the checks' output in `build/own_checks.log`. It then applies the late change to that database as the flow variant eco, builds its views, runs the own checks on it and runs `signoff run signoff/coloane_scrb_eco.toml`. The flow repairs slew, setup and hold after the clock tree and after global route, routes once to no violation, and then makes a small change on the routed block (`make flow-eco`) that extracts, mends the clock tree and the remaining timing, and routes only the nets it touched. Its steps and their times in run clean_4 are in `runs/clean_4.rst`.
+`make signoff` takes the flow from a clean checkout through GDS and the hand-off views, writes the feed points, and then runs the project's own checks on the final database and netlist (four-state simulation, scan flush, floorplan and scan targets, supply connectivity, insertion delay, static IR drop, each with its negative test) beside the whole `signoff run signoff/coloane_scrb.toml --record`, with the checks' output in `build/own_checks.log`. It then applies the late change to that database as the flow variant eco, builds its views, runs the own checks on it and runs `signoff run signoff/coloane_scrb_eco.toml`. The flow repairs slew, setup and hold after the clock tree and after global route, routes once to no violation, and then makes a small change on the routed block (`make flow-eco`) that extracts, mends the clock tree and the remaining timing, and routes only the nets it touched. Its steps and their times in run clean_5 are in `runs/clean_5.rst`.
 
 | Command | What it does |
 |---|---|
