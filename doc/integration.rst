@@ -113,4 +113,4 @@ Late change
 
 The block after the late change keeps the outline, pins, pin order, macro placement and power grid of the signed-off block, and its timing budgets at the ports. Its ports gain nothing. The change adds the failing-device event (code 0xC) to the event port, as *Coloane-SCRB failing device per rank* specifies.
 
-The changed database is not yet made. Run clean_4 applied the change to its signed-off database, with 3,303 cells added, 273 of them flip-flops, and 983 cells removed, and its route after the change had not finished when the run was stopped (``runs/clean_4.rst``). The figures that the chip may assume for it, the cells added, removed and moved, the rerouted nets and the spare room used, will come from the [frozen] check of its sign-off run, which has not run.
+Run clean_5 made the changed database in the same ``make signoff`` as the signed-off one (``runs/clean_5.rst``). Its [frozen] check passed. Against the signed-off database it has 3,862 cells added, 983 removed by the patch and 3 by repair, 9 moved and 15 resized in place, and it used 308.6 um2 of the 6,964.4 um2 free in the change's region. Its sign-off failed on setup, slew and port skew, so the changed block is not signed off, and its views are not for use at the chip's level until it is.

@@ -415,3 +415,5 @@ Run clean_4 applied the change to its own signed-off database (``runs/clean_4.rs
 
 On the change's global route two endpoints, ``pending_candidate[4]`` and ``[5]`` of the trial unit, missed setup by up to 46.6 ps. Both lie behind an AO21x1 of the signed-off block to which the patch gave 22 loads, and whose output slewed at 350 ps there, while the placement estimates that the repair read had passed it. The first route after the change also left 302 of the change's nets unrouted, since the incremental global route had given them no guide. The route stage now gives such nets guides by a full global route first.
 
+
+Since cff17e5 the change on the routed block resizes, on its global route, each driver whose net slews past 320 ps and the slowest stage of each path with less than 10 ps of setup slack, in up to four rounds with the hold buffers. Run clean_5, the release run from a clean clone of that commit, applied the change to its own signed-off database (``runs/clean_5.rst``). The patch, the new leaves and branches and the scan stitching gave the same figures as in clean_4. On the global route the resizing took the worst setup slack from -51.2 ps to -11.4 ps and left no slew violation, with 9 drivers resized and 209 hold buffers added, and 3,879 cells were added, resized or moved and 5,181 nets routed again. The path that remains runs 20 stages from the new module's set marks to ``pending_candidate[2]``, and its slowest stages were already at their strongest drive. The route after the change stopped in its third pass with DRT-1231 on ``low_product[26]/D`` of lane 1's multiplier, the same pin as in clean_4, and its second attempt, with that net's wires removed, routed to no violation. On the flow's extraction 5 endpoints then missed setup by up to 100.9 ps, and the flavour swap that ends the route put 35 of their cells in SLVT, after which the flow read +10.9 ps of setup and +3.3 ps of hold. Sign-off of coloane_scrb_eco then failed in three groups. Setup at SS missed by 152.3 ps at 90 of 25,614 endpoints, the worst from ``u_device_marks/set_marks[0][4]`` to ``pending_candidate[5]``. Slew at SS was over its limit at 149 pins, the worst the scan-enable pins of the new module's epoch registers at 570 ps. Port skew at SS put ``u_sequencer/u_request/held[24]`` 48.2 ps after the mean of 439.9 ps, over the limit of 47.15 ps, where the signed-off block had it at 44.5 ps from a mean of 442.5 ps. Why the flow's timing after the change saw none of the first two has not been traced. The flow's check of slew runs only on data pins in functional mode, where case analysis holds scan_en constant, which may hide the scan-enable nets. The frozen, drc, lvs, routing, power, ir, goals, bench, mutant and coverage groups passed. **coloane_scrb_eco is not signed off.**

@@ -118,3 +118,36 @@ The late change started at 06:48 in the same make, on the database just signed o
    [INFO FLW-0930] 3879 cells added, resized or moved, 5181 nets to route again
 
 The resizing on the global route took the worst setup slack from -51.2 ps to -11.4 ps and left no slew violation. It resized ``u_trial_unit/_16163_``, the AO21x1 behind clean_4's misses, and five other drivers in the first round, and then one driver a round on the path that remained. That path runs 20 stages from ``u_device_marks/set_marks[0][12]`` through the new module's mark compare to ``u_trial_unit/pending_candidate[2]``. Its largest stages are already at the strongest drive of their function (an AO21x2 at 72 ps with 11.8 fF). The rounds took the slack to -29.4, -12.6, -19.6 and -11.4 ps. The third round's OR4x1 to OR4x2 made the path slower, which the global route's new wires or the legalizer's moves of the resized cells may explain; which of the two was not examined. Resizing alone does not close such a path on the global route. The route after the change ends with flavour swaps to SLVT on the paths that still fail on the extraction.
+
+The route after the change started at 07:11. Its first attempt reached its third pass and stopped at 07:44 with DRT-1231 on ``u_trial_unit/g_lane[1].u_lane/u_multiplier/low_product[26]$_DFF_P_/D``, the pin that stopped clean_4's second route. The second attempt, which removed that net's wires, routed to no violation at 08:24 (18,406 violations after pass 0, then 3,847, 3,242, 418, down to 0). The flow's extraction then showed::
+
+   [INFO FLW-0932] routed again: 5 setup and 0 hold endpoints failing
+   worst slack max -100.9
+   [INFO FLW-0950] flavour swap, round 0: 5 setup and 0 hold endpoints, 35 cells to SLVT, 0 to LVT
+   worst slack max 10.9
+   worst slack min 3.3
+
+The change's record found 3,862 cells added, 983 removed by the patch, 3 removed by repair, 9 moved and 15 resized in place, and the change's region of 15,378 um2 of rows went from 45.3% to 43.0% free (308.6 um2 added). Sign-off of coloane_scrb_eco ended at about 08:46::
+
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 149 pins over; worst u_trial_unit/u_device_marks/current_epoch[0]$_DFFE_PP_/SE 0.5699 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.15232 ns (at least 0), u_trial_unit/u_device_marks/set_marks[0][4]$_DFFE_PP_/QN to u_trial_unit/pending_candidate[5]$_DFFE_PP_/D; 90 of 25614 endpoints miss, by 1.697 ns in all
+   FAIL  clocks       9 of 10 items passed
+           fail port_skew/func/SS/clk: 0.048176 ns (at most 0.04715), u_sequencer/u_request/held[24]$_DFF_P_/CLK at 0.488, mean 0.4399; 1 of 596 port registers over
+   PASS  frozen       5 of 5 items passed
+   PASS  goals        17 of 17 items passed
+   SIGNOFF FAIL coloane_scrb_eco (not signed off): 25 passed; failed: slack, clocks, electrical
+
+Of the own checks on the changed block, the scan flush (eight chains of 1,465), the four-state simulation and the clock check (523.7 ps) passed. The floorplan check failed on its starting-utilization item, since it reads the floorplan's core-size report, which the flow variant eco never writes, as it starts from the routed block. That is a fault of the make target, not of the layout. The release run of coloane_scrb_eco was not made.
+
+What failed or was not checked
+------------------------------
+
+* ``make signoff`` took 3 h 43 min to SIGNOFF PASS of coloane_scrb, over the 3.5 hours the flow is to take. The same stages took 3 h 2 min in clean_4.
+* coloane_scrb_eco is not signed off: setup at SS misses by 152.3 ps at 90 endpoints in the new module's paths to ``pending_candidate``, 149 pins slew past 320 ps, the worst the new epoch registers' scan-enable pins at 570 ps, and port skew at SS misses by 1.0 ps at ``held[24]``. The flow's own timing after the change read +10.9 ps of setup. The cause of the gap was not traced. The flow checks slew after the route only on register data pins in functional mode, where scan_en is held constant, so a slow scan-enable net goes unseen there.
+* The mean clock arrival fell by 2.6 ps with the change, which moved ``held[24]`` over the port-skew limit. The change's clock mending did not act on it.
+* ``make eco-floorplan-check`` needs the base block's core-size report; the target does not give it.
+* DRT-1231 stopped the late change's route on the same pin in clean_4 and clean_5, 33 minutes in, and each attempt reroutes the whole die's first passes. Removing the wires of the nets on cells that abut changed cells before the first attempt was not tried.
+* Hold at FF is +2.7 ps, under the 4 to 6 ps that flat timing at a chip's level can take off a block's hold.
+* The run was stopped after the late change's sign-off, at the end of the working session. Release 1.0 is not declared.

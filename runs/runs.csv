@@ -17,4 +17,4 @@ clean_2,commit d19b6e2 to ecb7932 (make signoff from a clean clone; resumed from
 global_1,clean_2's routed block and route_3 (commits 2d6f5d5 and d5aee97),change on the routed block judged on its global route with the estimates kept; clean_2's post-route change routed and extracted; late change on route_3 to its global route only,+0.3 (flow extraction; late change -12.9 on the global route),not run,not run,+5.2 (flow extraction; late change +0.1 on the global route),0 (incremental),0 (router),81888,not run,53.94,not run,runs/global_1.rst
 clean_3,commits 2d6f5d5 and d5aee97 (make signoff from a clean clone) resumed from the extraction at 21b880e,whole sign-off run; first sign-off failed port skew on the scan chains' end registers; SIGNOFF PASS after the resume; own clock check misses insertion delay,+7.9 (sign-off),0 (sign-off),+173.6 (sign-off),+5.0 at FF (sign-off),0,0 (sign-off router check and deck),81888,not run,53.94,59.9 (final),runs/clean_3.rst
 clean_4,commit 5cdef37 (make signoff from a clean clone) fast-forwarded to 6ee4d69 before the stages that read the changes,whole sign-off run; SIGNOFF PASS without a resume; insertion delay mended on the routed block; the late change stopped on a missing Python package; run again with make signoff-eco its route stopped on 302 unguided nets and then on DRT-1231 and was not finished,+10.9 (sign-off),0 (sign-off),+177.1 (sign-off),+2.8 at FF (sign-off),0,0 (sign-off router check and deck),81888,not run,53.94,59.9 (final),runs/clean_4.rst
-clean_5,commit cff17e5 (make signoff from a clean clone; nothing changed while it ran),whole sign-off run of coloane_scrb and its release run; SIGNOFF PASS 3 h 43 min after the start with every own check passing; the late change resized slow drivers on its global route and its route stopped once on DRT-1231,+10.3 (sign-off),0 (sign-off),not read,+2.7 at FF (sign-off),0,0 (sign-off router check and deck),81888,not run,53.94,59.9 (final),runs/clean_5.rst
+clean_5,commit cff17e5 (make signoff from a clean clone; nothing changed while it ran),whole sign-off run of coloane_scrb and its release run; SIGNOFF PASS 3 h 43 min after the start with every own check passing; the late change routed after one DRT-1231 restart and failed its sign-off on setup (-152.3 ps) slew and port skew,+10.3 (sign-off),0 (sign-off),not read,+2.7 at FF (sign-off),0,0 (sign-off router check and deck),81888,not run,53.94,59.9 (final),runs/clean_5.rst

@@ -8,7 +8,7 @@ The routed block of run clean_5, 433.35 x 86.67 um, with each standard cell colo
 
 **coloane_scrb is signed off.** Sign-off gives SIGNOFF PASS (28 groups passed, 6 not applicable) on the final database of run clean_5, with power and IR drop in sign-off (`runs/clean_5.rst`). clean_5 is one `make signoff` from a clean clone of commit cff17e5, unchanged while it ran, which reached SIGNOFF PASS for coloane_scrb 3 h 43 min after it started, on 13 threads, and in which every own check of the project passed. `signoff run --release` on the same database passes with nothing open.
 
-**RTL freeze.** The RTL is frozen at commit fd29a92. From there on, each RTL change names in its commit message the report, review finding or failing test that calls for it. The late change (failing device per rank) is specified in `doc/late_change.rst` and kept as patches in `eco/`, which `make eco-tree` applies to a copy of the tree. `make eco` takes it onto the signed-off database. Its bench, mutant and coverage groups pass on the patched tree. In run clean_4 the change was applied to the signed-off database of clean_4 and routed, but the route stopped twice, first on 302 nets that the incremental global route had left without a guide (fixed in fdd548e) and then on a pin without access point, and the second attempt had not ended when the run was stopped. On the change's global route two endpoints missed setup by up to 46.6 ps behind a driver that the patch overloaded. **coloane_scrb_eco is not signed off**, it has no routed database, and release 1.0 is not declared.
+**RTL freeze.** The RTL is frozen at commit fd29a92. From there on, each RTL change names in its commit message the report, review finding or failing test that calls for it. The late change (failing device per rank) is specified in `doc/late_change.rst` and kept as patches in `eco/`, which `make eco-tree` applies to a copy of the tree. `make eco` takes it onto the signed-off database. Its bench, mutant and coverage groups pass on the patched tree. In run clean_5 the change was applied to the signed-off database of that run in the same `make signoff`, routed to no violation after one DRT-1231 restart, and given its views, record and sign-off run. Its sign-off failed: setup at SS misses by 152.3 ps at 90 endpoints in the new module's paths, 149 pins slew past the limit (the new registers' scan-enable pins up to 570 ps), and one port register is 1.0 ps over the port-skew limit. The frozen, DRC, LVS, routing, power, IR and goal groups passed. **coloane_scrb_eco is not signed off**, and release 1.0 is not declared.
 
 ## Targets and results
 
@@ -53,7 +53,7 @@ Layout, power and timing figures of the signed-off block come from the final dat
 - In route_3, 60% of the first route's 31,147 pass-0 violations were end-of-line and spacing markers on M2 among densely placed cells in the middle third of the core, not at the memories' pin rows or straps. clean_3's, clean_4's and clean_5's first routes had 30,916 each and were not sorted. No placement or global-route setting was tried against them.
 - Sign-off counts the SRAMs' power from their Liberty views and the required figures, so power and drop are estimates. The SRAM views are typical only, so timing through them is an estimate too, at every corner of the hand-off views.
 - Three mutants survive on the frozen tree (2 of the 30, 1 of the 20 in control), each argued as equivalent in the specification's Verification section. On the patched tree the same three survive (28 of 30, 19 of 20).
-- The late change hangs its new registers on new leaves and branch buffers and repairs the logic they feed at 70 ps of setup uncertainty. On clean_4's database its global route meets hold after 219 buffers and misses setup by 46.6 ps and 30.5 ps at `pending_candidate[4]` and `[5]`, behind an AO21x1 to which the patch gave 22 loads and which slews at 350 ps there. Slew is not repaired on that global route. Its route has not yet finished, and its final database, hand-off views, own checks, [frozen] figures, spare-room record, sign-off run and release run are not made. `make signoff` from a clean checkout has not yet run the late change to its end: in clean_4 the patch first stopped on the missing Python package python-sat, and the change was run again with `make signoff-eco`. The pipeline model of the patched tree (`make model` there) passes its marked-line runs and shows an older line abandoned when rounds span two lines, which the two built lanes never do.
+- The late change (run clean_5): sign-off of coloane_scrb_eco fails setup at SS by 152.3 ps (90 endpoints, from `u_device_marks/set_marks` to `pending_candidate`), slew at 149 pins (the new epoch registers' scan-enable pins at 570 ps) and port skew at `held[24]` (48.2 ps of 47.15, the mean having fallen 2.6 ps). The flow's timing after the change read +10.9 ps of setup after swapping 35 cells to SLVT; the gap to sign-off has not been traced. The flow's post-route slew check sees only register data pins with scan_en held constant. `make eco-floorplan-check` fails because the flow variant eco has no core-size report. The route after the change stops with DRT-1231 on one pin of lane 1's multiplier in every run so far and needs a second attempt. The release run of coloane_scrb_eco was not made. The pipeline model of the patched tree (`make model` there) passes its marked-line runs and shows an older line abandoned when rounds span two lines, which the two built lanes never do.
 - The hand-off views are written by `make flow-handoff` and `make eco-handoff`, but they were not read back into a second tool. The three SPEF files of a view hold the same extraction, since the kit has one set of extraction rules.
 
 ## Using the repository
