@@ -150,7 +150,7 @@ eco-four-state:
 		FOUR_STATE_NETLIST_RUN=build/fourstate/eco
 
 eco-floorplan-check:
-	$(ECO_FLOW) flow-check-final
+	$(ECO_FLOW) flow-check-final FLOW_FLOORPLAN_REPORTS=$(FLOW_WORK)/reports/asap7/coloane_scrb/base
 
 eco-clock-check:
 	$(ECO_FLOW) flow-clock-check

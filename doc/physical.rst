@@ -469,7 +469,7 @@ The clock tree is then mended on those parasitics (``flow/scripts/eco_clock.tcl`
    * - Step
      - Work
    * - late branches
-     - A clock gate whose port registers lie more than 30 ps after the mean arrival moves its clock pin up the tree, by as many nets as bring them inside the window without taking the earliest more than 30 ps ahead. Levelling buffers left without a load are removed. A late leaf outside such a branch moves its leaf buffer up instead.
+     - Port registers are judged against the mean that the step will leave once its levelling buffers are gone (see insertion delay below), which it works out first. A clock gate whose port registers lie more than 30 ps after that mean moves its clock pin up the tree, by as many nets as bring them inside the window without taking the earliest more than 40 ps ahead. The flow reads late arrivals, about 6% longer than the midway arrivals that sign-off's limit of 47.15 ps applies to, so 40 ps leaves about 10 ps for the route. Levelling buffers left without a load are removed. A late leaf outside such a branch moves its leaf buffer up instead.
    * - early registers
      - A port register more than 30 ps ahead of the mean gets a BUFx4 ahead of its clock pin, about 20 ps at the slow corner.
    * - clock-pin slew

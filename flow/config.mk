@@ -100,6 +100,10 @@ export DETAILED_ROUTE_ARGS = -drc_report_iter_step 1 -verbose 1
 # Only the nets that the change touches are routed again, so the margins cover the few
 # picoseconds that a new net's estimate differs from its extraction.
 export FLOW_ECO_PORT_WINDOW = 30
+# A port register that a clock move takes early may land up to this far before the mean. The
+# flow reads late arrivals, about 6% longer than the midway arrivals of sign-off's limit of
+# 47.15 ps, so this leaves some 10 ps for the route.
+export FLOW_ECO_PORT_LIMIT = 40
 export FLOW_ECO_CLOCK_SLEW = 50
 export FLOW_ECO_SLEW_MARGIN = 10
 export FLOW_ECO_SETUP_MARGIN = 5
@@ -130,8 +134,9 @@ export FLOW_LATE_DENSITY = 0.55
 export FLOW_LATE_LEAF_SPAN = 30
 export FLOW_LATE_BRANCH_SPAN = 60
 # setup uncertainty in ps of the registers that the new logic feeds, during its repair: the
-# constraints' 30 and 40 for the global route's spread
-export FLOW_LATE_SETUP_UNCERTAINTY = 70
+# constraints' 30 and 70 for the global route's spread, which read 50 to 53 ps on late_3's
+# worst paths against the estimates of the legalized cells
+export FLOW_LATE_SETUP_UNCERTAINTY = 100
 # Sign-off's extraction read slew up to 7 ps and hold up to 1 ps worse than the change's on
 # route_3, so the swaps after it aim 20 ps inside the slew limit of 320 ps and 2 ps above zero.
 export FLOW_SWAP_SLEW_LIMIT = 300

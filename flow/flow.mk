@@ -167,10 +167,13 @@ flow-clock-check-negative:
 
 # the floorplan targets again on the final database, and the supply connectivity of every
 # cell, which needs legal placement
+# The changed block keeps the floorplan of the signed-off one, whose reports hold the core size.
+FLOW_FLOORPLAN_REPORTS ?= $(FLOW_REPORTS)
+
 flow-check-final:
 	$(PYTHON_EXE) $(FLOW_ROOT)/scripts/floorplan_check.py --odb $(FLOW_RESULTS)/6_final.odb \
 		--config $(FLOW_ROOT)/flow/config.mk --flow-makefile $(FLOW_ROOT)/flow/flow.mk \
-		--reports $(FLOW_REPORTS)
+		--reports $(FLOW_FLOORPLAN_REPORTS)
 	FLOW_GRID_DB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_splash $(FLOW_ROOT)/flow/scripts/grid_check.tcl
 
 # pin access and a global route to the wide views' pins

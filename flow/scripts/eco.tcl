@@ -152,7 +152,13 @@ foreach name [lsort -unique $::late_dirty] {
   $iterm connect $net
 }
 
+# The new cells are legalized before any timing is read. Left where the global placer put
+# them, many overlap, and in late_3 the repair read their nets at 0.5 to 1 fF where the
+# legalized places gave 3 to 5 fF, so that setup came out 120 ps worse than repaired.
+legalize_changed $block $placed
+
 set ::clock_mend_window $::env(FLOW_ECO_PORT_WINDOW)
+set ::clock_mend_limit $::env(FLOW_ECO_PORT_LIMIT)
 set ::clock_mend_slew $::env(FLOW_ECO_CLOCK_SLEW)
 set ::clock_mend_insertion $::env(FLOW_ECO_INSERTION_TARGET)
 set ::clock_mend_move_distance $::env(FLOW_ECO_CLOCK_MOVE_DISTANCE)

@@ -178,6 +178,35 @@ proc eco_port {port kind value} {
 source $::env(RESULTS_DIR)/late_change_patch.tcl
 utl::info FLW 956 "late change: [llength $::late_new_cells] cells added, [llength $::late_new_registers] of them registers"
 
+# New cells join the module that their name's path gives, and the device marks get a module
+# of their own inside the trial unit. Left in the top module, a cell named two levels down is
+# not found by read_spef, so its nets kept no parasitics in any later session. That is how
+# clean_5's change read +10.9 ps in the flow and -152.3 ps at sign-off.
+proc path_module {block path} {
+  set module [$block getTopModule]
+  foreach part $path {
+    set child [$module findModInst $part]
+    if {$child eq "NULL"} {
+      set scope [lindex [split [$module getName] \$] end]
+      set master [odb::dbModule_create $block "[string map {u_ {}} $part]\$$scope.$part"]
+      set child [odb::dbModInst_create $module $master $part]
+      utl::info FLW 976 "late change: module [$child getHierarchicalName] added"
+    }
+    set module [$child getMaster]
+  }
+  return $module
+}
+
+set moved_cells 0
+foreach inst $::late_new_cells {
+  set path [lrange [regexp -all -inline {(?:[^/\\]|\\.)+} [$inst getName]] 0 end-1]
+  if {[llength $path] > 0} {
+    [path_module $block $path] addInst $inst
+    incr moved_cells
+  }
+}
+utl::info FLW 975 "late change: $moved_cells new cells placed in their modules"
+
 # Cells whose outputs no longer reach a load are removed, up their inputs, registers, macros
 # and the clock tree aside. The work list holds names, since a net may be destroyed while
 # still listed.
