@@ -130,6 +130,13 @@ set ::late_dirty {}
 if {[info exists ::env(FLOW_ECO_CHANGE_TCL)]} {
   source $::env(FLOW_ECO_CHANGE_TCL)
 }
+
+# The new cells are legalized before any timing is read, and before the incremental route
+# starts, since repair_timing stopped with GRT-0703 after a legalization inside it. Left where
+# the global placer put them, many new cells overlap, and in late_3 the repair read their nets
+# at 0.5 to 1 fF where the legalized places gave 3 to 5 fF, so that setup came out 120 ps
+# worse than repaired. Every net of a new cell is marked for the router below.
+legalize_changed $block $placed
 source_env_var_if_exists FASTROUTE_TCL
 
 # The tree was routed on M4 and up, but a clock net that the change edits may use every signal
@@ -151,11 +158,6 @@ foreach name [lsort -unique $::late_dirty] {
   $iterm disconnect
   $iterm connect $net
 }
-
-# The new cells are legalized before any timing is read. Left where the global placer put
-# them, many overlap, and in late_3 the repair read their nets at 0.5 to 1 fF where the
-# legalized places gave 3 to 5 fF, so that setup came out 120 ps worse than repaired.
-legalize_changed $block $placed
 
 set ::clock_mend_window $::env(FLOW_ECO_PORT_WINDOW)
 set ::clock_mend_limit $::env(FLOW_ECO_PORT_LIMIT)
