@@ -22,7 +22,7 @@ Fix
 
 The late change now places each new cell in the module that its name's path gives, and creates the module ``device_marks`` inside the trial unit for the new module's cells (``flow/scripts/late_change.tcl``). The change's clock step decides the levelling first, works out the mean that it will leave, and judges the port registers against that mean. A move may take a port register up to 40 ps ahead of the mean (``FLOW_ECO_PORT_LIMIT``), where the trigger stays at 30 ps. The flow reads late arrivals, about 6% longer than the midway arrivals of sign-off's 47.15 ps. ``make eco-floorplan-check`` now reads the core-size report of the signed-off block, whose floorplan the change keeps, and passed on clean_5's changed database (0 failed).
 
-The first rerun of ``eco-change`` timed the new logic on its wires for the first time. The repair on placement estimates reached +5.1 ps with 70 ps of uncertainty on the registers that the new logic feeds, and the global route then read -187.3 ps. A scratch session showed the cause. Before legalization the new cells stand where the global placer left them, many overlapping, and the repair read the nets of the worst path at 0.5 to 1.1 fF. The same nets read 3 to 5 fF from the legalized places, and on those the path missed by 70.6 ps on placement estimates against 123.5 ps on the global route. The new cells are now legalized before any timing is read, and the uncertainty during the repair is raised from 70 to 100 ps, for the 50 to 53 ps that the worst paths read worse on the global route than on the legalized estimates. The second rerun legalized them after the incremental global route had started, and ``repair_timing`` then stopped in its 390th iteration with GRT-0703 (no segment connects to the pin position), at -19.9 ps with the 100 ps of uncertainty. The legalization now comes before the incremental route starts. Every net of a new cell is marked for the router after that start, as before.
+The first rerun of ``eco-change`` timed the new logic on its wires for the first time. The repair on placement estimates reached +5.1 ps with 70 ps of uncertainty on the registers that the new logic feeds, and the global route then read -187.3 ps. A scratch session showed the cause. Before legalization the new cells stand where the global placer left them, many overlapping, and the repair read the nets of the worst path at 0.5 to 1.1 fF. The same nets read 3 to 5 fF from the legalized places, and on those the path missed by 70.6 ps on placement estimates against 123.5 ps on the global route. The new cells are now legalized before any timing is read, and the uncertainty during the repair is raised from 70 to 100 ps, for the 50 to 53 ps that the worst paths read worse on the global route than on the legalized estimates. The second rerun legalized them after the incremental global route had started, and ``repair_timing`` then stopped in its 390th iteration with GRT-0703 (no segment connects to the pin position), at -19.9 ps with the 100 ps of uncertainty. The legalization now comes before the incremental route starts, and every net of a new cell is still marked for the router after that start. The third rerun, so ordered, stopped in the same repair with the same GRT-0703, so the legalization's place in the session is not the cause. Both stopped runs had the 100 ps of uncertainty and the legalized new cells, and the first rerun, which had neither, finished its repair. Which of the two leads ``repair_timing`` onto the failing net has not been found.
 
 Figures
 -------
@@ -56,4 +56,4 @@ Figures
 What was not checked
 --------------------
 
-The third rerun, with the legalization before the incremental route, was started on clean_5's database, and its figures are not recorded here. Neither rerun was routed, so the change has no new extraction and no sign-off, and coloane_scrb_eco is not signed off. The clock step's new order also runs in the post-route change of the signed-off block, which has not been run with it. The route after the change still stops with DRT-1231 on a kept net in some runs. The pin of clean_4 and clean_5 lay on a scan register none of whose neighbours had changed, beside a scan-enable net routed again, so no rule for removing more wires in advance was found.
+**At this commit ``make eco`` stops in the change's repair with GRT-0703**, so the change does not reach its global route, its route or its sign-off. Neither rerun was routed, so the change has no new extraction and no sign-off, and coloane_scrb_eco is not signed off. The clock step's new order also runs in the post-route change of the signed-off block, which has not been run with it. The route after the change still stops with DRT-1231 on a kept net in some runs. The pin of clean_4 and clean_5 lay on a scan register none of whose neighbours had changed, beside a scan-enable net routed again, so no rule for removing more wires in advance was found.
