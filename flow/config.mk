@@ -137,6 +137,10 @@ export FLOW_LATE_BRANCH_SPAN = 60
 # constraints' 30 and 70 for the global route's spread, which read 50 to 53 ps on late_3's
 # worst paths against the estimates of the legalized cells
 export FLOW_LATE_SETUP_UNCERTAINTY = 100
+# the same during the repair on the global route: the constraints' 30 and 20 more for the
+# spread between the global route and the extraction, which no routed change has measured yet
+export FLOW_LATE_GLOBAL_UNCERTAINTY = 50
+
 # Sign-off's extraction read slew up to 7 ps and hold up to 1 ps worse than the change's on
 # route_3, so the swaps after it aim 20 ps inside the slew limit of 320 ps and 2 ps above zero.
 export FLOW_SWAP_SLEW_LIMIT = 300

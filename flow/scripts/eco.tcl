@@ -88,12 +88,17 @@ proc destroy_wires {touched} {
 
 # Nets that the kept extraction lacks take the estimate. read_spef drops every estimated
 # parasitic, so both go into one file, read once. Read the other way round, as up to clean_2,
-# the edited nets had no wire at all.
+# the edited nets had no wire at all. The estimator is left on placement, since a buffer
+# inserted while it follows the global route stopped with EST-0104 (inconsistent parasitics
+# state) after EST-0026 on the pins that the old route lacks.
 proc read_with_estimates {mode kept} {
   estimate_parasitics -$mode -spef_file $::env(RESULTS_DIR)/5_3_eco_estimate.spef
   set corner [lindex $::env(CORNERS) 0]
   exec $::env(PYTHON_EXE) $::env(FLOW_SCRIPTS)/spef_with_estimates.py $kept \
     $::env(RESULTS_DIR)/5_3_eco_estimate_$corner.spef $::env(RESULTS_DIR)/5_3_eco_mixed.spef
+  if {$mode eq "global_routing"} {
+    estimate_parasitics -placement
+  }
   read_parasitics $::env(RESULTS_DIR)/5_3_eco_mixed.spef
 }
 
@@ -110,6 +115,7 @@ proc time_global_route {touched label} {
   report_slack $label
   report_checks -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0 -format end -digits 1
   report_checks -path_delay min -format full_clock_expanded -fields {cap slew} -digits 1
+  report_checks -path_delay max -format full_clock_expanded -fields {cap slew} -digits 1
 }
 
 # extracted parasitics of the routed block, from a session of their own
@@ -123,41 +129,17 @@ write_endpoint_slacks $::env(RESULTS_DIR)/5_3_routed_slacks.txt
 set placed [cell_places $block]
 set routed_pins [net_connections $block]
 
-# A functional change, where the late change gives one, comes before the incremental route
-# starts, since the router crashed at its end on nets destroyed inside it. Every net that
-# the change made or edited is then marked for the router by reconnecting one of its pins.
+# A functional change, where the late change gives one, comes first. Every net that it made
+# or edited is marked for the router below.
 set ::late_dirty {}
 if {[info exists ::env(FLOW_ECO_CHANGE_TCL)]} {
   source $::env(FLOW_ECO_CHANGE_TCL)
 }
 
-# The new cells are legalized before any timing is read, and before the incremental route
-# starts, since repair_timing stopped with GRT-0703 after a legalization inside it. Left where
-# the global placer put them, many new cells overlap, and in late_3 the repair read their nets
-# at 0.5 to 1 fF where the legalized places gave 3 to 5 fF, so that setup came out 120 ps
-# worse than repaired. Every net of a new cell is marked for the router below.
+# The new cells are legalized before any timing is read. Left where the global placer put
+# them, many new cells overlap, and in late_3 the repair read their nets at 0.5 to 1 fF where
+# the legalized places gave 3 to 5 fF, so that setup came out 120 ps worse than repaired.
 legalize_changed $block $placed
-source_env_var_if_exists FASTROUTE_TCL
-
-# The tree was routed on M4 and up, but a clock net that the change edits may use every signal
-# layer. In clean_2 one such net, held to M4 to M7 through the trial unit, took about 230 um
-# of wire for a 30 um span and 140 ps of clock delay that its estimate had not shown, which
-# failed hold by 99 ps at the fast corner.
-set_routing_layers -clock $::env(FLOW_ECO_MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-# Every other net keeps its wires, so the incremental route needs less of the stock reserve
-# of 25% a layer. With it, clean_2 sent some edited nets round 200 to 400 um in the trial unit.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(FLOW_ECO_LAYER_ADJUSTMENT)
-global_route -start_incremental
-foreach name [lsort -unique $::late_dirty] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
-    continue
-  }
-  set iterm [lindex [$net getITerms] 0]
-  $iterm disconnect
-  $iterm connect $net
-}
 
 set ::clock_mend_window $::env(FLOW_ECO_PORT_WINDOW)
 set ::clock_mend_limit $::env(FLOW_ECO_PORT_LIMIT)
@@ -218,19 +200,64 @@ foreach net [$block getNets] {
     if {[[$iterm getMTerm] getName] eq "SE"} {
       dict set touched [$net getName] $net
       incr enable_nets
-      set first [lindex [$net getITerms] 0]
-      $first disconnect
-      $first connect $net
       break
     }
   }
 }
 utl::info FLW 939 "$enable_nets scan-enable nets routed again"
 
+# The nets to route again lose their wires and every net takes a new global route (about
+# 20 s), and the detailed router then routes only the nets without wire. An incremental global
+# route started after the edits, in a session that had not routed, saved no guide for any
+# dirty net, and one started before them stopped repair_timing twice with GRT-0703 (no
+# segment connects to the pin position) in late_3.
+foreach name $::late_dirty {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
 destroy_wires $touched
-global_route -end_incremental
+source_env_var_if_exists FASTROUTE_TCL
+
+# The tree was routed on M4 and up, but a clock net that the change edits may use every signal
+# layer. In clean_2 one such net, held to M4 to M7 through the trial unit, took about 230 um
+# of wire for a 30 um span and 140 ps of clock delay that its estimate had not shown, which
+# failed hold by 99 ps at the fast corner.
+set_routing_layers -clock $::env(FLOW_ECO_MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Every other net keeps its wires, so the route needs less of the stock reserve of 25% a
+# layer. With it, clean_2 sent some edited nets round 200 to 400 um in the trial unit.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(FLOW_ECO_LAYER_ADJUSTMENT)
+global_route
 global_connect
 time_global_route $touched "global route of the change"
+
+# Setup is repaired once more on the global route of every net, as the stock flow does after
+# its global route. In late_3's fourth rerun the repair on placement estimates reached +105 ps
+# on the new logic's paths and the global route then read -132.6 ps, where nets of the patch
+# in the trial unit carried 11 to 12 fF at slews over 100 ps. The extraction of the kept nets
+# gives way to their global route for this repair only.
+estimate_parasitics -global_routing
+if {[info procs late_setup_uncertainty] ne ""} {
+  late_setup_uncertainty $::env(FLOW_LATE_GLOBAL_UNCERTAINTY)
+}
+set places [cell_places $block]
+set connections [net_connections $block]
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+set repair_changed [legalize_changed $block $places]
+global_route -end_incremental
+if {[info procs late_setup_uncertainty_remove] ne ""} {
+  late_setup_uncertainty_remove
+}
+set repair_touched [touched_nets $block $connections $repair_changed]
+destroy_wires $repair_touched
+global_route
+global_connect
+lappend changed {*}$repair_changed
+set touched [dict merge $touched $repair_touched]
+time_global_route $touched "setup repaired on the global route"
 
 proc barred {master} {
   foreach pattern $::env(DONT_USE_CELLS) {
@@ -345,10 +372,12 @@ proc resize_drivers {drivers} {
 }
 
 # Slow edges, setup misses and hold misses that the global route shows are mended a round at
-# a time, each round in an incremental route of its own: slow drivers take a stronger cell and
+# a time, each round with a global route of its own: slow drivers take a stronger cell and
 # hold misses get delay buffers. The hold margin covers the spread between these estimates and
 # the extraction. repair_design and repair_timing are not used here, since in this parasitics
-# mode they stopped with RSZ-0074 on a net that kept its wires and so has no global route.
+# mode they stopped with RSZ-0074 on a net that kept its wires and so has no global route. A
+# full global route in each round, as tried in late_4, moved detours of untouched nets of the
+# change from round to round, and the worst slack went from -28.8 to -73.7 ps in one round.
 set buffers 0
 set resizes 0
 for {set round 1} {$round <= $::env(FLOW_ECO_GLOBAL_ROUNDS)} {incr round} {
