@@ -133,6 +133,10 @@ export FLOW_LATE_DENSITY = 0.55
 # widest spread in um of the registers on one new clock leaf, and of the leaves on one branch
 export FLOW_LATE_LEAF_SPAN = 30
 export FLOW_LATE_BRANCH_SPAN = 60
+
+# new registers whose leaves hang one level higher in the tree, as useful skew for the paths
+# they launch
+export FLOW_LATE_EARLY_REGISTERS = u_trial_unit/u_device_marks/set_marks*
 # setup uncertainty in ps of the registers that the new logic feeds, during its repair: the
 # constraints' 30 and 70 for the global route's spread, which read 50 to 53 ps on late_3's
 # worst paths against the estimates of the legalized cells

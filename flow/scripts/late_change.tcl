@@ -430,13 +430,28 @@ proc late_clock_buffer {block master name x y input loads} {
   return $buffer
 }
 
+# The set marks launch the new logic's longest paths, about 26 stages through the patch to
+# pending_candidate, whose leaf is no deeper than theirs. In late_4 those paths read -38 ps on
+# the change's global route after its repair, where patch nets cross a line-buffer share, so
+# the set marks hang on leaves of their own one level higher, on the net that feeds a branch.
 set clock_members {}
+set early_members {}
 foreach inst $::late_new_registers {
   if {![dict exists $::late_clocks [$inst getName]]} {
     utl::error FLW 960 "late change: [$inst getName] has no clock"
   }
   lassign [cell_centre $inst] x y
-  lappend clock_members [list $inst $x $y]
+  set early 0
+  foreach pattern $::env(FLOW_LATE_EARLY_REGISTERS) {
+    if {[string match $pattern [$inst getName]]} {
+      set early 1
+    }
+  }
+  if {$early} {
+    lappend early_members [list $inst $x $y]
+  } else {
+    lappend clock_members [list $inst $x $y]
+  }
 }
 set leaf_master [[lindex $leaves 0] getMaster]
 
@@ -468,10 +483,27 @@ foreach group [split_groups $late_leaves 8 $::env(FLOW_LATE_BRANCH_SPAN)] {
   late_clock_buffer $block $master "clkbuf_late_branch_$branches" $x $y $feed $loads
   incr branches
 }
+# early leaves, each on the net above the parent of the nearest old leaf
+set early_leaves 0
+if {[llength $early_members] > 0} {
+  foreach group [split_groups $early_members 16 $::env(FLOW_LATE_LEAF_SPAN)] {
+    lassign [group_centre $group] x y
+    set feed [[[nearest_leaf $leaves $x $y] getFirstInput] getNet]
+    set parent [$feed getFirstOutput]
+    if {$parent ne "NULL" && [is_buffer [$parent getInst]]} {
+      set feed [[[$parent getInst] getFirstInput] getNet]
+    }
+    set loads [lmap member $group {[lindex $member 0] findITerm CLK}]
+    late_clock_buffer $block $leaf_master "clkbuf_late_$count" $x $y $feed $loads
+    incr count
+    incr early_leaves
+  }
+}
+
 odb::dbNet_destroy $spare_net
 set ::late_dirty [lsearch -all -inline -not -exact $::late_dirty clknet_late_unfed]
 utl::info FLW 964 "late change: $branches new branches"
-utl::info FLW 961 "late change: $count new leaves"
+utl::info FLW 961 "late change: $count new leaves, $early_leaves of them one level higher for [llength $early_members] registers"
 
 # Scan: the new registers join the chains where each passes nearest, as many to each chain
 # as keeps all chains within one register of each other.
@@ -491,7 +523,7 @@ set chain_count [llength $chains]
 set base [expr {$total / $chain_count}]
 set extra [expr {$total % $chain_count}]
 set chains [lsort -real -index 1 $chains]
-set scan_members [lsort -real -index 2 $clock_members]
+set scan_members [lsort -real -index 2 [concat $clock_members $early_members]]
 set taken 0
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set position 0
