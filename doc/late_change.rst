@@ -419,3 +419,5 @@ On the change's global route two endpoints, ``pending_candidate[4]`` and ``[5]``
 Since cff17e5 the change on the routed block resizes, on its global route, each driver whose net slews past 320 ps and the slowest stage of each path with less than 10 ps of setup slack, in up to four rounds with the hold buffers. Run clean_5, the release run from a clean clone of that commit, applied the change to its own signed-off database (``runs/clean_5.rst``). The patch, the new leaves and branches and the scan stitching gave the same figures as in clean_4. On the global route the resizing took the worst setup slack from -51.2 ps to -11.4 ps and left no slew violation, with 9 drivers resized and 209 hold buffers added, and 3,879 cells were added, resized or moved and 5,181 nets routed again. The path that remains runs 20 stages from the new module's set marks to ``pending_candidate[2]``, and its slowest stages were already at their strongest drive. The route after the change stopped in its third pass with DRT-1231 on ``low_product[26]/D`` of lane 1's multiplier, the same pin as in clean_4, and its second attempt, with that net's wires removed, routed to no violation. On the flow's extraction 5 endpoints then missed setup by up to 100.9 ps, and the flavour swap that ends the route put 35 of their cells in SLVT, after which the flow read +10.9 ps of setup and +3.3 ps of hold. Sign-off of coloane_scrb_eco then failed in three groups. Setup at SS missed by 152.3 ps at 90 of 25,614 endpoints, the worst from ``u_device_marks/set_marks[0][4]`` to ``pending_candidate[5]``. Slew at SS was over its limit at 149 pins, the worst the scan-enable pins of the new module's epoch registers at 570 ps. Port skew at SS put ``u_sequencer/u_request/held[24]`` 48.2 ps after the mean of 439.9 ps, over the limit of 47.15 ps, where the signed-off block had it at 44.5 ps from a mean of 442.5 ps. Why the flow's timing after the change saw none of the first two has not been traced. The flow's check of slew runs only on data pins in functional mode, where case analysis holds scan_en constant, which may hide the scan-enable nets. The frozen, drc, lvs, routing, power, ir, goals, bench, mutant and coverage groups passed. **coloane_scrb_eco is not signed off.**
 
 Run late_3 traced the gap on clean_5's databases (``runs/late_3.rst``). The new cells had been created in the database's top module under names two levels deep, and ``read_spef`` finds no such instance, so in every session that read an extraction or a merged estimate the new module's nets had no parasitics, about 1,000 warnings each. Once its cells are in a module of their own, the flow reads clean_5's final database at -152.3 ps, sign-off's figure. The change's repair had also read the new cells at the unlegalized places of the global placer, where many overlap. Both are fixed, the repair's uncertainty is raised from 70 to 100 ps from late_3's measured spread, and the port registers are judged against the mean that the clock step leaves. With the last two, ``repair_timing`` in the change stopped with GRT-0703 (no segment connects to the pin position) in late_3's second and third reruns, so ``make eco`` does not finish. The change has not been routed or signed off with these fixes. **coloane_scrb_eco is not signed off.**
+
+Run late_4 (``runs/late_4.rst``) found that the incremental global route, started after the edits in a session that had not routed, saved a guide for none of the 3,753 new nets, so the change now routes every net globally after its edits and the detailed router routes only the nets without wire. With every net on its global route, the change read -132.6 ps, since 139 of the patch's 2,988 nets have pins on both sides of a line-buffer share and detour around it, which the placement estimates do not see. Setup is now repaired once more on the global route, and the set marks hang one level higher in the tree. The change then read +10.0 ps on its global route and -57.4 ps on the flow's extraction after its route, which the flavour swap brought to -5.3 ps. Sign-off of coloane_scrb_eco then passed 26 groups and failed two. Setup missed by 5.3 ps on one path from ``set_marks[0][4]`` to ``pending_candidate[5]``, and slew was over its limit at 31 to 39 pins at each corner, the worst 364 ps at FF. Port skew, hold, the clocks group and every own check passed. **coloane_scrb_eco is not signed off.**

@@ -19,3 +19,4 @@ clean_3,commits 2d6f5d5 and d5aee97 (make signoff from a clean clone) resumed fr
 clean_4,commit 5cdef37 (make signoff from a clean clone) fast-forwarded to 6ee4d69 before the stages that read the changes,whole sign-off run; SIGNOFF PASS without a resume; insertion delay mended on the routed block; the late change stopped on a missing Python package; run again with make signoff-eco its route stopped on 302 unguided nets and then on DRT-1231 and was not finished,+10.9 (sign-off),0 (sign-off),+177.1 (sign-off),+2.8 at FF (sign-off),0,0 (sign-off router check and deck),81888,not run,53.94,59.9 (final),runs/clean_4.rst
 clean_5,commit cff17e5 (make signoff from a clean clone; nothing changed while it ran),whole sign-off run of coloane_scrb and its release run; SIGNOFF PASS 3 h 43 min after the start with every own check passing; the late change routed after one DRT-1231 restart and failed its sign-off on setup (-152.3 ps) slew and port skew,+10.3 (sign-off),0 (sign-off),not read,+2.7 at FF (sign-off),0,0 (sign-off router check and deck),81888,not run,53.94,59.9 (final),runs/clean_5.rst
 late_3,clean_5 databases (patched RTL of cff17e5) with the flow scripts committed with this record,change on the routed block up to its global route (first rerun) and up to its repair (two reruns stopped with GRT-0703); scratch timing of clean_5's changed database; not routed,-123.5 (global route of the change; first rerun),not run,not run,not run,not run,not run,81904,not run,53.94,not run,runs/late_3.rst
+late_4,clean_5 databases (patched RTL of cff17e5) with the flow scripts of commits b5f146a and bb3767b,change on the routed block with a full global route and early leaves for the set marks; routed after one DRT-1231 restart; sign-off of coloane_scrb_eco failed on setup and slew,-5.3 (sign-off),-5.3 (sign-off),not run,met (sign-off),not run (full global route),0 (router and sign-off deck),81904,not run,53.94,not run,runs/late_4.rst

@@ -48,12 +48,12 @@ Layout, power and timing figures of the signed-off block come from the final dat
 
 - The tree step before routing still counts only the data ports' registers as port registers. The change on the routed block counts the scan chains' ends too and mends them there.
 - Hold at FF is +2.7 ps in sign-off, less than the 4 to 6 ps that flat timing at a chip's level can take off a block's hold.
-- The change on the routed block and the late change had timed their edited and new nets without wire up to clean_2, since `read_spef` drops the estimates (`runs/global_1.rst`). Both now read one merged file. On the change's global route, slow drivers take the next drive strength and hold misses get delay buffers, in up to four rounds, by the project's own script, since `repair_design` and `repair_timing` stop there with RSZ-0074. The resizing changes only a driver's strength, never its threshold flavour or the netlist.
+- The change on the routed block and the late change had timed their edited and new nets without wire up to clean_2, since `read_spef` drops the estimates (`runs/global_1.rst`). Both now read one merged file. Since late_4 every net takes a new global route once the edits are made, and setup is repaired once more on that route. Slow drivers then take the next drive strength and hold misses get delay buffers, in up to four rounds on incremental global routes, by the project's own script, since `repair_design` and `repair_timing` stop there with RSZ-0074 on the merged parasitics. The resizing changes only a driver's strength, never its threshold flavour or the netlist.
 - The incremental route of the change spends its first two passes on the whole die.
 - In route_3, 60% of the first route's 31,147 pass-0 violations were end-of-line and spacing markers on M2 among densely placed cells in the middle third of the core, not at the memories' pin rows or straps. clean_3's, clean_4's and clean_5's first routes had 30,916 each and were not sorted. No placement or global-route setting was tried against them.
 - Sign-off counts the SRAMs' power from their Liberty views and the required figures, so power and drop are estimates. The SRAM views are typical only, so timing through them is an estimate too, at every corner of the hand-off views.
 - Three mutants survive on the frozen tree (2 of the 30, 1 of the 20 in control), each argued as equivalent in the specification's Verification section. On the patched tree the same three survive (28 of 30, 19 of 20).
-- The late change (runs clean_5 and late_3): sign-off of coloane_scrb_eco failed in clean_5 on setup at SS by 152.3 ps (90 endpoints, from `u_device_marks/set_marks` to `pending_candidate`), slew at 149 pins (scan-enable pins of the new registers at 570 ps) and port skew at `held[24]` (48.2 ps of 47.15). late_3 found the cause of the first two (`runs/late_3.rst`): the change's new cells sat in the database's top module under names two levels deep, `read_spef` did not find them, and every flow session after the change timed the new module's nets without wire. The cells now go into their modules, the new cells are legalized before the repair reads timing, the repair's uncertainty is 100 ps, and port registers are judged against the mean that the clock step leaves. On the first rerun the change's global route read -123.5 ps of setup. With the legalization and the 100 ps, `repair_timing` in the change stops with GRT-0703, so `make eco` does not finish at this commit. The change has not been routed or signed off with these fixes, and the post-route change of the signed-off block has not run with the new clock step. The route after the change stopped with DRT-1231 on one pin of lane 1's multiplier in clean_4 and clean_5 and needed a second attempt. The release run of coloane_scrb_eco was not made, and release 1.0 is not declared. The pipeline model of the patched tree (`make model` there) passes its marked-line runs and shows an older line abandoned when rounds span two lines, which the two built lanes never do.
+- The late change (runs clean_5, late_3 and late_4): on clean_5's database the change now routes to no violation and its sign-off passes 26 groups and fails two (`runs/late_4.rst`). Setup at SS misses by 5.3 ps on one path from `u_device_marks/set_marks[0][4]` to `pending_candidate[5]`, and slew is over its limit at 31 to 39 pins at each corner, the worst 364 ps at FF, at inputs of the new module's cells. Port skew, hold, the clocks group and every own check pass. The patch's nets that cross a line-buffer share detour around it, which the placement estimates do not see, and the change's paths read about 67 ps worse on the extraction than on its global route, where the repair allows 20 ps. Every route after a change stops once with DRT-1231 on one pin of lane 1's multiplier and needs a second attempt. The post-route change of the signed-off block has not run through its route with the committed rounds. The release run of coloane_scrb_eco was not made, and release 1.0 is not declared. The pipeline model of the patched tree (`make model` there) passes its marked-line runs and shows an older line abandoned when rounds span two lines, which the two built lanes never do.
 - The hand-off views are written by `make flow-handoff` and `make eco-handoff`, but they were not read back into a second tool. The three SPEF files of a view hold the same extraction, since the kit has one set of extraction rules.
 
 ## Using the repository
