@@ -10,7 +10,7 @@ Up to late_3 the change started an incremental global route, made its edits and 
 
    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
 
-A scratch session on a database written just before that point counted the nets with pins but no guide. All 3,753 of them were among the 5,417 nets marked, and after the incremental route ended all 3,753 still had none. An incremental route in a session that has not routed saves no guide, so up to clean_5 the timing on the change's global route had rested on the guides that the database already held, and on none for new nets. clean_4's route met 302 such nets and gave them guides by a full global route, which takes 18 to 20 seconds on this block.
+A scratch session on a database written just before that point counted the nets with pins but no guide. All 3,753 of them were among the 5,417 nets marked, and after the incremental route ended all 3,753 still had none. An incremental route started after the edits, in a session that has not routed, saves no guide. How many guides the route up to clean_5, started before the edits, saved was not counted. clean_4's route met 302 new nets without one and gave them guides by a full global route, which takes 18 to 20 seconds on this block.
 
 The change now removes the wires of the nets to route again and routes the whole block globally in one go. The detailed router routes only nets without wire, so every other net keeps its wires whatever its new guide says. Each later round that edits the block runs an incremental global route of its own, which after the full route keeps the guides of every net that the round does not touch. A full global route in every round, tried first, moved the detours of nets that the round had not touched, and the worst slack went from -28.8 ps to -73.7 ps in one round.
 
