@@ -348,7 +348,7 @@ index 6866003..821e7e9 100644
 +  localparam logic [3:0] MacDevice = 4'd8;
    localparam logic [3:0] ParityDevice = 4'd9;
  
-   // s_wb_valid rises four cycles after the line buffer read, and a line that would be offered later than 226 cycles after its last beat is abandoned
+   // s_wb_valid rises at the third edge after the cycle in which a write-back is taken. With these two
 @@ -95,13 +101,15 @@ module trial_unit #(
    logic        context_write;
    logic        context_read;

@@ -508,15 +508,22 @@ module domain_event_unit (
 
   // An event raised while the queue is full, or while the previous event of its source still waits, is
   // dropped and counted. For the outcome and miss sources the newer fields have replaced the older ones
-  // by then, so the older event is the one lost.
+  // by then, so the older event is the one lost. That holds too when such an event is raised in the
+  // cycle in which the waiting one is granted: the push already carries the new fields, so the older
+  // event is counted and the new one is not held again.
+  localparam logic [Sources-1:0] FieldsOutside = Sources'(1) << SourceOutcome | Sources'(1) << SourceMiss;
+
+  logic [Sources-1:0] replaced;
+
   assign waiting = held & ~granted;
-  assign dropped = raise & (waiting | {Sources{queue_full}});
+  assign replaced = raise & granted & FieldsOutside;
+  assign dropped = raise & (waiting | replaced | {Sources{queue_full}});
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       held <= '0;
     end else begin
-      held <= waiting | (raise & {Sources{!queue_full}});
+      held <= waiting | (raise & ~replaced & {Sources{!queue_full}});
     end
   end
 

@@ -316,12 +316,14 @@ module patrol_sequencer #(
   logic          update_write;
   logic          working_drop;
   logic          decide;
+  logic          row_save;
+  logic          row_save_pending;
 
   assign update_write = update_state == UpdateWrite;
   assign working_drop = update_write && working_loaded && region_update_index == working_index;
   assign read_start = read_state == ReadIdle && region_read_valid && switch_state == SwitchIdle && update_state == UpdateIdle;
   assign read_from_table = read_start && !(working_loaded && region_read_index == working_index);
-  assign scan_granted = switch_state != SwitchWrite && switch_state != SwitchRead && !update_write && !read_from_table;
+  assign scan_granted = switch_state != SwitchWrite && switch_state != SwitchRead && !update_write && !read_from_table && !row_save;
 
   always_comb begin
     table_write = 1'b0;
@@ -340,6 +342,9 @@ module patrol_sequencer #(
       table_address = region_update_index;
     end else if (read_from_table) begin
       table_address = region_read_index;
+    end else if (row_save) begin
+      table_write = 1'b1;
+      table_address = working_index;
     end
   end
 
@@ -647,6 +652,22 @@ module patrol_sequencer #(
   end
 
   assign miss_revisit = pass_revisit;
+
+  // working row saved after a pass
+  // The worst revisit time changes only at a pass end. The working row goes back to the table once
+  // after each pass update, in a cycle that no switch, region packet or region read needs, since
+  // a reset clears working_loaded and the table must then hold the region's worst revisit time.
+  assign row_save = row_save_pending && working_loaded && switch_state == SwitchIdle && !update_write && !read_from_table;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      row_save_pending <= 1'b0;
+    end else if (pass_update) begin
+      row_save_pending <= 1'b1;
+    end else if (row_save || switch_state == SwitchWrite || working_drop) begin
+      row_save_pending <= 1'b0;
+    end
+  end
 
   // line already in flight
   logic [7:0] cursor_match;

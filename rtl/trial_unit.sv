@@ -52,7 +52,8 @@ module trial_unit #(
 
   localparam logic [3:0] ParityDevice = 4'd9;
 
-  // s_wb_valid rises four cycles after the line buffer read, and a line that would be offered later than 226 cycles after its last beat is abandoned
+  // s_wb_valid rises at the third edge after the cycle in which a write-back is taken. With these two
+  // values a line whose write-back cannot be offered within 225 cycles of its last beat is abandoned.
   localparam logic [8:0] OfferDelay = 9'd4;
   localparam logic [8:0] OfferLimit = 9'd226;
 
@@ -638,7 +639,7 @@ module trial_unit #(
   assign wb_drop = wb_consider && wb_late;
   assign wb_take = wb_consider && !wb_late && !urgent_valid && !poison_waiting && !load_wants_port;
 
-  // A scan abandons an open line once its write-back can no longer be offered by 226 cycles after its last beat.
+  // A scan abandons an open line once its write-back can no longer be offered within 225 cycles of its last beat.
   logic [2:0] scan_index;
   logic       scan_abandon;
 
