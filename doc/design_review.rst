@@ -35,7 +35,7 @@ The plan was reviewed before design work against the requirements alone. Each fi
    * - R5
      - A write-back started 247 cycles after the last beat, with s_wb_ready low for 10 cycles, ends after the 256-cycle lock timeout and can overwrite a host write.
      - serious
-     - The deadline is on the release. s_wb_ready stays high once a line's first beat is taken, n_rel_ready is low for at most 8 cycles, and a write-back not offered by cycle 226 is abandoned (see S1 for the limit).
+     - The deadline is on the release. s_wb_ready stays high once a line's first beat is taken, n_rel_ready is low for at most 8 cycles, and a line whose write-back cannot be offered within 225 cycles is abandoned (see S1 for the limit).
      - Bench runs ``backpressure`` and ``abandon``. Murphi pipeline model.
    * - R6
      - With 4 to 5 reads always outstanding a region packet that waits for none waits for ever, and one applied at once lets lines in flight update a reused region row.
@@ -70,7 +70,7 @@ The plan was reviewed before design work against the requirements alone. Each fi
    * - S1
      - A failing line offers write-back beat 0 while s_wb_ready stays low with no limit. At cycle 242 the block abandons the line and withdraws the beat, which valid/ready forbids. If ready rises in that cycle, the data path takes beat 0 of line A and then beats of line B as one line, and later write-backs stay misaligned.
      - serious
-     - An offered write-back is never withdrawn. s_wb_ready may be low for at most W = 8 cycles while a first beat is offered, which the admission bound counts. The abandon decision is taken before the offer, at cycle 226, leaving room for W, the four beats and two stalled releases.
+     - An offered write-back is never withdrawn. s_wb_ready may be low for at most W = 8 cycles while a first beat is offered, which the admission bound counts. The abandon decision is taken before the offer, for a write-back that cannot be offered within 225 cycles, leaving room for W, the four beats, one edge for the release to reach the port and two stalled releases.
      - Bench runs ``backpressure`` and ``abandon`` assert that s_wb_valid never falls and data never changes without a transfer. Murphi pipeline model property.
    * - S2
      - The key maps and the region table are placed R90. In a FinFET process fins and gates run one way across the die, so a memory turned by 90 degrees cannot be built, although DRC and LVS on the abstracts pass.
@@ -88,7 +88,7 @@ The plan was reviewed before design work against the requirements alone. Each fi
      - Correction records are indexed by address bits [7:0] and hold address, key ID, device and a count. A correction that matches the record's address and device is reported as a repeat. A configuration packet reads a record.
      - Bench run ``repeat``.
    * - E1
-     - With only the marked candidate issued first, a rank-0 line with device 6 bad behind five lines in the lanes tries marked device 2 alone, misses at 199 cycles while the other lane idles, and the other seven candidates finish at 233. The offer at about 235 is past the abandon age of 226, so a line that the unmarked design corrects is abandoned.
+     - With only the marked candidate issued first, a rank-0 line with device 6 bad behind five lines in the lanes tries marked device 2 alone, misses at 199 cycles while the other lane idles, and the other seven candidates finish at 233. The offer at about 235 is past the abandon age of 225, so a line that the unmarked design corrects is abandoned.
      - serious
      - The marked candidates go first and the line's other candidates follow right behind in natural order. A marked match cancels the queued candidates and discards results in flight, and a miss keeps the unmarked schedule, so the F_max bound holds.
      - Bench run ``dead``, part ``failing``, of the late change, with F_max lines in flight while device 3 of rank 2 is marked and lines fail in other devices, each release checked within 256 cycles of its last beat. The pipeline model's marked-line runs on the patched tree (``make model``) check the same at the model's sizes, with a cancel that must not delay a later line.

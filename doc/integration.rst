@@ -31,7 +31,7 @@ The block uses M1 to M7 for signals, clocks and its own power grid. M8 and M9 be
 Power
 -----
 
-The block's supply pins are its M7 straps, VDD and VSS, 0.544 um wide, in pairs every 10.8 um along the core. The chip must feed them from its M8 grid, which the block assumes to cross it as horizontal straps, VDD and VSS alternating every 10.8 um, with VDD centred at y = 10.8 + 21.6 k um and VSS at y = 21.6 + 21.6 k um in the block's coordinates, for every k inside the die. At each crossing of an M8 strap with an M7 strap of the same net the chip places a via stack from M8 to M7. These crossings are the feed points from which the block's static drop is computed (``signoff/coloane_scrb.feed.toml``, written by ``make feed-points``). A coarser M8 grid, or fewer vias, raises the block's drop above the figure in the README.
+The block's supply pins are its M7 straps, VDD and VSS, 0.544 um wide, in pairs every 2.7 um along the core. The chip must feed them from its M8 grid, which the block assumes to cross it as horizontal straps, VDD and VSS alternating every 10.8 um, with VDD centred at y = 10.8 + 21.6 k um and VSS at y = 21.6 + 21.6 k um in the block's coordinates, for every k inside the die. At each crossing of an M8 strap with an M7 strap of the same net the chip places a via stack from M8 to M7. These crossings are the feed points from which the block's static drop is computed (``signoff/coloane_scrb.feed.toml``, written by ``make feed-points``). There are 1,064 of them, 608 on VDD and 456 on VSS. A coarser M8 grid, or fewer vias, raises the block's drop above the figure in the README.
 
 The specification allows at most 2% of static drop on each rail, counted from the feed points. The drop from the chip's bumps to the feed points is the chip's and comes on top. The SRAM powers used for the drop are those of the specification, 1.2 mW for each 64x64 register file, 2.4 mW for each key map and 1.5 mW for the other memories.
 

@@ -151,7 +151,7 @@ The MAC is computed in GF(2^64), in which bit i of a 64-bit word is the coeffici
 
    hash = c0 H^8 + c1 H^7 + ... + c7 H
 
-which is Horner's rule from c0. The pad is the low 64 bits (output bytes 8 to 15) of AES-128, under the domain's MAC key K, of the 128-bit block {key ID[7:0], 86 zero bits, address[33:0]}. Byte 0 of a 128-bit AES block, key or result is its bits [127:120]. A line is consistent when m = hash ^ pad.
+which is Horner's rule from c0. Every hash key is accepted and the rules apply as written. Keys of low multiplicative order, 0 and 1 among them, detect few errors (with H = 0 every hash is 0), so choosing H is the firmware's concern. The pad is the low 64 bits (output bytes 8 to 15) of AES-128, under the domain's MAC key K, of the 128-bit block {key ID[7:0], 86 zero bits, address[33:0]}. Byte 0 of a 128-bit AES block, key or result is its bits [127:120]. A line is consistent when m = hash ^ pad.
 
 Normal operation
 ----------------
@@ -205,7 +205,7 @@ The data path returns the four beats of a line, each with the line's tag on ``s_
 
 ``s_rd_ready`` is low between lines while both of the block's line assembly buffers are taken. A line's latency counts from the transfer of its first beat.
 
-A return whose tag is not awaiting data (no line in flight has that tag, or its data has already arrived) is accepted in full, dropped, and reported by a stray-return event. A first beat that transfers earlier than 16 cycles after its request is reported by an early-return event; the line is still checked correctly, since its verdict waits for the pad.
+A return whose tag is not awaiting data (no line in flight has that tag, or its data has already arrived) is accepted in full, dropped, and reported by a stray-return event. A beat that transfers on the edge at which the request of its tag transfers is a stray return. A first beat that transfers earlier than 16 cycles after its request is reported by an early-return event; the line is still checked correctly, since its verdict waits for the pad.
 
 Checking and outcomes
 ---------------------
@@ -266,17 +266,17 @@ The scheduler's lock timeout is 256 cycles from the transfer of a line's last re
 
 * The release of a clean line is offered within 32 cycles of the transfer of its first read beat, not counting the cycles in between at which ``n_rel_valid`` is high and ``n_rel_ready`` is low.
 * Every other release transfers within 256 cycles of the transfer of the line's last read beat.
-* A failing line whose write-back has not been offered 226 cycles after its last read beat is abandoned. A failing line whose trials have not finished by then is also abandoned, not poisoned. That leaves 8 cycles of ``s_wb_ready`` stall, 4 beats, and two releases each stalled for 8 cycles before the lock timeout.
+* A failing line whose write-back cannot be offered within 225 cycles of its last read beat is abandoned. A failing line whose trials have not finished by then is also abandoned, not poisoned. The lock timeout then leaves room for W, the four beats, one edge for the release to reach the port, and two releases each stalled R cycles, since 225 + 8 + 4 + 1 + 2 x 9 = 256. The abandon rule acts only when a partner breaks W or R.
 
 Credits
 -------
 
-A credit grant adds ``n_crd_count`` credits to the block's count, which holds at most 255. ``n_crd_ready`` is low while the count is above 240. Each read request takes one credit. The block returns no credits, since the scheduler sees each line end by its lock release. Reset clears the count, so the scheduler must grant credits afresh after a reset.
+A credit grant adds ``n_crd_count`` credits to the block's count, which holds at most 255. ``n_crd_ready`` is high when the count, together with a grant being added and the credit of a request that is offered and not yet taken, is 240 or less, except in the cycle after each grant, when it is low. Each read request takes one credit. The block returns no credits, since the scheduler sees each line end by its lock release. Reset clears the count, so the scheduler must grant credits afresh after a reset.
 
 Configuration packets
 ---------------------
 
-A configuration word carries an operation code in bits [31:28] and a payload in bits [27:0]. Words are carried out in order. A word that has to wait, for the reasons given in the table, holds ``n_cfg_ready`` low, and with it every later word.
+A configuration word carries an operation code in bits [31:28] and a payload in bits [27:0]. Words are carried out in order. Every word is taken, and ``n_cfg_ready`` then stays low until the word has been carried out. The waits in the table and their bounds count from its transfer. A word that has to wait, for the reasons given in the table, holds back every later word. Payload bits that the table does not name are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +314,7 @@ A configuration word carries an operation code in bits [31:28] and a payload in 
      - [7:0] key ID k. Waits as key load, then clears key valid[k].
    * - 0x9
      - control
-     - [0] patrol enable, [5:1] tick shift s (a tick is 2^s cycles).
+     - [0] patrol enable, [5:1] tick shift s (a tick is 2^s cycles). A new tick shift applies within 4 cycles of the control word's transfer.
    * - 0xA
      - read record
      - [7:0] record index. Returns a record event. Waits for room in the event queue.
@@ -333,9 +333,9 @@ After reset the patrol is disabled, the tick shift is 0, and no region and no ke
 Regions
 -------
 
-The block walks up to 64 regions. A region is eligible when it is valid, its key is valid, and no key load or key remove for its key ID is waiting. Among the eligible regions the block reads from the one with the earliest due time. The choice is made again at least every 128 cycles and at the end of each pass. Ties go to the lower region index.
+The block walks up to 64 regions. A region is eligible when it is valid, its key is valid, and no key load or key remove for its key ID is waiting. A region whose next line is in flight stays eligible. While it is the chosen region, no read is issued. Among the eligible regions the block reads from the one with the earliest due time. The choice is made again at least every 128 cycles and at the end of each pass. Only cycles in which a read can be issued count: the patrol is enabled, a credit is held and no region word waits. A choice takes effect within 80 cycles, and reads go on from the working region meanwhile. The bound is one sweep of the 64 rows of the region table, which gives its result 68 cycles after it starts, 2 cycles for the decision and 6 for the switch, with 4 to spare for cycles in which other work holds the table's port. Ties go to the lower region index.
 
-A free-running 32-bit tick counter counts time for the regions, and all comparisons of times are modulo 2^32. A region keeps the start of its current pass, the start of its previous pass, its due time and its worst revisit time. Region add sets both starts to the present time, the due time to the present time plus the period, and the worst revisit time to zero. A pass ends when the last line of the region is requested. Then:
+A free-running 32-bit tick counter counts time for the regions, and all comparisons of times are modulo 2^32. A region keeps the start of its current pass, the start of its previous pass, its due time and its worst revisit time. Region add sets both starts to the present time, the due time to the present time plus the period, and the worst revisit time to zero. A pass ends when the last line of the region is requested. Its present time is the tick count when the request of the region's last line is first offered. Then:
 
 * its revisit time is the present time less the start of the previous pass, which bounds the time between the two visits of any line of the region in the last two passes;
 * the worst revisit time becomes the larger of itself and this revisit time;
@@ -347,19 +347,19 @@ After the first pass the due time is unchanged, since both passes count from the
 Keys and poison
 ---------------
 
-The block holds, for each of the 256 key IDs, a key valid bit, a poison bit and a report pending bit, all cleared by reset. When a line of key ID k is poisoned and poison[k] was clear, poison[k] and report pending[k] are set. The poison report for k is placed in the event queue as soon as there is room, before any other event, and report pending[k] is cleared then. When several reports are pending, the lowest key ID goes first. A poison report is never dropped. Further poisoned lines of k give line poisoned events only.
+The block holds, for each of the 256 key IDs, a key valid bit, a poison bit and a report pending bit, all cleared by reset. When a line of key ID k is poisoned and poison[k] was clear, poison[k] and report pending[k] are set. The poison report for k is placed in the event queue as soon as there is room, before any other event, and report pending[k] is cleared then. When several reports are pending, the lowest key ID goes first. A poison report is never dropped. Every poisoned line gives a line poisoned event. The first one while poison[k] is clear also sets report pending[k].
 
 A key load or key remove for k never overlaps a line of k in flight, so a line is hashed and its pad computed under one key.
 
 Correction records
 ------------------
 
-The block keeps 256 correction records, indexed by line address bits [7:0]. Each holds a valid bit, the line address, the key ID, the corrected device and an 8-bit count. On each correction, parity repairs included, the record at the line's index is looked up. When it is valid and holds the same address and device, the correction is a repeat, and its count is increased, saturating at 255. Otherwise the record is overwritten with count 1. The correction event carries the repeat flag, so the RAS agent can tell a device that fails again at the same line from a soft error. Reset clears the valid bits of all records. A record that is not valid is returned by a read record packet with every field zero.
+The block keeps 256 correction records, indexed by line address bits [7:0]. Each holds a valid bit, the line address, the key ID, the corrected device and an 8-bit count. On each correction, parity repairs included, the record at the line's index is looked up. When it is valid and holds the same address and device, the correction is a repeat, and its count is increased, saturating at 255. A repeat also writes the key ID of the new correction. Otherwise the record is overwritten with count 1. The correction event carries the repeat flag, so the RAS agent can tell a device that fails again at the same line from a soft error. Reset clears the valid bits of all records. A record that is not valid is returned by a read record packet with every field zero.
 
 Events
 ------
 
-Events go to the RAS agent through an event queue of eight entries. Bits [63:60] of ``w_evt_data`` hold the event code. Poison reports and responses to configuration reads are never dropped. Every other event that is raised while the queue is full is dropped and counted, and an events lost event with the count is sent once there is room again.
+Events go to the RAS agent through an event queue of eight entries, the event offered on ``w_evt_data`` among them. Bits [63:60] of ``w_evt_data`` hold the event code. Each event crosses the port in one transfer. Poison reports and responses to configuration reads are never dropped. Every other event is either sent once or dropped and counted, and an events lost event with the count is sent once there is room again. An event is dropped while the queue is full, or while an earlier event of its own source still waits to enter it. Corrections, line poisoned and line abandoned events form one source, and deadline misses, stray returns, early returns and configuration errors one each. In the second case an event of the first two sources takes the place of the waiting one, which is then the event dropped, and an event of the other sources is dropped itself.
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +443,7 @@ Where requests meet
 Reset
 -----
 
-``rst_n`` is the channel reset, shared with the scheduler and the data path. It is registered twice inside the block before it takes effect. It must be held low for at least 8 cycles. Counting the rising edge at which ``rst_n`` is first sampled low as edge 1, every valid and ready output is low from edge 3. Counting the edge at which it is first sampled high again as edge 1, they stay low through edge 4. No port therefore accepts a transfer while the logic behind it is in reset, and a partner that offers a transfer in the first cycle after reset sees it taken no earlier than the cycle after edge 4. Reset clears the credit count, the in-flight table, the tag rotation, the valid bits of regions, keys and records, the poison and report pending bits, the event queue and the control register. Lines in flight at the reset are forgotten. The scheduler's own reset drops their locks.
+``rst_n`` is the channel reset, shared with the scheduler and the data path. It is registered twice inside the block before it takes effect. It must be held low for at least 8 cycles. Counting the rising edge at which ``rst_n`` is first sampled low as edge 1, every valid and ready output is low from edge 3. Counting the edge at which it is first sampled high again as edge 1, they stay low through edge 4. No port therefore accepts a transfer while the logic behind it is in reset, and a partner that offers a transfer in the first cycle after reset sees it taken no earlier than the cycle after edge 4. Reset clears the credit count, the in-flight table, the tag rotation, the valid bits of regions, keys and records, the poison and report pending bits, the event queue, the events lost count and the control register. Lines in flight at the reset are forgotten. The scheduler's own reset drops their locks.
 
 Scan
 ----

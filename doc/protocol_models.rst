@@ -168,13 +168,13 @@ The pipeline model has three in-flight entries. The data path starts the return 
      - 256
      - 20, or 27 in the admission run
    * - Abandon age
-     - 226
+     - 225
      - 10, or 17 in the admission run
    * - Clean release limit
      - 32
      - 8
 
-Three candidates on two lanes keep the split of one line's candidates across lanes that eight candidates on three lanes have. The abandon age follows from the lock timeout in the same way in both, as timeout − W − beats − 2 (R + 1), so 256 − 8 − 4 − 18 = 226 and 20 − 2 − 2 − 6 = 10. The clean limit is the check unit's own worst case plus a margin, 28 + 4 in the specification and 7 + 1 in the model.
+Three candidates on two lanes keep the split of one line's candidates across lanes that eight candidates on three lanes have. The abandon age follows from the lock timeout in the same way in both, as timeout − W − beats − 2 (R + 1) less the edges a corrected release takes to reach the port after its last beat. The model takes none, so 20 − 2 − 2 − 6 = 10. The block takes one, so 256 − 8 − 4 − 1 − 18 = 225. The clean limit is the check unit's own worst case plus a margin, 28 + 4 in the specification and 7 + 1 in the model.
 
 The admission run takes its lock timeout from the admission bound of *Coloane-SCRB specification*, Admission, with the model's own latencies. The verdict of a failing line takes 5 cycles (1 to complete the words, 2 waiting for the previous hash, 2 for the hash), a line occupies the lanes for T = ceil(3 × 2 / 2) + 1 = 4 cycles, and its own trial, decision, write-back offer, beats and release take 10. That gives 5 + (3 − 1) × 4 + 10 + R + W = 27. The default run shortens the timeout to 20, at which three lines are more than the bound admits, so lines are abandoned and the abandon rule carries the deadline.
 
@@ -209,11 +209,11 @@ The interface leaves some points open that the models had to fix. The RTL is exp
 * A line is in flight from the cycle at which its read request is offered on ``n_req`` until its release transfers. The waits of key load, key remove, region add and region remove count an offered request. The pad engine starts when the request is issued, so a key load between the offer and the transfer would give the pad of the old key.
 * A line awaits data from the transfer of its request until its first beat. A stray beat carrying the tag of a request that is still offered is dropped.
 * The scheduler keeps a tag's record after the lock timeout until the release arrives. That release is expected, and the write-back held for the tag is discarded.
-* A region whose next line is in flight is not eligible until that line is released. This rule is not in the interface (see Findings).
-* Failing releases go before clean releases, and among failing releases the one with the earliest last read beat goes first. Clean releases go in order of arrival.
-* A failing line is abandoned at the edge 226 cycles after its last read beat when its write-back has not been offered by that edge. Once offered, the write-back is finished and the line is released as corrected, however long ``s_wb_ready`` stays low within W.
+* A region whose next line is in flight stays eligible. While it is the chosen region, no read is issued until that line is released. The interface states this rule (Regions).
+* The interface leaves the order of releases at the ports free, provided each release meets its own deadline. The block's own choice, which the models follow, is that failing releases go before clean releases from the edge at which a failing release reaches the port, and among failing releases the one with the earliest last read beat goes first. Clean releases go in order of arrival.
+* A failing line is abandoned when its write-back cannot be offered within the abandon age of its last read beat, 225 cycles in the block. Once offered, the write-back is finished and the line is released as corrected, however long ``s_wb_ready`` stays low within W.
 * Abandoning a line takes its candidates off the candidate queue and marks its candidates in the lanes so that their results are dropped. The in-flight entry can be reused before those lanes finish.
-* The release register is loaded again at the edge at which its line transfers, and the write-back register at the edge of the previous line's fourth beat. A corrected release enters the release queue at the edge of the fourth beat and can be offered at the next edge.
+* The release register is loaded again at the edge at which its line transfers, and the write-back register at the edge of the previous line's fourth beat. In the model a corrected release enters the release queue at the edge of the fourth beat and can be offered at the next edge. In the block it is offered at the second edge after the fourth beat at the earliest (beats at edges 224 to 227, release valid from edge 229), and a clean release can be loaded at the edge in between.
 
 Findings
 --------
@@ -222,7 +222,7 @@ Findings
 
 **Release order.** With failing releases taken in order of arrival, a corrected line misses the lock timeout when a poisoned-at-once release queues one cycle ahead of it while a clean release is stalled on the port. The line then waits for the rest of the clean release, the whole poisoned release and its own. Taking the failing release with the earliest last read beat first passes. The interface's statement that the order is free holds at the ports, but the block meets every deadline only with this order.
 
-**The abandon age has no margin.** At the abandon age derived as in the interface, the model reaches a corrected release that transfers exactly at the lock timeout, and one cycle later it misses. A corrected release must therefore be offerable at the edge after its fourth beat, and the release register must load at the edge of the previous transfer. By the same count, each cycle added to either path takes one cycle off the abandon age.
+**The abandon age has no margin.** At the abandon age derived as in the interface, the model reaches a corrected release that transfers exactly at the lock timeout, and one cycle later it misses. A corrected release must therefore be offerable at the edge after its fourth beat, and the release register must load at the edge of the previous transfer. By the same count, each cycle added to either path takes one cycle off the abandon age. The block's release path has one such edge, so its abandon age is 225.
 
 **Abandon on the offer, not on the first beat.** Deciding abandonment on the first write-back beat, as a reading of "no write-back starts after 242 cycles" would have it, withdraws a write-back that is offered and held by ``s_wb_ready`` at the abandon age. The decision must rest on the offer, as the interface states.
 
@@ -238,9 +238,9 @@ Each counterexample is written here at full size as a scenario for the testbench
 3. **Region packet under an offered request.** As scenario 2 with a region add for another index and then a region remove. ``n_cfg_ready`` stays low and no further request is offered until the line in flight is released.
 4. **Late release.** Break the rule on ``n_rel_ready`` once, holding it low past the lock timeout of a corrected line, and let the host model write the line after the timeout. The scheduler model must discard the write-back and keep the host data. The block sends exactly one release, with status corrected, and no second write-back.
 5. **Credit ceiling.** With the patrol disabled, grant 15 credits 17 times. The 17th grant is taken, since the count of 240 is not above 240, and brings the count to 255. ``n_crd_ready`` is then low, and a further grant waits until 15 reads have been issued.
-6. **Release order.** A corrected line X has its write-back offered at 226, ``s_wb_ready`` is low for 8 cycles and the beats transfer at 235 to 238. A clean line's release is offered at 236 and ``n_rel_ready`` is held low until 245. A line P that is poisoned at once (a MAC mismatch with S = 0, for example one data share and the parity share flipped in the same bits) has its verdict at 237. X's release must be offered at 245 and, with ``n_rel_ready`` held low for 8 more cycles, transfers at 254. P's release follows by 263, which is within P's own timeout because P's last read beat was at 212 or later. In order of arrival P would go first and X would transfer at 263. The case arises only when write-backs come near the abandon age, so it belongs with the run that forces abandonment, with every line failing, a mix of poisoned-at-once and single-device lines, and both ready inputs held low for their longest stalls.
-7. **Release exactly at the timeout.** X's write-back is offered at 226, ``s_wb_ready`` is low for 8 cycles and the beats transfer at 235 to 238. A clean release is offered at 238 and transfers at 247 after 8 low cycles. X's release is offered at 247 and transfers at 256 after 8 low cycles, which is within the limit. An abandon age of 227 would give 257.
-8. **Write-back held across the abandon age.** A corrected line's write-back is offered at 225 or 226, and ``s_wb_ready`` is held low for 8 cycles. ``s_wb_valid`` stays high with the same tag and data throughout, the four beats follow, and the line is released as corrected, not abandoned.
+6. **Release order.** A corrected line X has its write-back offered at 225, ``s_wb_ready`` is low for 8 cycles and the beats transfer at 234 to 237. A clean line's release is offered at 235 and ``n_rel_ready`` is held low until 244. A line P that is poisoned at once (a MAC mismatch with S = 0, for example one data share and the parity share flipped in the same bits) has its verdict at 236. X's release must be offered at 244 and, with ``n_rel_ready`` held low for 8 more cycles, transfers at 253. P's release follows by 262, which is within P's own timeout because P's last read beat was at 211 or later. In order of arrival P would go first and X would transfer at 262. The case arises only when write-backs come near the abandon age, so it belongs with the run that forces abandonment, with every line failing, a mix of poisoned-at-once and single-device lines, and both ready inputs held low for their longest stalls.
+7. **Release exactly at the timeout.** X's write-back is offered at 225, ``s_wb_ready`` is low for 8 cycles and the beats transfer at 234 to 237. A clean release is loaded at 238, the edge between the fourth beat and the earliest offer of X's release, and transfers at 247 after 8 low cycles. X's release is offered at 247 and transfers at 256 after 8 low cycles, which is within the limit. An abandon age of 226 would give 257.
+8. **Write-back held across the abandon age.** A corrected line's write-back is offered at 224 or 225, and ``s_wb_ready`` is held low for 8 cycles. ``s_wb_valid`` stays high with the same tag and data throughout, the four beats follow, and the line is released as corrected, not abandoned.
 
 Scenarios in the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -274,12 +274,10 @@ Every scenario above is reached by a run of the testbench, which counts the case
      - The mixed case holds eight write-backs against the W rule with both ready inputs at their longest stalls, so that the next corrected line offers its write-back at the abandon age or next to it. The run counts corrected releases, of write-backs offered at 218 or later, that go out while a poisoned-at-once line whose data came in before their fourth write-back beat is still unreleased. The run fails if the count is zero. The check unit's verdicts are at least 10 cycles apart, so a clean release and the poisoned verdict one cycle apart, as in the scenario, do not occur in the block.
    * - 7
      - abandon
-     - A clean line kept back during each hold returns five cycles after it ends, so that its release is offered just before the corrected release and holds the port for 8 cycles. The run counts corrected releases whose write-back was offered at 226 and that transfer at 256, and fails if the count is zero.
+     - A clean line kept back during each hold returns five cycles after it ends, so that its release is offered just before the corrected release and holds the port for 8 cycles. The run counts corrected releases whose write-back was offered at the abandon age and that transfer at 256, and fails if the count is zero.
    * - 8
      - abandon
-     - The same holds offer write-backs at 218 to 226 with s_wb_ready low for 8 cycles. s_wb_valid stays high with the same tag and data, and the lines are released as corrected.
-
-The holds of scenarios 6 to 8 showed the abandon decision one cycle late on the first version of the check unit, which offered some write-backs at 227 and released one of them at 257, as the abandon age of 227 in the findings predicts. The correction is described in *Coloane-SCRB specification*, Verification.
+     - The same holds offer write-backs from 8 cycles before the abandon age up to it, with s_wb_ready low for 8 cycles. s_wb_valid stays high with the same tag and data, and the lines are released as corrected.
 
 What the models do not show
 ---------------------------

@@ -95,7 +95,7 @@ Latency budgets
 
 A clean verdict, counted from the transfer of the first read beat, takes 4 cycles of beats, 1 to complete the words, at most 10 waiting for the previous line's hash, 10 for the hash, and 3 for the pad XOR, compare and release, so 28 of the 32 allowed. s_rd_ready falls only between lines, when both assembly buffers are taken, so a line's count starts only when the block can take it. The data path returns no data earlier than 16 cycles after the request, and the pad takes about 13 cycles, so the pad is always ready. An early return is reported, and the verdict waits for the pad.
 
-A failing line, counted from its last read beat, takes 25 cycles to its verdict, waits for at most F_max - 1 lines ahead at T cycles each, and takes 40 for its own trial, rebuild, write-back and release. With the stalls R and W this is 242 of 256 cycles at three lanes. A write-back that has not been offered 226 cycles after the last beat is abandoned rather than started, since 226 + W + 4 beats + two releases each stalled R cycles, 226 + 8 + 4 + 2 x 9 = 256, is the latest that still meets the lock timeout. An offered write-back is never withdrawn.
+A failing line, counted from its last read beat, takes 25 cycles to its verdict, waits for at most F_max - 1 lines ahead at T cycles each, and takes 40 for its own trial, rebuild, write-back and release. With the stalls R and W this is 242 of 256 cycles at three lanes. A line whose write-back cannot be offered within 225 cycles of the last beat is abandoned rather than started, since 225 + W + 4 beats + one edge for the release to reach the port + two releases each stalled R cycles, 225 + 8 + 4 + 1 + 2 x 9 = 256, is the latest that still meets the lock timeout. An offered write-back is never withdrawn.
 
 Memories
 --------
@@ -222,7 +222,7 @@ Verification
 
 The reference model in Python (AES checked against the FIPS-197 example vector, the hash and its split, line construction, verdicts, candidate trials, admission and the sequencer at transaction level) generates the testbench's cases. The self-checking testbench, written from the interface document by another author than the RTL, has models of the scheduler (credits, latency, lock timeout), the data path (a line store with injected faults) and the RAS agent. The design review table lists the run that covers each finding. Two Murphi models, one of the messages between scheduler and scrubber and one of the in-flight table and trial pipeline, run under ``make model``.
 
-The twelve runs pass on the RTL and on the RTL as Yosys reads it, and simulate for about 6 seconds in all. The mixed case of the abandon run ends each held write-back when the oldest corrected line behind it has waited 215 to 219 cycles, so that the line's write-back comes up for its offer at the abandon age or next to it. On the first version of the check unit this run failed. Several write-backs were offered 227 cycles after their line's last read beat, where the line must be abandoned, and the corrected release of one of them transferred 257 cycles after its last beat, one cycle past the lock timeout. This is the abandon age of 227 that the pipeline model shows to miss the timeout (*Coloane-SCRB protocol models*, Findings). The line's age, handed from the check unit to the trial unit, counted one cycle short, because the check unit stamps a line one cycle after its last beat is accepted. The check unit now adds that cycle, and the longest time from a failing line's last beat to its release is 256 cycles over all runs.
+The twelve runs pass on the RTL and on the RTL as Yosys reads it, and simulate for about 6 seconds in all. The mixed case of the abandon run ends each held write-back when the oldest corrected line behind it has waited 215 to 219 cycles, so that the line's write-back comes up for its offer at the abandon age or next to it. The check unit stamps a line one cycle after its last beat is accepted and adds that cycle to the age it hands to the trial unit. The longest time from a failing line's last beat to its release is 256 cycles over all runs.
 
 Of the mutants that sign-off draws, the bench catches 28 of 30 over all modules and 19 of 20 in control logic, where the earlier bench caught 27 and 15 (``make function`` on the corrected RTL). Coverage is 99.7% of lines and 99.0% of branches.
 
