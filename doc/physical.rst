@@ -180,7 +180,7 @@ The M6 pairs stand at least 1.4 um clear of the pin rows of the north-row memori
 
 The chip's VSS lines on M8 lie at y = 21.6 um and every 21.6 um above, so the rows below the first line take their ground current sideways, and the trial-state files and shares 6 and 7 draw about 5.4 mW there. The M7 straps at 2.7 um and the extra M6 pairs of the south band carry that current to the nearest feed points. A strap of M7 0.544 um wide has about 0.74 ohm a micron, and signals use under 2% of M7. On a copy of eco_1's database with this grid drawn in, the project's IR check read about 9 mV on each rail in the rows, against 21.9 mV (VDD) and 43.2 mV (VSS) with the grid before (``runs/grid_1.rst``).
 
-The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um, since the stock arrays stand 34 nm apart and the kit's deck wants 45. Every SRAM has its own grid, so each of them is joined to the M6 straps through its own M5 straps. ``make flow-check`` runs the supply check on VDD and VSS of the placed design, where every cell stands in its row, and checks that every macro's supply pins are on their nets.
+The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um, since the stock arrays stand 34 nm apart and the kit's deck wants 45. Every SRAM has its own grid, so each of them is joined to the M6 straps through its own M5 straps. ``make flow-check``, which CI runs on the globally placed database, checks the grid of VDD and VSS and every fixed instance on it, the macros and tap cells, and checks that every macro's supply pins are on their nets. The other cells are left out there, since they do not stand on their rails before legalization. ``make flow-check-final`` checks every cell of the final database in the same way. The negative test fails the check on a copy with one share's VDD pin off its net and the VSS vias from M6 to M7 removed.
 
 Taps are placed every 25 um in each row, which keeps every cell within 12.5 um of a tap, inside the kit's 30 um.
 
@@ -273,7 +273,7 @@ The flow runs from ``flow/flow.mk``, one make target for each stage. Each target
      - abstract, timing views one corner at a time, pin order
    * - ``flow-check``, ``flow-check-final``
      -
-     - floorplan and scan targets on the placed or the final design
+     - floorplan and scan targets and supply connectivity on the globally placed or the final design
    * - ``flow-clock-check``
      -
      - insertion delay on the final design against the project's 550 ps target

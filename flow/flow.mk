@@ -114,10 +114,14 @@ flow-final: flow-eco
 # which has the chains stitched, so that CI stops before legalization.
 FLOW_CHECK_STAGE ?= 3_3_place_gp
 
+# Before legalization the cells do not stand on their rails, so the supply check there covers
+# the grid and the fixed instances, every macro and tap cell among them.
 flow-check:
 	$(PYTHON_EXE) $(FLOW_ROOT)/scripts/floorplan_check.py --odb $(FLOW_RESULTS)/$(FLOW_CHECK_STAGE).odb \
 		--config $(FLOW_ROOT)/flow/config.mk --flow-makefile $(FLOW_ROOT)/flow/flow.mk \
 		--reports $(FLOW_REPORTS)
+	FLOW_GRID_DB=$(FLOW_RESULTS)/$(FLOW_CHECK_STAGE).odb FLOW_GRID_FIXED_ONLY=1 \
+		openroad -exit -no_splash $(FLOW_ROOT)/flow/scripts/grid_check.tcl
 
 flow-timing:
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/unit_paths.tcl RUN_LOG_NAME_STEM=unit_paths \
@@ -194,9 +198,10 @@ flow-picture-negative:
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports
 
-# The check must fail on a broken copy of the settings (a top layer of M9, 60% utilization)
-# and on a broken copy of the design (key maps turned R90, region table lowered by 8 um, one
-# trial-state file lowered by 2 um).
+# The check must fail on a broken copy of the settings (a top layer of M9, 60% utilization),
+# on a broken copy of the design (key maps turned R90, region table lowered by 8 um, one
+# trial-state file lowered by 2 um), and on a copy with one macro's VDD pin off its net and
+# the VSS grid cut from its M7 straps.
 FLOW_BROKEN = $(FLOW_WORK)/broken
 
 flow-check-negative:
@@ -217,6 +222,12 @@ flow-check-negative:
 	grep 'FAIL orientation fakeram_256x128_wide' $(FLOW_BROKEN)/design.log
 	grep 'FAIL macro on a core edge.*u_region_table' $(FLOW_BROKEN)/design.log
 	grep 'FAIL macro on a core edge.*u_trial_state_high' $(FLOW_BROKEN)/design.log
+	FLOW_BROKEN_INPUT=$(FLOW_RESULTS)/$(FLOW_CHECK_STAGE).odb FLOW_BROKEN_OUTPUT=$(FLOW_BROKEN)/grid.odb \
+		openroad -exit -no_splash $(FLOW_ROOT)/flow/scripts/break_grid.tcl > $(FLOW_BROKEN)/break_grid.log
+	! FLOW_GRID_DB=$(FLOW_BROKEN)/grid.odb FLOW_GRID_FIXED_ONLY=1 \
+		openroad -exit -no_splash $(FLOW_ROOT)/flow/scripts/grid_check.tcl > $(FLOW_BROKEN)/grid.log 2>&1
+	grep 'FAIL grid .*/VDD has no net' $(FLOW_BROKEN)/grid.log
+	grep 'FAIL grid VSS:' $(FLOW_BROKEN)/grid.log
 
 # the late change's stages on the copied routed block, without the stages before it
 eco-stages: eco-extract eco-change eco-route

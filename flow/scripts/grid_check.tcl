@@ -1,11 +1,15 @@
 # supply connectivity of the placed design, every cell and macro included
 read_db $::env(FLOW_GRID_DB)
+set options {}
+if {[info exists ::env(FLOW_GRID_FIXED_ONLY)] && $::env(FLOW_GRID_FIXED_ONLY)} {
+  set options -floorplanning
+}
 set failed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     continue
   }
-  if {[catch {check_power_grid -net [$net getName]} message]} {
+  if {[catch {check_power_grid -net [$net getName] {*}$options} message]} {
     puts "FAIL grid [$net getName]: $message"
     incr failed
   } else {
