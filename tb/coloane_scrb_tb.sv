@@ -265,7 +265,10 @@ module coloane_scrb_tb;
       end
       "dead": case_names.push_back("dead");
       "keyload": case_names.push_back("keyload");
-      "reset": case_names.push_back("workload");
+      "reset": begin
+        case_names.push_back("workload");
+        case_names.push_back("wrapped");
+      end
       "backpressure": begin
         latency_low = MinimumLatency;
         request_stall_percent = 10;
@@ -299,6 +302,7 @@ module coloane_scrb_tb;
         drops_allowed = 1;
         case_names.push_back("double");
         case_names.push_back("reports");
+        case_names.push_back("dead");
       end
       "repeat": begin
         early_every = 11;
@@ -326,6 +330,9 @@ module coloane_scrb_tb;
       "reset": begin
         credit_total = 256;
         counts_fixed = 0;
+        if (case_name == "wrapped") begin
+          prepare_revisit_reset();
+        end
       end
       "abandon": begin
         counts_fixed = 0;
@@ -360,10 +367,14 @@ module coloane_scrb_tb;
         end
       end
       "overflow": begin
+        if (case_name == "dead") begin
+          prepare_event_stall();
+        end else begin
 
-        // Reserved words fill the event queue with configuration errors before the first line is poisoned.
-        for (int i = 0; i < 12; i++) begin
-          config_queue.push_front('{32'hD000_0000 | i, 0, 1'b0});
+          // Reserved words fill the event queue with configuration errors before the first line is poisoned.
+          for (int i = 0; i < 12; i++) begin
+            config_queue.push_front('{32'hD000_0000 | i, 0, 1'b0});
+          end
         end
         if (case_name == "reports") begin
           event_hold = 1;
@@ -453,6 +464,275 @@ module coloane_scrb_tb;
     end
   endfunction
 
+  // w_evt_ready is held low in turns while every line is corrected. Each hold starts on the edge after a correction
+  // event transfers, so the queue is empty. The read record word is offered a few cycles after the eighth write-back
+  // of the hold, so that its response takes the last entry as the eighth correction is raised, and that correction
+  // waits to enter through the rest of the hold. The read region word waits behind it. The hold ends a few cycles
+  // after a later write-back offer, so that the region response and the events lost event go first and the waiting
+  // correction enters as the next one is raised. Both steps run over five cycles around the point where they meet.
+  localparam int StallLines = 1024;
+  localparam int StallMargin = 24;
+  localparam int StallShortest = 320;
+  localparam int StallGap = 64;
+  localparam int EventQueueEntries = 8;
+  localparam int RecordFirst = 2;
+  localparam int RecordSteps = 5;
+  localparam int ReleaseFirst = 3;
+  localparam int ReleaseSteps = 5;
+  localparam int StallEpisodes = RecordSteps * ReleaseSteps;
+
+  // No line of the dead case has record index 0x80, so the record stays invalid whatever events are dropped.
+  localparam bit [31:0] StallRecordRead = 32'hA000_0080;
+  localparam bit [31:0] StallRegionRead = 32'hB000_0000;
+
+  int     stall_stage;
+  int     stall_episode;
+  longint stall_since;
+  longint stall_next;
+  longint stall_record;
+  longint stall_rise;
+  int     writebacks_at_hold;
+  bit     corrections_watched = 1'b0;
+  longint correction_edge;
+  int     corrections_reported [bit [33:0]];
+  int     corrections_released [bit [33:0]];
+  bit     correction_words [bit [63:0]];
+  int     writeback_offers;
+  longint writeback_edge;
+  bit     writeback_open;
+  int     writeback_beat;
+
+  function automatic void prepare_event_stall();
+    set_quiet_partners();
+    latency_low = MinimumLatency;
+    latency_high = 40;
+    counts_fixed = 0;
+    multiset_active = 0;
+    credit_total = StallLines;
+    stall_stage = 0;
+    stall_episode = 0;
+    stall_next = cycle;
+    corrections_watched = 1;
+    correction_edge = -1;
+    corrections_reported.delete();
+    corrections_released.delete();
+    correction_words.delete();
+    writeback_offers = 0;
+    writeback_edge = -1;
+    writeback_open = 0;
+    writeback_beat = 0;
+  endfunction
+
+  function automatic void step_event_stall();
+    case (stall_stage)
+      0: if (cycle >= stall_next && correction_edge == cycle - 1 && stall_episode < StallEpisodes
+             && requests + StallMargin <= credit_total) begin
+        event_hold = 1;
+        stall_since = cycle;
+        writebacks_at_hold = writeback_offers;
+        stall_stage = 1;
+      end
+      1: if (writeback_offers - writebacks_at_hold >= EventQueueEntries && writeback_edge == cycle - 1) begin
+        stall_record = writeback_edge + RecordFirst + stall_episode / ReleaseSteps;
+        stall_stage = 2;
+      end
+      2: if (cycle >= stall_record) begin
+        bench_word(StallRecordRead, 0);
+        bench_word(StallRegionRead, 0);
+        stall_stage = 3;
+      end
+      3: if (cycle >= stall_since + StallShortest && writeback_edge == cycle - 1) begin
+        stall_rise = writeback_edge + ReleaseFirst + stall_episode % ReleaseSteps;
+        stall_stage = 4;
+      end
+      4: if (cycle >= stall_rise) begin
+        event_hold = 0;
+        stall_stage = 5;
+      end
+      5: if (config_queue.size() == 0 && !config_offered && expected_responses.size() == 0 && cycle >= stall_rise + 16) begin
+        stall_episode++;
+        stall_next = cycle + StallGap;
+        stall_stage = 0;
+
+        // A grant already offered carries at most one chunk, so the count stops within the new total.
+        if (stall_episode == StallEpisodes) begin
+          credit_total = credits_granted + credit_chunk;
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  function automatic void correction_sent(bit [63:0] data);
+    bit [33:0] address;
+    address = data[33:0];
+    if (correction_words.exists(data)) begin
+      fail($sformatf("correction event 0x%016h crossed the west port a second time", data));
+    end
+    correction_words[data] = 1;
+    correction_edge = cycle;
+    corrections_reported[address] = corrections_reported.exists(address) ? corrections_reported[address] + 1 : 1;
+  endfunction
+
+  function automatic void correction_released(bit [33:0] address);
+    corrections_released[address] = corrections_released.exists(address) ? corrections_released[address] + 1 : 1;
+  endfunction
+
+  // Corrections are the only events of the part that can be dropped, so the events lost events count corrections
+  // alone. A correction sent twice counts once here and fails where it is sent.
+  function automatic void check_event_stall();
+    int released;
+    corrections_watched = 0;
+    if (stall_episode != StallEpisodes) begin
+      fail($sformatf("w_evt_ready was held low %0d times, the part needs %0d", stall_episode, StallEpisodes));
+    end
+    if (correction_words.num() + events_lost != release_counts[StatusCorrected]) begin
+      fail($sformatf("%0d correction events were sent and %0d events reported lost, for %0d corrected lines",
+                     correction_words.num(), events_lost, release_counts[StatusCorrected]));
+    end
+    foreach (corrections_reported[address]) begin
+      released = corrections_released.exists(address) ? corrections_released[address] : 0;
+      if (corrections_reported[address] > released) begin
+        fail($sformatf("line 0x%09h is named by %0d correction events but was corrected %0d times", address,
+                       corrections_reported[address], released));
+      end
+    end
+  endfunction
+
+  // correction monitor
+  always @(posedge clk) begin
+    if (outputs_judged && !in_reset && corrections_watched) begin
+      if (w_evt_valid && w_evt_ready && w_evt_data[63:60] == EventCorrection) begin
+        correction_sent(w_evt_data);
+      end
+      if (s_wb_valid && !writeback_open) begin
+        writeback_open = 1;
+        writeback_edge = cycle;
+        writeback_offers++;
+      end
+      if (s_wb_valid && s_wb_ready) begin
+        writeback_beat = (writeback_beat + 1) % 4;
+        writeback_open = writeback_beat != 0;
+      end
+      if (n_rel_valid && n_rel_ready && n_rel_status == StatusCorrected) begin
+        correction_released(flight[n_rel_tag].address);
+      end
+    end
+  end
+
+  // The wrapped case's key and lines under region 9, with tick shift 0 and a period of 100 ticks that every pass
+  // misses, so that its worst revisit time is far from zero when it is read before and after a reset.
+  localparam int RevisitRegion = 9;
+  localparam int RevisitPeriod = 100;
+  localparam int RevisitPasses = 2;
+  localparam int RevisitQuiet = 8;
+
+  int        revisit_stage;
+  longint    revisit_since;
+  bit [63:0] revisit_reads [$];
+  bit        revisit_watched = 1'b0;
+
+  function automatic void prepare_revisit_reset();
+    bit [7:0] key_id;
+    set_quiet_partners();
+    counts_fixed = 0;
+    multiset_active = 0;
+    credit_total = 4 * line_count;
+
+    // stage and load the case's key
+    config_queue.delete();
+    key_id = 0;
+    for (int i = 0; i < config_count && config_words[i][31:28] inside {4'h6, 4'h7}; i++) begin
+      config_queue.push_back('{config_words[i], 0, 1'b1});
+      key_id = config_words[i][7:0];
+    end
+
+
+    // region over the case's lines
+    bench_word(32'h1000_0000 | 32'(store_address[0][33:6]), 0);
+    bench_word(32'h2000_0000, 0);
+    bench_word(32'h3000_0000 | RevisitPeriod, 0);
+    bench_word(32'h4000_0000 | (32'(key_id) << 6) | RevisitRegion, 0);
+    bench_word(32'h9000_0001, 0);
+    revisit_stage = 0;
+    revisit_reads.delete();
+    revisit_watched = 1;
+  endfunction
+
+  task automatic step_revisit_reset();
+    case (revisit_stage)
+      0: if (regions[RevisitRegion].passes >= RevisitPasses) begin
+        note($sformatf("region %0d has ended %0d passes, patrol now disabled", RevisitRegion, regions[RevisitRegion].passes));
+        bench_word(32'h9000_0000, 0);
+        revisit_stage = 1;
+      end
+      1: if (!patrol_enabled && config_queue.size() == 0 && !config_offered) begin
+        revisit_since = cycle;
+        revisit_stage = 2;
+      end
+      2: begin
+        if (in_flight != 0 || n_req_valid) begin
+          revisit_since = cycle;
+        end else if (cycle >= revisit_since + RevisitQuiet) begin
+          bench_word(32'hB000_0000 | RevisitRegion, 0);
+          revisit_stage = 3;
+        end
+      end
+      3: if (revisit_reads.size() == 1) begin
+        reset_for_revisit();
+        bench_word(32'hB000_0000 | RevisitRegion, 0);
+
+        // No read follows, so the case ends once the read after the reset is answered.
+        credit_total = requests;
+        revisit_stage = 4;
+      end
+      default: begin
+      end
+    endcase
+  endtask
+
+  task automatic reset_for_revisit();
+    note($sformatf("rst_n held low for 8 cycles with region %0d read as 0x%016h", RevisitRegion, revisit_reads[0]));
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    @(posedge clk);
+    while (in_reset) begin
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic void check_revisit_reset();
+    bit [63:0] first_read;
+    bit [63:0] second_read;
+    revisit_watched = 0;
+    if (revisit_reads.size() != 2) begin
+      fail($sformatf("region %0d was read %0d times, the part needs one read before the reset and one after",
+                     RevisitRegion, revisit_reads.size()));
+      return;
+    end
+    first_read = revisit_reads[0];
+    second_read = revisit_reads[1];
+    if (!first_read[59] || first_read[31:0] == 0) begin
+      fail($sformatf("region %0d read before the reset returns 0x%016h, expected the valid bit set and a worst revisit time above zero",
+                     RevisitRegion, first_read));
+    end
+    if (second_read[59] || second_read[31:0] != first_read[31:0]) begin
+      fail($sformatf("region %0d read after the reset returns 0x%016h, expected the valid bit clear and the worst revisit time 0x%0h read before it",
+                     RevisitRegion, second_read, first_read[31:0]));
+    end
+  endfunction
+
+  // region monitor
+  always @(posedge clk) begin
+    if (outputs_judged && !in_reset && revisit_watched && w_evt_valid && w_evt_ready && w_evt_data[63:60] == EventRegion
+        && int'(w_evt_data[37:32]) == RevisitRegion) begin
+      revisit_reads.push_back(w_evt_data);
+    end
+  end
+
   // A request held at the port, or a read whose return is held back, while a key word or a region word arrives.
   // Each is armed a few releases before the words, so that the lines in flight bring the releases up to them.
   function automatic void arm_request_hold(int key_id, bit [15:0] codes);
@@ -540,7 +820,10 @@ module coloane_scrb_tb;
         end
       end
       "reset": begin
-        if (!mid_run_done && releases >= 120) begin
+        if (case_name == "wrapped") begin
+          step_revisit_reset();
+        end
+        if (case_name == "workload" && !mid_run_done && releases >= 120) begin
           mid_run_done = 1;
           credit_total = credits_granted;
           note($sformatf("reset with %0d lines in flight", in_flight));
@@ -589,6 +872,9 @@ module coloane_scrb_tb;
         end
       end
       "overflow": begin
+        if (case_name == "dead") begin
+          step_event_stall();
+        end
         if (case_name == "reports") begin
           step_reports();
         end
@@ -713,6 +999,9 @@ module coloane_scrb_tb;
         if (events_lost == 0) begin
           fail("no events were reported lost with w_evt_ready held low");
         end
+        if (case_name == "dead") begin
+          check_event_stall();
+        end
         if (case_name == "double" && held_report_count < 2) begin
           fail($sformatf("%0d poison reports were pending when w_evt_ready rose, the run needs two", held_report_count));
         end
@@ -724,6 +1013,11 @@ module coloane_scrb_tb;
           if (miss_pass_end < 0 || switch_read < 0 || miss_cycles[0] < switch_read) begin
             fail("the deadline miss of region 0 did not wait behind the poison reports until the block had moved to region 1");
           end
+        end
+      end
+      "reset": begin
+        if (case_name == "wrapped") begin
+          check_revisit_reset();
         end
       end
       "repeat": begin
