@@ -106,6 +106,14 @@ export FLOW_ECO_PORT_WINDOW = 30
 export FLOW_ECO_PORT_LIMIT = 40
 export FLOW_ECO_CLOCK_SLEW = 50
 export FLOW_ECO_SLEW_MARGIN = 10
+# The fast corner read up to 12% more slew than the slow one on heavily loaded nets routed
+# low in clean_6 (434 against 388 ps), so loads past 260 ps at the slow corner are split,
+# which keeps them under Liberty's limit of 320 ps at every corner with some 30 ps for the
+# route.
+export FLOW_SLEW_LIMIT = 320
+export FLOW_ECO_SPLIT_SLEW = 260
+export FLOW_ECO_SPLIT_BUFFER = BUFx4_ASAP7_75t_L
+export FLOW_ECO_SPLIT_LOADS = 8
 export FLOW_ECO_SETUP_MARGIN = 5
 export FLOW_ECO_HOLD_MARGIN = 5
 export FLOW_ECO_LAYER_ADJUSTMENT = 0.10

@@ -118,6 +118,142 @@ proc time_global_route {touched label} {
   report_checks -path_delay max -format full_clock_expanded -fields {cap slew} -digits 1
 }
 
+proc barred {master} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# next drive strength of the same function and flavour that the flow may use
+proc stronger_master {master} {
+  if {![regexp {^(.+)x(\d+)f?_ASAP7_75t_(\w+)$} $master -> function drive flavour]
+      || [regexp {^(DFF|SDF|ICG|DHL|DLL)} $function]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [lsort [lmap cell [$lib getMasters] {$cell getName}]] {
+      if {![regexp "^${function}x(\\d+)f?_ASAP7_75t_${flavour}\$" $candidate -> other] || $other <= $drive} {
+        continue
+      }
+      if {[barred $candidate]} {
+        continue
+      }
+      if {$best eq "" || $other < $best_drive} {
+        set best $candidate
+        set best_drive $other
+      }
+    }
+  }
+  return $best
+}
+
+# pins whose slew passes the limit, read from the report, since no command lists them
+proc slow_load_pins {limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set_max_transition $::env(FLOW_SLEW_LIMIT) [current_design]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc find_iterm {block name} {
+  set split [string last / $name]
+  set inst_name [string range $name 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    return "NULL"
+  }
+  return [$inst findITerm [string range $name [expr {$split + 1}] end]]
+}
+
+# loads parted in halves across the longer side of their spread until each part is small enough
+proc part_loads {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
+  set keyed [lsort -integer -index 0 [lmap iterm $loads {list [lindex [$iterm getAvgXY] $axis] $iterm}]]
+  set half [expr {[llength $keyed] / 2}]
+  set first [lmap pair [lrange $keyed 0 [expr {$half - 1}]] {lindex $pair 1}]
+  set second [lmap pair [lrange $keyed $half end] {lindex $pair 1}]
+  return [concat [part_loads $first $size] [part_loads $second $size]]
+}
+
+# Loads of a large net that are still too slow go in groups behind buffers of their own, each
+# at its group's centre. A net of few loads takes a stronger driver instead.
+proc split_slow_loads {limit cell size} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach name [slow_load_pins $limit] {
+    # output ports are left to the port drivers' own sizing
+    if {[string first / $name] < 0} {
+      continue
+    }
+    set iterm [find_iterm $block $name]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 979 "no pin $name"
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set buffers 0
+  set resized 0
+  set units [$block getDbUnitsPerMicron]
+  foreach name [lsort [dict keys $nets]] {
+    set net [dict get $nets $name]
+    set driver [$net getFirstOutput]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] < $size} {
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      set stronger [stronger_master $master]
+      if {$stronger eq ""} {
+        utl::warn FLW 980 "$name: no stronger driver than $master, left"
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $stronger]
+      utl::info FLW 981 "$name: driver [$inst getName] $master to $stronger"
+      incr resized
+      continue
+    }
+    set parts [part_loads $loads $size]
+    foreach part $parts {
+      set x [expr {[tcl::mathop::+ {*}[lmap iterm $part {lindex [$iterm getAvgXY] 1}]] / [llength $part]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap iterm $part {lindex [$iterm getAvgXY] 2}]] / [llength $part]}]
+      set pins [lmap iterm $part {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+      incr buffers
+      insert_buffer -buffer_cell $cell -load_pins $pins -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name eco_split_$buffers -net_name eco_split_${buffers}_net
+    }
+    utl::info FLW 982 "$name: [llength $loads] loads in [llength $parts] groups"
+  }
+  utl::info FLW 983 "[dict size $nets] nets slower than $limit ps at a load: $buffers buffers inserted, $resized drivers resized"
+}
+
 # extracted parasitics of the routed block, from a session of their own
 set ::clock_tree_built 1
 set routed_spef $::env(RESULTS_DIR)/5_3_eco_routed.spef
@@ -173,6 +309,11 @@ report_slack "clock tree mended"
 
 # slew first, since a slow edge spoils the delays that setup and hold repair read
 repair_design -slew_margin $::env(FLOW_ECO_SLEW_MARGIN) -verbose
+
+# repair_design reads a routed net's wire from its estimate, not from its extraction. In
+# clean_6 a BUFx24 to 66 loads in the trial unit, routed low, read 388 ps at its far loads on
+# the extraction, and repair_design left it.
+split_slow_loads $::env(FLOW_ECO_SPLIT_SLEW) $::env(FLOW_ECO_SPLIT_BUFFER) $::env(FLOW_ECO_SPLIT_LOADS)
 if {[info procs late_setup_uncertainty] ne ""} {
   late_setup_uncertainty $::env(FLOW_LATE_SETUP_UNCERTAINTY)
 }
@@ -258,40 +399,6 @@ global_connect
 lappend changed {*}$repair_changed
 set touched [dict merge $touched $repair_touched]
 time_global_route $touched "setup repaired on the global route"
-
-proc barred {master} {
-  foreach pattern $::env(DONT_USE_CELLS) {
-    if {[string match $pattern $master]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# next drive strength of the same function and flavour that the flow may use
-proc stronger_master {master} {
-  if {![regexp {^(.+)x(\d+)f?_ASAP7_75t_(\w+)$} $master -> function drive flavour]
-      || [regexp {^(DFF|SDF|ICG|DHL|DLL)} $function]} {
-    return ""
-  }
-  set best ""
-  set best_drive 0
-  foreach lib [[ord::get_db] getLibs] {
-    foreach candidate [lsort [lmap cell [$lib getMasters] {$cell getName}]] {
-      if {![regexp "^${function}x(\\d+)f?_ASAP7_75t_${flavour}\$" $candidate -> other] || $other <= $drive} {
-        continue
-      }
-      if {[barred $candidate]} {
-        continue
-      }
-      if {$best eq "" || $other < $best_drive} {
-        set best $candidate
-        set best_drive $other
-      }
-    }
-  }
-  return $best
-}
 
 # drivers of nets to route again whose edge is slower than the limit at any pin
 proc slow_drivers {touched limit} {
