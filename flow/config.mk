@@ -157,3 +157,5 @@ export FLOW_LATE_GLOBAL_UNCERTAINTY = 50
 # route_3, so the swaps after it aim 20 ps inside the slew limit of 320 ps and 2 ps above zero.
 export FLOW_SWAP_SLEW_LIMIT = 300
 export FLOW_SWAP_HOLD_MARGIN = 2
+# clock buffer levels above a leaf that the hold swaps may take to SLVT
+export FLOW_SWAP_CLOCK_LEVELS = 3

@@ -109,7 +109,16 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpo
     lappend leaves [$driver getInst]
   }
 }
-foreach leaf [lsort -unique $leaves] {
+# by name, since the order of the handles changes from one session to the next
+proc by_name {insts} {
+  set named [dict create]
+  foreach inst $insts {
+    dict set named [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
+foreach leaf [by_name $leaves] {
   set master [[$leaf getMaster] getName]
   set twin [flavour_twin $master L SL]
   if {$twin eq ""} {
@@ -125,6 +134,58 @@ foreach leaf [lsort -unique $leaves] {
   } else {
     utl::info FLW 953 [format "leaf %s to SLVT: %d to %d endpoints within %.1f ps, worst %.1f to %.1f ps" \
       [$leaf getName] $count $new_count $margin $worst $new_worst]
+  }
+}
+
+# An endpoint still near failing climbs its clock tree from the leaf, one buffer level at a
+# time, and each buffer on the way is tried in SLVT on the same terms, and only while no setup
+# endpoint fails by it. The tree's buffers above a leaf clock many registers, so each swap is
+# judged on the whole design. In clean_6 the hold path from s_rd_data[49] to its beat register
+# read -5.4 ps on the global route after the last round of hold buffers.
+proc clock_parent {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return "NULL"
+  }
+  set driver [[$input getNet] getFirstOutput]
+  return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+}
+
+for {set level 1} {$level <= $::env(FLOW_SWAP_CLOCK_LEVELS)} {incr level} {
+  set buffers {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [sta::sta_to_db_pin [get_property $path_end endpoint]]
+    if {$pin eq "NULL" || [[$pin getInst] findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set driver [[[[$pin getInst] findITerm CLK] getNet] getFirstOutput]
+    set buffer [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    for {set step 0} {$step < $level && $buffer ne "NULL"} {incr step} {
+      set buffer [clock_parent $buffer]
+    }
+    if {$buffer ne "NULL"} {
+      lappend buffers $buffer
+    }
+  }
+  foreach buffer [by_name $buffers] {
+    set master [[$buffer getMaster] getName]
+    set twin [flavour_twin $master L SL]
+    if {$twin eq ""} {
+      continue
+    }
+    lassign [hold_state $margin] count worst
+    set setup [worst_slack -max]
+    $buffer swapMaster [[ord::get_db] findMaster $twin]
+    lassign [hold_state $margin] new_count new_worst
+    set new_setup [worst_slack -max]
+    set report [format "clock buffer %s, level %d: %d to %d endpoints within %.1f ps, worst %.1f to %.1f ps, setup %.1f to %.1f ps" \
+      [$buffer getName] $level $count $new_count $margin $worst $new_worst $setup $new_setup]
+    if {$new_count > $count || $new_worst < $worst || ($new_setup < 0 && $new_setup < $setup)} {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      utl::info FLW 954 "$report, kept in LVT"
+    } else {
+      utl::info FLW 955 "$report, to SLVT"
+    }
   }
 }
 
