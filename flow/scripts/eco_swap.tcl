@@ -77,9 +77,9 @@ for {set round 0} {$round < 3} {incr round} {
 
 # Sign-off extracts on its own and reads slew and hold a few picoseconds away from this
 # session. Data pins within reach of the slew limit get an SLVT driver. A hold endpoint near
-# failing whose path is LVT already gets its capture leaf buffer in SLVT, which clocks it
-# earlier; the swap stays only if no more endpoints come near failing and the worst hold
-# slack does not fall.
+# failing whose path is LVT already, at a register or a memory, gets its capture leaf buffer
+# in SLVT, which clocks it earlier; the swap stays only if no more endpoints come near
+# failing, the worst hold slack does not fall and no setup endpoint fails by it.
 set drivers {}
 foreach pin [all_registers -data_pins] {
   if {[get_property $pin slew_max] > $::env(FLOW_SWAP_SLEW_LIMIT)} {
@@ -97,16 +97,27 @@ proc hold_state {margin} {
   return [list $count [worst_slack -min]]
 }
 
+# the buffer that clocks an endpoint's cell, a register's or a memory's
+proc clock_leaf {pin} {
+  if {$pin eq "NULL"} {
+    return "NULL"
+  }
+  foreach iterm [[$pin getInst] getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set driver [$net getFirstOutput]
+      return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    }
+  }
+  return "NULL"
+}
+
 set margin $::env(FLOW_SWAP_HOLD_MARGIN)
 set leaves {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
-  set pin [sta::sta_to_db_pin [get_property $path_end endpoint]]
-  if {$pin eq "NULL" || [[$pin getInst] findITerm CLK] eq "NULL"} {
-    continue
-  }
-  set driver [[[[$pin getInst] findITerm CLK] getNet] getFirstOutput]
-  if {$driver ne "NULL"} {
-    lappend leaves [$driver getInst]
+  set leaf [clock_leaf [sta::sta_to_db_pin [get_property $path_end endpoint]]]
+  if {$leaf ne "NULL"} {
+    lappend leaves $leaf
   }
 }
 # by name, since the order of the handles changes from one session to the next
@@ -125,9 +136,10 @@ foreach leaf [by_name $leaves] {
     continue
   }
   lassign [hold_state $margin] count worst
+  set setup [worst_slack -max]
   $leaf swapMaster [[ord::get_db] findMaster $twin]
   lassign [hold_state $margin] new_count new_worst
-  if {$new_count > $count || $new_worst < $worst} {
+  if {$new_count > $count || $new_worst < $worst || ([worst_slack -max] < 0 && [worst_slack -max] < $setup)} {
     $leaf swapMaster [[ord::get_db] findMaster $master]
     utl::info FLW 952 [format "leaf %s kept in LVT: %d to %d endpoints within %.1f ps, worst %.1f to %.1f ps" \
       [$leaf getName] $count $new_count $margin $worst $new_worst]
@@ -154,12 +166,7 @@ proc clock_parent {inst} {
 for {set level 1} {$level <= $::env(FLOW_SWAP_CLOCK_LEVELS)} {incr level} {
   set buffers {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
-    set pin [sta::sta_to_db_pin [get_property $path_end endpoint]]
-    if {$pin eq "NULL" || [[$pin getInst] findITerm CLK] eq "NULL"} {
-      continue
-    }
-    set driver [[[[$pin getInst] findITerm CLK] getNet] getFirstOutput]
-    set buffer [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    set buffer [clock_leaf [sta::sta_to_db_pin [get_property $path_end endpoint]]]
     for {set step 0} {$step < $level && $buffer ne "NULL"} {incr step} {
       set buffer [clock_parent $buffer]
     }
