@@ -2,17 +2,17 @@
 
 Coloane-SCRB is the integrity-checking patrol scrubber of one DDR5 channel. It walks the channel's protected regions against their revisit deadlines, reads each line through the scheduler, checks the line's GF(2^64) MAC without decrypting it, rebuilds a single bad device share from parity and writes it back, and reports corrections and poisoned key domains to the RAS agent. It is one flat block on ASAP7 with one clock of 943 ps (1.06 GHz at the slow corner), 16 SRAM macros and two trial lanes.
 
-![Coloane-SCRB after run clean_5, cells coloured by unit](runs/clean_5.png)
+![Coloane-SCRB after run clean_6, cells coloured by unit](runs/clean_6.png)
 
-The routed block of run clean_5, 433.35 x 86.67 um, with each standard cell coloured by its top-level unit and the memories outlined. The ten line-buffer shares (1 to 7, 10 to 12), the correction records and the trial-state files (8, 9) stand in the south row, the region table and the two key maps on the north edge. Data comes in from the south through the check unit, meets the key maps and the pad engine in the middle, and the trial unit rebuilds shares towards the east before its write-backs leave south.
+The routed block of run clean_6, 433.35 x 86.67 um, with each standard cell coloured by its top-level unit and the memories outlined. The ten line-buffer shares (1 to 7, 10 to 12), the correction records and the trial-state files (8, 9) stand in the south row, the region table and the two key maps on the north edge. Data comes in from the south through the check unit, meets the key maps and the pad engine in the middle, and the trial unit rebuilds shares towards the east before its write-backs leave south.
 
-**coloane_scrb is signed off.** Sign-off gives SIGNOFF PASS (28 groups passed, 6 not applicable) on the final database of run clean_5, with power and IR drop in sign-off (`runs/clean_5.rst`). clean_5 is one `make signoff` from a clean clone of commit cff17e5, unchanged while it ran, which reached SIGNOFF PASS for coloane_scrb 3 h 43 min after it started, on 13 threads, and in which every own check of the project passed. `signoff run --release` on the same database passes with nothing open.
+**coloane_scrb is signed off.** Sign-off gives SIGNOFF PASS (28 groups passed, 6 not applicable) on the final database of run clean_6, with power and IR drop in sign-off (`runs/clean_6.rst`). clean_6 lays out the RTL of commit 889629a, which mends two faults found after the first sign-off. It started as `make signoff` from a clean clone of 889629a and was moved forward to fe331cc while it ran. Two sign-offs failed on the way, on slew and then on hold at FF by 0.15 ps, and the flow's change on the routed block was mended for each and run again from the routed database. Every stage before that change ran once on inputs that did not change, so `make signoff` at fe331cc or later rebuilds the signed-off database. The own checks of the project ran beside the final sign-off. `signoff run --release` was not run on this database.
 
-**RTL freeze.** The RTL is frozen at commit fd29a92. From there on, each RTL change names in its commit message the report, review finding or failing test that calls for it. The late change (failing device per rank) is specified in `doc/late_change.rst` and kept as patches in `eco/`, which `make eco-tree` applies to a copy of the tree. `make eco` takes it onto the signed-off database. Its bench, mutant and coverage groups pass on the patched tree. In run clean_5 the change was applied to the signed-off database of that run in the same `make signoff`, routed to no violation after one DRT-1231 restart, and given its views, record and sign-off run. Its sign-off failed: setup at SS misses by 152.3 ps at 90 endpoints in the new module's paths, 149 pins slew past the limit (the new registers' scan-enable pins up to 570 ps), and one port register is 1.0 ps over the port-skew limit. The frozen, DRC, LVS, routing, power, IR and goal groups passed. **coloane_scrb_eco is not signed off**, and release 1.0 is not declared.
+**RTL freeze.** The RTL is frozen at commit fd29a92. From there on, each RTL change names in its commit message the report, review finding or failing test that calls for it. Commit 889629a is such a change: a correction event raised in the cycle in which the one before it left its wait was sent twice and the one before lost without a count, and a reset lost the worst revisit time of the region being walked. The bench's overflow and reset runs check both and fail without the mend. The late change (failing device per rank) is specified in `doc/late_change.rst` and kept as patches in `eco/`, which `make eco-tree` applies to a copy of the tree. The patches apply to the mended tree, and its bench, mutant and coverage groups pass there. `make eco` takes the change onto the signed-off database. It has not been applied to clean_6's database (the machine lacked python-sat when the run reached it), so **coloane_scrb_eco has no sign-off on the signed-off database**, and release 1.0 is not declared. On clean_5's database its last sign-off failed setup by 5.3 ps and slew (`runs/late_4.rst`).
 
 ## Targets and results
 
-Layout, power and timing figures of the signed-off block come from the final database of run clean_5 (commit cff17e5) and its sign-off run, whose figures are in `runs/signoff.csv`. Bench, mutant and coverage figures are from the same sign-off run.
+Layout, power and timing figures of the signed-off block come from the final database of run clean_6 (RTL of 889629a, flow of fe331cc) and its sign-off run, whose figures are in `runs/signoff.csv`. Bench, mutant and coverage figures are from the same sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -20,49 +20,52 @@ Layout, power and timing figures of the signed-off block come from the final dat
 | Clean verdict | within 32 cycles of the first beat | 22 worst over all runs | bench, all runs |
 | Failing line written back or poisoned | within 256 cycles of the last beat | 256 worst over all runs | bench, all runs (`abandon`) |
 | Failing-line rate, every line failing | follows from the lanes | 32 cycles per line | bench `dead` |
-| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps | +10.3 ps | clean_5, sign-off |
-| Hold with 8 ps uncertainty | met at every corner | +2.7 ps at FF | clean_5, sign-off |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met, worst data slew 318.8 ps of 320 ps | clean_5, sign-off |
-| Standard cells | about 47,000 estimated; about 82,000 planned at two lanes (specification, Size) | 81,888 at synthesis, 92,717 in the final database | clean_5 |
-| Outline | 5:1, long edges north and south, die 37,550 to 37,560 um2 | die 433.35 x 86.67 um (37,558 um2), core 411.75 x 82.35 um (33,908 um2) | clean_5, sign-off goal |
-| Starting utilization | 54% | 53.94% | clean_5, `make flow-check-final` |
-| SLVT share | at most 35% of cells | 0.5% (493 of 92,717 cells) | clean_5, `make flow-check-final` |
-| Routing layers | M1 to M7 | M2 to M7 | clean_5, sign-off |
-| Routing, DRC, LVS | no violation | none found | clean_5, sign-off |
-| Antennas | no violation | none found by the flow's check; sign-off has no antenna rules for the kit | clean_5 |
-| Port registers at the mean clock arrival | within 5% of the period (47.2 ps) | met in sign-off at every corner, 596 port registers, worst 44.5 ps at SS | clean_5, sign-off |
-| Clock insertion delay | at most 550 ps (project target) | 541.8 ps at SS, late arrival on the flow's extraction | clean_5, `make flow-clock-check` |
-| Clock-pin slew at TT | at most 60 ps | 43.7 ps | clean_5, sign-off |
-| Power at the workload, 943 ps, typical corner | at least 95% of pins annotated | 124.2 mW, of it 104.8 mW in the SRAMs (Liberty and required figures, an estimate) and 2.2 mW leakage | clean_5, sign-off |
-| Static IR drop | at most 2% per rail | sign-off 8.65 mV on VDD (1.24% of 0.70 V) and 7.81 mV on VSS (1.12%); own check 8.7 and 7.8 mV | clean_5, sign-off and `make ir-check` |
-| Scan | 8 chains, balanced, none ending on a synchronizer | 8 chains of 1,430 or 1,431, flush passes on the final netlist | clean_5, `make scan-flush` |
-| Equivalence, gate-level bench | netlists equal the RTL | equiv and rtl pass, gatesim 24 of 24 on both netlists | clean_5, sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20, three survivors | clean_5, sign-off |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | clean_5, sign-off; in CI |
-| `make signoff` time | at most 3.5 hours on 13 threads | missed in clean_5: 3 h 43 min from the clean clone to SIGNOFF PASS of coloane_scrb, 3 h 50 min to the end of its own checks, on a machine about a quarter slower than in clean_4, which took 3 h 2 min for the same stages | clean_5, clean_4 |
-| CI time | about 20 minutes | 13 minutes on 8 threads | `.ci/run` on a clean clone of c3f4fdd |
+| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps | +5.2 ps | clean_6, sign-off |
+| Hold with 8 ps uncertainty | met at every corner | +2.6 ps at FF | clean_6, sign-off |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met, worst slew 285.7 ps of 320 ps at SS | clean_6, sign-off |
+| Standard cells | about 47,000 estimated; about 82,000 planned at two lanes (specification, Size) | 81,819 at synthesis, 88,697 placed in the final database | clean_6 |
+| Outline | 5:1, long edges north and south, die 37,550 to 37,560 um2 | die 433.35 x 86.67 um (37,558 um2), core 411.75 x 82.35 um (33,908 um2) | clean_6, sign-off goal |
+| Starting utilization | 54% | 53.92% | clean_6, `make flow-check-final` |
+| SLVT share | at most 35% of cells | 0.7% (615 of 88,697 cells) | clean_6, `make flow-check-final` |
+| Routing layers | M1 to M7 | M2 to M7 | clean_6, sign-off |
+| Routing, DRC, LVS | no violation | none found | clean_6, sign-off |
+| Antennas | no violation | none found by the flow's check; sign-off has no antenna rules for the kit | clean_6 |
+| Port registers at the mean clock arrival | within 5% of the period (47.2 ps) | met in sign-off at every corner, 596 port registers, worst 37.0 ps at SS | clean_6, sign-off |
+| Clock insertion delay | at most 550 ps (project target) | 483.7 ps at SS, late arrival on the flow's extraction | clean_6, `make flow-clock-check` |
+| Clock-pin slew at TT | at most 60 ps | 41.3 ps | clean_6, sign-off |
+| Power at the workload, 943 ps, typical corner | at least 95% of pins annotated | 123.5 mW, of it 2.2 mW leakage, with the SRAMs counted from their Liberty and required figures (an estimate) | clean_6, sign-off |
+| Static IR drop | at most 2% per rail | sign-off 8.65 mV (1.24% of 0.70 V) on the worse rail | clean_6, sign-off |
+| Scan | 8 chains, balanced, none ending on a synchronizer | 8 chains of 1,431, flush passes on the final netlist | clean_6, `make scan-flush` |
+| Equivalence, gate-level bench | netlists equal the RTL | equiv and rtl pass, gatesim 24 of 24 on both netlists | clean_6, sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20, three survivors | clean_6, sign-off |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | clean_6, sign-off; in CI |
+| `make signoff` time | at most 3.5 hours on 13 threads | not shown by one run. clean_5 took 3 h 43 min. clean_6 took 5 h 47 min with two failed sign-offs and a rerun of the change on the routed block; its stages, each made once, add up to about 3 h 25 min | clean_5, clean_6 |
+| CI time | about 20 minutes | 20 minutes (1,188 s) with 2 flow and 2 sign-off threads beside a 13-thread flow run; 13 minutes on 8 threads on c3f4fdd | `.ci/run` on clean clones of f647f9b and c3f4fdd |
 
 ## Open items
 
 `signoff/pending` is empty. These remain open:
 
+- `signoff run --release` has not been run on clean_6's database.
+
 - The tree step before routing still counts only the data ports' registers as port registers. The change on the routed block counts the scan chains' ends too and mends them there.
-- Hold at FF is +2.7 ps in sign-off, less than the 4 to 6 ps that flat timing at a chip's level can take off a block's hold.
-- The change on the routed block and the late change had timed their edited and new nets without wire up to clean_2, since `read_spef` drops the estimates (`runs/global_1.rst`). Both now read one merged file. Since late_4 every net takes a new global route once the edits are made, and setup is repaired once more on that route. Slow drivers then take the next drive strength and hold misses get delay buffers, in up to four rounds on incremental global routes, by the project's own script, since `repair_design` and `repair_timing` stop there with RSZ-0074 on the merged parasitics. The resizing changes only a driver's strength, never its threshold flavour or the netlist.
-- The incremental route of the change spends its first two passes on the whole die.
-- In route_3, 60% of the first route's 31,147 pass-0 violations were end-of-line and spacing markers on M2 among densely placed cells in the middle third of the core, not at the memories' pin rows or straps. clean_3's, clean_4's and clean_5's first routes had 30,916 each and were not sorted. No placement or global-route setting was tried against them.
+- Hold at FF is +2.6 ps in sign-off, less than the 4 to 6 ps that flat timing at a chip's level can take off a block's hold.
+- The change on the routed block and the late change had timed their edited and new nets without wire up to clean_2, since `read_spef` drops the estimates (`runs/global_1.rst`). Both now read one merged file. Since late_4 every net takes a new global route once the edits are made, and setup is repaired once more on that route. Loads that the extraction shows past 260 ps after `repair_design` are split behind new buffers or get a stronger driver (clean_6). Slow drivers then take the next drive strength and hold misses get delay buffers, in up to four rounds on incremental global routes, by the project's own script, since `repair_design` and `repair_timing` stop there with RSZ-0074 on the merged parasitics. The resizing changes only a driver's strength, never its threshold flavour or the netlist.
+- The incremental route of the change spends its first two passes on the whole die. Every route after a change has stopped once with DRT-1231 and needed a second attempt of about 40 minutes, in clean_6 on the scan input of `u_sequencer/u_inflight_table/g_entry[7].tag[2]`.
+- The swaps after the route take the capture leaf of a hold endpoint, and the buffers up to three levels above it, to SLVT where that does not cost setup. The climb did not act in clean_6's final route, and it was tried only on a copy of its first route.
+- In route_3, 60% of the first route's 31,147 pass-0 violations were end-of-line and spacing markers on M2 among densely placed cells in the middle third of the core, not at the memories' pin rows or straps. clean_3's, clean_4's and clean_5's first routes had 30,916 each and clean_6's 29,924, and they were not sorted. No placement or global-route setting was tried against them.
 - Sign-off counts the SRAMs' power from their Liberty views and the required figures, so power and drop are estimates. The SRAM views are typical only, so timing through them is an estimate too, at every corner of the hand-off views.
 - Three mutants survive on the frozen tree (2 of the 30, 1 of the 20 in control), each argued as equivalent in the specification's Verification section. On the patched tree the same three survive (28 of 30, 19 of 20).
-- The late change (runs clean_5, late_3 and late_4): on clean_5's database the change now routes to no violation and its sign-off passes 26 groups and fails two (`runs/late_4.rst`). Setup at SS misses by 5.3 ps on one path from `u_device_marks/set_marks[0][4]` to `pending_candidate[5]`, and slew is over its limit at 31 to 39 pins at each corner, the worst 364 ps at FF, at inputs of the new module's cells. Port skew, hold, the clocks group and every own check pass. The patch's nets that cross a line-buffer share detour around it, which the placement estimates do not see, and the change's paths read about 67 ps worse on the extraction than on its global route, where the repair allows 20 ps. Every route after a change stops once with DRT-1231 on one pin of lane 1's multiplier and needs a second attempt. The post-route change of the signed-off block has not run through its route with the committed rounds. The release run of coloane_scrb_eco was not made, and release 1.0 is not declared. The pipeline model of the patched tree (`make model` there) passes its marked-line runs and shows an older line abandoned when rounds span two lines, which the two built lanes never do.
+- The late change (runs clean_5, late_3, late_4 and clean_6): on clean_5's database the change now routes to no violation and its sign-off passes 26 groups and fails two (`runs/late_4.rst`). Setup at SS misses by 5.3 ps on one path from `u_device_marks/set_marks[0][4]` to `pending_candidate[5]`, and slew is over its limit at 31 to 39 pins at each corner, the worst 364 ps at FF, at inputs of the new module's cells. Port skew, hold, the clocks group and every own check pass. The patch's nets that cross a line-buffer share detour around it, which the placement estimates do not see, and the change's paths read about 67 ps worse on the extraction than on its global route, where the repair allows 20 ps. The change has not been applied to clean_6's database, and the release run of coloane_scrb_eco was not made. Release 1.0 is not declared. The pipeline model of the patched tree (`make model` there) passes its marked-line runs and shows an older line abandoned when rounds span two lines, which the two built lanes never do.
 - The hand-off views are written by `make flow-handoff` and `make eco-handoff`, but they were not read back into a second tool. The three SPEF files of a view hold the same extraction, since the kit has one set of extraction rules.
 
 ## Using the repository
 
 The tools the project needs are the sign-off command `signoff` (the project's sign-off, of which only SIGNOFF PASS counts; no project file writes or repeats its checks), OpenROAD-flow-scripts with OpenROAD and Yosys (with its built-in read_slang), Verilator, Icarus Verilog, KLayout and Python 3. The late change's patch also needs the Python package python-sat (`pip install python-sat`). `make model` also needs the Murphi model checker rumur (`apt-get install rumur`).
 
-The test command is `make test`, which CI runs through `.ci/run`. It runs the reference model's self-tests, checks that the generated bench cases are up to date, runs `signoff run signoff/coloane_scrb.toml --only lock,design,bench,mutants,coverage`, runs the four-state simulation and its negative test, takes the flow from synthesis through global placement with the scan chains stitched, runs the floorplan and scan target check and its negative test on that database, and runs `signoff run --early` on it. It took 13 minutes (761 s) on 8 threads from a clean clone of commit c3f4fdd with an empty HOME, beside a one-thread flow session.
+The test command is `make test`, which CI runs through `.ci/run`. It runs the reference model's self-tests, checks that the generated bench cases are up to date, runs `signoff run signoff/coloane_scrb.toml --only lock,design,bench,mutants,coverage`, runs the four-state simulation and its negative test, takes the flow from synthesis through global placement with the scan chains stitched, runs the floorplan and scan target check and the supply check of the grid and its fixed instances with their negative tests on that database, and runs `signoff run --early` on it. It took 13 minutes (761 s) on 8 threads from a clean clone of commit c3f4fdd with an empty HOME, beside a one-thread flow session.
 
-`make signoff` takes the flow from a clean checkout through GDS and the hand-off views, writes the feed points, and then runs the project's own checks on the final database and netlist (four-state simulation, scan flush, floorplan and scan targets, supply connectivity, insertion delay, static IR drop, each with its negative test) beside the whole `signoff run signoff/coloane_scrb.toml --record`, with the checks' output in `build/own_checks.log`. It then applies the late change to that database as the flow variant eco, builds its views, runs the own checks on it and runs `signoff run signoff/coloane_scrb_eco.toml`. The flow repairs slew, setup and hold after the clock tree and after global route, routes once to no violation, and then makes a small change on the routed block (`make flow-eco`) that extracts, mends the clock tree and the remaining timing, and routes only the nets it touched. Its steps and their times in run clean_5 are in `runs/clean_5.rst`.
+`make signoff` takes the flow from a clean checkout through GDS and the hand-off views, writes the feed points, and then runs the project's own checks on the final database and netlist (four-state simulation, scan flush, floorplan and scan targets, supply connectivity, insertion delay, static IR drop, each with its negative test) beside the whole `signoff run signoff/coloane_scrb.toml --record`, with the checks' output in `build/own_checks.log`. It then applies the late change to that database as the flow variant eco, builds its views, runs the own checks on it and runs `signoff run signoff/coloane_scrb_eco.toml`. The flow repairs slew, setup and hold after the clock tree and after global route, routes once to no violation, and then makes a small change on the routed block (`make flow-eco`) that extracts, mends the clock tree and the remaining timing, and routes only the nets it touched. Its steps and their times are in `runs/clean_5.rst` and `runs/clean_6.rst`.
 
 | Command | What it does |
 |---|---|
@@ -76,7 +79,7 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs the re
 | `make flow-synth` ... `make flow-final` | the flow, one target for each stage, each keeping its database under `build/flow` |
 | `make flow-eco` | the change on the routed block: extraction, clock tree, slew, setup and hold on extracted parasitics, an incremental route of the touched nets, fill cells and flavour swaps |
 | `make flow-handoff` | GDS, LEF, timing views at the slow, typical and fast corners, netlist, SPEF for each corner, SDC of each mode and pin order in `build/flow/handoff/base` |
-| `make flow-check`, `make flow-check-final` | holds the globally placed or final design and the flow settings to the floorplan and scan targets; on the final design also the supply connectivity of every cell |
+| `make flow-check`, `make flow-check-final` | holds the globally placed or final design and the flow settings to the floorplan and scan targets, and checks the supply grid with every macro's supply pins; on the final design the supply connectivity of every cell |
 | `make flow-picture`, `make flow-picture-negative` | a picture of a stage with the cells coloured by unit, and a check that it refuses a missing or unplaced database |
 | `make eco-tree` | copies the tracked files to `build/eco/tree` and applies the late change's patches |
 | `make eco-synth`, `make eco-patch` | synthesizes the changed RTL as the flow variant eco, and derives the functional patch of the routed block from the two syntheses (`flow/scripts/eco_patch.py`) |
