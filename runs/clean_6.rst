@@ -115,7 +115,7 @@ Sign-off
      - 28 of 30, 19 of 20; 99.7% and 99.0%
      - the same
 
-The own checks ran beside the final sign-off. The four-state simulation, the scan flush (eight chains of 1,431), the floorplan check, the supply check of every cell and the clock check (483.7 ps against 550 ps) passed, each with its negative test. The IR check was still running when this record was written.
+The own checks ran beside the final sign-off and ended at 09:20, 5 h 53 min after the start, and ``make -k signoff-base`` ended with status 0. The four-state simulation, the scan flush (eight chains of 1,431), the floorplan check, the supply check of every cell, the clock check (483.7 ps against 550 ps) and the IR check (8.7 mV on VDD, 1.24%, and 7.8 mV on VSS, 1.11%) passed, each with its negative test.
 
 What failed or was not checked
 ------------------------------

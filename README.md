@@ -6,7 +6,7 @@ Coloane-SCRB is the integrity-checking patrol scrubber of one DDR5 channel. It w
 
 The routed block of run clean_6, 433.35 x 86.67 um, with each standard cell coloured by its top-level unit and the memories outlined. The ten line-buffer shares (1 to 7, 10 to 12), the correction records and the trial-state files (8, 9) stand in the south row, the region table and the two key maps on the north edge. Data comes in from the south through the check unit, meets the key maps and the pad engine in the middle, and the trial unit rebuilds shares towards the east before its write-backs leave south.
 
-**coloane_scrb is signed off.** Sign-off gives SIGNOFF PASS (28 groups passed, 6 not applicable) on the final database of run clean_6, with power and IR drop in sign-off (`runs/clean_6.rst`). clean_6 lays out the RTL of commit 889629a, which mends two faults found after the first sign-off. It started as `make signoff` from a clean clone of 889629a and was moved forward to fe331cc while it ran. Two sign-offs failed on the way, on slew and then on hold at FF by 0.15 ps, and the flow's change on the routed block was mended for each and run again from the routed database. Every stage before that change ran once on inputs that did not change, so `make signoff` at fe331cc or later rebuilds the signed-off database. The own checks of the project ran beside the final sign-off. `signoff run --release` was not run on this database.
+**coloane_scrb is signed off.** Sign-off gives SIGNOFF PASS (28 groups passed, 6 not applicable) on the final database of run clean_6, with power and IR drop in sign-off (`runs/clean_6.rst`). clean_6 lays out the RTL of commit 889629a, which mends two faults found after the first sign-off. It started as `make signoff` from a clean clone of 889629a and was moved forward to fe331cc while it ran. Two sign-offs failed on the way, on slew and then on hold at FF by 0.15 ps, and the flow's change on the routed block was mended for each and run again from the routed database. Every stage before that change ran once on inputs that did not change, so `make signoff` at fe331cc or later rebuilds the signed-off database. Every own check of the project passed beside the final sign-off. `signoff run --release` was not run on this database.
 
 **RTL freeze.** The RTL is frozen at commit fd29a92. From there on, each RTL change names in its commit message the report, review finding or failing test that calls for it. Commit 889629a is such a change: a correction event raised in the cycle in which the one before it left its wait was sent twice and the one before lost without a count, and a reset lost the worst revisit time of the region being walked. The bench's overflow and reset runs check both and fail without the mend. The late change (failing device per rank) is specified in `doc/late_change.rst` and kept as patches in `eco/`, which `make eco-tree` applies to a copy of the tree. The patches apply to the mended tree, and its bench, mutant and coverage groups pass there. `make eco` takes the change onto the signed-off database. It has not been applied to clean_6's database (the machine lacked python-sat when the run reached it), so **coloane_scrb_eco has no sign-off on the signed-off database**, and release 1.0 is not declared. On clean_5's database its last sign-off failed setup by 5.3 ps and slew (`runs/late_4.rst`).
 
@@ -34,7 +34,7 @@ Layout, power and timing figures of the signed-off block come from the final dat
 | Clock insertion delay | at most 550 ps (project target) | 483.7 ps at SS, late arrival on the flow's extraction | clean_6, `make flow-clock-check` |
 | Clock-pin slew at TT | at most 60 ps | 41.3 ps | clean_6, sign-off |
 | Power at the workload, 943 ps, typical corner | at least 95% of pins annotated | 123.5 mW, of it 2.2 mW leakage, with the SRAMs counted from their Liberty and required figures (an estimate) | clean_6, sign-off |
-| Static IR drop | at most 2% per rail | sign-off 8.65 mV (1.24% of 0.70 V) on the worse rail | clean_6, sign-off |
+| Static IR drop | at most 2% per rail | sign-off 8.65 mV (1.24% of 0.70 V) on the worse rail; own check 8.7 mV on VDD and 7.8 mV on VSS | clean_6, sign-off and `make ir-check` |
 | Scan | 8 chains, balanced, none ending on a synchronizer | 8 chains of 1,431, flush passes on the final netlist | clean_6, `make scan-flush` |
 | Equivalence, gate-level bench | netlists equal the RTL | equiv and rtl pass, gatesim 24 of 24 on both netlists | clean_6, sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20, three survivors | clean_6, sign-off |
