@@ -40,7 +40,7 @@ Layout, power and timing figures of the signed-off block come from the final dat
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20, three survivors | clean_6, sign-off |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | clean_6, sign-off; in CI |
 | `make signoff` time | at most 3.5 hours on 13 threads | not shown by one run. clean_5 took 3 h 43 min. clean_6 took 5 h 47 min with two failed sign-offs and a rerun of the change on the routed block; its stages, each made once, add up to about 3 h 25 min | clean_5, clean_6 |
-| CI time | about 20 minutes | 20 minutes (1,188 s) with 2 flow and 2 sign-off threads beside a 13-thread flow run; 13 minutes on 8 threads on c3f4fdd | `.ci/run` on clean clones of f647f9b and c3f4fdd |
+| CI time | about 20 minutes | 13 minutes (790 s) on 8 threads beside a 6-thread sign-off run | `.ci/run` on a clean clone of 88c1e1a |
 
 ## Open items
 
@@ -63,7 +63,7 @@ Layout, power and timing figures of the signed-off block come from the final dat
 
 The tools the project needs are the sign-off command `signoff` (the project's sign-off, of which only SIGNOFF PASS counts; no project file writes or repeats its checks), OpenROAD-flow-scripts with OpenROAD and Yosys (with its built-in read_slang), Verilator, Icarus Verilog, KLayout and Python 3. The late change's patch also needs the Python package python-sat (`pip install python-sat`). `make model` also needs the Murphi model checker rumur (`apt-get install rumur`).
 
-The test command is `make test`, which CI runs through `.ci/run`. It runs the reference model's self-tests, checks that the generated bench cases are up to date, runs `signoff run signoff/coloane_scrb.toml --only lock,design,bench,mutants,coverage`, runs the four-state simulation and its negative test, takes the flow from synthesis through global placement with the scan chains stitched, runs the floorplan and scan target check and the supply check of the grid and its fixed instances with their negative tests on that database, and runs `signoff run --early` on it. It took 13 minutes (761 s) on 8 threads from a clean clone of commit c3f4fdd with an empty HOME, beside a one-thread flow session.
+The test command is `make test`, which CI runs through `.ci/run`. It runs the reference model's self-tests, checks that the generated bench cases are up to date, runs `signoff run signoff/coloane_scrb.toml --only lock,design,bench,mutants,coverage`, runs the four-state simulation and its negative test, takes the flow from synthesis through global placement with the scan chains stitched, runs the floorplan and scan target check and the supply check of the grid and its fixed instances with their negative tests on that database, and runs `signoff run --early` on it. It took 13 minutes (790 s) on 8 threads from a clean clone of commit 88c1e1a with an empty HOME, beside a 6-thread sign-off run.
 
 `make signoff` takes the flow from a clean checkout through GDS and the hand-off views, writes the feed points, and then runs the project's own checks on the final database and netlist (four-state simulation, scan flush, floorplan and scan targets, supply connectivity, insertion delay, static IR drop, each with its negative test) beside the whole `signoff run signoff/coloane_scrb.toml --record`, with the checks' output in `build/own_checks.log`. It then applies the late change to that database as the flow variant eco, builds its views, runs the own checks on it and runs `signoff run signoff/coloane_scrb_eco.toml`. The flow repairs slew, setup and hold after the clock tree and after global route, routes once to no violation, and then makes a small change on the routed block (`make flow-eco`) that extracts, mends the clock tree and the remaining timing, and routes only the nets it touched. Its steps and their times are in `runs/clean_5.rst` and `runs/clean_6.rst`.
 
