@@ -117,6 +117,8 @@ Sign-off
 
 The own checks ran beside the final sign-off and ended at 09:20, 5 h 53 min after the start, and ``make -k signoff-base`` ended with status 0. The four-state simulation, the scan flush (eight chains of 1,431), the floorplan check, the supply check of every cell, the clock check (483.7 ps against 550 ps) and the IR check (8.7 mV on VDD, 1.24%, and 7.8 mV on VSS, 1.11%) passed, each with its negative test.
 
+``signoff run signoff/coloane_scrb.toml --release -j 6`` on the same tree and database ran from 09:22 to 09:43 beside a CI check and gave SIGNOFF PASS with 29 groups passed, the record group among them, and nothing open.
+
 What failed or was not checked
 ------------------------------
 
@@ -124,4 +126,3 @@ What failed or was not checked
 * The late change was not applied to clean_6's database. Its patch stopped at 06:52 in the first pass, since this machine lacked the Python package python-sat, which the README names. The late change's bench, mutant and coverage groups pass on the patched tree at f647f9b (15 of 15 bench items, the same three surviving mutants), and its patches apply to the mended tree. coloane_scrb_eco has no sign-off on this database.
 * Every route after a change stops once with DRT-1231, now on the scan input of ``g_entry[7].tag[2]``, and its second attempt costs about 40 minutes.
 * Hold at FF is +2.6 ps in sign-off, under the 4 to 6 ps that flat timing at a chip's level can take off a block's hold.
-* ``signoff run --release`` was not run on this database.
