@@ -149,13 +149,31 @@ export FLOW_LATE_EARLY_REGISTERS = u_trial_unit/u_device_marks/set_marks*
 # constraints' 30 and 70 for the global route's spread, which read 50 to 53 ps on late_3's
 # worst paths against the estimates of the legalized cells
 export FLOW_LATE_SETUP_UNCERTAINTY = 100
-# the same during the repair on the global route: the constraints' 30 and 20 more for the
-# spread between the global route and the extraction, which no routed change has measured yet
-export FLOW_LATE_GLOBAL_UNCERTAINTY = 50
+# the same during the repair on the global route and the rounds after it: the constraints' 30
+# and 70 more for the spread between the global route and the extraction, which late_4 measured
+# at 67 ps on the change's worst path (+10.0 ps after the rounds, -57.4 ps once routed)
+export FLOW_LATE_GLOBAL_UNCERTAINTY = 100
 
 # Sign-off's extraction read slew up to 7 ps and hold up to 1 ps worse than the change's on
 # route_3, so the swaps after it aim 20 ps inside the slew limit of 320 ps and 2 ps above zero.
 export FLOW_SWAP_SLEW_LIMIT = 300
 export FLOW_SWAP_HOLD_MARGIN = 2
+# Setup swaps take the cells of paths within this margin, in up to this many rounds, and slow
+# pins are looked for at register data pins or at every input.
+export FLOW_SWAP_SETUP_MARGIN = 0
+export FLOW_SWAP_ROUNDS = 3
+export FLOW_SWAP_SLEW_PINS = registers
 # clock buffer levels above a leaf that the hold swaps may take to SLVT
 export FLOW_SWAP_CLOCK_LEVELS = 3
+
+# The late change on the signed-off database, the flow variant eco, differs from the block's
+# own change on the routed block only here. late_4's extraction read up to 364 ps at FF at
+# inputs of new cells that its global route had passed under 320 ps, about 14% more, so the
+# change resizes its drivers on the global route from where the split of slow loads starts.
+# Its sign-off then read setup 5.3 ps short after three rounds of swaps at zero margin.
+ifeq ($(FLOW_VARIANT),eco)
+export FLOW_ECO_GLOBAL_SLEW_LIMIT = 260
+export FLOW_SWAP_SETUP_MARGIN = 5
+export FLOW_SWAP_ROUNDS = 6
+export FLOW_SWAP_SLEW_PINS = all
+endif

@@ -492,7 +492,16 @@ for {set round 1} {$round <= $::env(FLOW_ECO_GLOBAL_ROUNDS)} {incr round} {
   set connections [net_connections $block]
   global_route -start_incremental
   set slow [slow_drivers $touched $::env(FLOW_ECO_GLOBAL_SLEW_LIMIT)]
+
+  # The late change's paths keep their larger uncertainty while their drivers are chosen, since
+  # in late_4 they read 67 ps worse once routed than after rounds that had met 10 ps.
+  if {[info procs late_setup_uncertainty] ne ""} {
+    late_setup_uncertainty $::env(FLOW_LATE_GLOBAL_UNCERTAINTY)
+  }
   set late [setup_drivers $::env(FLOW_ECO_GLOBAL_SETUP_MARGIN)]
+  if {[info procs late_setup_uncertainty_remove] ne ""} {
+    late_setup_uncertainty_remove
+  }
   set added [insert_hold_buffers $::env(FLOW_ECO_GLOBAL_HOLD_MARGIN) $::env(FLOW_HOLD_BUFFER) 1 \
     $::env(FLOW_ECO_GLOBAL_SETUP_RESERVE) eco_global_hold_$round]
 

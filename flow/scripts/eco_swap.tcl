@@ -40,9 +40,9 @@ proc path_cells {path_end} {
 }
 
 # Each search frees the paths of the one before, so the cells are taken from a search at once.
-proc failing_cells {delay} {
+proc failing_cells {delay margin} {
   set cells {}
-  set path_ends [find_timing_paths -path_delay $delay -group_path_count 100 -endpoint_path_count 1 -slack_max 0]
+  set path_ends [find_timing_paths -path_delay $delay -group_path_count 100 -endpoint_path_count 1 -slack_max $margin]
   foreach path_end $path_ends {
     lappend cells {*}[path_cells $path_end]
   }
@@ -61,9 +61,9 @@ proc swap_flavour {cells from to} {
   return $swapped
 }
 
-for {set round 0} {$round < 3} {incr round} {
-  lassign [failing_cells max] setup_count setup_cells
-  lassign [failing_cells min] hold_count hold_cells
+for {set round 0} {$round < $::env(FLOW_SWAP_ROUNDS)} {incr round} {
+  lassign [failing_cells max $::env(FLOW_SWAP_SETUP_MARGIN)] setup_count setup_cells
+  lassign [failing_cells min 0] hold_count hold_cells
   if {$setup_count + $hold_count == 0} {
     break
   }
@@ -80,10 +80,19 @@ for {set round 0} {$round < 3} {incr round} {
 # failing whose path is LVT already, at a register or a memory, gets its capture leaf buffer
 # in SLVT, which clocks it earlier; the swap stays only if no more endpoints come near
 # failing, the worst hold slack does not fall and no setup endpoint fails by it.
+if {$::env(FLOW_SWAP_SLEW_PINS) eq "all"} {
+  set data_pins [get_pins -hierarchical -filter "direction == input" *]
+} else {
+  set data_pins [all_registers -data_pins]
+}
 set drivers {}
-foreach pin [all_registers -data_pins] {
+foreach pin $data_pins {
   if {[get_property $pin slew_max] > $::env(FLOW_SWAP_SLEW_LIMIT)} {
-    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
     if {$driver ne "NULL"} {
       lappend drivers [$driver getInst]
     }
