@@ -483,9 +483,11 @@ Legalization moves only the new and resized cells, since every cell that kept it
 
 Before any setup repair, the loads that the extraction still shows past 260 ps at SS after ``repair_design`` are mended. ``repair_design`` reads a routed net's wire from its estimate, and in run clean_6 it left a BUFx24 to 66 loads whose far loads read 388 ps at SS and 434 ps at FF on the extraction. A net of eight loads or more has its loads parted by place into groups of at most eight, each behind a BUFx4 at its centre, and a smaller net takes the next drive strength of its driver. The limit of 260 ps leaves room for the fast corner, which read 12% more slew than the slow one on such nets.
 
-Setup is then repaired once more, with ``repair_timing`` on the global route of every net, as the stock flow does after its global route. For this repair the kept nets are read on their global route rather than as extracted, and the registers that the late change's logic feeds take 50 ps of setup uncertainty. The nets that the repair touches lose their wires, and the block takes a new global route. The change is then mended in up to four rounds, each with an incremental global route of its own, which after the full route keeps the guides of every net that the round does not touch. In each round a driver takes the next drive strength of its function and threshold flavour if a pin of a net to route again slews past the limit of 320 ps, or if it is the slowest stage of a path with less than 10 ps of setup slack, and a hold endpoint within 10 ps of failing gets a BUFx2 ahead of its pin. Both are chosen before either is made, since a timing query after a cell's master is swapped there stops with EST-0104. The parasitics estimator is left on placement estimates while the rounds edit, since an inserted buffer stopped with EST-0104 after EST-0026 while it followed the global route. ``repair_design`` and ``repair_timing`` are not used in the rounds, since on the merged parasitics they stop with RSZ-0074 on nets that kept their wires. The resizing was added after the late change of run clean_4 missed setup by 46.6 ps on its global route behind an AO21x1 that slewed at 350 ps, which the placement estimates had passed. Read on that global route, the next drive strength for it and two inverters that also slewed past the limit turned the miss into 2.1 ps of slack and left no slew violation. The detailed route keeps every other wire and runs in a session of its own (``flow/scripts/eco_route.tcl``). A net without wire that still has no guide gets one from a full global route of the block first, since the router never sees it otherwise. The late change's route in run clean_4 met 302 such nets. If it stops with DRT-1231, it lists the nets of the pins, and the next attempt, in a new session, removes their wires too, at most five attempts. It fails if it leaves any violation. The session then writes the routed block, places the fill cells, writes the filled block and only then extracts it once more.
+Setup is then repaired once more, with ``repair_timing`` on the global route of every net, as the stock flow does after its global route. For this repair the kept nets are read on their global route rather than as extracted, and the registers that the late change's logic feeds take 100 ps of setup uncertainty. Run late_4 read the change's worst path 67 ps worse on the extraction after its route than on the global route after its rounds, and the constraints already hold 30 ps. The nets that the repair touches lose their wires, and the block takes a new global route. The change is then mended in up to four rounds, each with an incremental global route of its own, which after the full route keeps the guides of every net that the round does not touch. In each round a driver takes the next drive strength of its function and threshold flavour if a pin of a net to route again slews past 320 ps, or if it is the slowest stage of a path with less than 10 ps of setup slack, and a hold endpoint within 10 ps of failing gets a BUFx2 ahead of its pin. Both are chosen before either is made, since a timing query after a cell's master is swapped there stops with EST-0104. The parasitics estimator is left on placement estimates while the rounds edit, since an inserted buffer stopped with EST-0104 after EST-0026 while it followed the global route. ``repair_design`` and ``repair_timing`` are not used in the rounds, since on the merged parasitics they stop with RSZ-0074 on nets that kept their wires. The resizing was added after the late change of run clean_4 missed setup by 46.6 ps on its global route behind an AO21x1 that slewed at 350 ps, which the placement estimates had passed. Read on that global route, the next drive strength for it and two inverters that also slewed past the limit turned the miss into 2.1 ps of slack and left no slew violation. The detailed route keeps every other wire and runs in a session of its own (``flow/scripts/eco_route.tcl``). A net without wire that still has no guide gets one from a full global route of the block first, since the router never sees it otherwise. The late change's route in run clean_4 met 302 such nets. If it stops with DRT-1231, it lists the nets of the pins, and the next attempt, in a new session, removes their wires too, at most five attempts. It fails if it leaves any violation. The session then writes the routed block, places the fill cells, writes the filled block and only then extracts it once more.
 
 The second session (``flow/scripts/eco_swap.tcl``) swaps threshold flavours in place, which needs no new wire, since the two flavours of a cell share footprint and pins. It moves failing setup paths to SLVT and failing hold paths to LVT, gives an SLVT driver to data pins within 20 ps of the slew limit, and moves the capture leaf buffer of a hold endpoint within 2 ps of failing to SLVT where no other hold endpoint gets worse and no setup endpoint fails by it. The leaf is the buffer on the clock net of the endpoint's cell, a register or a memory. An endpoint still within 2 ps then tries the buffers up to three levels above its leaf in the same way. Sign-off's own extraction read slew about 7 ps and hold about 1 ps worse than the flow's on route_3, which these margins cover.
+
+The late change runs these steps as the flow variant eco, and the flow settings differ from the signed-off block's own change only where the variant sets them at the end of ``flow/config.mk``. In its rounds the paths of the late change are read with their 100 ps of uncertainty while the slowest stages are chosen, and drivers are resized from 260 ps of slew rather than 320 ps. Run late_4's extraction read up to 364 ps at FF at inputs of new cells that its global route had passed under 320 ps, about 14% more, and 260 ps is where the split of slow loads starts as well. Its swaps after the route take the cells of every path within 5 ps of failing setup in up to six rounds, and look for slow pins at every cell input, not only at register data pins.
 
 The table gives the sign-off figures of route_2 and of its engineering change eco_1 (``runs/eco_1.rst``).
 
