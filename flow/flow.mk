@@ -86,8 +86,8 @@ flow-detail-route: flow-global-route
 FLOW_ECO_ROUTE_ATTEMPTS ?= 5
 flow_eco_route = rm -f $(FLOW_RESULTS)/5_3_eco_reroute.txt; \
 	for attempt in $$(seq $(FLOW_ECO_ROUTE_ATTEMPTS)); do \
-	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_3_eco_route_$$attempt && exit 0; \
-	  grep -q 'FLW-0972' $(FLOW_LOGS)/5_3_eco_route_$$attempt.log || exit 1; \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=$(1)_$$attempt && exit 0; \
+	  grep -q 'FLW-0972' $(FLOW_LOGS)/$(1)_$$attempt.log || exit 1; \
 	done; exit 1
 
 # The routed block is mended against its extracted parasitics, which a session of its own
@@ -96,12 +96,12 @@ flow_eco_route = rm -f $(FLOW_RESULTS)/5_3_eco_reroute.txt; \
 # that route left. These stand in for the flow's fill stage.
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_ROOT)/flow/scripts/eco.tcl \
 		$(FLOW_ROOT)/flow/scripts/eco_extract.tcl $(FLOW_ROOT)/flow/scripts/eco_clock.tcl \
-		$(FLOW_ROOT)/flow/scripts/eco_swap.tcl $(FLOW_ROOT)/flow/scripts/spef_without.py $(FLOW_ROOT)/flow/scripts/spef_with_estimates.py \
+		$(FLOW_ROOT)/flow/scripts/eco_swap.tcl $(FLOW_ROOT)/flow/scripts/eco_procs.tcl $(FLOW_ROOT)/flow/scripts/spef_without.py $(FLOW_ROOT)/flow/scripts/spef_with_estimates.py \
 		$(FLOW_ROOT)/flow/scripts/hold_buffers.tcl $(FLOW_ROOT)/flow/scripts/endpoint_slacks.tcl \
 		$(FLOW_ROOT)/flow/scripts/via_resistance.tcl $(FLOW_ROOT)/flow/scripts/eco_route.tcl
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
-	$(flow_eco_route)
+	$(call flow_eco_route,5_3_eco_route)
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=5_3_eco_swap
 
 flow-eco: flow-detail-route $(FLOW_RESULTS)/5_3_fillcell.odb
@@ -230,7 +230,7 @@ flow-check-negative:
 	grep 'FAIL grid VSS:' $(FLOW_BROKEN)/grid.log
 
 # the late change's stages on the copied routed block, without the stages before it
-eco-stages: eco-extract eco-change eco-route
+eco-stages: eco-extract eco-change eco-route eco-slew
 
 eco-extract:
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract
@@ -240,8 +240,17 @@ eco-change:
 		FLOW_ECO_CHANGE_TCL=$(FLOW_ROOT)/flow/scripts/late_change.tcl
 
 eco-route:
-	$(flow_eco_route)
+	$(call flow_eco_route,5_3_eco_route)
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=5_3_eco_swap
+
+# Loads that still slew past the swaps' aim on the extraction are split and routed again, and
+# the swaps run once more. Nothing is routed if there is none.
+eco-slew:
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=5_3_eco_slew
+	if [ -f $(FLOW_RESULTS)/5_3_eco_slew.txt ]; then \
+	  ( $(call flow_eco_route,5_3_eco_slew_route) ) && \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=5_3_eco_slew_swap; \
+	fi
 
 eco-finish:
 	$(FLOW_ORFS) do-5_route do-5_route.sdc do-finish do-gds

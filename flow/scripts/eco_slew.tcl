@@ -1,0 +1,52 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_SCRIPTS)/eco_procs.tcl
+set block [ord::get_db_block]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -violators
+
+# The late change's nets are split on their placement estimates, before they have wire. In
+# late_5 one BUFx24 in SLVT drove 28 loads of the patch some 90 um away through 36 fF of wire,
+# and the far loads slewed at 328 ps on the extraction after the route, which no flavour swap
+# mends. Loads slower than the swaps' aim are split here on the extraction and routed again.
+set split_list $::env(RESULTS_DIR)/5_3_eco_slew.txt
+file delete -force $split_list
+set pins [llength [slow_load_pins $::env(FLOW_SWAP_SLEW_LIMIT)]]
+if {$pins == 0} {
+  utl::info FLW 990 "no load slower than $::env(FLOW_SWAP_SLEW_LIMIT) ps, nothing to route again"
+  exit
+}
+
+# fill cells out of the way, and cells and nets as they stand
+remove_fillers
+set placed [cell_places $block]
+set connections [net_connections $block]
+
+split_slow_loads $::env(FLOW_SWAP_SLEW_LIMIT) $::env(FLOW_ECO_SPLIT_BUFFER) $::env(FLOW_ECO_SPLIT_LOADS)
+set changed [legalize_changed $block $placed]
+set touched [touched_nets $block $connections $changed]
+utl::info FLW 991 "[llength $changed] cells added, resized or moved, [dict size $touched] nets to route again"
+
+# As in the change, the touched nets lose their wires and every net takes a new global route,
+# and the router later routes only the nets without wire.
+destroy_wires $touched
+source_env_var_if_exists FASTROUTE_TCL
+set_routing_layers -clock $::env(FLOW_ECO_MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(FLOW_ECO_LAYER_ADJUSTMENT)
+global_route
+global_connect
+
+set listing [open $split_list w]
+foreach name [lsort [dict keys $touched]] {
+  puts $listing $name
+}
+close $listing
+orfs_write_db $::env(RESULTS_DIR)/5_3_eco_global.odb
