@@ -263,9 +263,9 @@ Registers, clocks and scan
 
 ``flow/scripts/late_change.tcl`` applies the patch first in the change's session and marks every net it edits for the router. A sink keeps the delay buffers that hold repair put in front of it, since the new value enters at the first buffer of the chain that serves that sink alone. Cells whose outputs then reach no load are removed, up their inputs.
 
-The new registers become scan registers (SDFHx1). None of them is gated, so they hang on new leaf buffers of the ungated tree, at most 16 registers to a leaf and all within 30 um of each other. The new leaves hang on new branch buffers, at most eight leaves to a branch and within 60 um, each branch fed from the net above the parent of the nearest ungated leaf, so that a new register has as many buffers above it as an old one. On route_3 this gave 38 leaves. With each leaf fed from the parent of the nearest ungated leaf, 27 leaves came onto one net, which its global route made 285 um long, and hold failed by 48 ps behind it (``runs/global_1.rst``). The 18 set marks of the new module are the exception. They launch its longest paths, about 26 stages through the patch to ``pending_candidate``, so they hang on leaves of their own, fed from the net that would feed a branch, one level higher than the other new registers (``FLOW_LATE_EARLY_REGISTERS``). Their clock then arrives about 32 ps earlier, and on clean_5's database the other 255 new registers take 17 leaves under 6 branches (``runs/late_4.rst``). All new registers join the scan chains where each chain passes nearest them, 34 or 35 to a chain, which leaves all eight chains at 1,465 registers.
+The new registers become scan registers (SDFHx1). None of them is gated, so they hang on new leaf buffers of the ungated tree, at most 16 registers to a leaf and all within 30 um of each other. The new leaves hang on new branch buffers, at most eight leaves to a branch and within 60 um, each branch fed from the net above the parent of the nearest ungated leaf, so that a new register has as many buffers above it as an old one. On route_3 this gave 38 leaves. With each leaf fed from the parent of the nearest ungated leaf, 27 leaves came onto one net, which its global route made 285 um long, and hold failed by 48 ps behind it (``runs/global_1.rst``). The 18 set marks of the new module are the exception. They launch its longest paths, about 26 stages through the patch to ``pending_candidate``, so they hang on leaves of their own, fed from the net that would feed a branch, one level higher than the other new registers (``FLOW_LATE_EARLY_REGISTERS``). Their clock then arrives about 32 ps earlier, and on clean_6's database the other 255 new registers take 20 leaves under 9 branches (``runs/late_5.rst``). All new registers join the scan chains where each chain passes nearest them, 34 or 35 to a chain, which leaves all eight chains at 1,465 registers.
 
-Each new cell starts at the mean place of the placed cells it connects to. Every new cell joins the module that its name gives, so the new module's cells belong to ``u_device_marks`` inside the trial unit's module in the database as well. The new cells are then legalized with every unchanged cell locked. The change on the routed block then mends the clock tree, repairs slew, setup and hold, legalizes again, and routes again only the nets that the change touched, as ``make flow-eco`` does on the signed-off block. While setup is repaired, the 1,037 register clock pins that new logic feeds get 100 ps of setup uncertainty in place of the constraints' 30 ps, since on late_3 that logic read 50 to 53 ps worse on the change's global route than on the estimates of the legalized cells (``runs/late_3.rst``). The uncertainty is removed after the repair. Every net then takes a new global route, and setup is repaired once more on the global route of every net, with 50 ps of setup uncertainty on the same pins, since 139 of the patch's 2,988 nets have pins on both sides of a line-buffer share and detour around it, which the placement estimates cannot see.
+Each new cell starts at the mean place of the placed cells it connects to. Every new cell joins the module that its name gives, so the new module's cells belong to ``u_device_marks`` inside the trial unit's module in the database as well. The new cells are then legalized with every unchanged cell locked. The change on the routed block then mends the clock tree, repairs slew, setup and hold, legalizes again, and routes again only the nets that the change touched, as ``make flow-eco`` does on the signed-off block. While setup is repaired, the 1,037 register clock pins that new logic feeds get 100 ps of setup uncertainty in place of the constraints' 30 ps, since on late_3 that logic read 50 to 53 ps worse on the change's global route than on the estimates of the legalized cells (``runs/late_3.rst``). The uncertainty is removed after the repair. Every net then takes a new global route, and setup is repaired once more on the global route of every net, with 100 ps of setup uncertainty on the same pins, since 139 of the patch's 2,988 nets have pins on both sides of a line-buffer share and detour around it, which the placement estimates cannot see, and the routed paths of the change read 67 ps worse again than its global route in run late_4. The rounds on the global route choose their slowest stages with the same uncertainty and resize drivers from 260 ps of slew. After the route and the swaps, ``eco-slew`` splits any load that still slews past 300 ps on the extraction behind new buffers and routes those nets again.
 
 Verification
 ------------
@@ -409,15 +409,27 @@ In the spanning run the older unmarked line's last candidate and the younger mar
 Layout change on the signed-off database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run late_1 first took the change through ``make eco``'s stages on the final database of route_3, up to an incremental route that did not converge, with the new cells packed beside the trial-state files (``runs/late_1.rst``). The change now pads each new cell by two sites on each side before legalization and hangs the new registers on new leaves and branches, as described above.
+Run late_5 applied the change to clean_6's signed-off database and signed it off (``runs/late_5.rst``). The patch added 3,280 cells, 273 of them registers, and removed 1,006 cells that no longer reached a load. The new registers hang on 22 new leaves under 9 new branches, and the chains hold 1,466 and 1,465 registers. In the change on the routed block 4,116 cells were added, resized or moved, 416 of them hold buffers, and 5,665 nets were routed again. The route after it ran to no violation without DRT-1231. The swaps that end it took 149 cells and two clock buffers to SLVT. One net of the patch still slewed at up to 328 ps at its far loads on the extraction, and ``eco-slew`` split it behind four buffers and routed five nets again.
 
-Run clean_4 applied the change to its own signed-off database (``runs/clean_4.rst``). The patch added 3,303 cells, 273 of them registers, and removed 983 cells that no longer reached a load. The new registers hang on 35 new leaves under 7 new branch buffers, and the eight chains hold 1,465 registers each. The change on the routed block then moved one leaf of port registers up the tree and removed one levelling buffer ahead of the clock gate of the trial unit's first set, repaired setup and hold on the placement estimates, and added 219 hold buffers in three rounds on its global route. In all 3,917 cells were added, resized or moved and 5,190 nets were routed again.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
 
-On the change's global route two endpoints, ``pending_candidate[4]`` and ``[5]`` of the trial unit, missed setup by up to 46.6 ps. Both lie behind an AO21x1 of the signed-off block to which the patch gave 22 loads, and whose output slewed at 350 ps there, while the placement estimates that the repair read had passed it. The first route after the change also left 302 of the change's nets unrouted, since the incremental global route had given them no guide. The route stage now gives such nets guides by a full global route first.
+   * - Sign-off of coloane_scrb_eco, run late_5
+     - Figure
+   * - Verdict
+     - SIGNOFF PASS, 28 groups passed, 6 not applicable
+   * - Setup at SS
+     - +9.8 ps
+   * - Hold at FF
+     - +1.7 ps
+   * - Worst slew
+     - 297.9 ps of 320 ps at SS
+   * - Port registers at the mean clock arrival
+     - 44.5 ps of 47.15 ps at FF
+   * - Power at TT, IR drop on VDD
+     - 124.3 mW, 8.65 mV (1.24%)
+   * - Latest flip-flop's clock at SS (own check)
+     - 480.5 ps of 550 ps
 
-
-Since cff17e5 the change on the routed block resizes, on its global route, each driver whose net slews past 320 ps and the slowest stage of each path with less than 10 ps of setup slack, in up to four rounds with the hold buffers. Run clean_5, the release run from a clean clone of that commit, applied the change to its own signed-off database (``runs/clean_5.rst``). The patch, the new leaves and branches and the scan stitching gave the same figures as in clean_4. On the global route the resizing took the worst setup slack from -51.2 ps to -11.4 ps and left no slew violation, with 9 drivers resized and 209 hold buffers added, and 3,879 cells were added, resized or moved and 5,181 nets routed again. The path that remains runs 20 stages from the new module's set marks to ``pending_candidate[2]``, and its slowest stages were already at their strongest drive. The route after the change stopped in its third pass with DRT-1231 on ``low_product[26]/D`` of lane 1's multiplier, the same pin as in clean_4, and its second attempt, with that net's wires removed, routed to no violation. On the flow's extraction 5 endpoints then missed setup by up to 100.9 ps, and the flavour swap that ends the route put 35 of their cells in SLVT, after which the flow read +10.9 ps of setup and +3.3 ps of hold. Sign-off of coloane_scrb_eco then failed in three groups. Setup at SS missed by 152.3 ps at 90 of 25,614 endpoints, the worst from ``u_device_marks/set_marks[0][4]`` to ``pending_candidate[5]``. Slew at SS was over its limit at 149 pins, the worst the scan-enable pins of the new module's epoch registers at 570 ps. Port skew at SS put ``u_sequencer/u_request/held[24]`` 48.2 ps after the mean of 439.9 ps, over the limit of 47.15 ps, where the signed-off block had it at 44.5 ps from a mean of 442.5 ps. Why the flow's timing after the change saw none of the first two has not been traced. The flow's check of slew runs only on data pins in functional mode, where case analysis holds scan_en constant, which may hide the scan-enable nets. The frozen, drc, lvs, routing, power, ir, goals, bench, mutant and coverage groups passed. **coloane_scrb_eco is not signed off.**
-
-Run late_3 traced the gap on clean_5's databases (``runs/late_3.rst``). The new cells had been created in the database's top module under names two levels deep, and ``read_spef`` finds no such instance, so in every session that read an extraction or a merged estimate the new module's nets had no parasitics, about 1,000 warnings each. Once its cells are in a module of their own, the flow reads clean_5's final database at -152.3 ps, sign-off's figure. The change's repair had also read the new cells at the unlegalized places of the global placer, where many overlap. Both are fixed, the repair's uncertainty is raised from 70 to 100 ps from late_3's measured spread, and the port registers are judged against the mean that the clock step leaves. With the last two, ``repair_timing`` in the change stopped with GRT-0703 (no segment connects to the pin position) in late_3's second and third reruns, so ``make eco`` does not finish. The change has not been routed or signed off with these fixes. **coloane_scrb_eco is not signed off.**
-
-Run late_4 (``runs/late_4.rst``) found that the incremental global route, started after the edits in a session that had not routed, saved a guide for none of the 3,753 new nets, so the change now routes every net globally after its edits and the detailed router routes only the nets without wire. With every net on its global route, the change read -132.6 ps, since 139 of the patch's 2,988 nets have pins on both sides of a line-buffer share and detour around it, which the placement estimates do not see. Setup is now repaired once more on the global route, and the set marks hang one level higher in the tree. The change then read +10.0 ps on its global route and -57.4 ps on the flow's extraction after its route, which the flavour swap brought to -5.3 ps. Sign-off of coloane_scrb_eco then passed 26 groups and failed two. Setup missed by 5.3 ps on one path from ``set_marks[0][4]`` to ``pending_candidate[5]``, and slew was over its limit at 31 to 39 pins at each corner, the worst 364 ps at FF. Port skew, hold, the clocks group and every own check passed. **coloane_scrb_eco is not signed off.**
+The new branch and leaves share their parent nets with the signed-off tree. On ``clknet_3_4_1_clk_regs`` they brought the load to 16 buffers and 59 fF, which made every branch below it later, and the paths of the signed-off block there missed by up to 12.1 ps of setup and 2.5 ps of hold until the swaps took that buffer and the one above it to SLVT. The runs before late_5, on the databases of route_3, clean_4 and clean_5, are recorded in ``runs/late_1.rst`` to ``runs/late_4.rst``, ``runs/clean_4.rst`` and ``runs/clean_5.rst``.

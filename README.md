@@ -8,7 +8,9 @@ The routed block of run clean_6, 433.35 x 86.67 um, with each standard cell colo
 
 **coloane_scrb is signed off.** Sign-off gives SIGNOFF PASS (28 groups passed, 6 not applicable) on the final database of run clean_6, with power and IR drop in sign-off (`runs/clean_6.rst`). clean_6 lays out the RTL of commit 889629a, which mends two faults found after the first sign-off. It started as `make signoff` from a clean clone of 889629a and was moved forward to fe331cc while it ran. Two sign-offs failed on the way, on slew and then on hold at FF by 0.15 ps, and the flow's change on the routed block was mended for each and run again from the routed database. Every stage before that change ran once on inputs that did not change, so `make signoff` at fe331cc or later rebuilds the signed-off database. Every own check of the project passed beside the final sign-off. `signoff run --release` on the same database passes with nothing open.
 
-**RTL freeze.** The RTL is frozen at commit fd29a92. From there on, each RTL change names in its commit message the report, review finding or failing test that calls for it. Commit 889629a is such a change: a correction event raised in the cycle in which the one before it left its wait was sent twice and the one before lost without a count, and a reset lost the worst revisit time of the region being walked. The bench's overflow and reset runs check both and fail without the mend. The late change (failing device per rank) is specified in `doc/late_change.rst` and kept as patches in `eco/`, which `make eco-tree` applies to a copy of the tree. The patches apply to the mended tree, and its bench, mutant and coverage groups pass there. `make eco` takes the change onto the signed-off database. It has not been applied to clean_6's database (the machine lacked python-sat when the run reached it), so **coloane_scrb_eco has no sign-off on the signed-off database**, and release 1.0 is not declared. On clean_5's database its last sign-off failed setup by 5.3 ps and slew (`runs/late_4.rst`).
+**RTL freeze.** The RTL is frozen at commit fd29a92. From there on, each RTL change names in its commit message the report, review finding or failing test that calls for it. Commit 889629a is such a change: a correction event raised in the cycle in which the one before it left its wait was sent twice and the one before lost without a count, and a reset lost the worst revisit time of the region being walked. The bench's overflow and reset runs check both and fail without the mend. The late change (failing device per rank) is specified in `doc/late_change.rst` and kept as patches in `eco/`, which `make eco-tree` applies to a copy of the tree. The patches apply to the mended tree, and its bench, mutant and coverage groups pass there.
+
+**coloane_scrb_eco is signed off.** `make eco` takes the late change onto the signed-off database as the flow variant eco. Run late_5 applied it to clean_6's final database with the flow of fa50c60 and then the slew stage of d2531e7, and its sign-off gives SIGNOFF PASS (28 groups passed, 6 not applicable), with setup +9.8 ps at SS and hold +1.7 ps at FF (`runs/late_5.rst`). The stages that ran are those of `make eco` at d2531e7, each once, but no single `make eco` has run through them, and no single `make signoff` has given SIGNOFF PASS at both levels. Every own check of the changed block passed beside its sign-off.
 
 ## Targets and results
 
@@ -42,19 +44,36 @@ Layout, power and timing figures of the signed-off block come from the final dat
 | `make signoff` time | at most 3.5 hours on 13 threads | not shown by one run. clean_5 took 3 h 43 min. clean_6 took 5 h 47 min with two failed sign-offs and a rerun of the change on the routed block; its stages, each made once, add up to about 3 h 25 min | clean_5, clean_6 |
 | CI time | about 20 minutes | 13 minutes (790 s) on 8 threads beside a 6-thread sign-off run | `.ci/run` on a clean clone of 88c1e1a |
 
+The changed block, coloane_scrb_eco, is judged against the same targets. Its figures come from the final database of run late_5 and its sign-off run, recorded under coloane_scrb_eco in `runs/signoff.csv`.
+
+| Target | Measured on coloane_scrb_eco | Run |
+|---|---|---|
+| Clock, setup at SS | +9.8 ps | late_5, sign-off |
+| Hold | +1.7 ps at FF | late_5, sign-off |
+| Slew | met, worst 297.9 ps of 320 ps at SS | late_5, sign-off |
+| Port registers at the mean clock arrival | met, 44.5 ps at FF | late_5, sign-off |
+| Clock insertion delay | 480.5 ps at SS | late_5, `make eco-clock-check` |
+| Clock-pin slew at TT | 41.4 ps | late_5, sign-off |
+| Power at the workload, typical corner | 124.3 mW (an estimate, as above) | late_5, sign-off |
+| Static IR drop | 8.65 mV (1.24%) on VDD, 7.79 mV on VSS | late_5, sign-off |
+| Standard cells | 84,376 at synthesis of the changed RTL, 91,736 placed | late_5 |
+| SLVT share | 1.0% (952 cells) | late_5, `make eco-floorplan-check` |
+| Scan | 8 chains of 1,465 and 1,466, flush passes on the final netlist | late_5, `make eco-scan-flush` |
+| Routing, DRC, LVS | no violation | late_5, sign-off |
+
 ## Open items
 
 `signoff/pending` is empty. These remain open:
 
 - The tree step before routing still counts only the data ports' registers as port registers. The change on the routed block counts the scan chains' ends too and mends them there.
-- Hold at FF is +2.6 ps in sign-off, less than the 4 to 6 ps that flat timing at a chip's level can take off a block's hold.
-- The change on the routed block and the late change had timed their edited and new nets without wire up to clean_2, since `read_spef` drops the estimates (`runs/global_1.rst`). Both now read one merged file. Since late_4 every net takes a new global route once the edits are made, and setup is repaired once more on that route. Loads that the extraction shows past 260 ps after `repair_design` are split behind new buffers or get a stronger driver (clean_6). Slow drivers then take the next drive strength and hold misses get delay buffers, in up to four rounds on incremental global routes, by the project's own script, since `repair_design` and `repair_timing` stop there with RSZ-0074 on the merged parasitics. The resizing changes only a driver's strength, never its threshold flavour or the netlist.
-- The incremental route of the change spends its first two passes on the whole die. Every route after a change has stopped once with DRT-1231 and needed a second attempt of about 40 minutes, in clean_6 on the scan input of `u_sequencer/u_inflight_table/g_entry[7].tag[2]`.
-- The swaps after the route take the capture leaf of a hold endpoint, and the buffers up to three levels above it, to SLVT where that does not cost setup. The climb did not act in clean_6's final route, and it was tried only on a copy of its first route.
+- Hold at FF is +2.6 ps in sign-off, and +1.7 ps on the changed block, less than the 4 to 6 ps that flat timing at a chip's level can take off a block's hold. Port skew on the changed block is 44.5 ps of 47.15 ps at FF.
+- The change on the routed block and the late change had timed their edited and new nets without wire up to clean_2, since `read_spef` drops the estimates (`runs/global_1.rst`). Both now read one merged file. Since late_4 every net takes a new global route once the edits are made, and setup is repaired once more on that route. Loads that the extraction shows past 260 ps after `repair_design` are split behind new buffers or get a stronger driver (clean_6). Slow drivers then take the next drive strength and hold misses get delay buffers, in up to four rounds on incremental global routes, by the project's own script, since `repair_design` and `repair_timing` stop there with RSZ-0074 on the merged parasitics. The resizing changes only a driver's strength, never its threshold flavour or the netlist. The late change uses settings of its own there, set for the flow variant eco in `flow/config.mk`, and after its route and swaps `make eco` splits loads that still slew past 300 ps on the extraction and routes them again (`eco-slew`, late_5).
+- The incremental route of the change spends its first two passes on the whole die. Every route after a change up to clean_6 stopped once with DRT-1231 and needed a second attempt of about 40 minutes, in clean_6 on the scan input of `u_sequencer/u_inflight_table/g_entry[7].tag[2]`. late_5's route after the change met none, but the route of its slew stage stopped once on a scan-enable pin, since that stage does not route every scan-enable net again as the change does.
+- The swaps after the route take the capture leaf of a hold endpoint, and the buffers up to three levels above it, to SLVT where that does not cost setup. The climb did not act in clean_6's final route. In late_5 it took three buffers of the tree to SLVT, among them the branch buffer whose net the late change had loaded with a new branch and two leaves, which had cost the signed-off block's paths below it up to 12.1 ps of setup and 2.5 ps of hold. The late change does not yet keep a branch net's load where it was.
 - In route_3, 60% of the first route's 31,147 pass-0 violations were end-of-line and spacing markers on M2 among densely placed cells in the middle third of the core, not at the memories' pin rows or straps. clean_3's, clean_4's and clean_5's first routes had 30,916 each and clean_6's 29,924, and they were not sorted. No placement or global-route setting was tried against them.
 - Sign-off counts the SRAMs' power from their Liberty views and the required figures, so power and drop are estimates. The SRAM views are typical only, so timing through them is an estimate too, at every corner of the hand-off views.
 - Three mutants survive on the frozen tree (2 of the 30, 1 of the 20 in control), each argued as equivalent in the specification's Verification section. On the patched tree the same three survive (28 of 30, 19 of 20).
-- The late change (runs clean_5, late_3, late_4 and clean_6): on clean_5's database the change now routes to no violation and its sign-off passes 26 groups and fails two (`runs/late_4.rst`). Setup at SS misses by 5.3 ps on one path from `u_device_marks/set_marks[0][4]` to `pending_candidate[5]`, and slew is over its limit at 31 to 39 pins at each corner, the worst 364 ps at FF, at inputs of the new module's cells. Port skew, hold, the clocks group and every own check pass. The patch's nets that cross a line-buffer share detour around it, which the placement estimates do not see, and the change's paths read about 67 ps worse on the extraction than on its global route, where the repair allows 20 ps. The change has not been applied to clean_6's database, and the release run of coloane_scrb_eco was not made. Release 1.0 is not declared. The pipeline model of the patched tree (`make model` there) passes its marked-line runs and shows an older line abandoned when rounds span two lines, which the two built lanes never do.
+- The late change is signed off on clean_6's database (late_5). Its stages ran from two commits, fa50c60 for `make eco` and d2531e7 for the slew stage that followed, each stage once. The 441 endpoints that missed on the extraction after its route, worst -48.3 ps, were mended by the swaps and not sorted by cause. The pipeline model of the patched tree (`make model` there) passes its marked-line runs and shows an older line abandoned when rounds span two lines, which the two built lanes never do.
 - The hand-off views are written by `make flow-handoff` and `make eco-handoff`, but they were not read back into a second tool. The three SPEF files of a view hold the same extraction, since the kit has one set of extraction rules.
 
 ## Using the repository
@@ -81,7 +100,7 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs the re
 | `make flow-picture`, `make flow-picture-negative` | a picture of a stage with the cells coloured by unit, and a check that it refuses a missing or unplaced database |
 | `make eco-tree` | copies the tracked files to `build/eco/tree` and applies the late change's patches |
 | `make eco-synth`, `make eco-patch` | synthesizes the changed RTL as the flow variant eco, and derives the functional patch of the routed block from the two syntheses (`flow/scripts/eco_patch.py`) |
-| `make eco` | the late change on the signed-off database: patch, new leaves and scan stitching, repair in both modes, incremental route, fill, final stage and GDS, as the flow variant eco |
+| `make eco` | the late change on the signed-off database: patch, new leaves and scan stitching, repair in both modes, incremental route, fill, swaps, the split of loads that still slew too slowly with its route, final stage and GDS, as the flow variant eco |
 | `make eco-handoff`, `make eco-record` | the changed block's hand-off views in `build/flow/handoff/eco`, and its [frozen] table with the figures of the cells it added, removed and moved and the spare room it used |
 | `make eco-scan-flush`, `make eco-four-state`, `make eco-floorplan-check`, `make eco-clock-check` | the project's own checks on the changed database and netlist |
 | `make eco-signoff` | `signoff run signoff/coloane_scrb_eco.toml` from the root of the patched tree |
