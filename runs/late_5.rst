@@ -123,7 +123,7 @@ The lock group is not applicable, since the sign-off of the changed block runs f
 The signed-off block with these scripts
 ---------------------------------------
 
-fa50c60 and d2531e7 also edit scripts that the signed-off block's own flow runs: the swap step reads its margin, rounds and pins from settings whose defaults are the old values, and the change on the routed block sources its procedures from ``eco_procs.tcl``. ``make -k signoff-base FLOW_CORES=13`` ran from a clean clone of d2531e7 at 12:01. Its databases from synthesis to global route (``1_synth.odb`` to ``5_1_grt.odb``) are byte for byte those of clean_6, and the synthesized netlist differs only in the source paths of its attributes. Its detailed route was killed by the kernel for memory 21 minutes in, when the release run of coloane_scrb_eco started beside it, and it was not started again. The change on the routed block, run with the clone's scripts from clean_6's routed database, wrote a database byte for byte equal to clean_6's ``5_3_eco_global.odb`` and a log that differs only in the clone's paths. The swap step with the new script, run on a copy of clean_6's last route with the signed-off block's settings, wrote the lines of the session that made the signed-off database (see above). The detailed routes were not run again, and their script is unchanged.
+fa50c60 and d2531e7 also edit scripts that the signed-off block's own flow runs: the swap step reads its margin, rounds and pins from settings whose defaults are the old values, and the change on the routed block sources its procedures from ``eco_procs.tcl``. ``make -k signoff-base FLOW_CORES=13`` ran from a clean clone of d2531e7 at 12:01. Its databases from synthesis to global route (``1_synth.odb`` to ``5_1_grt.odb``) are byte for byte those of clean_6, and the synthesized netlist differs only in the source paths of its attributes. Its detailed route was killed by the kernel for memory 21 minutes in, when the release run of coloane_scrb_eco started beside it. Started again alone at 13:27 with ``make flow-detail-route FLOW_CORES=13``, it ran 29,924, 4,417, 3,083, 147 and 0 violations in 55 min 44 s and wrote a ``5_2_route.odb`` byte for byte equal to clean_6's. The change on the routed block, run with the clone's scripts from clean_6's routed database, wrote a database byte for byte equal to clean_6's ``5_3_eco_global.odb`` and a log that differs only in the clone's paths. The swap step with the new script, run on a copy of clean_6's last route with the signed-off block's settings, wrote the lines of the session that made the signed-off database (see above). The route after the change, whose script is unchanged, and the final stage were not run again.
 
 Release run
 -----------
@@ -142,6 +142,6 @@ What failed or was not checked
 * ``make eco`` at fa50c60 ended with slew over the limit at five pins. The stage that mended it came after the run had started, so no single ``make eco`` has run through ``eco-slew``. The stages that ran are those that ``make eco`` at d2531e7 runs, in the same order, each once.
 * ``eco-slew`` does not route every scan-enable net again, as the change on the routed block does, and its route met DRT-1231 on such a pin once, which cost 12 minutes.
 * The 441 endpoints that failed on the extraction after the route, worst -48.3 ps, were mended by the swaps and were not sorted by cause. Each of the six setup rounds of the swaps also took 2 cells back to LVT for hold, which was not traced.
-* The release run of coloane_scrb_eco overlapped the rebuild of the signed-off block, whose detailed route the kernel then killed for memory. No single ``make signoff`` has run at d2531e7.
+* The release run of coloane_scrb_eco overlapped the rebuild of the signed-off block, whose detailed route the kernel then killed for memory, and the rebuild was taken on only through that detailed route. No single ``make signoff`` has run at d2531e7.
 * Hold at FF is +1.7 ps, port skew at FF 44.5 ps of 47.15 ps. Both pass, with less margin than the signed-off block (+2.6 ps and 37.0 ps).
 * The new branch and leaves on ``clknet_3_4_1_clk_regs`` slowed every branch below it. The flow mended the paths by the swaps, and the late change does not yet keep a branch net's load where it was.

@@ -6,7 +6,7 @@ Coloane-SCRB is the integrity-checking patrol scrubber of one DDR5 channel. It w
 
 The routed block of run clean_6, 433.35 x 86.67 um, with each standard cell coloured by its top-level unit and the memories outlined. The ten line-buffer shares (1 to 7, 10 to 12), the correction records and the trial-state files (8, 9) stand in the south row, the region table and the two key maps on the north edge. Data comes in from the south through the check unit, meets the key maps and the pad engine in the middle, and the trial unit rebuilds shares towards the east before its write-backs leave south.
 
-**coloane_scrb is signed off.** Sign-off gives SIGNOFF PASS (28 groups passed, 6 not applicable) on the final database of run clean_6, with power and IR drop in sign-off (`runs/clean_6.rst`). clean_6 lays out the RTL of commit 889629a, which mends two faults found after the first sign-off. It started as `make signoff` from a clean clone of 889629a and was moved forward to fe331cc while it ran. Two sign-offs failed on the way, on slew and then on hold at FF by 0.15 ps, and the flow's change on the routed block was mended for each and run again from the routed database. Every stage before that change ran once on inputs that did not change, so `make signoff` at fe331cc or later rebuilds the signed-off database. A clean clone of d2531e7 rebuilt it byte for byte through global route, and the change on the routed block with its scripts, run from clean_6's routed database, wrote the same database as in clean_6 (`runs/late_5.rst`). Every own check of the project passed beside the final sign-off. `signoff run --release` on the same database passes with nothing open.
+**coloane_scrb is signed off.** Sign-off gives SIGNOFF PASS (28 groups passed, 6 not applicable) on the final database of run clean_6, with power and IR drop in sign-off (`runs/clean_6.rst`). clean_6 lays out the RTL of commit 889629a, which mends two faults found after the first sign-off. It started as `make signoff` from a clean clone of 889629a and was moved forward to fe331cc while it ran. Two sign-offs failed on the way, on slew and then on hold at FF by 0.15 ps, and the flow's change on the routed block was mended for each and run again from the routed database. Every stage before that change ran once on inputs that did not change, so `make signoff` at fe331cc or later rebuilds the signed-off database. A clean clone of d2531e7 rebuilt it byte for byte through the first detailed route, and the change on the routed block with its scripts, run from clean_6's routed database, wrote the same database as in clean_6 (`runs/late_5.rst`). Every own check of the project passed beside the final sign-off. `signoff run --release` on the same database passes with nothing open.
 
 **RTL freeze.** The RTL is frozen at commit fd29a92. From there on, each RTL change names in its commit message the report, review finding or failing test that calls for it. Commit 889629a is such a change: a correction event raised in the cycle in which the one before it left its wait was sent twice and the one before lost without a count, and a reset lost the worst revisit time of the region being walked. The bench's overflow and reset runs check both and fail without the mend. The late change (failing device per rank) is specified in `doc/late_change.rst` and kept as patches in `eco/`, which `make eco-tree` applies to a copy of the tree. The patches apply to the mended tree, and its bench, mutant and coverage groups pass there.
 
