@@ -646,12 +646,13 @@ module patrol_sequencer #(
       pass_missed <= missed;
     end
 
-    if (pass_update) begin
+    // A deadline miss may wait in the event unit across later pass ends, so its fields change only when a pass
+    // misses.
+    if (pass_update && pass_missed) begin
       miss_region <= working_index;
+      miss_revisit <= pass_revisit;
     end
   end
-
-  assign miss_revisit = pass_revisit;
 
   // working row saved after a pass
   // The worst revisit time changes only at a pass end. The working row goes back to the table once
