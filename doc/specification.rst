@@ -222,7 +222,7 @@ Verification
 
 The reference model in Python (AES checked against the FIPS-197 example vector, the hash and its split, line construction, verdicts, candidate trials, admission and the sequencer at transaction level) generates the testbench's cases. The self-checking testbench, written from the interface document by another author than the RTL, has models of the scheduler (credits, latency, lock timeout), the data path (a line store with injected faults) and the RAS agent. The design review table lists the run that covers each finding. Two Murphi models, one of the messages between scheduler and scrubber and one of the in-flight table and trial pipeline, run under ``make model``.
 
-The twelve runs pass on the RTL and on the RTL as Yosys reads it, and simulate for about 6 seconds in all. The overflow run also holds w_evt_ready low in turns over the dead case while a read record word and a read region word wait, and requires that no correction event crosses twice and that the corrections sent and those counted lost add up to the corrected lines. Its holds end so that a correction is raised in the cycle in which the one waiting before it enters the queue, a timing found by probing the event unit. The reset run adds region 9 over the wrapped case and requires its worst revisit time to survive a reset with the valid bit clear. The mixed case of the abandon run ends each held write-back when the oldest corrected line behind it has waited 215 to 219 cycles, so that the line's write-back comes up for its offer at the abandon age or next to it. The check unit stamps a line one cycle after its last beat is accepted and adds that cycle to the age it hands to the trial unit. The longest time from a failing line's last beat to its release is 256 cycles over all runs.
+The twelve runs pass on the RTL and on the RTL as Yosys reads it, and simulate for about 6 seconds in all. The overflow run also holds w_evt_ready low in turns over the dead case while a read record word and a read region word wait, and requires that no correction event crosses twice and that the corrections sent and those counted lost add up to the corrected lines. Its holds end so that a correction is raised in the cycle in which the one waiting before it enters the queue, a timing found by probing the event unit. The reset run adds region 9 over the wrapped case and requires its worst revisit time to survive a reset with the valid bit clear. The regions run ends with the dead case under region 2, with a period of 6,000 ticks and the patrol disabled for 6,000 cycles in the sixth pass, so that passes 6 and 7 miss and pass 8 does not. w_evt_ready falls at the end of pass 6 and rises for one cycle one edge after the last read of pass 7 is offered, so that its deadline miss enters the wait behind the events lost event, and it rises for good 50 cycles after pass 8 ends. The run requires that miss to leave with the region and revisit time of pass 7, and the timing of the single cycle was found by probing the event unit. The mixed case of the abandon run ends each held write-back when the oldest corrected line behind it has waited 215 to 219 cycles, so that the line's write-back comes up for its offer at the abandon age or next to it. The check unit stamps a line one cycle after its last beat is accepted and adds that cycle to the age it hands to the trial unit. The longest time from a failing line's last beat to its release is 256 cycles over all runs.
 
 Of the mutants that sign-off draws, the bench catches 28 of 30 over all modules and 19 of 20 in control logic, where the earlier bench caught 27 and 15 (``make function`` on the corrected RTL). Coverage is 99.7% of lines and 99.0% of branches.
 

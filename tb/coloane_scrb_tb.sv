@@ -296,6 +296,7 @@ module coloane_scrb_tb;
         case_names.push_back("order");
         case_names.push_back("wrapped");
         case_names.push_back("ties");
+        case_names.push_back("dead");
       end
       "overflow": begin
         event_hold = 1;
@@ -364,6 +365,9 @@ module coloane_scrb_tb;
           wrap_quiet_since = -1;
           wrapped_holds = 0;
           wrap_rearmed = 0;
+        end
+        if (case_name == "dead") begin
+          prepare_waiting_miss();
         end
       end
       "overflow": begin
@@ -725,6 +729,115 @@ module coloane_scrb_tb;
     end
   endfunction
 
+
+  // The dead case's lines under region 2, with tick shift 0 and a period of 6,000 ticks. Every line is corrected, so
+  // a pass takes about 2,050 cycles and a revisit about 4,100 ticks. The patrol is disabled for 6,000 cycles in the
+  // middle of the sixth pass, so passes 6 and 7 miss their deadline and pass 8 does not. w_evt_ready falls at the end of pass 6 and the queue fills with
+  // corrections, rises for one cycle just after pass 7 ends, so that its deadline miss is raised with room and then
+  // waits behind the events lost event, and rises for good 50 cycles after pass 8 ends. The waiting miss must leave
+  // with the region and revisit time of pass 7, although pass 8 has ended meanwhile.
+  localparam int WaitRegion = 2;
+  localparam int WaitPeriod = 6000;
+  localparam int WaitPause = 6000;
+  localparam int WaitPasses = 10;
+  localparam int WaitOpenDelay = 1;
+  localparam int WaitReleaseDelay = 50;
+
+  int     wait_stage;
+  longint wait_since;
+  longint wait_pass_ends [6:8];
+
+  function automatic void prepare_waiting_miss();
+    bit [7:0] key_id;
+    set_quiet_partners();
+    drops_allowed = 1;
+    latency_low = MinimumLatency;
+    latency_high = 24;
+    counts_fixed = 0;
+    multiset_active = 0;
+    credit_total = WaitPasses * line_count;
+
+    // stage and load the case's key
+    config_queue.delete();
+    key_id = 0;
+    for (int i = 0; i < config_count && config_words[i][31:28] inside {4'h6, 4'h7}; i++) begin
+      config_queue.push_back('{config_words[i], 0, 1'b1});
+      key_id = config_words[i][7:0];
+    end
+
+    // region over the case's lines
+    bench_word(32'h1000_0000 | 32'(store_address[0][33:6]), 0);
+    bench_word(32'h2000_0000, 0);
+    bench_word(32'h3000_0000 | WaitPeriod, 0);
+    bench_word(32'h4000_0000 | (32'(key_id) << 6) | WaitRegion, 0);
+    bench_word(32'h9000_0001, 0);
+    wait_stage = 0;
+    wait_pass_ends = '{-1, -1, -1};
+  endfunction
+
+  function automatic void step_waiting_miss();
+    int passes;
+    passes = regions[WaitRegion].passes;
+    case (wait_stage)
+      0: if (passes == 5 && regions[WaitRegion].cursor - regions[WaitRegion].first >= 32) begin
+        note($sformatf("patrol disabled for %0d cycles in the middle of pass 6", WaitPause));
+        bench_word(32'h9000_0000, 0);
+        wait_stage = 1;
+      end
+      1: if (!patrol_enabled) begin
+        wait_since = cycle;
+        wait_stage = 2;
+      end
+      2: if (cycle >= wait_since + WaitPause) begin
+        bench_word(32'h9000_0001, 0);
+        wait_stage = 3;
+      end
+      3: if (passes == 6) begin
+        wait_pass_ends[6] = cycle;
+        event_hold = 1;
+        wait_stage = 4;
+      end
+      4: if (passes == 7) begin
+        wait_pass_ends[7] = cycle;
+        wait_stage = 5;
+      end
+      5: if (cycle >= wait_pass_ends[7] + WaitOpenDelay) begin
+        event_hold = 0;
+        wait_stage = 6;
+      end
+      6: begin
+        event_hold = 1;
+        wait_stage = 7;
+      end
+      7: if (passes == 8) begin
+        wait_pass_ends[8] = cycle;
+        wait_stage = 8;
+      end
+      8: if (cycle >= wait_pass_ends[8] + WaitReleaseDelay) begin
+        note($sformatf("w_evt_ready released %0d cycles after the end of pass 8", WaitReleaseDelay));
+        event_hold = 0;
+        wait_stage = 9;
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // The model's misses are those of passes 6 and 7. Both must be sent, the second after pass 8 has ended, or the
+  // run did not make that miss wait across a pass end.
+  function automatic void check_waiting_miss();
+    if (wait_stage != 9) begin
+      fail($sformatf("the run stopped at step %0d of 9 before w_evt_ready rose for good", wait_stage));
+      return;
+    end
+    if (misses_seen[WaitRegion] != 2) begin
+      fail($sformatf("region %0d sent %0d deadline misses, passes 6 and 7 miss", WaitRegion, misses_seen[WaitRegion]));
+    end
+    if (miss_cycles[WaitRegion] <= wait_pass_ends[8]) begin
+      fail("the deadline miss of pass 7 did not wait in the block until pass 8 had ended");
+    end
+  endfunction
+
   // region monitor
   always @(posedge clk) begin
     if (outputs_judged && !in_reset && revisit_watched && w_evt_valid && w_evt_ready && w_evt_data[63:60] == EventRegion
@@ -913,6 +1026,9 @@ module coloane_scrb_tb;
         if (case_name == "regions" && !return_hold_set && releases >= 296) begin
           arm_return_hold(-1, RegionWords);
         end
+        if (case_name == "dead") begin
+          step_waiting_miss();
+        end
       end
       default: begin
       end
@@ -993,6 +1109,9 @@ module coloane_scrb_tb;
         if (case_name == "regions" && (request_holds_done != 1 || return_holds_done != 1)) begin
           fail($sformatf("%0d requests held at the port and %0d returns held back across a region word, the case needs one of each",
                          request_holds_done, return_holds_done));
+        end
+        if (case_name == "dead") begin
+          check_waiting_miss();
         end
       end
       "overflow": begin
