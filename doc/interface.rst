@@ -271,7 +271,7 @@ The scheduler's lock timeout is 256 cycles from the transfer of a line's last re
 Credits
 -------
 
-A credit grant adds ``n_crd_count`` credits to the block's count, which holds at most 255. ``n_crd_ready`` is high when the count, together with a grant being added and the credit of a request that is offered and not yet taken, is 240 or less, except in the cycle after each grant, when it is low. Each read request takes one credit. The block returns no credits, since the scheduler sees each line end by its lock release. Reset clears the count, so the scheduler must grant credits afresh after a reset.
+A credit grant adds ``n_crd_count`` credits to the block's count, which holds at most 255. ``n_crd_ready`` is registered. It is high when, in the cycle before, the count, together with a grant being added and the credit of a request that was offered and not yet taken, was 240 or less, and it is low in the cycle after each grant. Each read request takes one credit. The block returns no credits, since the scheduler sees each line end by its lock release. Reset clears the count, so the scheduler must grant credits afresh after a reset.
 
 Configuration packets
 ---------------------
@@ -333,7 +333,7 @@ After reset the patrol is disabled, the tick shift is 0, and no region and no ke
 Regions
 -------
 
-The block walks up to 64 regions. A region is eligible when it is valid, its key is valid, and no key load or key remove for its key ID is waiting. A region whose next line is in flight stays eligible. While it is the chosen region, no read is issued. Among the eligible regions the block reads from the one with the earliest due time. The choice is made again at least every 128 cycles and at the end of each pass. Only cycles in which a read can be issued count: the patrol is enabled, a credit is held and no region word waits. A choice takes effect within 80 cycles, and reads go on from the working region meanwhile. The bound is one sweep of the 64 rows of the region table, which gives its result 68 cycles after it starts, 2 cycles for the decision and 6 for the switch, with 4 to spare for cycles in which other work holds the table's port. Ties go to the lower region index.
+The block walks up to 64 regions. A region is eligible when it is valid, its key is valid, and no key load or key remove for its key ID is waiting. A region whose next line is in flight stays eligible. While it is the chosen region, no read is issued. Among the eligible regions the block reads from the one with the earliest due time. The choice is made again at least every 128 cycles and at the end of each pass. Only cycles in which a read can be issued count: the patrol is enabled, a credit is held and no region word waits. A choice is made from the last completed sweep of the region table, which judges each row's eligibility and due time when it reads that row. A choice takes effect within 80 cycles, and reads go on from the working region meanwhile. The bound is one sweep of the 64 rows of the region table, which gives its result 68 cycles after it starts, 2 cycles for the decision and 6 for the switch, with 4 to spare for cycles in which other work holds the table's port. A region whose eligibility or due time changed after the sweep under way read its row is chosen only by the choice that follows the next sweep, and the working region is read until then, also after its pass has ended. The switch to that region ends within 150 cycles of the change, and its reads begin as soon as a line may be put in flight. The bound is the rest of the sweep under way, at most 64 cycles, one whole sweep of 68 cycles, 2 cycles for the decision and 6 for the switch, with 10 to spare for the table's port. Ties go to the lower region index.
 
 A free-running 32-bit tick counter counts time for the regions, and all comparisons of times are modulo 2^32. A region keeps the start of its current pass, the start of its previous pass, its due time and its worst revisit time. Region add sets both starts to the present time, the due time to the present time plus the period, and the worst revisit time to zero. A pass ends when the last line of the region is requested. Its present time is the tick count when the request of the region's last line is first offered. Then:
 
