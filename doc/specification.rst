@@ -222,7 +222,7 @@ Verification
 
 The reference model in Python (AES checked against the FIPS-197 example vector, the hash and its split, line construction, verdicts, candidate trials, admission and the sequencer at transaction level) generates the testbench's cases. The self-checking testbench, written from the interface document by another author than the RTL, has models of the scheduler (credits, latency, lock timeout), the data path (a line store with injected faults) and the RAS agent. The design review table lists the run that covers each finding. Two Murphi models, one of the messages between scheduler and scrubber and one of the in-flight table and trial pipeline, run under ``make model``.
 
-The twelve runs pass on the RTL and on the RTL as Yosys reads it, and simulate for about 6 seconds in all. The overflow run also holds w_evt_ready low in turns over the dead case while a read record word and a read region word wait, and requires that no correction event crosses twice and that the corrections sent and those counted lost add up to the corrected lines. Its holds end so that a correction is raised in the cycle in which the one waiting before it enters the queue, a timing found by probing the event unit. The reset run adds region 9 over the wrapped case and requires its worst revisit time to survive a reset with the valid bit clear. The regions run ends with the dead case under region 2, with a period of 6,000 ticks and the patrol disabled for 6,000 cycles in the sixth pass, so that passes 6 and 7 miss and pass 8 does not. w_evt_ready falls at the end of pass 6 and rises for one cycle one edge after the last read of pass 7 is offered, so that its deadline miss enters the wait behind the events lost event, and it rises for good 50 cycles after pass 8 ends. The run requires that miss to leave with the region and revisit time of pass 7, and the timing of the single cycle was found by probing the event unit. The mixed case of the abandon run ends each held write-back when the oldest corrected line behind it has waited 215 to 219 cycles, so that the line's write-back comes up for its offer at the abandon age or next to it. The check unit stamps a line one cycle after its last beat is accepted and adds that cycle to the age it hands to the trial unit. The longest time from a failing line's last beat to its release is 256 cycles over all runs.
+The twelve runs pass on the RTL and on the RTL as Yosys reads it, and simulate for about 6 seconds in all. The overflow run also holds w_evt_ready low in turns over the dead case while a read record word and a read region word wait, and requires that no correction event crosses twice and that the corrections sent and those counted lost add up to the corrected lines. Its holds end so that a correction is raised in the cycle in which the one waiting before it enters the queue, a timing found by probing the event unit. The reset run adds region 9 over the wrapped case and requires its worst revisit time to survive a reset with the valid bit clear. The regions run ends with the dead case under region 2, with a period of 6,000 ticks and the patrol disabled for 6,000 cycles in the sixth pass, so that passes 6 and 7 miss and pass 8 does not. w_evt_ready falls at the end of pass 6 and rises for one cycle one edge after the last read of pass 7 is offered, so that its deadline miss enters the wait behind the events lost event, and it rises for good 50 cycles after pass 8 ends. The run requires that miss to leave with the region and revisit time of pass 7, and the timing of the single cycle was found by probing the event unit. The regions run then takes the workload case's lines under regions 0 and 1 with the tick counter stopped, and adds region 1 after 40 releases, due 0x4000 ticks after the common start where region 0 is due 0x8000 after it, so that the block must leave the working region for a lead that is a borrow into bits 14 and 15 alone. The mixed case of the abandon run ends each held write-back when the oldest corrected line behind it has waited 215 to 219 cycles, so that the line's write-back comes up for its offer at the abandon age or next to it. The check unit stamps a line one cycle after its last beat is accepted and adds that cycle to the age it hands to the trial unit. The longest time from a failing line's last beat to its release is 256 cycles over all runs.
 
 Of the mutants that sign-off draws, the bench catches 28 of 30 over all modules and 19 of 20 in control logic, where the earlier bench caught 27 and 15 (``make function`` on the corrected RTL). Coverage is 99.7% of lines and 99.0% of branches.
 
@@ -246,6 +246,8 @@ Each survivor of the earlier bench is answered in the table, either by the run t
      - Caught by the reports case. Region 0 ends its second pass under key ID 0xFF, misses its deadline and moves the block to region 1, which covers the same lines, while the 256 reports still hold the queue, so the miss event waits until the block has moved. With the mutant it names region 1.
    * - a propagate term of the region scanner's due-time comparator inverted
      - Caught by the ties case of the regions run. A tick shift of 31 stops the tick counter, so due times are exact and only the earliest region may be read, the lower index of equal due times. The periods tie or differ by one tick, and with the mutant the scanner takes a tie for earlier and misses a lead of one tick, so region 2 is read before region 3.
+   * - the propagate term of bits 14 and 15 in the compare between the scanner's best region and the working one stuck at 1
+     - Caught by the workload part of the regions run. Region 1 joins with a due time 0x4000 ticks before that of the working region 0, and with the mutant the carry into bits 14 and 15 passes a kill, so the block keeps reading region 0.
    * - the sign term of the worst-revisit comparator stuck at 1
      - Caught by the deadlines case. Regions 1 and 3 miss every deadline and take turns of two passes, which makes region 1's revisit four passes long, and once region 3 is removed it revisits in two. With the mutant the worst revisit follows the latest, and the read region event returns 745 ticks where about 1,470 are due.
    * - the trial unit's release-free flag stuck at 1

@@ -297,6 +297,7 @@ module coloane_scrb_tb;
         case_names.push_back("wrapped");
         case_names.push_back("ties");
         case_names.push_back("dead");
+        case_names.push_back("workload");
       end
       "overflow": begin
         event_hold = 1;
@@ -368,6 +369,9 @@ module coloane_scrb_tb;
         end
         if (case_name == "dead") begin
           prepare_waiting_miss();
+        end
+        if (case_name == "workload") begin
+          prepare_due_order();
         end
       end
       "overflow": begin
@@ -838,6 +842,59 @@ module coloane_scrb_tb;
     end
   endfunction
 
+
+  // The workload case's two key IDs and line ranges under regions 0 and 1, with the tick counter stopped before
+  // either is added, so that both start in the same tick. Region 1 joins once region 0 has been read for a while,
+  // due 0x4000 ticks after that tick where region 0 is due 0x8000 after it, and must take over. Its lead is a borrow
+  // into bits 14 and 15 alone, which the compare between the scanner's best region and the working one must carry.
+  localparam int OrderJoin = 40;
+  localparam bit [31:0] OrderBases [2] = '{32'h1000_48D0, 32'h1C2A_F37A};
+  localparam bit [31:0] OrderPeriods [2] = '{32'h3000_8000, 32'h3000_4000};
+  localparam bit [31:0] OrderAdds [2] = '{32'h4000_0000, 32'h4000_3FC1};
+
+  int order_stage;
+  int order_reads [2];
+
+  function automatic void order_region(int index, int after_releases);
+    bench_word(OrderBases[index], after_releases);
+    bench_word(32'h2000_0001, after_releases);
+    bench_word(OrderPeriods[index], after_releases);
+    bench_word(OrderAdds[index], after_releases);
+  endfunction
+
+  function automatic void prepare_due_order();
+    set_quiet_partners();
+    counts_fixed = 0;
+    multiset_active = 0;
+    credit_total = 256;
+    config_queue.delete();
+    bench_word(32'h9000_003E, 0);
+    for (int i = 0; i < config_count && config_words[i][31:28] inside {4'h6, 4'h7}; i++) begin
+      config_queue.push_back('{config_words[i], 0, 1'b1});
+    end
+    order_region(0, 0);
+    bench_word(32'h9000_003F, 0);
+    order_region(1, OrderJoin);
+    order_stage = 0;
+    order_reads = '{0, 0};
+  endfunction
+
+  function automatic void step_due_order();
+    if (offers != order_stage) begin
+      order_stage = offers;
+      if (offered_region inside {0, 1}) begin
+        order_reads[offered_region]++;
+      end
+    end
+  endfunction
+
+  function automatic void check_due_order();
+    if (order_reads[1] == 0 || offered_region != 1) begin
+      fail($sformatf("region 1, due 0x4000 ticks before region 0, was read %0d times and region 0 %0d times, and the last read was of region %0d",
+                     order_reads[1], order_reads[0], offered_region));
+    end
+  endfunction
+
   // region monitor
   always @(posedge clk) begin
     if (outputs_judged && !in_reset && revisit_watched && w_evt_valid && w_evt_ready && w_evt_data[63:60] == EventRegion
@@ -1029,6 +1086,9 @@ module coloane_scrb_tb;
         if (case_name == "dead") begin
           step_waiting_miss();
         end
+        if (case_name == "workload") begin
+          step_due_order();
+        end
       end
       default: begin
       end
@@ -1112,6 +1172,9 @@ module coloane_scrb_tb;
         end
         if (case_name == "dead") begin
           check_waiting_miss();
+        end
+        if (case_name == "workload") begin
+          check_due_order();
         end
       end
       "overflow": begin
