@@ -244,6 +244,27 @@ module coloane_scrb_tb;
     config_queue.push_back('{word, after_releases, 1'b0});
   endfunction
 
+  // The case's key words replace its configuration, ahead of the bench's own region words. The last key ID loaded
+  // is returned.
+  function automatic bit [7:0] replay_case_keys();
+    bit [7:0] key_id;
+    config_queue.delete();
+    key_id = 0;
+    for (int i = 0; i < config_count && config_words[i][31:28] inside {4'h6, 4'h7}; i++) begin
+      config_queue.push_back('{config_words[i], 0, 1'b1});
+      key_id = config_words[i][7:0];
+    end
+    return key_id;
+  endfunction
+
+  function automatic void bench_region(int index, bit [7:0] key_id, bit [27:0] base, bit [27:0] size, bit [27:0] period,
+                                       int after_releases);
+    bench_word({4'h1, base}, after_releases);
+    bench_word({4'h2, size}, after_releases);
+    bench_word({4'h3, period}, after_releases);
+    bench_word(32'h4000_0000 | (32'(key_id) << 6) | 32'(index), after_releases);
+  endfunction
+
   // partners and cases
   function automatic void choose_run(string test);
     case_names.delete();
@@ -648,20 +669,8 @@ module coloane_scrb_tb;
     multiset_active = 0;
     credit_total = 4 * line_count;
 
-    // stage and load the case's key
-    config_queue.delete();
-    key_id = 0;
-    for (int i = 0; i < config_count && config_words[i][31:28] inside {4'h6, 4'h7}; i++) begin
-      config_queue.push_back('{config_words[i], 0, 1'b1});
-      key_id = config_words[i][7:0];
-    end
-
-
-    // region over the case's lines
-    bench_word(32'h1000_0000 | 32'(store_address[0][33:6]), 0);
-    bench_word(32'h2000_0000, 0);
-    bench_word(32'h3000_0000 | RevisitPeriod, 0);
-    bench_word(32'h4000_0000 | (32'(key_id) << 6) | RevisitRegion, 0);
+    key_id = replay_case_keys();
+    bench_region(RevisitRegion, key_id, 28'(store_address[0][33:6]), 0, RevisitPeriod, 0);
     bench_word(32'h9000_0001, 0);
     revisit_stage = 0;
     revisit_reads.delete();
@@ -761,19 +770,8 @@ module coloane_scrb_tb;
     multiset_active = 0;
     credit_total = WaitPasses * line_count;
 
-    // stage and load the case's key
-    config_queue.delete();
-    key_id = 0;
-    for (int i = 0; i < config_count && config_words[i][31:28] inside {4'h6, 4'h7}; i++) begin
-      config_queue.push_back('{config_words[i], 0, 1'b1});
-      key_id = config_words[i][7:0];
-    end
-
-    // region over the case's lines
-    bench_word(32'h1000_0000 | 32'(store_address[0][33:6]), 0);
-    bench_word(32'h2000_0000, 0);
-    bench_word(32'h3000_0000 | WaitPeriod, 0);
-    bench_word(32'h4000_0000 | (32'(key_id) << 6) | WaitRegion, 0);
+    key_id = replay_case_keys();
+    bench_region(WaitRegion, key_id, 28'(store_address[0][33:6]), 0, WaitPeriod, 0);
     bench_word(32'h9000_0001, 0);
     wait_stage = 0;
     wait_pass_ends = '{-1, -1, -1};
@@ -848,33 +846,20 @@ module coloane_scrb_tb;
   // due 0x4000 ticks after that tick where region 0 is due 0x8000 after it, and must take over. Its lead is a borrow
   // into bits 14 and 15 alone, which the compare between the scanner's best region and the working one must carry.
   localparam int OrderJoin = 40;
-  localparam bit [31:0] OrderBases [2] = '{32'h1000_48D0, 32'h1C2A_F37A};
-  localparam bit [31:0] OrderPeriods [2] = '{32'h3000_8000, 32'h3000_4000};
-  localparam bit [31:0] OrderAdds [2] = '{32'h4000_0000, 32'h4000_3FC1};
 
   int order_stage;
   int order_reads [2];
-
-  function automatic void order_region(int index, int after_releases);
-    bench_word(OrderBases[index], after_releases);
-    bench_word(32'h2000_0001, after_releases);
-    bench_word(OrderPeriods[index], after_releases);
-    bench_word(OrderAdds[index], after_releases);
-  endfunction
 
   function automatic void prepare_due_order();
     set_quiet_partners();
     counts_fixed = 0;
     multiset_active = 0;
     credit_total = 256;
-    config_queue.delete();
+    void'(replay_case_keys());
     bench_word(32'h9000_003E, 0);
-    for (int i = 0; i < config_count && config_words[i][31:28] inside {4'h6, 4'h7}; i++) begin
-      config_queue.push_back('{config_words[i], 0, 1'b1});
-    end
-    order_region(0, 0);
+    bench_region(0, 8'h00, 28'h00048D0, 1, 28'h8000, 0);
     bench_word(32'h9000_003F, 0);
-    order_region(1, OrderJoin);
+    bench_region(1, 8'hFF, 28'hC2AF37A, 1, 28'h4000, OrderJoin);
     order_stage = 0;
     order_reads = '{0, 0};
   endfunction
