@@ -29,7 +29,7 @@ The core height is rounded to a whole number of rows (0.27 um) and the width to 
    * - starting utilization
      - 53.90%
    * - narrowest band between a north and a south macro
-     - 21.10 um (region table over share 1)
+     - 21.10 um (region table over shares 1 and 2)
 
 Macros
 ~~~~~~
@@ -64,7 +64,7 @@ Every macro stands in the south or the north row, in R0 or MY, and is found by i
      - fakeram7_64x256_wide
      - 46.8 x 33.25
      - R0
-     - north edge, 1.08 um east of the correction records' column
+     - north edge, 10.8 um east of the correction records' column
    * - key map A and B
      - fakeram_256x128_wide
      - 84 x 16.72
@@ -93,7 +93,7 @@ A macro on the north edge stands over a south macro's column only with a band of
      - 16.72 + 16.8
      - 45.52 um
 
-The region table is therefore kept out of the correction records' column and stands east of it, over share 1 in the present floorplan. At 54% utilization the core is at least 73.25 um tall only while the standard cells cover at least 6,875 um2 (0.54 x 5 x 73.25^2 - 7,612), so the floorplan check repeats the band test on every run.
+The region table is therefore kept out of the correction records' column and stands east of it, over shares 1 and 2 in the present floorplan. The records' pins face east and the table's face south, so the table stands 10.8 um clear of the records' column, and the cells that serve both pin rows do not meet in one corner. At 54% utilization the core is at least 73.25 um tall only while the standard cells cover at least 6,875 um2 (0.54 x 5 x 73.25^2 - 7,612), so the floorplan check repeats the band test on every run.
 
 The key maps and the region table use wide views of the kit's fakeram_256x128 and fakeram7_64x256. A FinFET process cannot build a memory turned by 90 degrees, because its fins and gates run one way across the die, so only R0, R180, MX and MY are used. The kit's fakeram_256x128 is 84 um tall upright and does not fit the core, and its fakeram7_64x256 upright (46.8 um tall) cannot stand over any share with a 12 um band. The script ``flow/macros/make_wide_views.py`` reads the kit's LEF and Liberty at build time and writes the views under ``build/macros``. Each view keeps the capacity, pin names and directions of the kit's memory and transposes its outline. Its signal pins lie along the south edge on M5 at the kit's pitch, and its supply bars run across the full width on M4 at the kit's pitch, with the lowest bar left out so that the M5 straps over the macro end 0.3 um clear of the pin row. It obstructs M1 to M4 as the kit's memory does and allows no R90. Its Liberty is the kit's, with the cell renamed. No kit file is copied into the repository.
 

@@ -51,6 +51,7 @@ export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export FLOW_KEY_MAP_A = *key_map_a*
 export FLOW_MACRO_CLEARANCE = 1.08
+export FLOW_REGION_GAP = 10.8
 export FLOW_CLOCK_GAP = 4.32
 export MACRO_ROWS_HALO_X = 1.08
 # No rows within the SRAM grid's halo above and below a memory, where the rails would have no

@@ -43,8 +43,10 @@ set channel [expr {($gap_x1 - $gap_x0 - 2 * $::plan(state,width)) / 3.0}]
 set ::plan(state,x) [list [expr {$gap_x0 + $channel}] [expr {$gap_x0 + 2 * $channel + $::plan(state,width)}]]
 set ::plan(state,y) [expr {$::plan(core_y0) + $::plan(share,height) - $::plan(state,height)}]
 
-# Region table east of the records' column: the two are too tall to share a column.
-set ::plan(region,x) [expr {$::plan(records,x) + $::plan(records,width) + $::env(FLOW_MACRO_CLEARANCE)}]
+# Region table east of the records' column, since the two are too tall to share a column. The
+# records' pins face east and the table's face south, so the table stands clear of the corner where
+# both pin rows would otherwise meet.
+set ::plan(region,x) [expr {$::plan(records,x) + $::plan(records,width) + $::env(FLOW_REGION_GAP)}]
 
 # key maps over the middle, apart by the clock's entry
 set ::plan(key,x) [list \
