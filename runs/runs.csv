@@ -22,3 +22,4 @@ late_3,clean_5 databases (patched RTL of cff17e5) with the flow scripts committe
 late_4,clean_5 databases (patched RTL of cff17e5) with the flow scripts of commits b5f146a and bb3767b,change on the routed block with a full global route and early leaves for the set marks; routed after one DRT-1231 restart; sign-off of coloane_scrb_eco failed on setup and slew,-5.3 (sign-off),-5.3 (sign-off),not run,met (sign-off),not run (full global route),0 (router and sign-off deck),81904,not run,53.94,not run,runs/late_4.rst
 clean_6,commit 889629a (make signoff from a clean clone; moved forward to fe331cc while it ran),whole flow of coloane_scrb; the change on the routed block rerun once for the slew split and the swap step once more for a memory's clock leaf; SIGNOFF PASS 5 h 47 min after the start; the late change not applied,+5.2 (sign-off),0 (sign-off),not read,+2.6 at FF (sign-off),0,0 (sign-off router check and deck),81819,not run,53.92,59.0 (final),runs/clean_6.rst
 late_5,"clean_6 databases (patched RTL of 889629a's tree) with the flow of fa50c60, then the slew stage of d2531e7",late change on the routed block; routed without DRT-1231; swaps; one net split and routed again after one DRT-1231 restart; SIGNOFF PASS of coloane_scrb_eco,+9.8 (sign-off),0 (sign-off),not read,+1.7 at FF (sign-off),not read (full global route),0 (sign-off router check and deck),84376,not run,53.92,not read,runs/late_5.rst
+clean_7,commit 364ac20 (make signoff from a clean clone of 16b8d64),whole flow of both levels; stopped in the global route after five rounds of extra iterations with overflow at the corner of the correction records and the region table,not read,not read,not read,not read,"1,456 (tree database, three extra iterations)",not run,82220 instances read by the floorplan,18128.3,not read,not read,runs/clean_7.rst
