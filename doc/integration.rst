@@ -43,7 +43,7 @@ clk is the only functional clock, at 943 ps. The chip's tree must deliver it to 
 Figures of the signed-off block
 -------------------------------
 
-These figures come from the final database of run clean_5 and its sign-off run. The SRAMs have typical timing views and their powers are the specification's, so every figure through them is an estimate.
+These figures come from the final database of run clean_8 and its sign-off run. The SRAMs have typical timing views and their powers are the specification's, so every figure through them is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -53,30 +53,30 @@ These figures come from the final database of run clean_5 and its sign-off run. 
      - Value
      - Source
    * - clock insertion delay from the clk pin to the latest register, SS
-     - 541.8 ps, late arrival (project target 550 ps)
+     - 514.4 ps, late arrival (project target 550 ps)
      - ``make flow-clock-check``
    * - mean clock arrival at the registers, SS, TT and FF
-     - 442.5 ps, 331.4 ps and 268.5 ps
+     - 419.2 ps, 313.5 ps and 253.7 ps
      - sign-off
-   * - worst port register offset from that mean, SS
-     - 44.5 ps (limit 47.15 ps), 596 port registers with the scan chains' ends
+   * - worst port register offset from that mean, SS and FF
+     - 35.2 ps and 35.6 ps (limit 47.15 ps), 595 port registers with the scan chains' ends
      - sign-off
    * - port budgets, counted from the mean arrival
      - ``s_*`` 380 ps, ``n_*`` 420 ps, ``w_*`` 500 ps of 943 ps
      - specification's limits
    * - power at the bench's workload, typical corner (estimate)
-     - 124.2 mW, of it 104.8 mW in the SRAMs
+     - 124.3 mW, of it 104.8 mW in the SRAMs
      - sign-off
    * - static drop from the feed points, VDD and VSS (estimate)
-     - 8.65 mV (1.24%) and 7.81 mV (1.12%)
+     - 8.68 mV (1.24%) and 8.03 mV (1.15%)
      - sign-off
 
-The own clock check reads each register's late arrival at SS on the flow's extraction, with the constraints' 5% late derate, and so finds a mean of 472.0 ps over all 11,463 flip-flops and its 541.8 ps at the latest register. Sign-off takes each register's latency midway between its early and late arrival. Taken that way on the flow's extraction of clean_4's final database, the mean is 442.5 ps, equal to sign-off's figure, so the two extractions agree and the 29.5 ps between the two means is the derate. The port budgets count from sign-off's mean.
+The own clock check reads each register's late arrival at SS on the flow's extraction, with the constraints' 5% late derate, and so finds a mean of 447.7 ps over the 11,496 clock pins and 514.4 ps at the latest register. Sign-off takes each register's latency midway between its early and late arrival, and the 28.5 ps between the two means is the derate. Taken sign-off's way on the flow's extraction of clean_4's final database, the mean equalled sign-off's figure, so the two extractions agree. The port budgets count from sign-off's mean.
 
 Scan
 ----
 
-The block has full scan in eight chains, from scan_in[c] on the west edge to scan_out[c] on the east edge. scan_en is high in shift, which is timed at 100 MHz (mode shift). Every chain inverts at each stage, since the kit's scan flip-flop has only an inverted output. In the signed-off block (run clean_5) the chains hold 11,447 flip-flops, seven chains of 1,431 stages, which invert from scan_in to scan_out, and one of 1,430, which does not. The late change adds its 273 flip-flops, 34 or 35 to each chain, which leaves all eight at 1,465 stages, each inverting. No chain ends on the first stage of the reset synchronizer.
+The block has full scan in eight chains, from scan_in[c] on the west edge to scan_out[c] on the east edge. scan_en is high in shift, which is timed at 100 MHz (mode shift). Every chain inverts at each stage, since the kit's scan flip-flop has only an inverted output. In the block of run clean_8 the chains hold 11,480 flip-flops, eight chains of 1,435 stages, each inverting from scan_in to scan_out. The late change adds its 273 flip-flops, 34 or 35 to each chain. No chain ends on the first stage of the reset synchronizer.
 
 Hand-off views
 --------------
@@ -113,4 +113,4 @@ Late change
 
 The block after the late change keeps the outline, pins, pin order, macro placement and power grid of the signed-off block, and its timing budgets at the ports. Its ports gain nothing. The change adds the failing-device event (code 0xC) to the event port, as *Coloane-SCRB failing device per rank* specifies.
 
-Run clean_5 made the changed database in the same ``make signoff`` as the signed-off one (``runs/clean_5.rst``). Its [frozen] check passed. Against the signed-off database it has 3,862 cells added, 983 removed by the patch and 3 by repair, 9 moved and 15 resized in place, and it used 308.6 um2 of the 6,964.4 um2 free in the change's region. Its sign-off failed on setup, slew and port skew, so the changed block is not signed off, and its views are not for use at the chip's level until it is.
+The changed block has not been laid out on the database of the present RTL, so it has no views for the chip's level. Run clean_8 signed off the block and was stopped in the change's first stages (``runs/clean_8.rst``). The last changed database, of run late_5 on the RTL of 889629a, passed its [frozen] check and its sign-off (``runs/late_5.rst``).
