@@ -96,7 +96,7 @@ The layout picture (``runs/clean_8.png``) is drawn from the final database by ``
 What failed or was not checked
 ------------------------------
 
-* The late change was started on this database at 20:29:34, and the run was stopped in its first stages when the time set for it ran out, since the change, its route and its sign-off take about two and a half hours. coloane_scrb_eco has no sign-off on the RTL of 364ac20, and no single ``make signoff`` has yet given SIGNOFF PASS at both levels. The late change's patches apply to the mended tree, and its bench passes there (twelve runs on a Verilator build of the patched tree), but its sign-off groups were not run on it.
+* The late change was started on this database at 20:29:34, and the run was stopped in its first stages when the time set for it ran out, since the change, its route and its sign-off take about 2 h 20 min. coloane_scrb_eco has no sign-off on the RTL of 364ac20, and no single ``make signoff`` has yet given SIGNOFF PASS at both levels. The late change's patches apply to the mended tree, and ``signoff run signoff/coloane_scrb_eco.toml --only lock,design,bench,mutants,coverage`` on the patched tree of 1bd8e62 passed design, bench (15 of 15), coverage and mutants, with the same three survivors, with the lock not applicable from that tree.
 * ``signoff run --release`` was not run on clean_8's database.
 * The route after the change stopped once with DRT-1231, as every such route before late_5 did, and its second attempt cost 32 minutes.
 * Hold at FF is +4.3 ps, at the low end of the 4 to 6 ps that flat timing at a chip's level can take off a block's hold.

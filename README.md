@@ -2,19 +2,21 @@
 
 Coloane-SCRB is the integrity-checking patrol scrubber of one DDR5 channel. It walks the channel's protected regions against their revisit deadlines, reads each line through the scheduler, checks the line's GF(2^64) MAC without decrypting it, rebuilds a single bad device share from parity and writes it back, and reports corrections and poisoned key domains to the RAS agent. It is one flat block on ASAP7 with one clock of 943 ps (1.06 GHz at the slow corner), 16 SRAM macros and two trial lanes.
 
-![Coloane-SCRB after run clean_6, cells coloured by unit](runs/clean_6.png)
+![Coloane-SCRB after run clean_8, cells coloured by unit](runs/clean_8.png)
 
-The routed block of run clean_6, 433.35 x 86.67 um, with each standard cell coloured by its top-level unit and the memories outlined. The ten line-buffer shares (1 to 7, 10 to 12), the correction records and the trial-state files (8, 9) stand in the south row, the region table and the two key maps on the north edge. Data comes in from the south through the check unit, meets the key maps and the pad engine in the middle, and the trial unit rebuilds shares towards the east before its write-backs leave south.
+The routed block of run clean_8, 433.35 x 86.67 um, with each standard cell coloured by its top-level unit and the memories outlined. The ten line-buffer shares (1 to 7, 10 to 12), the correction records and the trial-state files (8, 9) stand in the south row, the region table and the two key maps on the north edge. Data comes in from the south through the check unit, meets the key maps and the pad engine in the middle, and the trial unit rebuilds shares towards the east before its write-backs leave south.
 
-**coloane_scrb is signed off.** Sign-off gives SIGNOFF PASS (28 groups passed, 6 not applicable) on the final database of run clean_6, with power and IR drop in sign-off (`runs/clean_6.rst`). clean_6 lays out the RTL of commit 889629a, which mends two faults found after the first sign-off. It started as `make signoff` from a clean clone of 889629a and was moved forward to fe331cc while it ran. Two sign-offs failed on the way, on slew and then on hold at FF by 0.15 ps, and the flow's change on the routed block was mended for each and run again from the routed database. Every stage before that change ran once on inputs that did not change, so `make signoff` at fe331cc or later rebuilds the signed-off database. A clean clone of d2531e7 rebuilt it byte for byte through the first detailed route, and the change on the routed block with its scripts, run from clean_6's routed database, wrote the same database as in clean_6 (`runs/late_5.rst`). Every own check of the project passed beside the final sign-off. `signoff run --release` on the same database passes with nothing open.
+**Coloane-SCRB is not signed off.** The requirements sign the design off when one `make signoff` from a clean checkout gives SIGNOFF PASS at both levels, coloane_scrb and coloane_scrb_eco, with every own check passing. No run has done that for the present tree, and `signoff/pending` lists what is missing.
 
-**RTL freeze.** The RTL is frozen at commit fd29a92. From there on, each RTL change names in its commit message the report, review finding or failing test that calls for it. Commit 889629a is such a change: a correction event raised in the cycle in which the one before it left its wait was sent twice and the one before lost without a count, and a reset lost the worst revisit time of the region being walked. The bench's overflow and reset runs check both and fail without the mend. The late change (failing device per rank) is specified in `doc/late_change.rst` and kept as patches in `eco/`, which `make eco-tree` applies to a copy of the tree. The patches apply to the mended tree, and its bench, mutant and coverage groups pass there.
+**coloane_scrb passes sign-off.** Run clean_8 (`runs/clean_8.rst`) ran `make signoff` from a clean clone of commit 1bd8e62, unchanged while it ran. Its sign-off of coloane_scrb gives SIGNOFF PASS (28 groups passed, 6 not applicable), with setup +16.1 ps at SS and hold +4.3 ps at FF, 2 h 50 min after the start, and every own check of the project passed beside it. clean_8 lays out the RTL of commit 364ac20 with the region table 10.8 um east of the correction records' column. With the table 1.08 um from that column, the global route of this RTL did not converge (run clean_7, `runs/clean_7.rst`). `signoff run --release` was not run on clean_8's database.
 
-**coloane_scrb_eco is signed off.** `make eco` takes the late change onto the signed-off database as the flow variant eco. Run late_5 applied it to clean_6's final database with the flow of fa50c60 and then the slew stage of d2531e7, and its sign-off gives SIGNOFF PASS (28 groups passed, 6 not applicable), with setup +9.8 ps at SS and hold +1.7 ps at FF (`runs/late_5.rst`). The stages that ran are those of `make eco` at d2531e7, each once, but no single `make eco` has run through them, and no single `make signoff` has given SIGNOFF PASS at both levels. Every own check of the changed block passed beside its sign-off, and `signoff run --release` of coloane_scrb_eco on the same database passes with nothing open.
+**coloane_scrb_eco is not signed off.** clean_8 went on to the late change and was stopped in its first stages when the time set for the run ran out, since the change, its route and its sign-off take about 2 h 20 min more. The late change was last signed off in run late_5 on clean_6's database, which laid out the RTL of 889629a and is no longer the delivered design (`runs/late_5.rst`).
+
+**RTL freeze.** The RTL is frozen at commit fd29a92. From there on, each RTL change names in its commit message the report, review finding or failing test that calls for it. Commit 889629a is such a change: a correction event raised in the cycle in which the one before it left its wait was sent twice and the one before lost without a count, and a reset lost the worst revisit time of the region being walked. The bench's overflow and reset runs check both and fail without the mend. Commit 364ac20 is another: a deadline miss that waited in the event unit was sent with the region and revisit time of a later pass that did not miss, since the sequencer loaded both fields at every pass end. The regions run checks it and fails without the mend. The late change (failing device per rank) is specified in `doc/late_change.rst` and kept as patches in `eco/`, which `make eco-tree` applies to a copy of the tree. The patches apply to the mended tree, and its bench, mutant and coverage groups pass there.
 
 ## Targets and results
 
-Layout, power and timing figures of the signed-off block come from the final database of run clean_6 (RTL of 889629a, flow of fe331cc) and its sign-off run, whose figures are in `runs/signoff.csv`. Bench, mutant and coverage figures are from the same sign-off run.
+Layout, power and timing figures of coloane_scrb come from the final database of run clean_8 (RTL of 364ac20, flow of 1bd8e62) and its sign-off run, whose figures are in `runs/signoff.csv`. Bench, mutant and coverage figures are from the same sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -22,58 +24,44 @@ Layout, power and timing figures of the signed-off block come from the final dat
 | Clean verdict | within 32 cycles of the first beat | 22 worst over all runs | bench, all runs |
 | Failing line written back or poisoned | within 256 cycles of the last beat | 256 worst over all runs | bench, all runs (`abandon`) |
 | Failing-line rate, every line failing | follows from the lanes | 32 cycles per line | bench `dead` |
-| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps | +5.2 ps | clean_6, sign-off |
-| Hold with 8 ps uncertainty | met at every corner | +2.6 ps at FF | clean_6, sign-off |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met, worst slew 285.7 ps of 320 ps at SS | clean_6, sign-off |
-| Standard cells | about 47,000 estimated; about 82,000 planned at two lanes (specification, Size) | 81,819 at synthesis, 88,697 placed in the final database | clean_6 |
-| Outline | 5:1, long edges north and south, die 37,550 to 37,560 um2 | die 433.35 x 86.67 um (37,558 um2), core 411.75 x 82.35 um (33,908 um2) | clean_6, sign-off goal |
-| Starting utilization | 54% | 53.92% | clean_6, `make flow-check-final` |
-| SLVT share | at most 35% of cells | 0.7% (615 of 88,697 cells) | clean_6, `make flow-check-final` |
-| Routing layers | M1 to M7 | M2 to M7 | clean_6, sign-off |
-| Routing, DRC, LVS | no violation | none found | clean_6, sign-off |
-| Antennas | no violation | none found by the flow's check; sign-off has no antenna rules for the kit | clean_6 |
-| Port registers at the mean clock arrival | within 5% of the period (47.2 ps) | met in sign-off at every corner, 596 port registers, worst 37.0 ps at SS | clean_6, sign-off |
-| Clock insertion delay | at most 550 ps (project target) | 483.7 ps at SS, late arrival on the flow's extraction | clean_6, `make flow-clock-check` |
-| Clock-pin slew at TT | at most 60 ps | 41.3 ps | clean_6, sign-off |
-| Power at the workload, 943 ps, typical corner | at least 95% of pins annotated | 123.5 mW, of it 2.2 mW leakage, with the SRAMs counted from their Liberty and required figures (an estimate) | clean_6, sign-off |
-| Static IR drop | at most 2% per rail | sign-off 8.65 mV (1.24% of 0.70 V) on the worse rail; own check 8.7 mV on VDD and 7.8 mV on VSS | clean_6, sign-off and `make ir-check` |
-| Scan | 8 chains, balanced, none ending on a synchronizer | 8 chains of 1,431, flush passes on the final netlist | clean_6, `make scan-flush` |
-| Equivalence, gate-level bench | netlists equal the RTL | equiv and rtl pass, gatesim 24 of 24 on both netlists | clean_6, sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20, three survivors | clean_6, sign-off |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | clean_6, sign-off; in CI |
-| `make signoff` time | at most 3.5 hours on 13 threads | not shown by one run. clean_5 took 3 h 43 min. clean_6 took 5 h 47 min with two failed sign-offs and a rerun of the change on the routed block; its stages, each made once, add up to about 3 h 25 min | clean_5, clean_6 |
+| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps | +16.1 ps | clean_8, sign-off |
+| Hold with 8 ps uncertainty | met at every corner | +4.3 ps at FF | clean_8, sign-off |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met, worst slew 285.6 ps of 320 ps at SS | clean_8, sign-off |
+| Standard cells | about 47,000 estimated; about 82,000 planned at two lanes (specification, Size) | 82,225 at synthesis, 91,096 placed in the final database | clean_8 |
+| Outline | 5:1, long edges north and south, die 37,550 to 37,560 um2 | die 433.35 x 86.67 um (37,558 um2), core 411.75 x 82.35 um (33,908 um2) | clean_8, sign-off goal |
+| Starting utilization | 54% | 54.05% | clean_8, `make flow-check-final` |
+| SLVT share | at most 35% of cells | 0.6% (576 of 91,096 cells) | clean_8, `make flow-check-final` |
+| Routing layers | M1 to M7 | M2 to M7 | clean_8, sign-off |
+| Routing, DRC, LVS | no violation | none found | clean_8, sign-off |
+| Antennas | no violation | none found by the flow's check; sign-off has no antenna rules for the kit | clean_8 |
+| Port registers at the mean clock arrival | within 5% of the period (47.2 ps) | met in sign-off at every corner, 595 port registers, worst 35.6 ps at FF | clean_8, sign-off |
+| Clock insertion delay | at most 550 ps (project target) | 514.4 ps at SS, late arrival on the flow's extraction | clean_8, `make flow-clock-check` |
+| Clock-pin slew at TT | at most 60 ps | 43.3 ps | clean_8, sign-off |
+| Power at the workload, 943 ps, typical corner | at least 95% of pins annotated | 124.3 mW, of it 2.2 mW leakage, with the SRAMs counted from their Liberty and required figures (an estimate) | clean_8, sign-off |
+| Static IR drop | at most 2% per rail | sign-off 8.68 mV (1.24% of 0.70 V) on the worse rail; own check 8.7 mV on VDD and 8.0 mV on VSS | clean_8, sign-off and `make ir-check` |
+| Scan | 8 chains, balanced, none ending on a synchronizer | 8 chains of 1,435, flush passes on the final netlist | clean_8, `make scan-flush` |
+| Equivalence, gate-level bench | netlists equal the RTL | equiv and rtl pass, gatesim 24 of 24 on both netlists | clean_8, sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20, three survivors | clean_8, sign-off |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | clean_8, sign-off; in CI |
+| `make signoff` time | at most 3.5 hours on 13 threads | 2 h 50 min to SIGNOFF PASS of coloane_scrb and 2 h 54 min to the end of its own checks; the whole run through coloane_scrb_eco not shown | clean_8 |
 | CI time | about 20 minutes | 13 minutes (790 s) on 8 threads beside a 6-thread sign-off run | `.ci/run` on a clean clone of 88c1e1a |
 
-The changed block, coloane_scrb_eco, is judged against the same targets. Its figures come from the final database of run late_5 and its sign-off run, recorded under coloane_scrb_eco in `runs/signoff.csv`.
-
-| Target | Measured on coloane_scrb_eco | Run |
-|---|---|---|
-| Clock, setup at SS | +9.8 ps | late_5, sign-off |
-| Hold | +1.7 ps at FF | late_5, sign-off |
-| Slew | met, worst 297.9 ps of 320 ps at SS | late_5, sign-off |
-| Port registers at the mean clock arrival | met, 44.5 ps at FF | late_5, sign-off |
-| Clock insertion delay | 480.5 ps at SS | late_5, `make eco-clock-check` |
-| Clock-pin slew at TT | 41.4 ps | late_5, sign-off |
-| Power at the workload, typical corner | 124.3 mW (an estimate, as above) | late_5, sign-off |
-| Static IR drop | 8.65 mV (1.24%) on VDD, 7.79 mV on VSS | late_5, sign-off |
-| Standard cells | 84,376 at synthesis of the changed RTL, 91,736 placed | late_5 |
-| SLVT share | 1.0% (952 cells) | late_5, `make eco-floorplan-check` |
-| Scan | 8 chains of 1,465 and 1,466, flush passes on the final netlist | late_5, `make eco-scan-flush` |
-| Routing, DRC, LVS | no violation | late_5, sign-off |
+The changed block, coloane_scrb_eco, is judged against the same targets. It has no figures on the present tree. Those of run late_5, on clean_6's database of the RTL of 889629a, are in `runs/late_5.rst`.
 
 ## Open items
 
-`signoff/pending` is empty. These remain open:
+`signoff/pending` lists the sign-off of coloane_scrb_eco, which is missing on the present tree, and the one run at both levels. These remain open:
 
+- No single `make signoff` has given SIGNOFF PASS at both levels. clean_8 signed off coloane_scrb and was stopped in the late change. Its base level took 2 h 50 min, and the late change took about 2 h 20 min to its sign-off in late_5, so the whole run takes about five hours.
 - The tree step before routing still counts only the data ports' registers as port registers. The change on the routed block counts the scan chains' ends too and mends them there.
-- Hold at FF is +2.6 ps in sign-off, and +1.7 ps on the changed block, less than the 4 to 6 ps that flat timing at a chip's level can take off a block's hold. Port skew on the changed block is 44.5 ps of 47.15 ps at FF.
+- Hold at FF is +4.3 ps in sign-off, at the low end of the 4 to 6 ps that flat timing at a chip's level can take off a block's hold.
 - The change on the routed block and the late change had timed their edited and new nets without wire up to clean_2, since `read_spef` drops the estimates (`runs/global_1.rst`). Both now read one merged file. Since late_4 every net takes a new global route once the edits are made, and setup is repaired once more on that route. Loads that the extraction shows past 260 ps after `repair_design` are split behind new buffers or get a stronger driver (clean_6). Slow drivers then take the next drive strength and hold misses get delay buffers, in up to four rounds on incremental global routes, by the project's own script, since `repair_design` and `repair_timing` stop there with RSZ-0074 on the merged parasitics. The resizing changes only a driver's strength, never its threshold flavour or the netlist. The late change uses settings of its own there, set for the flow variant eco in `flow/config.mk`, and after its route and swaps `make eco` splits loads that still slew past 300 ps on the extraction and routes them again (`eco-slew`, late_5).
-- The incremental route of the change spends its first two passes on the whole die. Every route after a change up to clean_6 stopped once with DRT-1231 and needed a second attempt of about 40 minutes, in clean_6 on the scan input of `u_sequencer/u_inflight_table/g_entry[7].tag[2]`. late_5's route after the change met none, but the route of its slew stage stopped once on a scan-enable pin, since that stage does not route every scan-enable net again as the change does.
-- The swaps after the route take the capture leaf of a hold endpoint, and the buffers up to three levels above it, to SLVT where that does not cost setup. The climb did not act in clean_6's final route. In late_5 it took three buffers of the tree to SLVT, among them the branch buffer whose net the late change had loaded with a new branch and two leaves, which had cost the signed-off block's paths below it up to 12.1 ps of setup and 2.5 ps of hold. The late change does not yet keep a branch net's load where it was.
-- In route_3, 60% of the first route's 31,147 pass-0 violations were end-of-line and spacing markers on M2 among densely placed cells in the middle third of the core, not at the memories' pin rows or straps. clean_3's, clean_4's and clean_5's first routes had 30,916 each and clean_6's 29,924, and they were not sorted. No placement or global-route setting was tried against them.
+- The incremental route of the change spends its first two passes on the whole die. Every route after a change up to clean_6, and clean_8's, stopped once with DRT-1231 and needed a second attempt of 30 to 40 minutes, in clean_8 on the data input of `u_domain_event/u_hash_key_square/held[29]`. late_5's route after the change met none, but the route of its slew stage stopped once on a scan-enable pin, since that stage does not route every scan-enable net again as the change does.
+- The swaps after the route take the capture leaf of a hold endpoint, and the buffers up to three levels above it, to SLVT where that does not cost setup. In clean_8 it took two leaves and one branch buffer of a trial-state set's gated tree to SLVT. In late_5 it took three buffers of the tree to SLVT, among them the branch buffer whose net the late change had loaded with a new branch and two leaves, which had cost the signed-off block's paths below it up to 12.1 ps of setup and 2.5 ps of hold. The late change does not yet keep a branch net's load where it was.
+- In route_3, 60% of the first route's 31,147 pass-0 violations were end-of-line and spacing markers on M2 among densely placed cells in the middle third of the core, not at the memories' pin rows or straps. clean_3's, clean_4's and clean_5's first routes had 30,916 each, clean_6's 29,924 and clean_8's 31,008, and they were not sorted. No placement or global-route setting was tried against them.
 - Sign-off counts the SRAMs' power from their Liberty views and the required figures, so power and drop are estimates. The SRAM views are typical only, so timing through them is an estimate too, at every corner of the hand-off views.
 - Three mutants survive on the frozen tree (2 of the 30, 1 of the 20 in control), each argued as equivalent in the specification's Verification section. On the patched tree the same three survive (28 of 30, 19 of 20).
-- The late change is signed off on clean_6's database (late_5). Its stages ran from two commits, fa50c60 for `make eco` and d2531e7 for the slew stage that followed, each stage once. The 441 endpoints that missed on the extraction after its route, worst -48.3 ps, were mended by the swaps and not sorted by cause. The pipeline model of the patched tree (`make model` there) passes its marked-line runs and shows an older line abandoned when rounds span two lines, which the two built lanes never do.
+- The late change was last signed off on clean_6's database (late_5), whose stages ran from two commits, fa50c60 for `make eco` and d2531e7 for the slew stage that followed. The 441 endpoints that missed on the extraction after its route, worst -48.3 ps, were mended by the swaps and not sorted by cause. The pipeline model of the patched tree (`make model` there) passes its marked-line runs and shows an older line abandoned when rounds span two lines, which the two built lanes never do.
 - The hand-off views are written by `make flow-handoff` and `make eco-handoff`, but they were not read back into a second tool. The three SPEF files of a view hold the same extraction, since the kit has one set of extraction rules.
 
 ## Using the repository
@@ -82,7 +70,7 @@ The tools the project needs are the sign-off command `signoff` (the project's si
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs the reference model's self-tests, checks that the generated bench cases are up to date, runs `signoff run signoff/coloane_scrb.toml --only lock,design,bench,mutants,coverage`, runs the four-state simulation and its negative test, takes the flow from synthesis through global placement with the scan chains stitched, runs the floorplan and scan target check and the supply check of the grid and its fixed instances with their negative tests on that database, and runs `signoff run --early` on it. It took 13 minutes (790 s) on 8 threads from a clean clone of commit 88c1e1a with an empty HOME, beside a 6-thread sign-off run.
 
-`make signoff` takes the flow from a clean checkout through GDS and the hand-off views, writes the feed points, and then runs the project's own checks on the final database and netlist (four-state simulation, scan flush, floorplan and scan targets, supply connectivity, insertion delay, static IR drop, each with its negative test) beside the whole `signoff run signoff/coloane_scrb.toml --record`, with the checks' output in `build/own_checks.log`. It then applies the late change to that database as the flow variant eco, builds its views, runs the own checks on it and runs `signoff run signoff/coloane_scrb_eco.toml`. The flow repairs slew, setup and hold after the clock tree and after global route, routes once to no violation, and then makes a small change on the routed block (`make flow-eco`) that extracts, mends the clock tree and the remaining timing, and routes only the nets it touched. Its steps and their times are in `runs/clean_5.rst` and `runs/clean_6.rst`.
+`make signoff` takes the flow from a clean checkout through GDS and the hand-off views, writes the feed points, and then runs the project's own checks on the final database and netlist (four-state simulation, scan flush, floorplan and scan targets, supply connectivity, insertion delay, static IR drop, each with its negative test) beside the whole `signoff run signoff/coloane_scrb.toml --record`, with the checks' output in `build/own_checks.log`. It then applies the late change to that database as the flow variant eco, builds its views, runs the own checks on it and runs `signoff run signoff/coloane_scrb_eco.toml`. The flow repairs slew, setup and hold after the clock tree and after global route, routes once to no violation, and then makes a small change on the routed block (`make flow-eco`) that extracts, mends the clock tree and the remaining timing, and routes only the nets it touched. Its steps and their times are in `runs/clean_8.rst`.
 
 | Command | What it does |
 |---|---|
