@@ -113,4 +113,4 @@ Late change
 
 The block after the late change keeps the outline, pins, pin order, macro placement and power grid of the signed-off block, and its timing budgets at the ports. Its ports gain nothing. The change adds the failing-device event (code 0xC) to the event port, as *Coloane-SCRB failing device per rank* specifies.
 
-The changed block has not been laid out on the database of the present RTL, so it has no views for the chip's level. Run clean_8 signed off the block and was stopped in the change's first stages (``runs/clean_8.rst``). The last changed database, of run late_5 on the RTL of 889629a, passed its [frozen] check and its sign-off (``runs/late_5.rst``).
+The changed block has not been laid out on the database of the present RTL, so it has no views for the chip's level. Run clean_8 signed off the block, and its late change crashed in OpenROAD's setup repair (``runs/clean_8.rst``). The last changed database, of run late_5 on the RTL of 889629a, passed its [frozen] check and its sign-off (``runs/late_5.rst``).

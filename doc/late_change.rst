@@ -409,7 +409,7 @@ In the spanning run the older unmarked line's last candidate and the younger mar
 Layout change on the signed-off database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The change has not been laid out on the database of the present RTL. Run clean_8 signed off that database and was stopped in the change's first stages (``runs/clean_8.rst``). The last layout of the change is run late_5, which applied it to clean_6's database of the RTL of 889629a and signed it off (``runs/late_5.rst``). In late_5 the patch added 3,280 cells, 273 of them registers, and removed 1,006 cells that no longer reached a load. The new registers hang on 22 new leaves under 9 new branches, and the chains hold 1,466 and 1,465 registers. In the change on the routed block 4,116 cells were added, resized or moved, 416 of them hold buffers, and 5,665 nets were routed again. The route after it ran to no violation without DRT-1231. The swaps that end it took 149 cells and two clock buffers to SLVT. One net of the patch still slewed at up to 328 ps at its far loads on the extraction, and ``eco-slew`` split it behind four buffers and routed five nets again.
+The change has not been laid out on the database of the present RTL. Run clean_8 signed off that database, and its change on the routed block crashed in OpenROAD's setup repair (``runs/clean_8.rst``). The last layout of the change is run late_5, which applied it to clean_6's database of the RTL of 889629a and signed it off (``runs/late_5.rst``). In late_5 the patch added 3,280 cells, 273 of them registers, and removed 1,006 cells that no longer reached a load. The new registers hang on 22 new leaves under 9 new branches, and the chains hold 1,466 and 1,465 registers. In the change on the routed block 4,116 cells were added, resized or moved, 416 of them hold buffers, and 5,665 nets were routed again. The route after it ran to no violation without DRT-1231. The swaps that end it took 149 cells and two clock buffers to SLVT. One net of the patch still slewed at up to 328 ps at its far loads on the extraction, and ``eco-slew`` split it behind four buffers and routed five nets again.
 
 .. list-table::
    :header-rows: 1

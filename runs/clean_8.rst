@@ -1,7 +1,7 @@
 Run clean_8: the base level of the RTL of 364ac20 signed off by make signoff
 ============================================================================
 
-clean_8 lays out the RTL of commit 364ac20, which mends the deadline miss sent with the fields of a later pass, with the region table 10.8 um east of the correction records' column (1bd8e62, ``runs/clean_7.rst``). It started as ``make -k signoff FLOW_CORES=13 SIGNOFF_CORES=10`` on a clean clone of 1bd8e62 with an empty ``build/`` at 17:35:15. The clone did not change while it ran. Sign-off gave **SIGNOFF PASS for coloane_scrb at 20:24:57** (28 groups passed, 6 not applicable), 2 h 50 min after the start, and every own check passed beside it by 20:29:33. The run then went on to the late change, and was stopped in it when the time set for the run ran out (see the last section), so coloane_scrb_eco has no sign-off from this run.
+clean_8 lays out the RTL of commit 364ac20, which mends the deadline miss sent with the fields of a later pass, with the region table 10.8 um east of the correction records' column (1bd8e62, ``runs/clean_7.rst``). It started as ``make -k signoff FLOW_CORES=13 SIGNOFF_CORES=10`` on a clean clone of 1bd8e62 with an empty ``build/`` at 17:35:15. The clone did not change while it ran. Sign-off gave **SIGNOFF PASS for coloane_scrb at 20:24:57** (28 groups passed, 6 not applicable), 2 h 50 min after the start, and every own check passed beside it by 20:29:33. The run then went on to the late change, whose change on the routed block crashed in OpenROAD at 20:41 (see the last section). ``make signoff`` ended with status 2 at 20:42:05, and coloane_scrb_eco has no sign-off from this run.
 
 Steps
 -----
@@ -96,7 +96,16 @@ The layout picture (``runs/clean_8.png``) is drawn from the final database by ``
 What failed or was not checked
 ------------------------------
 
-* The late change was started on this database at 20:29:34, and the run was stopped in its first stages when the time set for it ran out, since the change, its route and its sign-off take about 2 h 20 min. coloane_scrb_eco has no sign-off on the RTL of 364ac20, and no single ``make signoff`` has yet given SIGNOFF PASS at both levels. The late change's patches apply to the mended tree, and ``signoff run signoff/coloane_scrb_eco.toml --only lock,design,bench,mutants,coverage`` on the patched tree of 1bd8e62 passed design, bench (15 of 15), coverage and mutants, with the same three survivors, with the lock not applicable from that tree.
+* The late change started on this database at 20:29:34. Its patch added 3,393 cells, 273 of them registers, and removed 999, and its new registers took 19 new leaves under 6 new branches and 34 or 35 places in each chain. The clock tree was then mended on the mixed parasitics, which left 2,050 setup endpoints failing, worst -1,115.2 ps, since the new nets had no wire yet. The first ``repair_timing -setup`` of ``eco.tcl`` brought the worst slack from -190.4 ps to -22.1 ps in about 430 iterations and then crashed::
+
+     Signal 11 received
+     12# rsz::Resizer::stitchTrees(...)
+     13# rsz::Resizer::estimateSlewsAfterBufferRemoval(...)
+     14# rsz::BaseMove::estimatedSlackOK(...)
+     15# rsz::UnbufferMove::doMove(sta::Path const*, float)
+     16# rsz::RepairSetup::repairEndpoint(sta::Pin*, sta::Delay, float)
+
+  The route, the slew stage, the views and the record of the late change then failed for want of its database, and its own checks and sign-off did not run. coloane_scrb_eco has no sign-off on the RTL of 364ac20, and no single ``make signoff`` has yet given SIGNOFF PASS at both levels. The crash was not reproduced alone, and no way round it (such as ``-skip_buffer_removal`` on the late change's repair) has been tried. The late change's patches apply to the mended tree, and ``signoff run signoff/coloane_scrb_eco.toml --only lock,design,bench,mutants,coverage`` on the patched tree of 1bd8e62 passed design, bench (15 of 15), coverage and mutants, with the same three survivors, with the lock not applicable from that tree.
 * ``signoff run --release`` was not run on clean_8's database.
 * The route after the change stopped once with DRT-1231, as every such route before late_5 did, and its second attempt cost 32 minutes.
 * Hold at FF is +4.3 ps, at the low end of the 4 to 6 ps that flat timing at a chip's level can take off a block's hold.

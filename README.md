@@ -10,7 +10,7 @@ The routed block of run clean_8, 433.35 x 86.67 um, with each standard cell colo
 
 **coloane_scrb passes sign-off.** Run clean_8 (`runs/clean_8.rst`) ran `make signoff` from a clean clone of commit 1bd8e62, unchanged while it ran. Its sign-off of coloane_scrb gives SIGNOFF PASS (28 groups passed, 6 not applicable), with setup +16.1 ps at SS and hold +4.3 ps at FF, 2 h 50 min after the start, and every own check of the project passed beside it. clean_8 lays out the RTL of commit 364ac20 with the region table 10.8 um east of the correction records' column. With the table 1.08 um from that column, the global route of this RTL did not converge (run clean_7, `runs/clean_7.rst`). `signoff run --release` was not run on clean_8's database.
 
-**coloane_scrb_eco is not signed off.** clean_8 went on to the late change and was stopped in its first stages when the time set for the run ran out, since the change, its route and its sign-off take about 2 h 20 min more. The late change was last signed off in run late_5 on clean_6's database, which laid out the RTL of 889629a and is no longer the delivered design (`runs/late_5.rst`).
+**coloane_scrb_eco is not signed off.** clean_8 went on to the late change, whose change on the routed block stopped at 20:41 when OpenROAD crashed (signal 11) in the first setup repair after the patch, in the move that removes buffers. Every later target of the late change then failed for want of its database, and `make signoff` ended with status 2 at 20:42:05. The late change was last signed off in run late_5 on clean_6's database, which laid out the RTL of 889629a and is no longer the delivered design (`runs/late_5.rst`).
 
 **RTL freeze.** The RTL is frozen at commit fd29a92. From there on, each RTL change names in its commit message the report, review finding or failing test that calls for it. Commit 889629a is such a change: a correction event raised in the cycle in which the one before it left its wait was sent twice and the one before lost without a count, and a reset lost the worst revisit time of the region being walked. The bench's overflow and reset runs check both and fail without the mend. Commit 364ac20 is another: a deadline miss that waited in the event unit was sent with the region and revisit time of a later pass that did not miss, since the sequencer loaded both fields at every pass end. The regions run checks it and fails without the mend. The late change (failing device per rank) is specified in `doc/late_change.rst` and kept as patches in `eco/`, which `make eco-tree` applies to a copy of the tree. The patches apply to the mended tree, and its bench, mutant and coverage groups pass there.
 
@@ -52,7 +52,7 @@ The changed block, coloane_scrb_eco, is judged against the same targets. It has 
 
 `signoff/pending` lists the sign-off of coloane_scrb_eco, which is missing on the present tree, and the one run at both levels. These remain open:
 
-- No single `make signoff` has given SIGNOFF PASS at both levels. clean_8 signed off coloane_scrb and was stopped in the late change. Its base level took 2 h 50 min, and the late change took about 2 h 20 min to its sign-off in late_5, so the whole run takes about five hours.
+- No single `make signoff` has given SIGNOFF PASS at both levels. clean_8 signed off coloane_scrb, and its late change crashed in OpenROAD's `repair_timing` (`rsz::UnbufferMove`, in `estimateSlewsAfterBufferRemoval` and `stitchTrees`) at about iteration 430 of the setup repair, with the worst slack at -22.1 ps. The base flow's own change ran the same command on the database before the patch without it. No way round the crash has been tried. Its base level took 2 h 50 min, and the late change took about 2 h 20 min to its sign-off in late_5, so the whole run takes about five hours.
 - The tree step before routing still counts only the data ports' registers as port registers. The change on the routed block counts the scan chains' ends too and mends them there.
 - Hold at FF is +4.3 ps in sign-off, at the low end of the 4 to 6 ps that flat timing at a chip's level can take off a block's hold.
 - The change on the routed block and the late change had timed their edited and new nets without wire up to clean_2, since `read_spef` drops the estimates (`runs/global_1.rst`). Both now read one merged file. Since late_4 every net takes a new global route once the edits are made, and setup is repaired once more on that route. Loads that the extraction shows past 260 ps after `repair_design` are split behind new buffers or get a stronger driver (clean_6). Slow drivers then take the next drive strength and hold misses get delay buffers, in up to four rounds on incremental global routes, by the project's own script, since `repair_design` and `repair_timing` stop there with RSZ-0074 on the merged parasitics. The resizing changes only a driver's strength, never its threshold flavour or the netlist. The late change uses settings of its own there, set for the flow variant eco in `flow/config.mk`, and after its route and swaps `make eco` splits loads that still slew past 300 ps on the extraction and routes them again (`eco-slew`, late_5).
