@@ -117,6 +117,7 @@ export FLOW_ECO_SPLIT_BUFFER = BUFx4_ASAP7_75t_L
 export FLOW_ECO_SPLIT_LOADS = 8
 export FLOW_ECO_SETUP_MARGIN = 5
 export FLOW_ECO_HOLD_MARGIN = 5
+export FLOW_ECO_GLOBAL_BUFFER_REMOVAL = 1
 export FLOW_ECO_LAYER_ADJUSTMENT = 0.10
 export FLOW_ECO_MIN_CLOCK_LAYER = M2
 # The project's clock check holds the latest register to 550 ps at SS. The change mends the
@@ -171,10 +172,13 @@ export FLOW_SWAP_CLOCK_LEVELS = 3
 # own change on the routed block only here. late_4's extraction read up to 364 ps at FF at
 # inputs of new cells that its global route had passed under 320 ps, about 14% more, so the
 # change resizes its drivers on the global route from where the split of slow loads starts.
-# Its sign-off then read setup 5.3 ps short after three rounds of swaps at zero margin.
+# Its sign-off then read setup 5.3 ps short after three rounds of swaps at zero margin. Its
+# setup repair on the global route leaves out buffer removal, in which OpenROAD died with
+# signal 11 in clean_8.
 ifeq ($(FLOW_VARIANT),eco)
 export FLOW_ECO_GLOBAL_SLEW_LIMIT = 260
 export FLOW_SWAP_SETUP_MARGIN = 5
 export FLOW_SWAP_ROUNDS = 6
 export FLOW_SWAP_SLEW_PINS = all
+export FLOW_ECO_GLOBAL_BUFFER_REMOVAL = 0
 endif

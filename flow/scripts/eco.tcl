@@ -172,7 +172,14 @@ if {[info procs late_setup_uncertainty] ne ""} {
 set places [cell_places $block]
 set connections [net_connections $block]
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+
+# OpenROAD died with signal 11 in this repair's buffer removal (its slew estimate after a
+# removal) on the late change of clean_8, so a flow variant may leave that move out here.
+set global_repair_options {}
+if {!$::env(FLOW_ECO_GLOBAL_BUFFER_REMOVAL)} {
+  lappend global_repair_options -skip_buffer_removal
+}
+repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) -repair_tns 100 -verbose {*}$global_repair_options
 set repair_changed [legalize_changed $block $places]
 global_route -end_incremental
 if {[info procs late_setup_uncertainty_remove] ne ""} {
