@@ -96,7 +96,7 @@ The layout picture (``runs/clean_8.png``) is drawn from the final database by ``
 What failed or was not checked
 ------------------------------
 
-* The late change started on this database at 20:29:34. Its patch added 3,393 cells, 273 of them registers, and removed 999, and its new registers took 19 new leaves under 6 new branches and 34 or 35 places in each chain. The clock tree was then mended on the mixed parasitics, which left 2,050 setup endpoints failing, worst -1,115.2 ps, since the new nets had no wire yet. The first ``repair_timing -setup`` of ``eco.tcl`` brought the worst slack from -190.4 ps to -22.1 ps in about 430 iterations and then crashed::
+* The late change started on this database at 20:29:34. Its patch added 3,393 cells, 273 of them registers, and removed 999, and its new registers took 19 new leaves under 6 new branches and 34 or 35 places in each chain. The clock tree was then mended on the mixed parasitics, which left 2,050 setup endpoints failing, worst -1,115.2 ps, since the new nets had no wire yet. The first ``repair_timing -setup`` of ``eco.tcl``, on placement estimates, took the worst slack from -369.2 ps to +5.2 ps, and hold repair followed. Every net then took a new global route, which read 272 setup endpoints failing. The second ``repair_timing -setup``, on that global route, brought the worst slack from -190.4 ps to -22.1 ps in about 430 iterations and then crashed::
 
      Signal 11 received
      12# rsz::Resizer::stitchTrees(...)
