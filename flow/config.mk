@@ -138,11 +138,15 @@ export FLOW_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 export FLOW_ECO_ROUTE_END_ITERATION = 30
 # sites of padding on each side of a cell that the late change adds
 export FLOW_LATE_PADDING = 2
+# new scan-enable loads that the late change puts on one enable net of the signed-off block
+export FLOW_LATE_ENABLE_LOADS = 2
 # target density of the placement of the late change's new cells alone, below PLACE_DENSITY
 export FLOW_LATE_DENSITY = 0.55
 # widest spread in um of the registers on one new clock leaf, and of the leaves on one branch
 export FLOW_LATE_LEAF_SPAN = 30
 export FLOW_LATE_BRANCH_SPAN = 60
+# new branches and early leaves that the late change hangs on one net of the signed-off tree
+export FLOW_LATE_FEED_LOADS = 1
 
 # new registers whose leaves hang one level higher in the tree, as useful skew for the paths
 # they launch

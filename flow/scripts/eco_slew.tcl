@@ -20,8 +20,31 @@ report_check_types -max_slew -violators
 set split_list $::env(RESULTS_DIR)/5_3_eco_slew.txt
 file delete -force $split_list
 set pins [llength [slow_load_pins $::env(FLOW_SWAP_SLEW_LIMIT)]]
-if {$pins == 0} {
-  utl::info FLW 990 "no load slower than $::env(FLOW_SWAP_SLEW_LIMIT) ps, nothing to route again"
+
+# Drivers past their capacitance limit on the extraction take the next drive strength. clean_9
+# left u_trial_unit/_16081_ at 27.97 fF against 23.04 fF after this stage, which split slow
+# loads only.
+proc heavy_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+      set iterm [find_iterm [ord::get_db_block] $name]
+      if {$iterm eq "NULL"} {
+        utl::error FLW 993 "no pin $name"
+      }
+      lappend drivers [$iterm getInst]
+    } elseif {[string match *VIOLATED* $line]} {
+      utl::error FLW 994 "unread capacitance line: $line"
+    }
+  }
+  return [lsort -unique $drivers]
+}
+set heavy [heavy_drivers]
+if {$pins == 0 && [llength $heavy] == 0} {
+  utl::info FLW 990 "no load slower than $::env(FLOW_SWAP_SLEW_LIMIT) ps and no driver past its capacitance limit, nothing to route again"
   exit
 }
 
@@ -31,6 +54,16 @@ set placed [cell_places $block]
 set connections [net_connections $block]
 
 split_slow_loads $::env(FLOW_SWAP_SLEW_LIMIT) $::env(FLOW_ECO_SPLIT_BUFFER) $::env(FLOW_ECO_SPLIT_LOADS)
+foreach inst $heavy {
+  set master [[$inst getMaster] getName]
+  set stronger [stronger_master $master]
+  if {$stronger eq ""} {
+    utl::warn FLW 995 "[$inst getName]: no stronger driver than $master, left"
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster $stronger]
+  utl::info FLW 996 "[$inst getName]: $master to $stronger for its capacitance limit"
+}
 set changed [legalize_changed $block $placed]
 set touched [touched_nets $block $connections $changed]
 utl::info FLW 991 "[llength $changed] cells added, resized or moved, [dict size $touched] nets to route again"

@@ -347,10 +347,10 @@ foreach inst $locked {
 # New registers hang on new leaf buffers of the ungated tree, sixteen or fewer a leaf, and the
 # new leaves on new branch buffers, eight or fewer a branch, each group within a span set in the
 # configuration. Each branch is fed from the net above the parent of the nearest ungated leaf,
-# so that new registers sit as deep in the tree as the old. Fed from that parent itself,
-# route_3's change put 27 new leaves on one net of 36 pins, which the global route made 285 um
-# long, and hold failed by 48 ps behind it. Leaves behind a clock gate are left alone, since no
-# new register is gated.
+# one new buffer a net, so that new registers sit as deep in the tree as the old. Fed from that
+# parent itself, route_3's change put 27 new leaves on one net of 36 pins, which the global
+# route made 285 um long, and hold failed by 48 ps behind it. Leaves behind a clock gate are
+# left alone, since no new register is gated.
 proc ungated {inst} {
   set net [[$inst getFirstInput] getNet]
   while {1} {
@@ -398,20 +398,6 @@ proc group_centre {group} {
   set x [expr {[tcl::mathop::+ {*}[lmap m $group {lindex $m 1}]] / [llength $group]}]
   set y [expr {[tcl::mathop::+ {*}[lmap m $group {lindex $m 2}]] / [llength $group]}]
   return [list $x $y]
-}
-
-proc nearest_leaf {leaves x y} {
-  set nearest ""
-  set best 1e30
-  foreach leaf $leaves {
-    lassign [cell_centre $leaf] lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $leaf
-    }
-  }
-  return $nearest
 }
 
 proc late_clock_buffer {block master name x y input loads} {
@@ -467,37 +453,71 @@ foreach group [split_groups $clock_members 16 $::env(FLOW_LATE_LEAF_SPAN)] {
   incr count
 }
 
-# branches, each on the net above the parent of the nearest old leaf
+# A new branch or early leaf hangs on the net above the parent of the nearest old leaf whose
+# net has room, one new buffer a net. In clean_9 three branches came onto
+# clknet_3_4_1_clk_regs, and the launch of the worst path below that net came 147 ps after its
+# capture. The early leaves choose first, since their registers launch the longest paths.
+proc leaf_feed {leaf} {
+  set feed [[$leaf getFirstInput] getNet]
+  set parent [$feed getFirstOutput]
+  if {$parent ne "NULL" && [is_buffer [$parent getInst]]} {
+    return [list [[[$parent getInst] getFirstInput] getNet] [[$parent getInst] getMaster]]
+  }
+  return [list $feed ""]
+}
+
+proc nearest_feed {leaves x y used limit} {
+  set nearest ""
+  set best 1e30
+  foreach leaf $leaves {
+    lassign [cell_centre $leaf] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance >= $best} {
+      continue
+    }
+    lassign [leaf_feed $leaf] feed master
+    if {[dict exists $used [$feed getName]] && [dict get $used [$feed getName]] >= $limit} {
+      continue
+    }
+    set best $distance
+    set nearest [list $feed $master]
+  }
+  if {$nearest eq ""} {
+    utl::error FLW 967 "late change: no feed net with room near [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
+  }
+  return $nearest
+}
+
+set used_feeds [dict create]
+set early_groups {}
+if {[llength $early_members] > 0} {
+  foreach group [split_groups $early_members 16 $::env(FLOW_LATE_LEAF_SPAN)] {
+    lassign [group_centre $group] x y
+    lassign [nearest_feed $leaves $x $y $used_feeds $::env(FLOW_LATE_FEED_LOADS)] feed
+    dict incr used_feeds [$feed getName]
+    lappend early_groups [list $x $y $feed [lmap member $group {[lindex $member 0] findITerm CLK}]]
+  }
+}
+
 set branches 0
 foreach group [split_groups $late_leaves 8 $::env(FLOW_LATE_BRANCH_SPAN)] {
   lassign [group_centre $group] x y
-  set feed [[[nearest_leaf $leaves $x $y] getFirstInput] getNet]
-  set parent [$feed getFirstOutput]
-  if {$parent ne "NULL" && [is_buffer [$parent getInst]]} {
-    set master [[$parent getInst] getMaster]
-    set feed [[[$parent getInst] getFirstInput] getNet]
-  } else {
+  lassign [nearest_feed $leaves $x $y $used_feeds $::env(FLOW_LATE_FEED_LOADS)] feed master
+  dict incr used_feeds [$feed getName]
+  if {$master eq ""} {
     set master $leaf_master
   }
   set loads [lmap member $group {[lindex $member 0] getFirstInput}]
   late_clock_buffer $block $master "clkbuf_late_branch_$branches" $x $y $feed $loads
   incr branches
 }
-# early leaves, each on the net above the parent of the nearest old leaf
+
 set early_leaves 0
-if {[llength $early_members] > 0} {
-  foreach group [split_groups $early_members 16 $::env(FLOW_LATE_LEAF_SPAN)] {
-    lassign [group_centre $group] x y
-    set feed [[[nearest_leaf $leaves $x $y] getFirstInput] getNet]
-    set parent [$feed getFirstOutput]
-    if {$parent ne "NULL" && [is_buffer [$parent getInst]]} {
-      set feed [[[$parent getInst] getFirstInput] getNet]
-    }
-    set loads [lmap member $group {[lindex $member 0] findITerm CLK}]
-    late_clock_buffer $block $leaf_master "clkbuf_late_$count" $x $y $feed $loads
-    incr count
-    incr early_leaves
-  }
+foreach group $early_groups {
+  lassign $group x y feed loads
+  late_clock_buffer $block $leaf_master "clkbuf_late_$count" $x $y $feed $loads
+  incr count
+  incr early_leaves
 }
 
 odb::dbNet_destroy $spare_net
@@ -524,6 +544,33 @@ set base [expr {$total / $chain_count}]
 set extra [expr {$total % $chain_count}]
 set chains [lsort -real -index 1 $chains]
 set scan_members [lsort -real -index 2 [concat $clock_members $early_members]]
+
+# Each new register takes the scan enable of the nearest old register whose net has room, a
+# few new loads a net. On the enable net of the register that its chain follows, as up to
+# clean_9, each such net took 34 or 35 new loads, which slewed at up to 367 ps on the
+# extraction after the route.
+set enable_sources {}
+foreach entry $chains {
+  foreach inst [lindex $entry 2] {
+    lassign [cell_centre $inst] x y
+    set net [[$inst findITerm SE] getNet]
+    lappend enable_sources [list $x $y $net [$net getName]]
+  }
+}
+set enable_loads [dict create]
+proc nearest_enable {sources loads x y limit} {
+  set nearest ""
+  set best 1e30
+  foreach source $sources {
+    lassign $source sx sy net name
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$distance < $best && (![dict exists $loads $name] || [dict get $loads $name] < $limit)} {
+      set best $distance
+      set nearest $net
+    }
+  }
+  return $nearest
+}
 set taken 0
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set position 0
@@ -550,15 +597,17 @@ foreach entry $chains {
       }
     }
     set next_input [next_scan_input [[$after findITerm QN] getNet]]
-    set scan_enable [[$after findITerm SE] getNet]
     set previous [$next_input getNet]
     foreach member $group {
-      set inst [lindex $member 0]
+      lassign $member inst x y
+      set scan_enable [nearest_enable $enable_sources $enable_loads $x $y $::env(FLOW_LATE_ENABLE_LOADS)]
+      dict incr enable_loads [$scan_enable getName]
       [$inst findITerm SE] connect $scan_enable
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
+      lappend ::late_dirty [$scan_enable getName]
     }
-    lappend ::late_dirty [[$next_input getNet] getName] [$scan_enable getName]
+    lappend ::late_dirty [[$next_input getNet] getName]
     $next_input disconnect
     $next_input connect $previous
     set index [lsearch -exact $members $after]
