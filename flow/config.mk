@@ -145,8 +145,6 @@ export FLOW_LATE_DENSITY = 0.55
 # widest spread in um of the registers on one new clock leaf, and of the leaves on one branch
 export FLOW_LATE_LEAF_SPAN = 30
 export FLOW_LATE_BRANCH_SPAN = 60
-# new branches and early leaves that the late change hangs on one net of the signed-off tree
-export FLOW_LATE_FEED_LOADS = 1
 
 # new registers whose leaves hang one level higher in the tree, as useful skew for the paths
 # they launch

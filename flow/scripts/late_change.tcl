@@ -347,10 +347,10 @@ foreach inst $locked {
 # New registers hang on new leaf buffers of the ungated tree, sixteen or fewer a leaf, and the
 # new leaves on new branch buffers, eight or fewer a branch, each group within a span set in the
 # configuration. Each branch is fed from the net above the parent of the nearest ungated leaf,
-# one new buffer a net, so that new registers sit as deep in the tree as the old. Fed from that
-# parent itself, route_3's change put 27 new leaves on one net of 36 pins, which the global
-# route made 285 um long, and hold failed by 48 ps behind it. Leaves behind a clock gate are
-# left alone, since no new register is gated.
+# so that new registers sit as deep in the tree as the old. Fed from that parent itself,
+# route_3's change put 27 new leaves on one net of 36 pins, which the global route made 285 um
+# long, and hold failed by 48 ps behind it. Leaves behind a clock gate are left alone, since no
+# new register is gated.
 proc ungated {inst} {
   set net [[$inst getFirstInput] getNet]
   while {1} {
@@ -398,6 +398,20 @@ proc group_centre {group} {
   set x [expr {[tcl::mathop::+ {*}[lmap m $group {lindex $m 1}]] / [llength $group]}]
   set y [expr {[tcl::mathop::+ {*}[lmap m $group {lindex $m 2}]] / [llength $group]}]
   return [list $x $y]
+}
+
+proc nearest_leaf {leaves x y} {
+  set nearest ""
+  set best 1e30
+  foreach leaf $leaves {
+    lassign [cell_centre $leaf] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  return $nearest
 }
 
 proc late_clock_buffer {block master name x y input loads} {
@@ -453,71 +467,37 @@ foreach group [split_groups $clock_members 16 $::env(FLOW_LATE_LEAF_SPAN)] {
   incr count
 }
 
-# A new branch or early leaf hangs on the net above the parent of the nearest old leaf whose
-# net has room, one new buffer a net. In clean_9 three branches came onto
-# clknet_3_4_1_clk_regs, and the launch of the worst path below that net came 147 ps after its
-# capture. The early leaves choose first, since their registers launch the longest paths.
-proc leaf_feed {leaf} {
-  set feed [[$leaf getFirstInput] getNet]
-  set parent [$feed getFirstOutput]
-  if {$parent ne "NULL" && [is_buffer [$parent getInst]]} {
-    return [list [[[$parent getInst] getFirstInput] getNet] [[$parent getInst] getMaster]]
-  }
-  return [list $feed ""]
-}
-
-proc nearest_feed {leaves x y used limit} {
-  set nearest ""
-  set best 1e30
-  foreach leaf $leaves {
-    lassign [cell_centre $leaf] lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$distance >= $best} {
-      continue
-    }
-    lassign [leaf_feed $leaf] feed master
-    if {[dict exists $used [$feed getName]] && [dict get $used [$feed getName]] >= $limit} {
-      continue
-    }
-    set best $distance
-    set nearest [list $feed $master]
-  }
-  if {$nearest eq ""} {
-    utl::error FLW 967 "late change: no feed net with room near [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
-  }
-  return $nearest
-}
-
-set used_feeds [dict create]
-set early_groups {}
-if {[llength $early_members] > 0} {
-  foreach group [split_groups $early_members 16 $::env(FLOW_LATE_LEAF_SPAN)] {
-    lassign [group_centre $group] x y
-    lassign [nearest_feed $leaves $x $y $used_feeds $::env(FLOW_LATE_FEED_LOADS)] feed
-    dict incr used_feeds [$feed getName]
-    lappend early_groups [list $x $y $feed [lmap member $group {[lindex $member 0] findITerm CLK}]]
-  }
-}
-
+# branches, each on the net above the parent of the nearest old leaf
 set branches 0
 foreach group [split_groups $late_leaves 8 $::env(FLOW_LATE_BRANCH_SPAN)] {
   lassign [group_centre $group] x y
-  lassign [nearest_feed $leaves $x $y $used_feeds $::env(FLOW_LATE_FEED_LOADS)] feed master
-  dict incr used_feeds [$feed getName]
-  if {$master eq ""} {
+  set feed [[[nearest_leaf $leaves $x $y] getFirstInput] getNet]
+  set parent [$feed getFirstOutput]
+  if {$parent ne "NULL" && [is_buffer [$parent getInst]]} {
+    set master [[$parent getInst] getMaster]
+    set feed [[[$parent getInst] getFirstInput] getNet]
+  } else {
     set master $leaf_master
   }
   set loads [lmap member $group {[lindex $member 0] getFirstInput}]
   late_clock_buffer $block $master "clkbuf_late_branch_$branches" $x $y $feed $loads
   incr branches
 }
-
+# early leaves, each on the net above the parent of the nearest old leaf
 set early_leaves 0
-foreach group $early_groups {
-  lassign $group x y feed loads
-  late_clock_buffer $block $leaf_master "clkbuf_late_$count" $x $y $feed $loads
-  incr count
-  incr early_leaves
+if {[llength $early_members] > 0} {
+  foreach group [split_groups $early_members 16 $::env(FLOW_LATE_LEAF_SPAN)] {
+    lassign [group_centre $group] x y
+    set feed [[[nearest_leaf $leaves $x $y] getFirstInput] getNet]
+    set parent [$feed getFirstOutput]
+    if {$parent ne "NULL" && [is_buffer [$parent getInst]]} {
+      set feed [[[$parent getInst] getFirstInput] getNet]
+    }
+    set loads [lmap member $group {[lindex $member 0] findITerm CLK}]
+    late_clock_buffer $block $leaf_master "clkbuf_late_$count" $x $y $feed $loads
+    incr count
+    incr early_leaves
+  }
 }
 
 odb::dbNet_destroy $spare_net
