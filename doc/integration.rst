@@ -43,7 +43,7 @@ clk is the only functional clock, at 943 ps. The chip's tree must deliver it to 
 Figures of the signed-off block
 -------------------------------
 
-These figures come from the final database of run clean_8 and its sign-off run. The SRAMs have typical timing views and their powers are the specification's, so every figure through them is an estimate.
+These figures come from the final database of run clean_10 and its sign-off run, which gave the figures of run clean_8. The SRAMs have typical timing views and their powers are the specification's, so every figure through them is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +76,7 @@ The own clock check reads each register's late arrival at SS on the flow's extra
 Scan
 ----
 
-The block has full scan in eight chains, from scan_in[c] on the west edge to scan_out[c] on the east edge. scan_en is high in shift, which is timed at 100 MHz (mode shift). Every chain inverts at each stage, since the kit's scan flip-flop has only an inverted output. In the block of run clean_8 the chains hold 11,480 flip-flops, eight chains of 1,435 stages, each inverting from scan_in to scan_out. The late change adds its 273 flip-flops, 34 or 35 to each chain. No chain ends on the first stage of the reset synchronizer.
+The block has full scan in eight chains, from scan_in[c] on the west edge to scan_out[c] on the east edge. scan_en is high in shift, which is timed at 100 MHz (mode shift). Every chain inverts at each stage, since the kit's scan flip-flop has only an inverted output. In the block of run clean_10 the chains hold 11,480 flip-flops, eight chains of 1,435 stages, each inverting from scan_in to scan_out. The late change adds its 273 flip-flops, 34 or 35 to each chain. No chain ends on the first stage of the reset synchronizer.
 
 Hand-off views
 --------------
@@ -113,4 +113,4 @@ Late change
 
 The block after the late change keeps the outline, pins, pin order, macro placement and power grid of the signed-off block, and its timing budgets at the ports. Its ports gain nothing. The change adds the failing-device event (code 0xC) to the event port, as *Coloane-SCRB failing device per rank* specifies.
 
-The changed block has not been laid out on the database of the present RTL, so it has no views for the chip's level. Run clean_8 signed off the block, and its late change crashed in OpenROAD's setup repair (``runs/clean_8.rst``). The last changed database, of run late_5 on the RTL of 889629a, passed its [frozen] check and its sign-off (``runs/late_5.rst``).
+The changed block has no signed-off layout on the database of the present RTL, so it has no views for the chip's level. Run clean_10 signed off the block and was stopped before its late change, and the late change of run clean_9 missed setup, slew and capacitance on the flow's extraction (``runs/clean_9.rst``, ``runs/clean_10.rst``). The last changed database, of run late_5 on the RTL of 889629a, passed its [frozen] check and its sign-off (``runs/late_5.rst``).

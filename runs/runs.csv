@@ -25,3 +25,4 @@ late_5,"clean_6 databases (patched RTL of 889629a's tree) with the flow of fa50c
 clean_7,commit 364ac20 (make signoff from a clean clone of 16b8d64),whole flow of both levels; stopped in the global route after five rounds of extra iterations with overflow at the corner of the correction records and the region table,not read,not read,not read,not read,"1,456 (tree database, three extra iterations)",not run,82220 instances read by the floorplan,18128.3,not read,not read,runs/clean_7.rst
 clean_8,commit 364ac20 with the floorplan of 1bd8e62 (make signoff from a clean clone of 1bd8e62),whole flow of coloane_scrb; one DRT-1231 restart in the route after the change; SIGNOFF PASS 2 h 50 min after the start; the late change crashed in OpenROAD's setup repair,+16.1 (sign-off),0 (sign-off),not read,+4.3 at FF (sign-off),0,0 (sign-off router check and deck),82225,18128.3,54.05,59.6 (final),runs/clean_8.rst
 clean_9,commit 364ac20 with the floorplan of 1bd8e62 (make signoff from a clean clone of 1373fcb),whole flow of both levels; coloane_scrb repeated clean_8 with SIGNOFF PASS 2 h 51 min after the start; the late change ran without a crash to its fill stage and was cut short in its final stage by the shutdown of the machine,+16.1 (sign-off),0 (sign-off),not read,+4.3 at FF (sign-off),0,0 (sign-off router check and deck),82225,18128.3,54.05,59.6 (final),runs/clean_9.rst
+clean_10,commit 364ac20 with the floorplan of 1bd8e62 (make signoff from a clean clone of 1dcf20b),whole flow of coloane_scrb as in clean_8 with SIGNOFF PASS 4 h 21 min after the start on a slower machine; stopped in the late change's synthesis; the late change's stages on a copy of its database read -35.0 ps on the change's global route,+16.1 (sign-off),0 (sign-off),not read,+4.3 at FF (sign-off),0,0 (sign-off router check and deck),82225,18128.3,54.05,59.6 (final),runs/clean_10.rst

@@ -2,21 +2,21 @@
 
 Coloane-SCRB is the integrity-checking patrol scrubber of one DDR5 channel. It walks the channel's protected regions against their revisit deadlines, reads each line through the scheduler, checks the line's GF(2^64) MAC without decrypting it, rebuilds a single bad device share from parity and writes it back, and reports corrections and poisoned key domains to the RAS agent. It is one flat block on ASAP7 with one clock of 943 ps (1.06 GHz at the slow corner), 16 SRAM macros and two trial lanes.
 
-![Coloane-SCRB after run clean_8, cells coloured by unit](runs/clean_8.png)
+![Coloane-SCRB after runs clean_8 to clean_10, cells coloured by unit](runs/clean_8.png)
 
-The routed block of run clean_8, 433.35 x 86.67 um, with each standard cell coloured by its top-level unit and the memories outlined. The ten line-buffer shares (1 to 7, 10 to 12), the correction records and the trial-state files (8, 9) stand in the south row, the region table and the two key maps on the north edge. Data comes in from the south through the check unit, meets the key maps and the pad engine in the middle, and the trial unit rebuilds shares towards the east before its write-backs leave south.
+The routed block of runs clean_8 to clean_10, whose databases give this picture byte for byte, 433.35 x 86.67 um, with each standard cell coloured by its top-level unit and the memories outlined. The ten line-buffer shares (1 to 7, 10 to 12), the correction records and the trial-state files (8, 9) stand in the south row, the region table and the two key maps on the north edge. Data comes in from the south through the check unit, meets the key maps and the pad engine in the middle, and the trial unit rebuilds shares towards the east before its write-backs leave south.
 
 **Coloane-SCRB is not signed off.** The requirements sign the design off when one `make signoff` from a clean checkout gives SIGNOFF PASS at both levels, coloane_scrb and coloane_scrb_eco, with every own check passing. No run has done that for the present tree, and `signoff/pending` lists what is missing.
 
-**coloane_scrb passes sign-off.** Run clean_8 (`runs/clean_8.rst`) ran `make signoff` from a clean clone of commit 1bd8e62, unchanged while it ran. Its sign-off of coloane_scrb gives SIGNOFF PASS (28 groups passed, 6 not applicable), with setup +16.1 ps at SS and hold +4.3 ps at FF, 2 h 50 min after the start, and every own check of the project passed beside it. clean_8 lays out the RTL of commit 364ac20 with the region table 10.8 um east of the correction records' column. With the table 1.08 um from that column, the global route of this RTL did not converge (run clean_7, `runs/clean_7.rst`). `signoff run --release` was not run on clean_8's database.
+**coloane_scrb passes sign-off.** Run clean_10 (`runs/clean_10.rst`) ran `make signoff` from a clean clone of commit 1dcf20b, unchanged while it ran. Its sign-off of coloane_scrb gives SIGNOFF PASS (28 groups passed, 6 not applicable), with setup +16.1 ps at SS and hold +4.3 ps at FF, 4 h 21 min after the start, and every own check of the project passed beside it. Runs clean_8, clean_9 and clean_10 laid out the same database at 13 threads and wrote the same sign-off figures, and clean_10's machine took about 1.5 times as long as clean_9's for each stage. The database lays out the RTL of commit 364ac20 with the region table 10.8 um east of the correction records' column. With the table 1.08 um from that column, the global route of this RTL did not converge (run clean_7, `runs/clean_7.rst`). `signoff run --release` was not run on this database.
 
-**coloane_scrb_eco is not signed off.** clean_8 went on to the late change, whose change on the routed block stopped at 20:41 when OpenROAD crashed (signal 11) in the first setup repair after the patch, in the move that removes buffers. Every later target of the late change then failed for want of its database, and `make signoff` ended with status 2 at 20:42:05. The late change was last signed off in run late_5 on clean_6's database, which laid out the RTL of 889629a and is no longer the delivered design (`runs/late_5.rst`).
+**coloane_scrb_eco is not signed off.** Since commit 1373fcb the late change's setup repair on the global route leaves out buffer removal, in which OpenROAD crashed in clean_8 (`runs/clean_8.rst`). In clean_9 (`runs/clean_9.rst`) the late change then ran without a crash through its route, swaps and slew stage, but the flow's extraction still read setup at -29.3 ps, a slew of 367.4 ps at a new register's scan-enable pin and 27.97 fF on a driver whose limit is 23.04 fF, and the machine was shut down during its final stage. Commit 1dcf20b spreads the new registers' scan enables over the old enable nets and lets `eco-slew` resize drivers past their capacitance limit. clean_10 was stopped in the late change's synthesis, since its machine needed about 3.5 hours more for the late change. The same stages of 1dcf20b on a copy of clean_10's signed-off database read setup at -35.0 ps with 14 endpoints on the change's global route, against -43.8 ps with 19 in clean_9, and their route was not run to its end. The late change was last signed off in run late_5 on clean_6's database, which laid out the RTL of 889629a and is no longer the delivered design (`runs/late_5.rst`).
 
 **RTL freeze.** The RTL is frozen at commit fd29a92. From there on, each RTL change names in its commit message the report, review finding or failing test that calls for it. Commit 889629a is such a change: a correction event raised in the cycle in which the one before it left its wait was sent twice and the one before lost without a count, and a reset lost the worst revisit time of the region being walked. The bench's overflow and reset runs check both and fail without the mend. Commit 364ac20 is another: a deadline miss that waited in the event unit was sent with the region and revisit time of a later pass that did not miss, since the sequencer loaded both fields at every pass end. The regions run checks it and fails without the mend. The late change (failing device per rank) is specified in `doc/late_change.rst` and kept as patches in `eco/`, which `make eco-tree` applies to a copy of the tree. The patches apply to the mended tree, and its bench, mutant and coverage groups pass there.
 
 ## Targets and results
 
-Layout, power and timing figures of coloane_scrb come from the final database of run clean_8 (RTL of 364ac20, flow of 1bd8e62) and its sign-off run, whose figures are in `runs/signoff.csv`. Bench, mutant and coverage figures are from the same sign-off run.
+Layout, power and timing figures of coloane_scrb come from the final database of run clean_10 (RTL of 364ac20, flow of 1dcf20b) and its sign-off run, whose figures are in `runs/signoff.csv` and equal clean_8's. Bench, mutant and coverage figures are from the same sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -24,40 +24,41 @@ Layout, power and timing figures of coloane_scrb come from the final database of
 | Clean verdict | within 32 cycles of the first beat | 22 worst over all runs | bench, all runs |
 | Failing line written back or poisoned | within 256 cycles of the last beat | 256 worst over all runs | bench, all runs (`abandon`) |
 | Failing-line rate, every line failing | follows from the lanes | 32 cycles per line | bench `dead` |
-| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps | +16.1 ps | clean_8, sign-off |
-| Hold with 8 ps uncertainty | met at every corner | +4.3 ps at FF | clean_8, sign-off |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met, worst slew 285.6 ps of 320 ps at SS | clean_8, sign-off |
-| Standard cells | about 47,000 estimated; about 82,000 planned at two lanes (specification, Size) | 82,225 at synthesis, 91,096 placed in the final database | clean_8 |
-| Outline | 5:1, long edges north and south, die 37,550 to 37,560 um2 | die 433.35 x 86.67 um (37,558 um2), core 411.75 x 82.35 um (33,908 um2) | clean_8, sign-off goal |
-| Starting utilization | 54% | 54.05% | clean_8, `make flow-check-final` |
-| SLVT share | at most 35% of cells | 0.6% (576 of 91,096 cells) | clean_8, `make flow-check-final` |
-| Routing layers | M1 to M7 | M2 to M7 | clean_8, sign-off |
-| Routing, DRC, LVS | no violation | none found | clean_8, sign-off |
-| Antennas | no violation | none found by the flow's check; sign-off has no antenna rules for the kit | clean_8 |
-| Port registers at the mean clock arrival | within 5% of the period (47.2 ps) | met in sign-off at every corner, 595 port registers, worst 35.6 ps at FF | clean_8, sign-off |
-| Clock insertion delay | at most 550 ps (project target) | 514.4 ps at SS, late arrival on the flow's extraction | clean_8, `make flow-clock-check` |
-| Clock-pin slew at TT | at most 60 ps | 43.3 ps | clean_8, sign-off |
-| Power at the workload, 943 ps, typical corner | at least 95% of pins annotated | 124.3 mW, of it 2.2 mW leakage, with the SRAMs counted from their Liberty and required figures (an estimate) | clean_8, sign-off |
-| Static IR drop | at most 2% per rail | sign-off 8.68 mV (1.24% of 0.70 V) on the worse rail; own check 8.7 mV on VDD and 8.0 mV on VSS | clean_8, sign-off and `make ir-check` |
-| Scan | 8 chains, balanced, none ending on a synchronizer | 8 chains of 1,435, flush passes on the final netlist | clean_8, `make scan-flush` |
-| Equivalence, gate-level bench | netlists equal the RTL | equiv and rtl pass, gatesim 24 of 24 on both netlists | clean_8, sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20, three survivors | clean_8, sign-off |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | clean_8, sign-off; in CI |
-| `make signoff` time | at most 3.5 hours on 13 threads | 2 h 50 min to SIGNOFF PASS of coloane_scrb and 2 h 54 min to the end of its own checks; the whole run through coloane_scrb_eco not shown | clean_8 |
+| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 943 ps | +16.1 ps | clean_10, sign-off |
+| Hold with 8 ps uncertainty | met at every corner | +4.3 ps at FF | clean_10, sign-off |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met, worst slew 285.6 ps of 320 ps at SS | clean_10, sign-off |
+| Standard cells | about 47,000 estimated; about 82,000 planned at two lanes (specification, Size) | 82,225 at synthesis, 91,096 placed in the final database | clean_10 |
+| Outline | 5:1, long edges north and south, die 37,550 to 37,560 um2 | die 433.35 x 86.67 um (37,558 um2), core 411.75 x 82.35 um (33,908 um2) | clean_10, sign-off goal |
+| Starting utilization | 54% | 54.05% | clean_10, `make flow-check-final` |
+| SLVT share | at most 35% of cells | 0.6% (576 of 91,096 cells) | clean_10, `make flow-check-final` |
+| Routing layers | M1 to M7 | M2 to M7 | clean_10, sign-off |
+| Routing, DRC, LVS | no violation | none found | clean_10, sign-off |
+| Antennas | no violation | none found by the flow's check; sign-off has no antenna rules for the kit | clean_10 |
+| Port registers at the mean clock arrival | within 5% of the period (47.2 ps) | met in sign-off at every corner, 595 port registers, worst 35.6 ps at FF | clean_10, sign-off |
+| Clock insertion delay | at most 550 ps (project target) | 514.4 ps at SS, late arrival on the flow's extraction | clean_10, `make flow-clock-check` |
+| Clock-pin slew at TT | at most 60 ps | 43.3 ps | clean_10, sign-off |
+| Power at the workload, 943 ps, typical corner | at least 95% of pins annotated | 124.3 mW, of it 2.2 mW leakage, with the SRAMs counted from their Liberty and required figures (an estimate) | clean_10, sign-off |
+| Static IR drop | at most 2% per rail | sign-off 8.68 mV (1.24% of 0.70 V) on the worse rail; own check 8.7 mV on VDD and 8.0 mV on VSS | clean_10, sign-off and `make ir-check` |
+| Scan | 8 chains, balanced, none ending on a synchronizer | 8 chains of 1,435, flush passes on the final netlist | clean_10, `make scan-flush` |
+| Equivalence, gate-level bench | netlists equal the RTL | equiv and rtl pass, gatesim 24 of 24 on both netlists | clean_10, sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20, three survivors | clean_10, sign-off |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | clean_10, sign-off; in CI |
+| `make signoff` time | at most 3.5 hours on 13 threads | not met: 2 h 51 min (clean_9) and 4 h 21 min (clean_10) to SIGNOFF PASS of coloane_scrb alone; no run has reached the sign-off of coloane_scrb_eco | clean_9, clean_10 |
 | CI time | about 20 minutes | 13 minutes (790 s) on 8 threads beside a 6-thread sign-off run | `.ci/run` on a clean clone of 88c1e1a |
 
-The changed block, coloane_scrb_eco, is judged against the same targets. It has no figures on the present tree. Those of run late_5, on clean_6's database of the RTL of 889629a, are in `runs/late_5.rst`.
+The changed block, coloane_scrb_eco, is judged against the same targets. It has no sign-off figures on the present tree. Those of run late_5, on clean_6's database of the RTL of 889629a, are in `runs/late_5.rst`.
 
 ## Open items
 
-`signoff/pending` lists the sign-off of coloane_scrb_eco, which is missing on the present tree, and the one run at both levels. These remain open:
+`signoff/pending` lists the sign-off of coloane_scrb_eco, which is missing on the present tree, the one run at both levels and the time of `make signoff`. These remain open:
 
-- No single `make signoff` has given SIGNOFF PASS at both levels. clean_8 signed off coloane_scrb, and its late change crashed in OpenROAD's `repair_timing` (`rsz::UnbufferMove`, in `estimateSlewsAfterBufferRemoval` and `stitchTrees`) at about iteration 430 of the setup repair, with the worst slack at -22.1 ps. The base flow's own change ran the same command on the database before the patch without it. No way round the crash has been tried. Its base level took 2 h 50 min, and the late change took about 2 h 20 min to its sign-off in late_5, so the whole run takes about five hours.
+- No single `make signoff` has given SIGNOFF PASS at both levels. coloane_scrb passes in clean_8, clean_9 and clean_10. The late change missed the flow's own limits after its slew stage in clean_9 and has not been signed off since late_5. The whole run takes about 5 h 20 min on clean_9's machine (2 h 51 min for coloane_scrb and about 2 h 30 min for the late change) and about 8 hours on clean_10's, against the target of 3.5 hours. On the faster machine the three incremental routes, after the change on the routed block, after the late change and in its slew stage, take about 2 h 40 min of it.
+- The late change's longest paths run from the set marks through about 26 stages to `pending_candidate`, and the set marks hang on leaves one level higher to launch early. On the copy of clean_10's database the set marks' leaf on `clknet_3_5_1_clk_regs`, a net of 39.6 fF, came 4 ps after the capture leaf, and those paths missed by 35.0 ps on the change's global route. Holding the edited clock nets to M4 and above left -51.7 ps there.
 - The tree step before routing still counts only the data ports' registers as port registers. The change on the routed block counts the scan chains' ends too and mends them there.
 - Hold at FF is +4.3 ps in sign-off, at the low end of the 4 to 6 ps that flat timing at a chip's level can take off a block's hold.
 - The change on the routed block and the late change had timed their edited and new nets without wire up to clean_2, since `read_spef` drops the estimates (`runs/global_1.rst`). Both now read one merged file. Since late_4 every net takes a new global route once the edits are made, and setup is repaired once more on that route. Loads that the extraction shows past 260 ps after `repair_design` are split behind new buffers or get a stronger driver (clean_6). Slow drivers then take the next drive strength and hold misses get delay buffers, in up to four rounds on incremental global routes, by the project's own script, since `repair_design` and `repair_timing` stop there with RSZ-0074 on the merged parasitics. The resizing changes only a driver's strength, never its threshold flavour or the netlist. The late change uses settings of its own there, set for the flow variant eco in `flow/config.mk`, and after its route and swaps `make eco` splits loads that still slew past 300 ps on the extraction and routes them again (`eco-slew`, late_5).
-- The incremental route of the change spends its first two passes on the whole die. Every route after a change up to clean_6, and clean_8's, stopped once with DRT-1231 and needed a second attempt of 30 to 40 minutes, in clean_8 on the data input of `u_domain_event/u_hash_key_square/held[29]`. late_5's route after the change met none, but the route of its slew stage stopped once on a scan-enable pin, since that stage does not route every scan-enable net again as the change does.
-- The swaps after the route take the capture leaf of a hold endpoint, and the buffers up to three levels above it, to SLVT where that does not cost setup. In clean_8 it took two leaves and one branch buffer of a trial-state set's gated tree to SLVT. In late_5 it took three buffers of the tree to SLVT, among them the branch buffer whose net the late change had loaded with a new branch and two leaves, which had cost the signed-off block's paths below it up to 12.1 ps of setup and 2.5 ps of hold. The late change does not yet keep a branch net's load where it was.
+- The incremental route of the change spends its first two passes on the whole die. Every route after a change up to clean_6, and those of clean_8 to clean_10, stopped once with DRT-1231 and needed a second attempt of 30 to 40 minutes (52 minutes on clean_10's machine), from clean_8 on the data input of `u_domain_event/u_hash_key_square/held[29]`. late_5's and clean_9's routes after the late change met none, but the routes of their slew stages stopped once on a scan-enable pin (in clean_9 that of `u_trial_unit/g_set[1].key_square[44]`), since that stage does not route every scan-enable net again as the change does.
+- The swaps after the route take the capture leaf of a hold endpoint, and the buffers up to three levels above it, to SLVT where that does not cost setup. In clean_8 it took two leaves and one branch buffer of a trial-state set's gated tree to SLVT. In late_5 it took three buffers of the tree to SLVT, among them the branch buffer whose net the late change had loaded with a new branch and two leaves, which had cost the signed-off block's paths below it up to 12.1 ps of setup and 2.5 ps of hold. The late change does not yet keep a branch net's load where it was. Hanging at most one new buffer on a net of the tree was tried on the placement estimates of the tree's database. It moved 7,376 old clock pins by more than 5 ps (worst +22.2 ps), against 302 (worst +9.7 ps) with the nearest net, since the free nets nearest the new branches lay on delay chains and on a level-1 net, so the late change keeps the nearest net.
 - In route_3, 60% of the first route's 31,147 pass-0 violations were end-of-line and spacing markers on M2 among densely placed cells in the middle third of the core, not at the memories' pin rows or straps. clean_3's, clean_4's and clean_5's first routes had 30,916 each, clean_6's 29,924 and clean_8's 31,008, and they were not sorted. No placement or global-route setting was tried against them.
 - Sign-off counts the SRAMs' power from their Liberty views and the required figures, so power and drop are estimates. The SRAM views are typical only, so timing through them is an estimate too, at every corner of the hand-off views.
 - Three mutants survive on the frozen tree (2 of the 30, 1 of the 20 in control), each argued as equivalent in the specification's Verification section. On the patched tree the same three survive (28 of 30, 19 of 20).
@@ -70,7 +71,7 @@ The tools the project needs are the sign-off command `signoff` (the project's si
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs the reference model's self-tests, checks that the generated bench cases are up to date, runs `signoff run signoff/coloane_scrb.toml --only lock,design,bench,mutants,coverage`, runs the four-state simulation and its negative test, takes the flow from synthesis through global placement with the scan chains stitched, runs the floorplan and scan target check and the supply check of the grid and its fixed instances with their negative tests on that database, and runs `signoff run --early` on it. It took 13 minutes (790 s) on 8 threads from a clean clone of commit 88c1e1a with an empty HOME, beside a 6-thread sign-off run.
 
-`make signoff` takes the flow from a clean checkout through GDS and the hand-off views, writes the feed points, and then runs the project's own checks on the final database and netlist (four-state simulation, scan flush, floorplan and scan targets, supply connectivity, insertion delay, static IR drop, each with its negative test) beside the whole `signoff run signoff/coloane_scrb.toml --record`, with the checks' output in `build/own_checks.log`. It then applies the late change to that database as the flow variant eco, builds its views, runs the own checks on it and runs `signoff run signoff/coloane_scrb_eco.toml`. The flow repairs slew, setup and hold after the clock tree and after global route, routes once to no violation, and then makes a small change on the routed block (`make flow-eco`) that extracts, mends the clock tree and the remaining timing, and routes only the nets it touched. Its steps and their times are in `runs/clean_8.rst`.
+`make signoff` takes the flow from a clean checkout through GDS and the hand-off views, writes the feed points, and then runs the project's own checks on the final database and netlist (four-state simulation, scan flush, floorplan and scan targets, supply connectivity, insertion delay, static IR drop, each with its negative test) beside the whole `signoff run signoff/coloane_scrb.toml --record`, with the checks' output in `build/own_checks.log`. It then applies the late change to that database as the flow variant eco, builds its views, runs the own checks on it and runs `signoff run signoff/coloane_scrb_eco.toml`. The flow repairs slew, setup and hold after the clock tree and after global route, routes once to no violation, and then makes a small change on the routed block (`make flow-eco`) that extracts, mends the clock tree and the remaining timing, and routes only the nets it touched. Its steps and their times are in `runs/clean_9.rst` and `runs/clean_10.rst`.
 
 | Command | What it does |
 |---|---|
