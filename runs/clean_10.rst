@@ -85,7 +85,7 @@ The worst path after the rounds runs from the set marks to ``u_trial_unit/pendin
     7.9   17.8   34.6 1332.2 ^ clkbuf_leaf_241_clk_regs/Y (BUFx12_ASAP7_75t_L)
                       -34.3   slack (VIOLATED)
 
-The route after this change was started at 07:37:14 on 13 threads and stopped before its end, so this record has no figure of the late change after its global route.
+The route after this change was started at 07:37:14 on 13 threads. By 08:19 it had met 22,016, 4,588 and 3,961 violations after its first three passes, against clean_9's 20,988, 4,606 and 4,024, and it was stopped there. This record therefore has no figure of the late change after its global route.
 
 Two probes were run beside it and not kept. Hanging at most one new buffer on each net of the signed-off tree put four of the new branches on delay-chain nets and on a level-1 net, and on the placement estimates of the tree database 7,376 old clock pins then moved by more than 5 ps (worst +22.2 ps) and the new leaves spread from 236 to 416 ps, against 302 pins (worst +9.7 ps) and 383 to 399 ps with the nearest net. Holding the clock nets that the change edits to M4 and above (``FLOW_ECO_MIN_CLOCK_LAYER``) left -51.7 ps with 6 endpoints after the four rounds on the same database.
 
