@@ -2,7 +2,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/coloane_scrb.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all test cases cases-check model-test bench function coverage early feed-points signoff signoff-base signoff-eco clean
+.PHONY: all test cases cases-check model-test bench function coverage early feed-points signoff clean
 
 all: flow-place
 
@@ -41,24 +41,25 @@ feed-points:
 		openroad -exit -no_splash scripts/feed_points.tcl
 
 # the whole sign-off from a clean checkout, with the project's own checks
-# The own checks run beside the sign-off run, with their output in build/own_checks.log. A
-# failing own check does not hold back the sign-off run; the target fails after both.
+# The own checks run beside the sign-off runs, with their output in build/own_checks.log and
+# build/eco_own_checks.log. A failing own check does not hold back a sign-off run; the target
+# fails after all of them.
 OWN_CHECKS = four-state four-state-negative four-state-netlist four-state-netlist-negative scan-flush scan-flush-negative flow-check-final \
 	flow-clock-check flow-clock-check-negative ir-check ir-check-negative
 
-signoff: signoff-base signoff-eco
-
-signoff-base: flow-final flow-handoff feed-points
+# The late change needs only the final database, so it runs while coloane_scrb is signed off,
+# with that run's output in build/signoff_base.log. Its own sign-off waits for the first, whose
+# recorded figures it copies.
+signoff: flow-final flow-handoff feed-points
 	status=0; \
 	$(MAKE) -k $(OWN_CHECKS) > build/own_checks.log 2>&1 & checks=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record > build/signoff_base.log 2>&1 & base=$$!; \
+	$(MAKE) eco eco-handoff eco-record; eco=$$?; \
+	wait $$base || status=1; \
+	cat build/signoff_base.log; \
 	wait $$checks || status=1; \
 	cat build/own_checks.log; \
-	exit $$status
-
-# the late change on the database just signed off, its views, its own checks and its sign-off
-signoff-eco: eco eco-handoff eco-record
-	status=0; \
+	[ $$eco -eq 0 ] || exit 1; \
 	$(MAKE) -k $(ECO_OWN_CHECKS) > build/eco_own_checks.log 2>&1 & checks=$$!; \
 	$(MAKE) eco-signoff || status=1; \
 	wait $$checks || status=1; \

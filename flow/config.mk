@@ -136,6 +136,11 @@ export FLOW_ECO_GLOBAL_SLEW_LIMIT = 320
 export FLOW_ECO_GLOBAL_SETUP_MARGIN = 10
 export FLOW_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 export FLOW_ECO_ROUTE_END_ITERATION = 30
+# nets that lose their wires before the first attempt of the route after the change
+# At 13 threads the routed block repeats exactly, and from clean_8 to clean_10 that route
+# stopped each time with DRT-1231 on held[29]/D of the hash key square, 24 to 36 min in,
+# and routed clean once this net had lost its wires.
+export FLOW_ECO_REROUTE_NETS = u_domain_event/hash_key_square\[29\]
 # sites of padding on each side of a cell that the late change adds
 export FLOW_LATE_PADDING = 2
 # new scan-enable loads that the late change puts on one enable net of the signed-off block
@@ -146,9 +151,10 @@ export FLOW_LATE_DENSITY = 0.55
 export FLOW_LATE_LEAF_SPAN = 30
 export FLOW_LATE_BRANCH_SPAN = 60
 
-# new registers whose leaves hang one level higher in the tree, as useful skew for the paths
-# they launch
+# new registers whose leaves hang higher in the tree, as useful skew for the paths they
+# launch, and how many buffers above the nearest old leaf their leaves are fed
 export FLOW_LATE_EARLY_REGISTERS = u_trial_unit/u_device_marks/set_marks*
+export FLOW_LATE_EARLY_LEVELS = 2
 # setup uncertainty in ps of the registers that the new logic feeds, during its repair: the
 # constraints' 30 and 70 for the global route's spread, which read 50 to 53 ps on late_3's
 # worst paths against the estimates of the legalized cells
@@ -183,4 +189,5 @@ export FLOW_SWAP_SETUP_MARGIN = 5
 export FLOW_SWAP_ROUNDS = 6
 export FLOW_SWAP_SLEW_PINS = all
 export FLOW_ECO_GLOBAL_BUFFER_REMOVAL = 0
+export FLOW_ECO_REROUTE_NETS =
 endif

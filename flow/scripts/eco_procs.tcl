@@ -127,17 +127,14 @@ proc slow_load_pins {limit} {
   return [lsort -unique $pins]
 }
 
-proc find_iterm {block name} {
-  set split [string last / $name]
-  set inst_name [string range $name 0 [expr {$split - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
+# Names come from timing reports, in which a clock buffer named after a gated clock shows its
+# escaped slashes bare (clkbuf_0_u_sequencer/u_request/load_clk), so the timer finds the pin.
+proc find_iterm {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
     return "NULL"
   }
-  return [$inst findITerm [string range $name [expr {$split + 1}] end]]
+  return [sta::sta_to_db_pin $pin]
 }
 
 # loads parted in halves across the longer side of their spread until each part is small enough
@@ -167,7 +164,7 @@ proc split_slow_loads {limit cell size} {
     if {[string first / $name] < 0} {
       continue
     }
-    set iterm [find_iterm $block $name]
+    set iterm [find_iterm $name]
     if {$iterm eq "NULL"} {
       utl::error FLW 979 "no pin $name"
     }

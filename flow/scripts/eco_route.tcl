@@ -52,6 +52,17 @@ if {$unguided > 0} {
   }
 }
 
+# Names keep their escapes, so the setting is split and not read as a list.
+foreach name [split [string trim $::env(FLOW_ECO_REROUTE_NETS)]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::warn FLW 967 "no net $name to route again from the first attempt"
+  } elseif {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    utl::info FLW 968 "$name routed again from the first attempt"
+  }
+}
+
 set reroute_list $::env(RESULTS_DIR)/5_3_eco_reroute.txt
 if {[file exists $reroute_list]} {
   set listing [open $reroute_list]

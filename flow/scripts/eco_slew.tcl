@@ -31,7 +31,7 @@ proc heavy_drivers {} {
   set drivers {}
   foreach line [split $text \n] {
     if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
-      set iterm [find_iterm [ord::get_db_block] $name]
+      set iterm [find_iterm $name]
       if {$iterm eq "NULL"} {
         utl::error FLW 993 "no pin $name"
       }

@@ -483,16 +483,20 @@ foreach group [split_groups $late_leaves 8 $::env(FLOW_LATE_BRANCH_SPAN)] {
   late_clock_buffer $block $master "clkbuf_late_branch_$branches" $x $y $feed $loads
   incr branches
 }
-# early leaves, each on the net above the parent of the nearest old leaf
+# early leaves, each on the net FLOW_LATE_EARLY_LEVELS buffers above the nearest old leaf
 set early_leaves 0
 if {[llength $early_members] > 0} {
   foreach group [split_groups $early_members 16 $::env(FLOW_LATE_LEAF_SPAN)] {
     lassign [group_centre $group] x y
     set feed [[[nearest_leaf $leaves $x $y] getFirstInput] getNet]
-    set parent [$feed getFirstOutput]
-    if {$parent ne "NULL" && [is_buffer [$parent getInst]]} {
+    for {set level 0} {$level < $::env(FLOW_LATE_EARLY_LEVELS)} {incr level} {
+      set parent [$feed getFirstOutput]
+      if {$parent eq "NULL" || ![is_buffer [$parent getInst]]} {
+        break
+      }
       set feed [[[$parent getInst] getFirstInput] getNet]
     }
+    utl::info FLW 966 "late change: early leaf clkbuf_late_$count on [$feed getName]"
     set loads [lmap member $group {[lindex $member 0] findITerm CLK}]
     late_clock_buffer $block $leaf_master "clkbuf_late_$count" $x $y $feed $loads
     incr count
@@ -503,7 +507,7 @@ if {[llength $early_members] > 0} {
 odb::dbNet_destroy $spare_net
 set ::late_dirty [lsearch -all -inline -not -exact $::late_dirty clknet_late_unfed]
 utl::info FLW 964 "late change: $branches new branches"
-utl::info FLW 961 "late change: $count new leaves, $early_leaves of them one level higher for [llength $early_members] registers"
+utl::info FLW 961 "late change: $count new leaves, $early_leaves of them early for [llength $early_members] registers"
 
 # Scan: the new registers join the chains where each passes nearest, as many to each chain
 # as keeps all chains within one register of each other.
