@@ -129,7 +129,7 @@ proc slow_load_pins {limit} {
 
 # Names come from timing reports, in which a clock buffer named after a gated clock shows its
 # escaped slashes bare (clkbuf_0_u_sequencer/u_request/load_clk), so the timer finds the pin.
-proc find_iterm {name} {
+proc iterm_of_pin {name} {
   set pin [get_pins -quiet $name]
   if {[llength $pin] != 1} {
     return "NULL"
@@ -164,7 +164,7 @@ proc split_slow_loads {limit cell size} {
     if {[string first / $name] < 0} {
       continue
     }
-    set iterm [find_iterm $name]
+    set iterm [iterm_of_pin $name]
     if {$iterm eq "NULL"} {
       utl::error FLW 979 "no pin $name"
     }

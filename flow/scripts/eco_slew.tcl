@@ -31,7 +31,7 @@ proc heavy_drivers {} {
   set drivers {}
   foreach line [split $text \n] {
     if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
-      set iterm [find_iterm $name]
+      set iterm [iterm_of_pin $name]
       if {$iterm eq "NULL"} {
         utl::error FLW 993 "no pin $name"
       }
