@@ -479,11 +479,11 @@ The clock tree is then mended on those parasitics (``flow/scripts/eco_clock.tcl`
 
 An edited net has lost its extracted parasitics. The extraction without the edited nets (``flow/scripts/spef_without.py``) and the placement estimate of the nets it lacks (``flow/scripts/spef_with_estimates.py``) are merged into one file and read once, since OpenSTA's ``read_spef`` drops every estimated parasitic. Up to run clean_2 the estimate came first and the extraction after it, so that the edited nets were timed with no wire (``runs/global_1.rst``). Slew, setup and hold are then repaired at both corners with margins of 10% of the slew limit, 5 ps and 5 ps, and an endpoint that hold repair leaves (RSZ-0064) gets a BUFx2 ahead of its pin. The extraction runs in a session of its own (``flow/scripts/eco_extract.tcl``), since it rewrites the router's wires in memory and drops their patches; eco_1, which extracted and routed in one session, failed routing, DRC and LVS on that account.
 
-Legalization moves only the new and resized cells, since every cell that kept its master and place is locked around it. Only the nets whose pins changed, those on a cell that was added, resized or moved, and every scan-enable net lose their wires. Every net of the block then takes a new global route, with 10% of each layer held in reserve, and edited clock nets may use every signal layer. The global route takes about 20 seconds, and the detailed router later routes only the nets without wire, so the kept nets keep their wires whatever their new guides say. Up to run clean_5 an incremental global route served here. Started after the edits, in a session that had not routed before, it saved a guide for none of the 3,753 new nets that it had been told of (run late_4). Started before them, it left 302 new nets of the late change without a guide in run clean_4, and it stopped ``repair_timing`` with GRT-0703 (no segment connects to the pin position) in run late_3. The change is then timed with the nets to route again on their global route and every other net as extracted.
+Legalization moves only the new and resized cells, since every cell that kept its master and place is locked around it. Only the nets whose pins changed, those on a cell that was added, resized or moved, and every scan-enable net lose their wires. Every net of the block then takes a new global route, with 10% of each layer held in reserve, and edited clock nets may use every signal layer. The global route takes about 20 seconds, and the detailed router later routes the nets without wire and leaves the kept nets' wires in place unless a violation makes it rip one up. Of 20,000 kept nets compared before and after the route of the block's own change in run clean_10, 93 changed their wire length. The router's first passes still cover the whole die, so the route takes about as long as the first route of the block. Up to run clean_5 an incremental global route served here. Started after the edits, in a session that had not routed before, it saved a guide for none of the 3,753 new nets that it had been told of (run late_4). Started before them, it left 302 new nets of the late change without a guide in run clean_4, and it stopped ``repair_timing`` with GRT-0703 (no segment connects to the pin position) in run late_3. The change is then timed with the nets to route again on their global route and every other net as extracted.
 
 Before any setup repair, the loads that the extraction still shows past 260 ps at SS after ``repair_design`` are mended. ``repair_design`` reads a routed net's wire from its estimate, and in run clean_6 it left a BUFx24 to 66 loads whose far loads read 388 ps at SS and 434 ps at FF on the extraction. A net of eight loads or more has its loads parted by place into groups of at most eight, each behind a BUFx4 at its centre, and a smaller net takes the next drive strength of its driver. The limit of 260 ps leaves room for the fast corner, which read 12% more slew than the slow one on such nets.
 
-Setup is then repaired once more, with ``repair_timing`` on the global route of every net, as the stock flow does after its global route. For this repair the kept nets are read on their global route rather than as extracted, and the registers that the late change's logic feeds take 100 ps of setup uncertainty. Run late_4 read the change's worst path 67 ps worse on the extraction after its route than on the global route after its rounds, and the constraints already hold 30 ps. The nets that the repair touches lose their wires, and the block takes a new global route. The change is then mended in up to four rounds, each with an incremental global route of its own, which after the full route keeps the guides of every net that the round does not touch. In each round a driver takes the next drive strength of its function and threshold flavour if a pin of a net to route again slews past 320 ps, or if it is the slowest stage of a path with less than 10 ps of setup slack, and a hold endpoint within 10 ps of failing gets a BUFx2 ahead of its pin. Both are chosen before either is made, since a timing query after a cell's master is swapped there stops with EST-0104. The parasitics estimator is left on placement estimates while the rounds edit, since an inserted buffer stopped with EST-0104 after EST-0026 while it followed the global route. ``repair_design`` and ``repair_timing`` are not used in the rounds, since on the merged parasitics they stop with RSZ-0074 on nets that kept their wires. The resizing was added after the late change of run clean_4 missed setup by 46.6 ps on its global route behind an AO21x1 that slewed at 350 ps, which the placement estimates had passed. Read on that global route, the next drive strength for it and two inverters that also slewed past the limit turned the miss into 2.1 ps of slack and left no slew violation. The detailed route keeps every other wire and runs in a session of its own (``flow/scripts/eco_route.tcl``). A net without wire that still has no guide gets one from a full global route of the block first, since the router never sees it otherwise. The late change's route in run clean_4 met 302 such nets. If it stops with DRT-1231, it lists the nets of the pins, and the next attempt, in a new session, removes their wires too, at most five attempts. It fails if it leaves any violation. The session then writes the routed block, places the fill cells, writes the filled block and only then extracts it once more.
+Setup is then repaired once more, with ``repair_timing`` on the global route of every net, as the stock flow does after its global route. For this repair the kept nets are read on their global route rather than as extracted, and the registers that the late change's logic feeds take 100 ps of setup uncertainty. Run late_4 read the change's worst path 67 ps worse on the extraction after its route than on the global route after its rounds, and the constraints already hold 30 ps. The nets that the repair touches lose their wires, and the block takes a new global route. The late change keeps the repair's incremental global route instead, since a full route after it moved the detours of the change's nets. On a copy of clean_10's database its worst path went from +2.5 ps at the repair's 100 ps of uncertainty to -94.9 ps without it after the full route. The change is then mended in up to four rounds, each with an incremental global route of its own, which after the full route keeps the guides of every net that the round does not touch. In each round a driver takes the next drive strength of its function and threshold flavour if a pin of a net to route again slews past 320 ps, or if it is the slowest stage of a path with less than 10 ps of setup slack, and a hold endpoint within 10 ps of failing gets a BUFx2 ahead of its pin. Both are chosen before either is made, since a timing query after a cell's master is swapped there stops with EST-0104. The parasitics estimator is left on placement estimates while the rounds edit, since an inserted buffer stopped with EST-0104 after EST-0026 while it followed the global route. ``repair_design`` and ``repair_timing`` are not used in the rounds, since on the merged parasitics they stop with RSZ-0074 on nets that kept their wires. The resizing was added after the late change of run clean_4 missed setup by 46.6 ps on its global route behind an AO21x1 that slewed at 350 ps, which the placement estimates had passed. Read on that global route, the next drive strength for it and two inverters that also slewed past the limit turned the miss into 2.1 ps of slack and left no slew violation. The detailed route keeps every other wire and runs in a session of its own (``flow/scripts/eco_route.tcl``). A net without wire that still has no guide gets one from a full global route of the block first, since the router never sees it otherwise. The late change's route in run clean_4 met 302 such nets. If it stops with DRT-1231, it lists the nets of the pins, and the next attempt, in a new session, removes their wires too, at most five attempts. The route after the block's own change stopped so in runs clean_8, clean_9 and clean_10, each time on the D pin of ``held[29]`` in the hash key square and after 24 to 36 minutes, and its second attempt routed clean. The block repeats exactly at 13 threads, so that net now loses its wires before the first attempt (``FLOW_ECO_REROUTE_NETS``), which starts the route from the state of that second attempt. It fails if it leaves any violation. The session then writes the routed block, places the fill cells, writes the filled block and only then extracts it once more.
 
 The second session (``flow/scripts/eco_swap.tcl``) swaps threshold flavours in place, which needs no new wire, since the two flavours of a cell share footprint and pins. It moves failing setup paths to SLVT and failing hold paths to LVT, gives an SLVT driver to data pins within 20 ps of the slew limit, and moves the capture leaf buffer of a hold endpoint within 2 ps of failing to SLVT where no other hold endpoint gets worse and no setup endpoint fails by it. The leaf is the buffer on the clock net of the endpoint's cell, a register or a memory. An endpoint still within 2 ps then tries the buffers up to three levels above its leaf in the same way. Sign-off's own extraction read slew about 7 ps and hold about 1 ps worse than the flow's on route_3, which these margins cover.
 

@@ -118,6 +118,7 @@ export FLOW_ECO_SPLIT_LOADS = 8
 export FLOW_ECO_SETUP_MARGIN = 5
 export FLOW_ECO_HOLD_MARGIN = 5
 export FLOW_ECO_GLOBAL_BUFFER_REMOVAL = 1
+export FLOW_ECO_REPAIR_FULL_ROUTE = 1
 export FLOW_ECO_LAYER_ADJUSTMENT = 0.10
 export FLOW_ECO_MIN_CLOCK_LAYER = M2
 # The project's clock check holds the latest register to 550 ps at SS. The change mends the
@@ -190,4 +191,5 @@ export FLOW_SWAP_ROUNDS = 6
 export FLOW_SWAP_SLEW_PINS = all
 export FLOW_ECO_GLOBAL_BUFFER_REMOVAL = 0
 export FLOW_ECO_REROUTE_NETS =
+export FLOW_ECO_REPAIR_FULL_ROUTE = 0
 endif
