@@ -263,9 +263,9 @@ Registers, clocks and scan
 
 ``flow/scripts/late_change.tcl`` applies the patch first in the change's session and marks every net it edits for the router. A sink keeps the delay buffers that hold repair put in front of it, since the new value enters at the first buffer of the chain that serves that sink alone. Cells whose outputs then reach no load are removed, up their inputs.
 
-The new registers become scan registers (SDFHx1). None of them is gated, so they hang on new leaf buffers of the ungated tree, at most 16 registers to a leaf and all within 30 um of each other. The new leaves hang on new branch buffers, at most eight leaves to a branch and within 60 um, each branch fed from the net above the parent of the nearest ungated leaf, so that a new register has as many buffers above it as an old one. On route_3 this gave 38 leaves. With each leaf fed from the parent of the nearest ungated leaf, 27 leaves came onto one net, which its global route made 285 um long, and hold failed by 48 ps behind it (``runs/global_1.rst``). The 18 set marks of the new module are the exception. They launch its longest paths, about 26 stages through the patch to ``pending_candidate``, so they hang on leaves of their own, fed from the net that would feed a branch, one level higher than the other new registers (``FLOW_LATE_EARLY_REGISTERS``). Their clock then arrives about 32 ps earlier, and on clean_6's database the other 255 new registers take 20 leaves under 9 branches (``runs/late_5.rst``). All new registers join the scan chains where each chain passes nearest them, 34 or 35 to a chain, which leaves one chain at 1,470 registers and seven at 1,469. Each new register takes its scan enable from the enable net of the nearest old register, with at most two new loads on one enable net (``FLOW_LATE_ENABLE_LOADS``). Taken from the register that each chain's new group follows, the enable gave one net 34 or 35 new loads, and those loads slewed at up to 367 ps after the route in run clean_9.
+The new registers become scan registers (SDFHx1). None of them is gated, so they hang on new leaf buffers of the ungated tree, at most 16 registers to a leaf and all within 30 um of each other. The new leaves hang on new branch buffers, at most eight leaves to a branch and within 60 um, each branch fed from the net above the parent of the nearest ungated leaf, so that a new register has as many buffers above it as an old one. On route_3 this gave 38 leaves. With each leaf fed from the parent of the nearest ungated leaf, 27 leaves came onto one net, which its global route made 285 um long, and hold failed by 48 ps behind it (``runs/global_1.rst``). The 18 set marks of the new module are the exception. They launch its longest paths, about 26 stages through the patch to ``pending_candidate``, so they hang on leaves of their own, fed from the net two buffers above the nearest ungated leaf, two levels higher than the other new registers (``FLOW_LATE_EARLY_REGISTERS``, ``FLOW_LATE_EARLY_LEVELS``). One level higher, on the net that would feed a branch, their leaf on clean_10's database arrived at 393 ps at SS, after the 389 ps of the leaf that captures ``pending_candidate``, since that net already carried 39.6 fF. Two levels higher it arrived at 323 ps on the same database. On clean_6's database the other 255 new registers take 20 leaves under 9 branches (``runs/late_5.rst``). All new registers join the scan chains where each chain passes nearest them, 34 or 35 to a chain, which leaves one chain at 1,470 registers and seven at 1,469. Each new register takes its scan enable from the enable net of the nearest old register, with at most two new loads on one enable net (``FLOW_LATE_ENABLE_LOADS``). Taken from the register that each chain's new group follows, the enable gave one net 34 or 35 new loads, and those loads slewed at up to 367 ps after the route in run clean_9.
 
-Each new cell starts at the mean place of the placed cells it connects to. Every new cell joins the module that its name gives, so the new module's cells belong to ``u_device_marks`` inside the trial unit's module in the database as well. The new cells are then legalized with every unchanged cell locked. The change on the routed block then mends the clock tree, repairs slew, setup and hold, legalizes again, and routes again only the nets that the change touched, as ``make flow-eco`` does on the signed-off block. While setup is repaired, the 1,037 register clock pins that new logic feeds get 100 ps of setup uncertainty in place of the constraints' 30 ps, since on late_3 that logic read 50 to 53 ps worse on the change's global route than on the estimates of the legalized cells (``runs/late_3.rst``). The uncertainty is removed after the repair. Every net then takes a new global route, and setup is repaired once more on the global route of every net, with 100 ps of setup uncertainty on the same pins, since 139 of the patch's 2,988 nets have pins on both sides of a line-buffer share and detour around it, which the placement estimates cannot see, and the routed paths of the change read 67 ps worse again than its global route in run late_4. The rounds on the global route choose their slowest stages with the same uncertainty and resize drivers from 260 ps of slew. After the route and the swaps, ``eco-slew`` splits any load that still slews past 300 ps on the extraction behind new buffers and routes those nets again.
+Each new cell starts at the mean place of the placed cells it connects to. Every new cell joins the module that its name gives, so the new module's cells belong to ``u_device_marks`` inside the trial unit's module in the database as well. The new cells are then legalized with every unchanged cell locked. The change on the routed block then mends the clock tree, repairs slew, setup and hold, legalizes again, and routes again only the nets that the change touched, as ``make flow-eco`` does on the signed-off block. While setup is repaired, the 1,037 register clock pins that new logic feeds get 100 ps of setup uncertainty in place of the constraints' 30 ps, since on late_3 that logic read 50 to 53 ps worse on the change's global route than on the estimates of the legalized cells (``runs/late_3.rst``). The uncertainty is removed after the repair. Every net then takes a new global route, and setup is repaired once more on the global route of every net, with 100 ps of setup uncertainty on the same pins, and the nets that this repair edits keep its incremental global route, since 139 of the patch's 2,988 nets have pins on both sides of a line-buffer share and detour around it, which the placement estimates cannot see, and the routed paths of the change read 67 ps worse again than its global route in run late_4. The rounds on the global route choose their slowest stages with the same uncertainty and resize drivers from 260 ps of slew. After the route and the swaps, ``eco-slew`` splits any load that still slews past 300 ps on the extraction behind new buffers and routes those nets again.
 
 Verification
 ------------

@@ -467,8 +467,15 @@ foreach group [split_groups $clock_members 16 $::env(FLOW_LATE_LEAF_SPAN)] {
   incr count
 }
 
-# branches, each on the net above the parent of the nearest old leaf
+# branches, each at the level of the parent of the nearest old leaf
+# A branch does not load the net above that parent, which its driver shares with old branches.
+# In clean_9 and in trials on clean_10's database three branches on clknet_3_4_1_clk_regs
+# took its load from 36 to 56 fF once rerouted, and old registers under it launched 25 to
+# 35 ps later. The branches of such a net hang instead on a feed buffer of their own, placed
+# beside the net's driver and fed from the driver's input, which adds one input pin to an old
+# net and keeps the depth of the tree.
 set branches 0
+set feeds [dict create]
 foreach group [split_groups $late_leaves 8 $::env(FLOW_LATE_BRANCH_SPAN)] {
   lassign [group_centre $group] x y
   set feed [[[nearest_leaf $leaves $x $y] getFirstInput] getNet]
@@ -478,6 +485,18 @@ foreach group [split_groups $late_leaves 8 $::env(FLOW_LATE_BRANCH_SPAN)] {
     set feed [[[$parent getInst] getFirstInput] getNet]
   } else {
     set master $leaf_master
+  }
+  set driver [$feed getFirstOutput]
+  if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+    if {![dict exists $feeds [$feed getName]]} {
+      set old [$driver getInst]
+      lassign [$old getLocation] feed_x feed_y
+      set name "clkbuf_late_feed_[dict size $feeds]"
+      late_clock_buffer $block [$old getMaster] $name $feed_x $feed_y [[$old getFirstInput] getNet] {}
+      dict set feeds [$feed getName] [[[$block findInst $name] getFirstOutput] getNet]
+      utl::info FLW 969 "late change: $name beside [$old getName]"
+    }
+    set feed [dict get $feeds [$feed getName]]
   }
   set loads [lmap member $group {[lindex $member 0] getFirstInput}]
   late_clock_buffer $block $master "clkbuf_late_branch_$branches" $x $y $feed $loads
