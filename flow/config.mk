@@ -136,7 +136,10 @@ export FLOW_ECO_GLOBAL_SETUP_RESERVE = 25
 export FLOW_ECO_GLOBAL_SLEW_LIMIT = 320
 export FLOW_ECO_GLOBAL_SETUP_MARGIN = 10
 export FLOW_HOLD_BUFFER = BUFx2_ASAP7_75t_L
-export FLOW_ECO_ROUTE_END_ITERATION = 30
+# The route after a change stops after this many passes, the router's most. A trial of the
+# late change on clean_10's database reached no violation only in its 30th pass, the last of
+# the 30 allowed until then; the passes before the last one do not depend on the limit.
+export FLOW_ECO_ROUTE_END_ITERATION = 64
 # nets that lose their wires before the first attempt of the route after the change
 # At 13 threads the routed block repeats exactly, and from clean_8 to clean_10 that route
 # stopped each time with DRT-1231 on held[29]/D of the hash key square, 24 to 36 min in,

@@ -54,11 +54,24 @@ set placed [cell_places $block]
 set connections [net_connections $block]
 
 split_slow_loads $::env(FLOW_SWAP_SLEW_LIMIT) $::env(FLOW_ECO_SPLIT_BUFFER) $::env(FLOW_ECO_SPLIT_LOADS)
+set load_buffers 0
 foreach inst $heavy {
   set master [[$inst getMaster] getName]
   set stronger [stronger_master $master]
+
+  # A driver that has no stronger cell gives its loads to a buffer beside it. In a trial on
+  # clean_10's database the AOI21x1 u_trial_unit/_16081_, already the largest of its kind,
+  # drove 17 loads of the patch through 24.6 fF against its limit of 23.04 fF.
   if {$stronger eq ""} {
-    utl::warn FLW 995 "[$inst getName]: no stronger driver than $master, left"
+    set loads [lmap iterm [[[$inst getFirstOutput] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    lassign [$inst getLocation] x y
+    set units [$block getDbUnitsPerMicron]
+    incr load_buffers
+    insert_buffer -buffer_cell $::env(FLOW_ECO_SPLIT_BUFFER) -load_pins $pins \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name eco_load_$load_buffers -net_name eco_load_${load_buffers}_net
+    utl::info FLW 995 "[$inst getName]: no stronger driver than $master, [llength $loads] loads behind a buffer"
     continue
   }
   $inst swapMaster [[ord::get_db] findMaster $stronger]
