@@ -115,6 +115,9 @@ export FLOW_SLEW_LIMIT = 320
 export FLOW_ECO_SPLIT_SLEW = 260
 export FLOW_ECO_SPLIT_BUFFER = BUFx4_ASAP7_75t_L
 export FLOW_ECO_SPLIT_LOADS = 8
+# slow loads further than this many um from the driver of a net with fewer loads than that
+# get a buffer halfway, in the late change's slew stage
+export FLOW_ECO_FAR_LOAD_DISTANCE = 60
 export FLOW_ECO_SETUP_MARGIN = 5
 export FLOW_ECO_HOLD_MARGIN = 5
 export FLOW_ECO_GLOBAL_BUFFER_REMOVAL = 1

@@ -243,14 +243,17 @@ eco-route:
 	$(call flow_eco_route,5_3_eco_route)
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=5_3_eco_swap
 
-# Loads that still slew past the swaps' aim on the extraction are split and routed again, and
-# the swaps run once more. Nothing is routed if there is none.
+# Loads that still slew past the swaps' aim on the extraction, and drivers past their
+# capacitance limit, are mended and routed again, and the swaps run once more, up to
+# FLOW_ECO_SLEW_ROUNDS times. A round that finds nothing ends the stage without a route.
+FLOW_ECO_SLEW_ROUNDS ?= 2
 eco-slew:
-	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=5_3_eco_slew
-	if [ -f $(FLOW_RESULTS)/5_3_eco_slew.txt ]; then \
-	  ( $(call flow_eco_route,5_3_eco_slew_route) ) && \
-	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=5_3_eco_slew_swap; \
-	fi
+	for round in $$(seq $(FLOW_ECO_SLEW_ROUNDS)); do \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=5_3_eco_slew_$${round} || exit 1; \
+	  [ -f $(FLOW_RESULTS)/5_3_eco_slew.txt ] || exit 0; \
+	  ( $(call flow_eco_route,5_3_eco_slew_route_$${round}) ) || exit 1; \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=5_3_eco_slew_swap_$${round} || exit 1; \
+	done
 
 eco-finish:
 	$(FLOW_ORFS) do-5_route do-5_route.sdc do-finish do-gds

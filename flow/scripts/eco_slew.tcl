@@ -53,6 +53,44 @@ remove_fillers
 set placed [cell_places $block]
 set connections [net_connections $block]
 
+# Slow loads far from the driver of a net with few loads get a buffer halfway between the
+# two, since a stronger driver does not speed up a long wire. In trial g of late_6 the patch
+# tied two gates of the domain unit at x = 63 um to buffer_write_slot[2], driven from
+# x = 247 um through 60 fF of wire, and they slewed at 462 ps after the driver had been
+# resized twice.
+set units [$block getDbUnitsPerMicron]
+set far_nets [dict create]
+foreach name [slow_load_pins $::env(FLOW_SWAP_SLEW_LIMIT)] {
+  set iterm [iterm_of_pin $name]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+    continue
+  }
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+  lassign [$iterm getAvgXY] ok x y
+  lassign [$driver getAvgXY] ok driver_x driver_y
+  set distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $units}]
+  if {[llength $loads] < $::env(FLOW_ECO_SPLIT_LOADS) && $distance > $::env(FLOW_ECO_FAR_LOAD_DISTANCE)} {
+    dict lappend far_nets [$net getName] $iterm
+  }
+}
+set far_buffers 0
+dict for {name far} $far_nets {
+  set driver [[[$block findNet $name] getFirstOutput] getAvgXY]
+  lassign $driver ok driver_x driver_y
+  set x [expr {([tcl::mathop::+ {*}[lmap iterm $far {lindex [$iterm getAvgXY] 1}]] / [llength $far] + $driver_x) / 2.0}]
+  set y [expr {([tcl::mathop::+ {*}[lmap iterm $far {lindex [$iterm getAvgXY] 2}]] / [llength $far] + $driver_y) / 2.0}]
+  set pins [lmap iterm $far {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  incr far_buffers
+  insert_buffer -buffer_cell $::env(FLOW_ECO_SPLIT_BUFFER) -load_pins $pins -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+    -buffer_name eco_far_$far_buffers -net_name eco_far_${far_buffers}_net
+  utl::info FLW 997 "$name: [llength $far] far loads behind a buffer halfway to the driver"
+}
+
 split_slow_loads $::env(FLOW_SWAP_SLEW_LIMIT) $::env(FLOW_ECO_SPLIT_BUFFER) $::env(FLOW_ECO_SPLIT_LOADS)
 set load_buffers 0
 foreach inst $heavy {
