@@ -47,19 +47,22 @@ feed-points:
 OWN_CHECKS = four-state four-state-negative four-state-netlist four-state-netlist-negative scan-flush scan-flush-negative flow-check-final \
 	flow-clock-check flow-clock-check-negative ir-check ir-check-negative
 
-# The late change needs only the final database, so it runs while coloane_scrb is signed off,
-# with that run's output in build/signoff_base.log. Its own sign-off waits for the first, whose
-# recorded figures it copies.
+# The late change needs only the final database, so its synthesis, patch and change up to its
+# global route run while coloane_scrb is signed off, with that run's output in
+# build/signoff_base.log. Its routes wait for the sign-off run, since a route beside a sign-off
+# run was killed for memory in late_5, and its own sign-off copies the figures that the first
+# one recorded.
 signoff: flow-final flow-handoff feed-points
 	status=0; \
 	$(MAKE) -k $(OWN_CHECKS) > build/own_checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record > build/signoff_base.log 2>&1 & base=$$!; \
-	$(MAKE) eco eco-handoff eco-record; eco=$$?; \
+	$(MAKE) eco-start; eco=$$?; \
 	wait $$base || status=1; \
 	cat build/signoff_base.log; \
 	wait $$checks || status=1; \
 	cat build/own_checks.log; \
 	[ $$eco -eq 0 ] || exit 1; \
+	$(MAKE) eco-end eco-handoff eco-record || exit 1; \
 	$(MAKE) -k $(ECO_OWN_CHECKS) > build/eco_own_checks.log 2>&1 & checks=$$!; \
 	$(MAKE) eco-signoff || status=1; \
 	wait $$checks || status=1; \
@@ -106,7 +109,7 @@ ECO_LIBERTY = $(foreach vt,LVT SLVT,$(ECO_LIBERTY_DIR)/asap7sc7p5t_AO_$(vt)_SS_n
 ECO_MODULES = coloane_scrb trial_unit domain_event_unit device_marks
 ECO_JSON = yosys -q -p "read_liberty -lib $(ECO_LIBERTY); read_verilog $(1); hierarchy -top coloane_scrb; write_json $(2)"
 
-.PHONY: eco eco-patch
+.PHONY: eco eco-patch eco-start eco-end
 eco-patch: eco-synth
 	mkdir -p $(ECO_REPORTS)
 	$(call ECO_JSON,$(BASE_RESULTS)/1_2_yosys.v,$(ECO_RESULTS)/gold.json)
@@ -117,11 +120,18 @@ eco-patch: eco-synth
 		--liberty $(filter %_SS_nldm_211120.lib.gz %_SS_nldm_220122.lib.gz %_SS_nldm_220123.lib,$(ECO_LIBERTY)) \
 		--out $(ECO_RESULTS)/late_change_patch.tcl --report $(ECO_REPORTS)/late_change_patch.txt
 
-eco: eco-patch
+eco: eco-start
+	$(MAKE) --no-print-directory eco-end
+
+# the change up to its global route, and the routes, repairs and final stage after it
+eco-start: eco-patch
 	rm -f $(ECO_RESULTS)/5_*.odb $(ECO_RESULTS)/6_*
 	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/5_2_route.odb
 	cp $(BASE_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
-	$(ECO_FLOW) eco-stages
+	$(ECO_FLOW) eco-extract eco-change
+
+eco-end:
+	$(ECO_FLOW) eco-route eco-slew
 	$(ECO_FLOW) eco-finish
 
 # the placement exceptions of the change, its figures, and the room it used

@@ -10,7 +10,7 @@ The routed block of runs clean_8 to clean_10, whose databases give this picture 
 
 **coloane_scrb passes sign-off.** Run clean_10 (`runs/clean_10.rst`) ran `make signoff` from a clean clone of commit 1dcf20b, unchanged while it ran. Its sign-off of coloane_scrb gives SIGNOFF PASS (28 groups passed, 6 not applicable), with setup +16.1 ps at SS and hold +4.3 ps at FF, 4 h 21 min after the start, and every own check of the project passed beside it. Runs clean_8, clean_9 and clean_10 laid out the same database at 13 threads and wrote the same sign-off figures, and clean_10's machine took about 1.5 times as long as clean_9's for each stage. The database lays out the RTL of commit 364ac20 with the region table 10.8 um east of the correction records' column. With the table 1.08 um from that column, the global route of this RTL did not converge (run clean_7, `runs/clean_7.rst`). `signoff run --release` was not run on this database.
 
-**coloane_scrb_eco is not signed off.** Since commit 1373fcb the late change's setup repair on the global route leaves out buffer removal, in which OpenROAD crashed in clean_8 (`runs/clean_8.rst`). In clean_9 (`runs/clean_9.rst`) the late change then ran without a crash through its route, swaps and slew stage, but the flow's extraction still read setup at -29.3 ps, a slew of 367.4 ps at a new register's scan-enable pin and 27.97 fF on a driver whose limit is 23.04 fF, and the machine was shut down during its final stage. Commit 1dcf20b spreads the new registers' scan enables over the old enable nets and lets `eco-slew` resize drivers past their capacitance limit. clean_10 was stopped in the late change's synthesis, since its machine needed about 3.5 hours more for the late change. The same stages of 1dcf20b on a copy of clean_10's signed-off database read setup at -35.0 ps with 14 endpoints on the change's global route, against -43.8 ps with 19 in clean_9, and their route was not run to its end. The late change was last signed off in run late_5 on clean_6's database, which laid out the RTL of 889629a and is no longer the delivered design (`runs/late_5.rst`).
+**coloane_scrb_eco is not signed off.** The late change has not been run to its sign-off inside a `make signoff` on the present tree. Its stages were run as trials on copies of clean_10's signed-off database (run late_6, `runs/late_6.rst`). Commits 2a055dc to f8c1f64 hang the set marks' early leaves two levels up, keep the incremental global route of the change's setup repair, and give new branches a feed buffer of their own beside the tree buffer whose net they would have loaded. With them the change's global route ended its rounds at +3.0 ps with no setup or hold endpoint failing, against -35.0 ps for 1dcf20b. Trial g of f8c1f64 was routed, repaired and signed off on that copy. Its sign-off passed every group but electrical, with setup +9.6 ps at SS and hold +2.8 ps at FF, and failed on two far loads of one net that slewed at 462 ps and on one driver at 26.45 fF against 23.04 fF. Commit 0841f18 mends both in the late change's slew stage. TRIAL_G2_README The late change was last signed off inside a run in late_5 on clean_6's database, which laid out the RTL of 889629a and is no longer the delivered design (`runs/late_5.rst`).
 
 **RTL freeze.** The RTL is frozen at commit fd29a92. From there on, each RTL change names in its commit message the report, review finding or failing test that calls for it. Commit 889629a is such a change: a correction event raised in the cycle in which the one before it left its wait was sent twice and the one before lost without a count, and a reset lost the worst revisit time of the region being walked. The bench's overflow and reset runs check both and fail without the mend. Commit 364ac20 is another: a deadline miss that waited in the event unit was sent with the region and revisit time of a later pass that did not miss, since the sequencer loaded both fields at every pass end. The regions run checks it and fails without the mend. The late change (failing device per rank) is specified in `doc/late_change.rst` and kept as patches in `eco/`, which `make eco-tree` applies to a copy of the tree. The patches apply to the mended tree, and its bench, mutant and coverage groups pass there.
 
@@ -53,12 +53,12 @@ The changed block, coloane_scrb_eco, is judged against the same targets. It has 
 `signoff/pending` lists the sign-off of coloane_scrb_eco, which is missing on the present tree, the one run at both levels and the time of `make signoff`. These remain open:
 
 - No single `make signoff` has given SIGNOFF PASS at both levels. coloane_scrb passes in clean_8, clean_9 and clean_10. The late change missed the flow's own limits after its slew stage in clean_9 and has not been signed off since late_5. The whole run takes about 5 h 20 min on clean_9's machine (2 h 51 min for coloane_scrb and about 2 h 30 min for the late change) and about 8 hours on clean_10's, against the target of 3.5 hours. On the faster machine the three incremental routes, after the change on the routed block, after the late change and in its slew stage, take about 2 h 40 min of it.
-- The late change's longest paths run from the set marks through about 26 stages to `pending_candidate`, and the set marks hang on leaves one level higher to launch early. On the copy of clean_10's database the set marks' leaf on `clknet_3_5_1_clk_regs`, a net of 39.6 fF, came 4 ps after the capture leaf, and those paths missed by 35.0 ps on the change's global route. Holding the edited clock nets to M4 and above left -51.7 ps there.
+- The late change's clock now keeps the signed-off tree's nets as they were, apart from one input pin on each net that feeds a new branch buffer or early leaf. The set marks' leaves hang two levels above the other new leaves, and each tree buffer whose net would have taken new branches gets a feed buffer of its own beside it (`runs/late_6.rst`). Their effect on the old registers' arrivals was read on the change's global route only.
 - The tree step before routing still counts only the data ports' registers as port registers. The change on the routed block counts the scan chains' ends too and mends them there.
 - Hold at FF is +4.3 ps in sign-off, at the low end of the 4 to 6 ps that flat timing at a chip's level can take off a block's hold.
 - The change on the routed block and the late change had timed their edited and new nets without wire up to clean_2, since `read_spef` drops the estimates (`runs/global_1.rst`). Both now read one merged file. Since late_4 every net takes a new global route once the edits are made, and setup is repaired once more on that route. Loads that the extraction shows past 260 ps after `repair_design` are split behind new buffers or get a stronger driver (clean_6). Slow drivers then take the next drive strength and hold misses get delay buffers, in up to four rounds on incremental global routes, by the project's own script, since `repair_design` and `repair_timing` stop there with RSZ-0074 on the merged parasitics. The resizing changes only a driver's strength, never its threshold flavour or the netlist. The late change uses settings of its own there, set for the flow variant eco in `flow/config.mk`, and after its route and swaps `make eco` splits loads that still slew past 300 ps on the extraction and routes them again (`eco-slew`, late_5).
-- The incremental route of the change spends its first two passes on the whole die. Every route after a change up to clean_6, and those of clean_8 to clean_10, stopped once with DRT-1231 and needed a second attempt of 30 to 40 minutes (52 minutes on clean_10's machine), from clean_8 on the data input of `u_domain_event/u_hash_key_square/held[29]`. late_5's and clean_9's routes after the late change met none, but the routes of their slew stages stopped once on a scan-enable pin (in clean_9 that of `u_trial_unit/g_set[1].key_square[44]`), since that stage does not route every scan-enable net again as the change does.
-- The swaps after the route take the capture leaf of a hold endpoint, and the buffers up to three levels above it, to SLVT where that does not cost setup. In clean_8 it took two leaves and one branch buffer of a trial-state set's gated tree to SLVT. In late_5 it took three buffers of the tree to SLVT, among them the branch buffer whose net the late change had loaded with a new branch and two leaves, which had cost the signed-off block's paths below it up to 12.1 ps of setup and 2.5 ps of hold. The late change does not yet keep a branch net's load where it was. Hanging at most one new buffer on a net of the tree was tried on the placement estimates of the tree's database. It moved 7,376 old clock pins by more than 5 ps (worst +22.2 ps), against 302 (worst +9.7 ps) with the nearest net, since the free nets nearest the new branches lay on delay chains and on a level-1 net, so the late change keeps the nearest net.
+- The incremental route of a change spends its first passes on the whole die, so it takes about as long as the block's first route whatever the size of the change. Every route after the block's own change from clean_8 to clean_10 stopped once with DRT-1231 on the data input of `u_domain_event/u_hash_key_square/held[29]` and routed clean in a second attempt. Since 2a055dc that net loses its wires before the first attempt (`FLOW_ECO_REROUTE_NETS`), which gives the input of that second attempt. This has not yet been seen in a run. The routes of the late change's slew stage stop once on scan-enable pins (in late_6 on three, after five minutes), since that stage does not route every scan-enable net again as the change does.
+- The swaps after the route take the capture leaf of a hold endpoint, and the buffers up to three levels above it, to SLVT where that does not cost setup. In clean_8 it took two leaves and one branch buffer of a trial-state set's gated tree to SLVT. In late_5 it took three buffers of the tree to SLVT, among them the branch buffer whose net the late change had loaded with a new branch and two leaves, which had cost the signed-off block's paths below it up to 12.1 ps of setup and 2.5 ps of hold. Since f8c1f64 a new branch no longer loads that net (see above).
 - In route_3, 60% of the first route's 31,147 pass-0 violations were end-of-line and spacing markers on M2 among densely placed cells in the middle third of the core, not at the memories' pin rows or straps. clean_3's, clean_4's and clean_5's first routes had 30,916 each, clean_6's 29,924 and clean_8's 31,008, and they were not sorted. No placement or global-route setting was tried against them.
 - Sign-off counts the SRAMs' power from their Liberty views and the required figures, so power and drop are estimates. The SRAM views are typical only, so timing through them is an estimate too, at every corner of the hand-off views.
 - Three mutants survive on the frozen tree (2 of the 30, 1 of the 20 in control), each argued as equivalent in the specification's Verification section. On the patched tree the same three survive (28 of 30, 19 of 20).
@@ -71,7 +71,7 @@ The tools the project needs are the sign-off command `signoff` (the project's si
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs the reference model's self-tests, checks that the generated bench cases are up to date, runs `signoff run signoff/coloane_scrb.toml --only lock,design,bench,mutants,coverage`, runs the four-state simulation and its negative test, takes the flow from synthesis through global placement with the scan chains stitched, runs the floorplan and scan target check and the supply check of the grid and its fixed instances with their negative tests on that database, and runs `signoff run --early` on it. It took 13 minutes (790 s) on 8 threads from a clean clone of commit 88c1e1a with an empty HOME, beside a 6-thread sign-off run.
 
-`make signoff` takes the flow from a clean checkout through GDS and the hand-off views, writes the feed points, and then runs the project's own checks on the final database and netlist (four-state simulation, scan flush, floorplan and scan targets, supply connectivity, insertion delay, static IR drop, each with its negative test) beside the whole `signoff run signoff/coloane_scrb.toml --record`, with the checks' output in `build/own_checks.log`. It then applies the late change to that database as the flow variant eco, builds its views, runs the own checks on it and runs `signoff run signoff/coloane_scrb_eco.toml`. The flow repairs slew, setup and hold after the clock tree and after global route, routes once to no violation, and then makes a small change on the routed block (`make flow-eco`) that extracts, mends the clock tree and the remaining timing, and routes only the nets it touched. Its steps and their times are in `runs/clean_9.rst` and `runs/clean_10.rst`.
+`make signoff` takes the flow from a clean checkout through GDS and the hand-off views, writes the feed points, and then runs the project's own checks on the final database and netlist (four-state simulation, scan flush, floorplan and scan targets, supply connectivity, insertion delay, static IR drop, each with its negative test) beside the whole `signoff run signoff/coloane_scrb.toml --record`, with the checks' output in `build/own_checks.log`. At the same time the late change is synthesized and applied to that database as the flow variant eco, up to its global route, with the sign-off run's output in `build/signoff_base.log`. Once that sign-off run and the own checks have ended, the late change is routed, repaired and finished, its views and placement exceptions are written, and `make signoff` runs the own checks on the changed block and `signoff run signoff/coloane_scrb_eco.toml`, which copies the figures that the first run recorded. The late change's routes wait for the first sign-off run, since a route beside a sign-off run was killed for memory in late_5. The flow repairs slew, setup and hold after the clock tree and after global route, routes once to no violation, and then makes a small change on the routed block (`make flow-eco`) that extracts, mends the clock tree and the remaining timing, and routes only the nets it touched. Its steps and their times are in `runs/clean_9.rst` and `runs/clean_10.rst`.
 
 | Command | What it does |
 |---|---|
@@ -98,7 +98,7 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs the re
 | `make feed-points` | writes the feed points of the power grid for sign-off |
 | `make ir-check`, `make ir-check-negative` | static IR drop of the final database at the workload activity of the final netlist (gate-level run of the bench's workload case), fed at the feed points; the negative test must fail with one feed point a net, with no activity file and with the dump read at the wrong scope |
 | `make early` | `signoff run --early` on the globally placed database |
-| `make signoff` | all of the above from a clean checkout, then the whole sign-off run of coloane_scrb, then the late change, its views and own checks, and the sign-off run of coloane_scrb_eco |
+| `make signoff` | all of the above from a clean checkout, then the whole sign-off run of coloane_scrb beside the late change up to its global route, and then the rest of the late change, its views, own checks and sign-off run of coloane_scrb_eco |
 
 `build/` holds every result and is not committed. It may be a link to a folder elsewhere.
 
