@@ -91,6 +91,30 @@ dict for {name far} $far_nets {
   utl::info FLW 997 "$name: [llength $far] far loads behind a buffer halfway to the driver"
 }
 
+# An output port that slews past the aim takes the next drive strength at its driver, since
+# the split of slow loads leaves ports alone. After trial g2's slew route of late_6 the
+# extraction read s_wb_data[14] at 324.2 ps behind a BUFx2 136 um from the port.
+foreach name [slow_load_pins $::env(FLOW_SWAP_SLEW_LIMIT)] {
+  set port [get_ports -quiet $name]
+  if {[llength $port] != 1 || [get_property $port direction] ne "output"} {
+    continue
+  }
+  set net [[sta::sta_to_db_port $port] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set stronger [stronger_master $master]
+  if {$stronger eq ""} {
+    utl::warn FLW 998 "$name: no stronger driver than $master, left"
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster $stronger]
+  utl::info FLW 999 "$name: driver [$inst getName] $master to $stronger"
+}
+
 split_slow_loads $::env(FLOW_SWAP_SLEW_LIMIT) $::env(FLOW_ECO_SPLIT_BUFFER) $::env(FLOW_ECO_SPLIT_LOADS)
 set load_buffers 0
 foreach inst $heavy {
@@ -118,6 +142,13 @@ foreach inst $heavy {
 set changed [legalize_changed $block $placed]
 set touched [touched_nets $block $connections $changed]
 utl::info FLW 991 "[llength $changed] cells added, resized or moved, [dict size $touched] nets to route again"
+
+# Slow pins that the steps above leave alone, output ports and clock pins, change nothing. The
+# second round of trial g2 of late_6 found only such pins and routed the whole block again.
+if {[dict size $touched] == 0} {
+  utl::info FLW 992 "nothing changed, nothing to route again"
+  exit
+}
 
 # As in the change, the touched nets lose their wires and every net takes a new global route,
 # and the router later routes only the nets without wire.
