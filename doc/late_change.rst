@@ -263,9 +263,9 @@ Registers, clocks and scan
 
 ``flow/scripts/late_change.tcl`` applies the patch first in the change's session and marks every net it edits for the router. A sink keeps the delay buffers that hold repair put in front of it, since the new value enters at the first buffer of the chain that serves that sink alone. Cells whose outputs then reach no load are removed, up their inputs.
 
-The new registers become scan registers (SDFHx1). None of them is gated, so they hang on new leaf buffers of the ungated tree, at most 16 registers to a leaf and all within 30 um of each other. The new leaves hang on new branch buffers, at most eight leaves to a branch and within 60 um, each branch fed from the net above the parent of the nearest ungated leaf, so that a new register has as many buffers above it as an old one. On route_3 this gave 38 leaves. With each leaf fed from the parent of the nearest ungated leaf, 27 leaves came onto one net, which its global route made 285 um long, and hold failed by 48 ps behind it (``runs/global_1.rst``). The 18 set marks of the new module are the exception. They launch its longest paths, about 26 stages through the patch to ``pending_candidate``, so they hang on leaves of their own, fed from the net two buffers above the nearest ungated leaf, two levels higher than the other new registers (``FLOW_LATE_EARLY_REGISTERS``, ``FLOW_LATE_EARLY_LEVELS``). One level higher, on the net that would feed a branch, their leaf on clean_10's database arrived at 393 ps at SS, after the 389 ps of the leaf that captures ``pending_candidate``, since that net already carried 39.6 fF. Two levels higher it arrived at 323 ps on the same database. On clean_6's database the other 255 new registers take 20 leaves under 9 branches (``runs/late_5.rst``). All new registers join the scan chains where each chain passes nearest them, 34 or 35 to a chain, which leaves one chain at 1,470 registers and seven at 1,469. Each new register takes its scan enable from the enable net of the nearest old register, with at most two new loads on one enable net (``FLOW_LATE_ENABLE_LOADS``). Taken from the register that each chain's new group follows, the enable gave one net 34 or 35 new loads, and those loads slewed at up to 367 ps after the route in run clean_9.
+The new registers become scan registers (SDFHx1). None of them is gated, so they hang on new leaf buffers of the ungated tree, at most 16 registers to a leaf and all within 30 um of each other. The new leaves hang on new branch buffers, at most eight leaves to a branch and within 60 um, each branch at the level of the parent of the nearest ungated leaf, so that a new register has as many buffers above it as an old one. A branch is not hung on the net above that parent, which the net's driver shares with the old branches. Each such driver gets one new feed buffer of the same cell, placed beside it and fed from its input, and the new branches of that net hang on the feed buffer. An old net of the tree then takes one input pin and no new wire. Hung on ``clknet_3_4_1_clk_regs`` itself, three branches took that net from 39 to about 56 fF once it was routed again, and the old registers below it launched about 20 ps later, which failed setup on their paths into the trial unit in late_5, clean_9 and the trials on clean_10's database. On route_3 this gave 38 leaves. With each leaf fed from the parent of the nearest ungated leaf, 27 leaves came onto one net, which its global route made 285 um long, and hold failed by 48 ps behind it (``runs/global_1.rst``). The 18 set marks of the new module are the exception. They launch its longest paths, about 26 stages through the patch to ``pending_candidate``, so they hang on leaves of their own, fed from the net two buffers above the nearest ungated leaf, two levels higher than the other new registers (``FLOW_LATE_EARLY_REGISTERS``, ``FLOW_LATE_EARLY_LEVELS``). One level higher, on the net that would feed a branch, their leaf on clean_10's database arrived at 393 ps at SS, after the 389 ps of the leaf that captures ``pending_candidate``, since that net already carried 39.6 fF. Two levels higher it arrived at 323 ps on the same database. On clean_6's database the other 255 new registers take 20 leaves under 9 branches (``runs/late_5.rst``). All new registers join the scan chains where each chain passes nearest them, 34 or 35 to a chain, which leaves one chain at 1,470 registers and seven at 1,469. Each new register takes its scan enable from the enable net of the nearest old register, with at most two new loads on one enable net (``FLOW_LATE_ENABLE_LOADS``). Taken from the register that each chain's new group follows, the enable gave one net 34 or 35 new loads, and those loads slewed at up to 367 ps after the route in run clean_9.
 
-Each new cell starts at the mean place of the placed cells it connects to. Every new cell joins the module that its name gives, so the new module's cells belong to ``u_device_marks`` inside the trial unit's module in the database as well. The new cells are then legalized with every unchanged cell locked. The change on the routed block then mends the clock tree, repairs slew, setup and hold, legalizes again, and routes again only the nets that the change touched, as ``make flow-eco`` does on the signed-off block. While setup is repaired, the 1,037 register clock pins that new logic feeds get 100 ps of setup uncertainty in place of the constraints' 30 ps, since on late_3 that logic read 50 to 53 ps worse on the change's global route than on the estimates of the legalized cells (``runs/late_3.rst``). The uncertainty is removed after the repair. Every net then takes a new global route, and setup is repaired once more on the global route of every net, with 100 ps of setup uncertainty on the same pins, and the nets that this repair edits keep its incremental global route, since 139 of the patch's 2,988 nets have pins on both sides of a line-buffer share and detour around it, which the placement estimates cannot see, and the routed paths of the change read 67 ps worse again than its global route in run late_4. The rounds on the global route choose their slowest stages with the same uncertainty and resize drivers from 260 ps of slew. After the route and the swaps, ``eco-slew`` splits any load that still slews past 300 ps on the extraction behind new buffers and routes those nets again.
+Each new cell starts at the mean place of the placed cells it connects to. Every new cell joins the module that its name gives, so the new module's cells belong to ``u_device_marks`` inside the trial unit's module in the database as well. The new cells are then legalized with every unchanged cell locked. The change on the routed block then mends the clock tree, repairs slew, setup and hold, legalizes again, and routes again only the nets that the change touched, as ``make flow-eco`` does on the signed-off block. While setup is repaired, the 1,037 register clock pins that new logic feeds get 100 ps of setup uncertainty in place of the constraints' 30 ps, since on late_3 that logic read 50 to 53 ps worse on the change's global route than on the estimates of the legalized cells (``runs/late_3.rst``). The uncertainty is removed after the repair. Every net then takes a new global route, and setup is repaired once more on the global route of every net, with 100 ps of setup uncertainty on the same pins, and the nets that this repair edits keep its incremental global route, since 139 of the patch's 2,988 nets have pins on both sides of a line-buffer share and detour around it, which the placement estimates cannot see, and the routed paths of the change read 67 ps worse again than its global route in run late_4. The rounds on the global route choose their slowest stages with the same uncertainty and resize drivers from 260 ps of slew. After the route and the swaps, ``eco-slew`` reads the extraction and mends what is left past the swaps' aim of 300 ps and past the capacitance limit. Slow loads more than 60 um from the driver of a net with fewer than eight loads get a buffer halfway, a slow output port's driver and a net of few slow loads take the next drive strength, larger nets have their slow loads split behind new buffers, and a driver past its capacitance limit takes the next strength or, with none, gives its loads to a buffer beside it. The touched nets are routed again and the swaps run once more, and the stage repeats once if it routed anything. A round that changes nothing ends without a route.
 
 Verification
 ------------
@@ -409,7 +409,7 @@ In the spanning run the older unmarked line's last candidate and the younger mar
 Layout change on the signed-off database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The change has no signed-off layout on the database of the present RTL. In run clean_9 it ran through its route and slew stage and then still missed setup, slew and capacitance on the flow's extraction, and in run clean_10 its stages ran on a copy of the signed-off database outside ``make signoff`` (``runs/clean_9.rst``, ``runs/clean_10.rst``). The last signed-off layout of the change is run late_5, which applied it to clean_6's database of the RTL of 889629a and signed it off (``runs/late_5.rst``). In late_5 the patch added 3,280 cells, 273 of them registers, and removed 1,006 cells that no longer reached a load. The new registers hang on 22 new leaves under 9 new branches, and the chains hold 1,466 and 1,465 registers. In the change on the routed block 4,116 cells were added, resized or moved, 416 of them hold buffers, and 5,665 nets were routed again. The route after it ran to no violation without DRT-1231. The swaps that end it took 149 cells and two clock buffers to SLVT. One net of the patch still slewed at up to 328 ps at its far loads on the extraction, and ``eco-slew`` split it behind four buffers and routed five nets again.
+The change has no signed-off layout on the database of the present RTL. In run clean_9 it ran through its route and slew stage and then still missed setup, slew and capacitance on the flow's extraction, and in run clean_10 its stages ran on a copy of the signed-off database outside ``make signoff`` (``runs/clean_9.rst``, ``runs/clean_10.rst``). In the trials of run late_6 on such copies it met setup and hold in sign-off, +9.6 ps at SS and +3.3 ps at FF, and last failed only on the port skew at SS, 47.31 ps against 47.15 ps at one register of the south data port (``runs/late_6.rst``). The last signed-off layout of the change is run late_5, which applied it to clean_6's database of the RTL of 889629a and signed it off (``runs/late_5.rst``). In late_5 the patch added 3,280 cells, 273 of them registers, and removed 1,006 cells that no longer reached a load. The new registers hang on 22 new leaves under 9 new branches, and the chains hold 1,466 and 1,465 registers. In the change on the routed block 4,116 cells were added, resized or moved, 416 of them hold buffers, and 5,665 nets were routed again. The route after it ran to no violation without DRT-1231. The swaps that end it took 149 cells and two clock buffers to SLVT. One net of the patch still slewed at up to 328 ps at its far loads on the extraction, and ``eco-slew`` split it behind four buffers and routed five nets again.
 
 .. list-table::
    :header-rows: 1

@@ -26,3 +26,4 @@ clean_7,commit 364ac20 (make signoff from a clean clone of 16b8d64),whole flow o
 clean_8,commit 364ac20 with the floorplan of 1bd8e62 (make signoff from a clean clone of 1bd8e62),whole flow of coloane_scrb; one DRT-1231 restart in the route after the change; SIGNOFF PASS 2 h 50 min after the start; the late change crashed in OpenROAD's setup repair,+16.1 (sign-off),0 (sign-off),not read,+4.3 at FF (sign-off),0,0 (sign-off router check and deck),82225,18128.3,54.05,59.6 (final),runs/clean_8.rst
 clean_9,commit 364ac20 with the floorplan of 1bd8e62 (make signoff from a clean clone of 1373fcb),whole flow of both levels; coloane_scrb repeated clean_8 with SIGNOFF PASS 2 h 51 min after the start; the late change ran without a crash to its fill stage and was cut short in its final stage by the shutdown of the machine,+16.1 (sign-off),0 (sign-off),not read,+4.3 at FF (sign-off),0,0 (sign-off router check and deck),82225,18128.3,54.05,59.6 (final),runs/clean_9.rst
 clean_10,commit 364ac20 with the floorplan of 1bd8e62 (make signoff from a clean clone of 1dcf20b),whole flow of coloane_scrb as in clean_8 with SIGNOFF PASS 4 h 21 min after the start on a slower machine; stopped in the late change's synthesis; the late change's stages on a copy of its database read -35.0 ps on the change's global route,+16.1 (sign-off),0 (sign-off),not read,+4.3 at FF (sign-off),0,0 (sign-off router check and deck),82225,18128.3,54.05,59.6 (final),runs/clean_10.rst
+late_6,"copies of clean_10's databases (patched RTL of 364ac20's tree) with the flow of f8c1f64 (trial g), then the slew stage of 0841f18 (trial g2)",late change on the routed block as trials outside make signoff; global route +3.0 after the rounds; routed without DRT-1231 in 30 passes; swaps; slew stage; SIGNOFF FAIL of coloane_scrb_eco on electrical (trial g) and on port skew at SS by 0.16 ps (trial g2),+9.6 (sign-off),0 (sign-off),not read,+3.3 at FF (sign-off),not read,0 (sign-off router check and deck),84445,not read,not read,not read,runs/late_6.rst

@@ -154,6 +154,23 @@ proc part_loads {loads size} {
   return [concat [part_loads $first $size] [part_loads $second $size]]
 }
 
+# the next drive strength for the driver of a net, if there is one
+proc strengthen_driver {name driver} {
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set stronger [stronger_master $master]
+  if {$stronger eq ""} {
+    utl::warn FLW 980 "$name: no stronger driver than $master, left"
+    return 0
+  }
+  $inst swapMaster [[ord::get_db] findMaster $stronger]
+  utl::info FLW 981 "$name: driver [$inst getName] $master to $stronger"
+  return 1
+}
+
 # Loads of a large net that are still too slow go in groups behind buffers of their own, each
 # at its group's centre. A net of few loads takes a stronger driver instead.
 proc split_slow_loads {limit cell size} {
@@ -181,19 +198,7 @@ proc split_slow_loads {limit cell size} {
     set driver [$net getFirstOutput]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     if {[llength $loads] < $size} {
-      if {$driver eq "NULL"} {
-        continue
-      }
-      set inst [$driver getInst]
-      set master [[$inst getMaster] getName]
-      set stronger [stronger_master $master]
-      if {$stronger eq ""} {
-        utl::warn FLW 980 "$name: no stronger driver than $master, left"
-        continue
-      }
-      $inst swapMaster [[ord::get_db] findMaster $stronger]
-      utl::info FLW 981 "$name: driver [$inst getName] $master to $stronger"
-      incr resized
+      incr resized [strengthen_driver $name $driver]
       continue
     }
     set parts [part_loads $loads $size]

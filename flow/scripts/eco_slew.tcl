@@ -99,20 +99,7 @@ foreach name [slow_load_pins $::env(FLOW_SWAP_SLEW_LIMIT)] {
   if {[llength $port] != 1 || [get_property $port direction] ne "output"} {
     continue
   }
-  set net [[sta::sta_to_db_port $port] getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  set stronger [stronger_master $master]
-  if {$stronger eq ""} {
-    utl::warn FLW 998 "$name: no stronger driver than $master, left"
-    continue
-  }
-  $inst swapMaster [[ord::get_db] findMaster $stronger]
-  utl::info FLW 999 "$name: driver [$inst getName] $master to $stronger"
+  strengthen_driver $name [[[sta::sta_to_db_port $port] getNet] getFirstOutput]
 }
 
 split_slow_loads $::env(FLOW_SWAP_SLEW_LIMIT) $::env(FLOW_ECO_SPLIT_BUFFER) $::env(FLOW_ECO_SPLIT_LOADS)

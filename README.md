@@ -10,7 +10,7 @@ The routed block of runs clean_8 to clean_10, whose databases give this picture 
 
 **coloane_scrb passes sign-off.** Run clean_10 (`runs/clean_10.rst`) ran `make signoff` from a clean clone of commit 1dcf20b, unchanged while it ran. Its sign-off of coloane_scrb gives SIGNOFF PASS (28 groups passed, 6 not applicable), with setup +16.1 ps at SS and hold +4.3 ps at FF, 4 h 21 min after the start, and every own check of the project passed beside it. Runs clean_8, clean_9 and clean_10 laid out the same database at 13 threads and wrote the same sign-off figures, and clean_10's machine took about 1.5 times as long as clean_9's for each stage. The database lays out the RTL of commit 364ac20 with the region table 10.8 um east of the correction records' column. With the table 1.08 um from that column, the global route of this RTL did not converge (run clean_7, `runs/clean_7.rst`). `signoff run --release` was not run on this database.
 
-**coloane_scrb_eco is not signed off.** The late change has not been run to its sign-off inside a `make signoff` on the present tree. Its stages were run as trials on copies of clean_10's signed-off database (run late_6, `runs/late_6.rst`). Commits 2a055dc to f8c1f64 hang the set marks' early leaves two levels up, keep the incremental global route of the change's setup repair, and give new branches a feed buffer of their own beside the tree buffer whose net they would have loaded. With them the change's global route ended its rounds at +3.0 ps with no setup or hold endpoint failing, against -35.0 ps for 1dcf20b. Trial g of f8c1f64 was routed, repaired and signed off on that copy. Its sign-off passed every group but electrical, with setup +9.6 ps at SS and hold +2.8 ps at FF, and failed on two far loads of one net that slewed at 462 ps and on one driver at 26.45 fF against 23.04 fF. Commit 0841f18 mends both in the late change's slew stage. TRIAL_G2_README The late change was last signed off inside a run in late_5 on clean_6's database, which laid out the RTL of 889629a and is no longer the delivered design (`runs/late_5.rst`).
+**coloane_scrb_eco is not signed off.** The late change has not been run to its sign-off inside a `make signoff` on the present tree. Its stages were run as trials on copies of clean_10's signed-off database (run late_6, `runs/late_6.rst`). Commits 2a055dc to f8c1f64 hang the set marks' early leaves two levels up, keep the incremental global route of the change's setup repair, and give new branches a feed buffer of their own beside the tree buffer whose net they would have loaded. With them the change's global route ended its rounds at +3.0 ps with no setup or hold endpoint failing, against -35.0 ps for 1dcf20b. Trial g of f8c1f64 was routed, repaired and signed off on that copy. Its sign-off passed every group but electrical, with setup +9.6 ps at SS and hold +2.8 ps at FF, and failed on two far loads of one net that slewed at 462 ps and on one driver at 26.45 fF against 23.04 fF. Commit 0841f18 mends both in the late change's slew stage. Run on trial g's route, that stage cleared them, and sign-off then passed every group but clocks, with setup +9.6 ps, hold +3.3 ps and the port skew at SS 47.31 ps against 47.15 ps at one register of the south data port (trial g2). Nothing in the late change mends port skew after its route yet. The late change was last signed off in run late_5 on clean_6's database, which laid out the RTL of 889629a and is no longer the delivered design (`runs/late_5.rst`).
 
 **RTL freeze.** The RTL is frozen at commit fd29a92. From there on, each RTL change names in its commit message the report, review finding or failing test that calls for it. Commit 889629a is such a change: a correction event raised in the cycle in which the one before it left its wait was sent twice and the one before lost without a count, and a reset lost the worst revisit time of the region being walked. The bench's overflow and reset runs check both and fail without the mend. Commit 364ac20 is another: a deadline miss that waited in the event unit was sent with the region and revisit time of a later pass that did not miss, since the sequencer loaded both fields at every pass end. The regions run checks it and fails without the mend. The late change (failing device per rank) is specified in `doc/late_change.rst` and kept as patches in `eco/`, which `make eco-tree` applies to a copy of the tree. The patches apply to the mended tree, and its bench, mutant and coverage groups pass there.
 
@@ -43,20 +43,20 @@ Layout, power and timing figures of coloane_scrb come from the final database of
 | Equivalence, gate-level bench | netlists equal the RTL | equiv and rtl pass, gatesim 24 of 24 on both netlists | clean_10, sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20, three survivors | clean_10, sign-off |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | clean_10, sign-off; in CI |
-| `make signoff` time | at most 3.5 hours on 13 threads | not met: 2 h 51 min (clean_9) and 4 h 21 min (clean_10) to SIGNOFF PASS of coloane_scrb alone; no run has reached the sign-off of coloane_scrb_eco | clean_9, clean_10 |
+| `make signoff` time | at most 3.5 hours on 13 threads | not met: 2 h 51 min (clean_9) and 4 h 21 min (clean_10) to SIGNOFF PASS of coloane_scrb alone; no run has reached the sign-off of coloane_scrb_eco, whose stages took about 3 h 10 min in late_6 | clean_9, clean_10, late_6 |
 | CI time | about 20 minutes | 13 minutes (790 s) on 8 threads beside a 6-thread sign-off run | `.ci/run` on a clean clone of 88c1e1a |
 
-The changed block, coloane_scrb_eco, is judged against the same targets. It has no sign-off figures on the present tree. Those of run late_5, on clean_6's database of the RTL of 889629a, are in `runs/late_5.rst`.
+The changed block, coloane_scrb_eco, is judged against the same targets. It has no passing sign-off on the present tree. The figures of trials g and g2 on clean_10's database are in `runs/late_6.rst`, and those of run late_5, on clean_6's database of the RTL of 889629a, in `runs/late_5.rst`.
 
 ## Open items
 
 `signoff/pending` lists the sign-off of coloane_scrb_eco, which is missing on the present tree, the one run at both levels and the time of `make signoff`. These remain open:
 
-- No single `make signoff` has given SIGNOFF PASS at both levels. coloane_scrb passes in clean_8, clean_9 and clean_10. The late change missed the flow's own limits after its slew stage in clean_9 and has not been signed off since late_5. The whole run takes about 5 h 20 min on clean_9's machine (2 h 51 min for coloane_scrb and about 2 h 30 min for the late change) and about 8 hours on clean_10's, against the target of 3.5 hours. On the faster machine the three incremental routes, after the change on the routed block, after the late change and in its slew stage, take about 2 h 40 min of it.
+- No single `make signoff` has given SIGNOFF PASS at both levels. coloane_scrb passes in clean_8, clean_9 and clean_10. The late change has not been signed off since late_5, and in late_6 its trials on clean_10's database failed sign-off first on slew and capacitance (trial g) and then on port skew alone (trial g2). The whole run takes about 7 hours on clean_10's machine at the pace of late_6, of which about 3 h 20 min go to coloane_scrb and its views and about 3 h 10 min to the late change, against the target of 3.5 hours. Each incremental route takes about as long as the block's first route.
 - The late change's clock now keeps the signed-off tree's nets as they were, apart from one input pin on each net that feeds a new branch buffer or early leaf. The set marks' leaves hang two levels above the other new leaves, and each tree buffer whose net would have taken new branches gets a feed buffer of its own beside it (`runs/late_6.rst`). Their effect on the old registers' arrivals was read on the change's global route only.
 - The tree step before routing still counts only the data ports' registers as port registers. The change on the routed block counts the scan chains' ends too and mends them there.
 - Hold at FF is +4.3 ps in sign-off, at the low end of the 4 to 6 ps that flat timing at a chip's level can take off a block's hold.
-- The change on the routed block and the late change had timed their edited and new nets without wire up to clean_2, since `read_spef` drops the estimates (`runs/global_1.rst`). Both now read one merged file. Since late_4 every net takes a new global route once the edits are made, and setup is repaired once more on that route. Loads that the extraction shows past 260 ps after `repair_design` are split behind new buffers or get a stronger driver (clean_6). Slow drivers then take the next drive strength and hold misses get delay buffers, in up to four rounds on incremental global routes, by the project's own script, since `repair_design` and `repair_timing` stop there with RSZ-0074 on the merged parasitics. The resizing changes only a driver's strength, never its threshold flavour or the netlist. The late change uses settings of its own there, set for the flow variant eco in `flow/config.mk`, and after its route and swaps `make eco` splits loads that still slew past 300 ps on the extraction and routes them again (`eco-slew`, late_5).
+- The change on the routed block and the late change had timed their edited and new nets without wire up to clean_2, since `read_spef` drops the estimates (`runs/global_1.rst`). Both now read one merged file. Since late_4 every net takes a new global route once the edits are made, and setup is repaired once more on that route. Loads that the extraction shows past 260 ps after `repair_design` are split behind new buffers or get a stronger driver (clean_6). Slow drivers then take the next drive strength and hold misses get delay buffers, in up to four rounds on incremental global routes, by the project's own script, since `repair_design` and `repair_timing` stop there with RSZ-0074 on the merged parasitics. The resizing changes only a driver's strength, never its threshold flavour or the netlist. The late change uses settings of its own there, set for the flow variant eco in `flow/config.mk`, and after its route and swaps `make eco` splits loads that still slew past 300 ps on the extraction and routes them again (`eco-slew`, late_5). Since 0841f18 and bb7e249 that stage also puts far loads of a net with few loads behind a buffer halfway, puts the loads of a driver past its capacitance limit that has no stronger cell behind a buffer, gives a slow output port's driver the next strength, and runs a second round when the first one routed anything (late_6).
 - The incremental route of a change spends its first passes on the whole die, so it takes about as long as the block's first route whatever the size of the change. Every route after the block's own change from clean_8 to clean_10 stopped once with DRT-1231 on the data input of `u_domain_event/u_hash_key_square/held[29]` and routed clean in a second attempt. Since 2a055dc that net loses its wires before the first attempt (`FLOW_ECO_REROUTE_NETS`), which gives the input of that second attempt. This has not yet been seen in a run. The routes of the late change's slew stage stop once on scan-enable pins (in late_6 on three, after five minutes), since that stage does not route every scan-enable net again as the change does.
 - The swaps after the route take the capture leaf of a hold endpoint, and the buffers up to three levels above it, to SLVT where that does not cost setup. In clean_8 it took two leaves and one branch buffer of a trial-state set's gated tree to SLVT. In late_5 it took three buffers of the tree to SLVT, among them the branch buffer whose net the late change had loaded with a new branch and two leaves, which had cost the signed-off block's paths below it up to 12.1 ps of setup and 2.5 ps of hold. Since f8c1f64 a new branch no longer loads that net (see above).
 - In route_3, 60% of the first route's 31,147 pass-0 violations were end-of-line and spacing markers on M2 among densely placed cells in the middle third of the core, not at the memories' pin rows or straps. clean_3's, clean_4's and clean_5's first routes had 30,916 each, clean_6's 29,924 and clean_8's 31,008, and they were not sorted. No placement or global-route setting was tried against them.
