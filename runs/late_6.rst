@@ -144,7 +144,7 @@ The own checks all passed beside it: the scan flush of the eight chains, the fou
      - electrical
      - clocks
 
-``beat_data[62]``, a register of the south data port, hangs below ``clkbuf_3_4_1_clk_regs``, ``clkbuf_5_17__f_clk_regs`` and ``clkbuf_leaf_277_clk_regs``. The net of ``clkbuf_3_4_1_clk_regs`` carries 44.9 fF after the late change against 39.1 fF in the signed-off block, although the new branches no longer hang on it. Trial g's global route had read 48.8 fF there. What else the change put on that net, among the clock step's moves of port-register leaves up the tree, was not sorted out. Nothing in the late change's stages after its route mends port skew.
+``beat_data[62]``, a register of the south data port, hangs below ``clkbuf_3_4_1_clk_regs``, ``clkbuf_5_17__f_clk_regs`` and ``clkbuf_leaf_277_clk_regs``. The net of ``clkbuf_3_4_1_clk_regs`` carries 44.9 fF after the late change against 39.1 fF in the signed-off block, although the new branches no longer hang on it. Trial g's global route had read 48.8 fF there. The clock step of the change on the routed block put it there. It moved the leaf ``clkbuf_leaf_257_clk_regs``, whose port registers it read 32.5 to 32.8 ps late, up onto that net, and hung ``port_clock_delay_36`` on the net of ``clkbuf_5_17__f_clk_regs`` above ``beat_data[62]``'s leaf, so that the other registers below both nets came later. In the signed-off block the first net drives 10 buffers, and after the late change 11. Nothing in the late change's stages after its route mends port skew.
 
 .. image:: late_6.png
 
@@ -154,7 +154,7 @@ What failed or was not checked
 ------------------------------
 
 * None of these trials is a ``make signoff``, and the design is not signed off. The trials ran in clones of their own, from copies of clean_10's databases and of the synthesis and patch of its trial of 1dcf20b, and trial g2 ran the slew stage of 0841f18 on trial g's route.
-* Trial g2 failed sign-off on the port skew at SS by 0.16 ps at ``u_check_unit/beat_data[62]``, and trial g passed it by 0.02 ps. The late change has no step that mends port skew after its route, and the extra load on ``clknet_3_4_1_clk_regs`` was not traced to its cause.
+* Trial g2 failed sign-off on the port skew at SS by 0.16 ps at ``u_check_unit/beat_data[62]``, and trial g passed it by 0.02 ps. The late change has no step that mends port skew after its route, and its clock step moves a port-register leaf up onto a net without reading what that does to the other registers below the net.
 * The output-port step and the end of an empty round (bb7e249) were run on trial g2's state up to their global route only, not routed or signed off.
 * The route after the change reached no violation only in its 30th pass, in one spot over a line-buffer share. With the same input a run of these commits repeats it, but a small change elsewhere may leave violations after 64 passes, where the flow stops.
 * The change's global route read +3.0 ps, and the extraction after the route -102.3 ps, on reset nets that the change's ``repair_design`` had built on placement estimates. The slew stage mended them after the route at the cost of a second route. The global route's estimate of those nets was not compared with their extraction.
