@@ -53,7 +53,7 @@ The changed block, coloane_scrb_eco, is judged against the same targets. It has 
 `signoff/pending` lists the sign-off of coloane_scrb_eco, which is missing on the present tree, the one run at both levels and the time of `make signoff`. These remain open:
 
 - No single `make signoff` has given SIGNOFF PASS at both levels. coloane_scrb passes in clean_8, clean_9 and clean_10. The late change has not been signed off since late_5, and in late_6 its trials on clean_10's database failed sign-off first on slew and capacitance (trial g) and then on port skew alone (trial g2). The whole run takes about 7 hours on clean_10's machine at the pace of late_6, of which about 3 h 20 min go to coloane_scrb and its views and about 3 h 10 min to the late change, against the target of 3.5 hours. Each incremental route takes about as long as the block's first route.
-- The late change's clock now keeps the signed-off tree's nets as they were, apart from one input pin on each net that feeds a new branch buffer or early leaf. The set marks' leaves hang two levels above the other new leaves, and each tree buffer whose net would have taken new branches gets a feed buffer of its own beside it (`runs/late_6.rst`). Their effect on the old registers' arrivals was read on the change's global route only.
+- The late change's clock now keeps the signed-off tree's nets as they were, apart from one input pin on each net that feeds a new branch buffer or early leaf. The set marks' leaves hang two levels above the other new leaves, and each tree buffer whose net would have taken new branches gets a feed buffer of its own beside it (`runs/late_6.rst`). Their effect on the old registers' arrivals was read on the change's global route only. The clock step of the change on the routed block still moves port-register leaves up onto nets of the tree without reading what that does to the other registers below them. In trial g2 it loaded `clknet_3_4_1_clk_regs` that way, and `u_check_unit/beat_data[62]` below it came 47.31 ps after the mean at SS, over the limit of 47.15 ps.
 - The tree step before routing still counts only the data ports' registers as port registers. The change on the routed block counts the scan chains' ends too and mends them there.
 - Hold at FF is +4.3 ps in sign-off, at the low end of the 4 to 6 ps that flat timing at a chip's level can take off a block's hold.
 - The change on the routed block and the late change had timed their edited and new nets without wire up to clean_2, since `read_spef` drops the estimates (`runs/global_1.rst`). Both now read one merged file. Since late_4 every net takes a new global route once the edits are made, and setup is repaired once more on that route. Loads that the extraction shows past 260 ps after `repair_design` are split behind new buffers or get a stronger driver (clean_6). Slow drivers then take the next drive strength and hold misses get delay buffers, in up to four rounds on incremental global routes, by the project's own script, since `repair_design` and `repair_timing` stop there with RSZ-0074 on the merged parasitics. The resizing changes only a driver's strength, never its threshold flavour or the netlist. The late change uses settings of its own there, set for the flow variant eco in `flow/config.mk`, and after its route and swaps `make eco` splits loads that still slew past 300 ps on the extraction and routes them again (`eco-slew`, late_5). Since 0841f18 and bb7e249 that stage also puts far loads of a net with few loads behind a buffer halfway, puts the loads of a driver past its capacitance limit that has no stronger cell behind a buffer, gives a slow output port's driver the next strength, and runs a second round when the first one routed anything (late_6).
