@@ -8,7 +8,7 @@ The routed block of runs clean_8 to clean_10, whose databases give this picture 
 
 **Coloane-SCRB is not signed off.** The requirements sign the design off when one `make signoff` from a clean checkout gives SIGNOFF PASS at both levels, coloane_scrb and coloane_scrb_eco, with every own check passing. No run has done that for the present tree, and `signoff/pending` lists what is missing.
 
-**coloane_scrb passes sign-off.** Run clean_10 (`runs/clean_10.rst`) ran `make signoff` from a clean clone of commit 1dcf20b, unchanged while it ran. Its sign-off of coloane_scrb gives SIGNOFF PASS (28 groups passed, 6 not applicable), with setup +16.1 ps at SS and hold +4.3 ps at FF, 4 h 21 min after the start, and every own check of the project passed beside it. Runs clean_8, clean_9 and clean_10 laid out the same database at 13 threads and wrote the same sign-off figures, and clean_10's machine took about 1.5 times as long as clean_9's for each stage. The database lays out the RTL of commit 364ac20 with the region table 10.8 um east of the correction records' column. With the table 1.08 um from that column, the global route of this RTL did not converge (run clean_7, `runs/clean_7.rst`). `signoff run --release` was not run on this database.
+**coloane_scrb passes sign-off.** Run clean_10 (`runs/clean_10.rst`) ran `make signoff` from a clean clone of commit 1dcf20b, unchanged while it ran. Its sign-off of coloane_scrb gives SIGNOFF PASS (28 groups passed, 6 not applicable), with setup +16.1 ps at SS and hold +4.3 ps at FF, 4 h 21 min after the start, and every own check of the project passed beside it. Runs clean_8, clean_9 and clean_10 laid out the same database at 13 threads and wrote the same sign-off figures, and clean_10's machine took about 1.5 times as long as clean_9's for each stage. The database lays out the RTL of commit 364ac20 with the region table 10.8 um east of the correction records' column. With the table 1.08 um from that column, the global route of this RTL did not converge (run clean_7, `runs/clean_7.rst`). `signoff run --release` was not run on this database. The block's own flow has changed since 1dcf20b only where it should give the same database sooner, by starting the route after its change from the input of the second attempt that clean_8 to clean_10 needed. No run of the present tree has shown that yet.
 
 **coloane_scrb_eco is not signed off.** The late change has not been run to its sign-off inside a `make signoff` on the present tree. Its stages were run as trials on copies of clean_10's signed-off database (run late_6, `runs/late_6.rst`). Commits 2a055dc to f8c1f64 hang the set marks' early leaves two levels up, keep the incremental global route of the change's setup repair, and give new branches a feed buffer of their own beside the tree buffer whose net they would have loaded. With them the change's global route ended its rounds at +3.0 ps with no setup or hold endpoint failing, against -35.0 ps for 1dcf20b. Trial g of f8c1f64 was routed, repaired and signed off on that copy. Its sign-off passed every group but electrical, with setup +9.6 ps at SS and hold +2.8 ps at FF, and failed on two far loads of one net that slewed at 462 ps and on one driver at 26.45 fF against 23.04 fF. Commit 0841f18 mends both in the late change's slew stage. Run on trial g's route, that stage cleared them, and sign-off then passed every group but clocks, with setup +9.6 ps, hold +3.3 ps and the port skew at SS 47.31 ps against 47.15 ps at one register of the south data port (trial g2). Nothing in the late change mends port skew after its route yet. The late change was last signed off in run late_5 on clean_6's database, which laid out the RTL of 889629a and is no longer the delivered design (`runs/late_5.rst`).
 
